@@ -1,0 +1,311 @@
+Cabourg-CRF interface
+=====================
+
+Cabourg-CRF sits between the four engine clusters and the four lookup
+coprocessors of one processing complex. You see it through four cluster links,
+four coprocessor ports, an AHB-Lite register slave, the scan ports, ``clk`` and
+``rst_n``. Every figure that a testbench needs to check the block is given
+here once.
+
+Clock and reset
+---------------
+
+All ports belong to the one clock ``clk`` (1111 ps in functional mode, 10 ns in
+scan shift mode). Every input is sampled and every output is driven on the
+rising edge. There is no other clock and no crossing.
+
+``rst_n`` is active low and synchronous. The cluster link logic of the engine
+clusters and the coprocessors' port logic are reset by the same ``rst_n`` in the
+same cycles, so the fabric and its neighbours form one reset domain. Count the
+cycles after reset as follows. Edge E0 is the first rising edge of ``clk`` at
+which ``rst_n`` is sampled high, and cycle k is the cycle that follows edge
+E(k-1).
+
+* The register slave leaves reset at E0. An AHB-Lite transfer whose address
+  phase is in cycle 1 is answered.
+* The rest of the fabric leaves reset at E3: its first state change happens at
+  that edge, and its outputs can change from cycle 4 on.
+* While ``rst_n`` is low, and in cycles 1 to 3, the fabric drives no valid and
+  returns no credit, so none of its ports accepts a transfer.
+* Every receiver, the fabric and its neighbours alike, returns its first credit
+  in cycle 4 or later, and every sender's credit counter counts from cycle 4 on.
+  The fabric's own receivers return their first credit in cycle 4 exactly.
+* A reset drops every transfer in flight on both sides of every link. No
+  response to a request from before a reset arrives after it.
+
+A reset in the middle of traffic therefore leaves the fabric empty: every entry
+is free, every buffer is empty, every credit counter is zero, and the sticky
+error bits, the control register, the port map and the counters return to their
+reset values.
+
+Links and credits
+-----------------
+
+Every link is a valid bus with credit return, after the credit flow control
+principle of the thesis on radiation-hardened gigabit Ethernet switching
+(chapter 3, credit-based flow control).
+
+* The sender holds a counter of credits, zero after reset. It adds one for each
+  cycle in which ``credit`` is high and takes one away for each cycle in which it
+  drives ``valid``.
+* The sender drives ``valid`` high for one cycle per transfer, and only while its
+  counter is above zero. The data bits are meaningful only when ``valid`` is high.
+* The receiver drives ``credit`` high for one cycle for each buffer entry that
+  frees, at most one credit per cycle. After reset it returns its whole buffer
+  depth, one credit per cycle, from cycle 4 on.
+* A receiver never returns more credits than its buffer depth. A neighbour's
+  buffer may hold 1 to 31 entries, which is the most that the fabric's credit
+  counters hold.
+
+The fabric's own buffer depths, and so the credits that it returns after reset,
+are:
+
+============================== ====================== =======
+link                           receiver               credits
+============================== ====================== =======
+cluster request                fabric, each cluster   8
+coprocessor response           fabric, each port      8
+cluster response               engine cluster         1 to 31
+coprocessor request            coprocessor            1 to 31
+============================== ====================== =======
+
+Ports of ``crf_top``
+--------------------
+
+In the names below, ``N`` stands for the cluster number 0 to 3 and ``P`` for
+the coprocessor port number 0 to 3.
+
+=========================== ===== ===== ==================================================
+port                        dir   bits  meaning
+=========================== ===== ===== ==================================================
+``clk``                     in    1     fabric clock
+``rst_n``                   in    1     synchronous reset, active low (HRESETn)
+``clN_req_valid``           in    1     request from cluster N
+``clN_req_data``            in    128   request, format below
+``clN_req_credit``          out   1     one request buffer entry of cluster N freed
+``clN_rsp_valid``           out   1     response to cluster N
+``clN_rsp_group``           out   3     thread group of the response
+``clN_rsp_data``            out   64    response data
+``clN_rsp_credit``          in    1     one response buffer entry of cluster N freed
+``cpP_req_valid``           out   1     request to coprocessor P
+``cpP_req_tag``             out   16    coprocessor tag, format below
+``cpP_req_data``            out   128   the request as the cluster sent it
+``cpP_req_credit``          in    1     one request buffer entry of coprocessor P freed
+``cpP_rsp_valid``           in    1     response from coprocessor P
+``cpP_rsp_tag``             in    16    the tag of the request that it answers
+``cpP_rsp_data``            in    64    response data
+``cpP_rsp_credit``          out   1     one response buffer entry of port P freed
+``ahb_hsel``                in    1     AHB-Lite slave select
+``ahb_haddr``               in    12    byte address
+``ahb_htrans``              in    2     transfer type
+``ahb_hwrite``              in    1     write
+``ahb_hsize``               in    3     transfer size
+``ahb_hwdata``              in    32    write data
+``ahb_hready``              in    1     previous transfer done, from the bus
+``ahb_hreadyout``           out   1     this slave's ready
+``ahb_hresp``               out   1     response, 1 for ERROR
+``ahb_hrdata``              out   32    read data
+``scan_en``                 in    1     scan shift enable, 0 in functional mode
+``scan_in``                 in    208   scan chain inputs, 40 for each slice, then 48 of the top
+``scan_out``                out   208   scan chain outputs, in the same order
+=========================== ===== ===== ==================================================
+
+Scan bits 40N to 40N+39 belong to the slice behind cluster N, and bits 160 to
+207 to the top's own chains. ``scan_en`` must be 0 whenever ``clk`` runs at the
+functional period.
+
+Request format
+--------------
+
+================ ======== =====================================================
+field            bits     use
+================ ======== =====================================================
+flow key         127:80   requests with the same key are kept in order
+opcode           79:72    bit 7 marks an atomic, bits 3:0 select the port
+thread group     71:69    responses retire in order within the group
+operand          68:0     passed through; bits 63:32 are an atomic's address
+================ ======== =====================================================
+
+The fabric forwards the 128 bits to the coprocessor unchanged. The coprocessor
+port of a request is ``PORT_MAP`` field ``opcode[3:0]``, read when the request
+leaves its slice.
+
+Coprocessor tag
+---------------
+
+================= ======== ====================================================
+field             bits     value
+================= ======== ====================================================
+atomic            15       opcode bit 7 of the request
+atomic index      14:9     the atomic unit's store index, 0 for other requests
+slice             8:7      the cluster number N
+slice entry       6:0      the slice's in-flight entry
+================= ======== ====================================================
+
+A coprocessor returns the tag of a request with its response and may answer its
+requests in any order. It must answer every request exactly once.
+
+Keys and addresses
+------------------
+
+The fabric compares keys and addresses by their CRC-32, computed with the
+Ethernet generator polynomial as the frame check sequence is (thesis on an
+Ethernet MAC IP soft core for SoC, section 2.2, the MAC frame format). That is
+the reflected CRC with polynomial 0x04C11DB7, initial value 0xFFFFFFFF and a
+final inversion, the value that zlib's ``crc32`` gives:
+
+* key hash: the CRC-32 of the six bytes ``key[7:0]``, ``key[15:8]``, ...,
+  ``key[47:40]``, in that order;
+* address hash: the CRC-32 of the four bytes ``address[7:0]`` to
+  ``address[31:24]``.
+
+Two keys with the same hash are treated as one key, and so are two addresses
+with the same hash. That can only add ordering. A slice uses hash bits 6:0 as
+the key table set and bits 31:7 as the tag. The atomic unit uses bits 5:0 as its
+set and bits 31:6 as its tag.
+
+Ordering rules
+--------------
+
+These are the rules that you can check at the pins, and the outcome wherever two
+requests can meet on one key, one address or one resource.
+
+1. **Key order within a cluster.** Let A and B be requests accepted on the same
+   cluster link, A first, with the same key hash. B is sent on a coprocessor
+   port only after A's response has been accepted on a coprocessor port, and at
+   least 3 cycles after it. So requests of one cluster with one key reach the
+   coprocessors in arrival order, one at a time.
+2. **Keys across clusters.** Requests of different clusters are not ordered
+   against each other, whatever their keys. The order is free.
+3. **Atomic exclusion.** Let A and B be atomics, from any clusters, whose
+   addresses have the same address hash. They are never at the coprocessors at
+   the same time: the later one is sent only after the earlier one's response
+   has been accepted. Between clusters, which of the two goes first is free; it
+   is the order of their arrival at the atomic unit. Within one cluster, rule 1
+   applies as well, so two atomics with the same key keep their order.
+4. **Retirement.** Each cluster gets exactly one response for each request that
+   it sent. Within one thread group of one cluster, responses come out in the
+   order in which the requests were accepted. Between groups the order is free.
+   ``clN_rsp_data`` is the data of the coprocessor response.
+5. **Shared resources.** Requests of different clusters that want the same
+   coprocessor port in one cycle, and atomics that want the atomic unit, are
+   served round robin. Which goes first is free. No input is starved: once
+   the port has a credit, a request at the head of its queue waits at most for
+   the other three clusters and the atomic unit.
+6. **Bad responses.** An entry is in flight from the cycle in which its
+   request leaves the slice until its response has been processed. A
+   coprocessor response whose slice entry is not in flight is dropped, and ``ERROR`` bit N of its slice is set. An atomic
+   response whose atomic index is not in flight sets ``ERROR`` bit 4, does not
+   release any atomic, and still goes to its slice.
+
+Latency
+-------
+
+The request path of a slice has five register stages, and the top adds two. A
+request that is valid on ``clN_req_data`` in cycle n appears on a coprocessor
+port in cycle n + 7 when all of the following hold: no request with the same key
+hash from that cluster is in flight, the cluster's slice has a free entry and no
+other request waits in its ready queues, the request is not an atomic, its port
+has a credit, and no other cluster's request wins the port in that cycle.
+
+A response accepted on a coprocessor port in cycle m can retire on its cluster
+link in cycle m + 7 at the earliest.
+
+Throughput
+----------
+
+Each slice accepts one request and retires one response per cycle as long as
+the entry life fits within the slice's in-flight entries. The entry life is the
+coprocessor latency at the pins plus 11 cycles of the fabric's own pipeline, plus
+any queueing at the crossbar. The specification gives the largest coprocessor
+latency at which full rate holds.
+
+Slice ports
+-----------
+
+``crf_slice`` is placed four times inside ``crf_top``. Its ports are listed here
+for integration. ``rst_n`` of a slice is the top's reset after two register
+stages.
+
+=========================== ===== ===== ==================================================
+port                        dir   bits  meaning
+=========================== ===== ===== ==================================================
+``clk``                     in    1     fabric clock
+``rst_n``                   in    1     pipelined reset from the top, active low
+``cl_req_valid``            in    1     cluster request link
+``cl_req_data``             in    128
+``cl_req_credit``           out   1
+``cl_rsp_valid``            out   1     cluster response link
+``cl_rsp_group``            out   3
+``cl_rsp_data``             out   64
+``cl_rsp_credit``           in    1
+``tl_req_valid``            out   1     request to the top
+``tl_req_id``               out   7     slice entry, becomes tag bits 6:0
+``tl_req_data``             out   128
+``tl_req_credit``           in    1     ordinary request buffer credit (8)
+``tl_atomic_credit``        in    1     atomic queue credit (2)
+``tl_rsp_valid``            in    1     response from the top, taken every cycle
+``tl_rsp_id``               in    7
+``tl_rsp_data``             in    64
+``cfg_quiesce``             in    1     hold back request credits to the cluster
+``evt_accept``              out   1     a request was accepted
+``evt_retire``              out   1     a response was retired
+``evt_park``                out   1     a request found its key in flight
+``evt_stall``               out   1     S1 stalled this cycle
+``evt_rsp_error``           out   1     a response named an entry not in flight
+``evt_idle``                out   1     no entry in flight and every buffer empty
+``scan_en``                 in    1
+``scan_in``                 in    40
+``scan_out``                out   40
+=========================== ===== ===== ==================================================
+
+The slice sends an atomic (``tl_req_data[79]`` set) only with an atomic credit,
+and any other request only with a request credit. Both counters start at zero.
+The top returns 8 request credits and 2 atomic credits after reset. The slice
+takes a response on ``tl_rsp_valid`` in every cycle, without credit.
+
+AHB-Lite register slave
+-----------------------
+
+The slave follows AMBA 3 AHB-Lite. It answers an IDLE or BUSY transfer, and
+every transfer while ``ahb_hsel`` is low, with OKAY and no wait state. A NONSEQ
+or SEQ transfer gets a two-cycle ERROR response when its size is not a word
+(``ahb_hsize`` other than 2), when ``ahb_haddr[1:0]`` is not 0, or when its
+address is not in the map below. Every other transfer completes with OKAY in
+one data phase, with no wait state. A write to a read-only register is ignored
+and answered with OKAY. Reads of a register return its value at the end of the
+address phase.
+
+=========== ================= ====== ============ ==========================================
+offset      register          access reset        contents
+=========== ================= ====== ============ ==========================================
+0x000       ``ID``            RO     0x43524601   identification
+0x004       ``CONTROL``       RW     0x00000000   bits 3:0, quiesce slice N
+0x008       ``STATUS``        RO     0x0000001F   bits 3:0, slice N idle; bit 4, atomic unit idle
+0x00C       ``ERROR``         W1C    0x00000000   bits 3:0, bad response to slice N; bit 4, bad atomic index
+0x010       ``PORT_MAP``      RW     0xE4E4E4E4   bits 2i+1:2i, port of opcode[3:0] = i
+0x020+4N    ``ACCEPT_COUNT``  RC     0            requests accepted on cluster link N
+0x030+4N    ``RETIRE_COUNT``  RC     0            responses retired on cluster link N
+0x040+4N    ``PARK_COUNT``    RC     0            requests of cluster N that found their key in flight
+0x050+4N    ``STALL_COUNT``   RC     0            cycles in which slice N stalled at S1
+0x060+4P    ``ISSUE_COUNT``   RC     0            requests sent on coprocessor port P
+0x070       ``ATOMIC_COUNT``  RC     0            atomics taken by the atomic unit
+0x074       ``ATOMIC_WAIT``   RC     0            atomics that found their address in flight
+=========== ================= ====== ============ ==========================================
+
+RC marks a 32-bit counter that wraps and that any write clears. A counter that
+counts and is written in the same cycle reads 0 afterwards. W1C bits are
+cleared by writing 1; an event in the same cycle as the clearing write leaves
+the bit set.
+
+``CONTROL`` bit N set makes slice N stop returning request credits to cluster
+N. The credits that it owes are kept and returned, one per cycle, once the bit
+is cleared. The requests that the slice already holds carry on, so after a
+while ``STATUS`` bit N reads 1 and the slice is empty. Change ``PORT_MAP`` only
+while every slice is quiesced and idle: a change reaches requests that leave
+their slice after it, and no order between a key's requests is at risk, since
+rule 1 holds whatever port each request takes.
+
+``STATUS`` bit N is 1 when slice N has no entry in flight and its input buffer,
+ready queues and output register are empty. Bit 4 is 1 when the atomic unit
+holds no atomic.
