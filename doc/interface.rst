@@ -150,7 +150,7 @@ Keys and addresses
 
 The fabric compares keys and addresses by their CRC-32, computed with the
 Ethernet generator polynomial as the frame check sequence is (thesis on an
-Ethernet MAC IP soft core for SoC, section 2.2, the MAC frame format). That is
+Ethernet MAC IP soft core for SoC, section 2.2, the frame check sequence). That is
 the reflected CRC with polynomial 0x04C11DB7, initial value 0xFFFFFFFF and a
 final inversion, the value that zlib's ``crc32`` gives:
 
@@ -253,7 +253,7 @@ port                        dir   bits  meaning
 ``evt_park``                out   1     a request found its key in flight
 ``evt_stall``               out   1     S1 stalled this cycle
 ``evt_rsp_error``           out   1     a response named an entry not in flight
-``evt_idle``                out   1     no entry in flight and every buffer empty
+``evt_idle``                out   1     level: the slice holds no request or response
 ``scan_en``                 in    1
 ``scan_in``                 in    40
 ``scan_out``                out   40
@@ -306,6 +306,7 @@ while every slice is quiesced and idle: a change reaches requests that leave
 their slice after it, and no order between a key's requests is at risk, since
 rule 1 holds whatever port each request takes.
 
-``STATUS`` bit N is 1 when slice N has no entry in flight and its input buffer,
-ready queues and output register are empty. Bit 4 is 1 when the atomic unit
-holds no atomic.
+``STATUS`` bit N is 1 when slice N holds no request and no response: its
+input buffer, entries, ready queues, reorder buffers and both output registers
+are empty, so every request that it accepted has been retired. Bit 4 is 1 when
+the atomic unit holds no atomic.

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The architecture of Cabourg-CRF was reviewed by reading the plan, before any
+design work, against the requirements alone. Each finding was shown with a
+concrete failing case, and the plan was corrected for all eleven. The
+corrected design is described in :doc:`spec`. Later work that changes the
+architecture is reviewed in the same way and added to this table.
+
+A finding is serious when the failing case loses ordering or data, deadlocks,
+or misses the stated throughput or latency. It is minor when a budget or an
+outline would have failed its check before the first layout.
+
+Testbench runs are named by their plusargs. The pipeline model and the message
+model are the two Murphi models, and :doc:`model` gives the properties that
+cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 36 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With 96 live keys in 128 two-way sets, a new key finds both ways of its
+       set live with probability 0.17. Stalling S1 and S2 until a way frees
+       gave 0.54 of full rate at a 64-cycle entry life and 0.39 at 96.
+     - serious
+     - Overflow table in flops (``ENTRIES``/2 - 16 entries), compared in S1
+       and registered into S2. Only a miss with both ways and the overflow
+       table full stalls, about 4 times in 10^9 requests.
+     - ``+test=set_overflow``, ``+test=workload``, the pipeline model
+   * - 2
+     - An entry lives from S1 to R2, 11 cycles longer than the coprocessor
+       latency. At ``ENTRIES`` = 96 and a latency of 95 cycles a slice needs
+       106 entries and runs at 0.91 of full rate.
+     - serious
+     - The entry life bounds full rate. Full rate holds for a coprocessor
+       latency up to ``ENTRIES`` - 11 cycles (85 at 96, 117 at 128), less any
+       crossbar queueing.
+     - ``+test=latency_limit`` at the limit and one cycle beyond it,
+       ``+test=workload``
+   * - 3
+     - Entry 5 is a tail. R1 reads its next pointer (an old value, 3) while S2
+       appends entry 9 to it. R2 sees next-valid set and pushes 3, so entry 3
+       issues in error and entry 9 is never released.
+     - serious
+     - R2 reads the next pointer and next-valid in the cycle in which it acts.
+     - the pipeline model, ``+test=release_race``
+   * - 4
+     - Request C hits way w whose tail A is freed by R2 in the same cycle. C
+       becomes the tail but R2 clears the live bit. The next request D on the
+       same key misses and issues beside C, and can reach a coprocessor
+       first.
+     - serious
+     - S2 wins. C is made ready at once and becomes the tail, S2 writes no
+       next pointer into A, and R2 leaves the live bit set.
+     - the pipeline model, the message model, ``+test=release_race``
+   * - 5
+     - S1 stalled the whole slice when the request's group held 16 slots. A
+       repeated key that holds its slot for two round trips filled its group
+       and stopped every group, 0.88 of full rate at 1% repeats.
+     - serious
+     - The slot is taken in S2. A request of a full group waits on its
+       group's list and keeps its entry, and only that group waits.
+     - ``+test=group_full``, with one group saturated and the other seven at
+       full rate
+   * - 6
+     - Cluster 0 sends a stream of atomics to one counter. Its chain drains
+       one atomic per round trip and takes all 64 store indices. The atomics of
+       the other clusters then fill their 8-entry crossbar buffers, whose
+       single credit count also blocks their ordinary requests, and those
+       slices fall to a tenth of full rate.
+     - serious
+     - The atomic store is shared out as 16 indices per slice, and atomics
+       use a separate 2-entry queue with separate credits on the top link.
+     - ``+test=hot_atomic``, with one hot address on cluster 0 and ordinary
+       traffic at full rate on the others, the message model
+   * - 7
+     - If the neighbours are not reset, the fabric starts at zero credits and
+       deadlocks, or a cluster keeps its old credits and gets eight more. If
+       they are reset from ``rst_n`` directly, their first credit pulses
+       arrive during the pipelined reset of the fabric and are lost.
+     - serious
+     - The complex is one reset domain. Each receiver returns its first
+       credit in cycle 4 or later, and those of the fabric in cycle 4
+       exactly, when all credit counters are out of reset.
+     - ``+test=reset`` (reset in mid-traffic with the neighbour models reset
+       too, no valid or credit before cycle 4, a transfer in the first
+       allowed cycle), the message model
+   * - 8
+     - A coprocessor answers after a reset with a tag that names an entry
+       reallocated since, and a stale atomic response releases the wrong
+       atomic.
+     - serious
+     - The shared reset of finding 7 drops every transfer in flight on both
+       sides. A response to an entry that is not in flight is dropped and
+       sets its ``ERROR`` bit.
+     - ``+test=reset`` (mid-traffic reset, and a response injected to a free
+       entry with the ``ERROR`` bit read back), ``+test=registers``
+   * - 9
+     - With one ready queue, a released dependent pushed in the same cycle as
+       a new request leaves one extra entry queued at full input rate, and
+       every later request takes six cycles instead of five.
+     - serious
+     - New requests have a ready queue of their own with priority, and
+       dependents use the cycles in which it is empty. A dependent never
+       shares a key with a new ready request, so order is kept. The wait of a
+       dependent is bounded as :doc:`spec` states.
+     - ``+test=latency``, which measures the input-to-output latency of
+       non-conflicting requests after releases at full rate
+   * - 10
+     - The wires that cross the centre of the crossbar strip come to about
+       1,280. At 29 usable tracks per um they take 44 of the 45 um planned,
+       which leaves no room for the logic of the strip.
+     - minor
+     - The strip is about 50 um high and the top is widened to keep 2.5:1.
+       Global routing of the first placement sets the final height.
+     - the congestion map of the first top placement and global route, not
+       yet run
+   * - 11
+     - Insertion budgets of 250 ps in a slice and 300 ps at the top come to
+       578 ps with the 5% late derate and about 603 ps with the driving cell
+       of the port, against the limit of 595 ps. The top's own flops come to
+       about 12,000, not 9,000.
+     - minor
+     - Budgets of 220 ps in a slice and 280 ps at the top, counted with the
+       derate and the driving cell, give 550 ps. The top has 48 scan chains
+       for its flops, and its flops and area are recounted after the trial
+       synthesis.
+     - the flat insertion and skew script on the first routed run, not yet
+       run
