@@ -1,0 +1,59 @@
+# Protocol models
+
+BUILD ?= build
+MODEL_DIR := $(BUILD)/model
+MODEL_SECONDS := 300
+MODEL_CC := cc -O2 -mcx16
+MODEL_RUMUR := rumur --pack-state off --set-capacity 536870912
+MODEL_FAILING := crf_pipeline_next_read_in_r1 crf_pipeline_clear_live_on_append
+
+.PHONY: model model-pipeline model-messages model-variants model-always
+.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
+
+model: model-pipeline model-variants model-messages
+
+model-pipeline: $(MODEL_DIR)/crf_pipeline.pass
+model-messages: $(MODEL_DIR)/crf_messages.pass
+model-variants: $(patsubst %,$(MODEL_DIR)/%.fail,$(MODEL_FAILING))
+
+# Set one switch of a known bad variant
+$(MODEL_DIR)/crf_pipeline_%.m: model/crf_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	switch=$$(echo $* | tr a-z A-Z); \
+	sed "s/^\(  $$switch:\) false;/\1 true;/" $< > $@; \
+	grep -q "^  $$switch: true;" $@ || { echo "model: no switch $$switch in $<"; rm -f $@; exit 1; }
+
+# Generate the checkers, two threads for a full run and one for a short trace
+$(MODEL_DIR)/%.c: model/%.m
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_RUMUR) --threads 2 --output $@ $<
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	$(MODEL_RUMUR) --threads 1 --output $@ $<
+
+$(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
+	$(MODEL_CC) -o $@ $< -lpthread
+
+# Run a checker with a time limit and keep its log
+define model_run
+	@echo "model: running $(1), limit $(MODEL_SECONDS) s"
+	@{ timeout $(MODEL_SECONDS) stdbuf -oL $(MODEL_DIR)/$(1).verifier; echo $$? > $(MODEL_DIR)/$(1).status; } \
+	  | tee $(MODEL_DIR)/$(1).log \
+	  | grep --line-buffered -E "states explored|failed|error\(s\)|No error|[0-9]+ states, "
+	@if [ "$$(cat $(MODEL_DIR)/$(1).status)" = 124 ]; then \
+	  echo "model: $(1) ran past $(MODEL_SECONDS) s"; exit 1; fi
+endef
+
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier model-always
+	$(call model_run,$*)
+	@if [ "$$(cat $(MODEL_DIR)/$*.status)" != 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
+	  echo "model: $* FAILED, trace in $(MODEL_DIR)/$*.log"; exit 1; fi
+	@echo "model: $* passed"
+	@touch $@
+
+$(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.verifier model-always
+	$(call model_run,$*)
+	@if [ "$$(cat $(MODEL_DIR)/$*.status)" = 0 ] || ! grep -q "error(s) found" $(MODEL_DIR)/$*.log; then \
+	  echo "model: $* found no error, but it is a known bad variant"; exit 1; fi
+	@echo "model: $* fails as expected, trace in $(MODEL_DIR)/$*.log"
+	@touch $@
