@@ -5,27 +5,46 @@ MODEL_DIR := $(BUILD)/model
 MODEL_SECONDS := 300
 MODEL_CC := cc -O2 -mcx16
 MODEL_RUMUR := rumur --pack-state off --set-capacity 536870912
-MODEL_FAILING := crf_pipeline_next_read_in_r1 crf_pipeline_clear_live_on_append
+MODEL_FAILING := crf_pipeline_next_read_in_r1 crf_pipeline_clear_live_on_append \
+	crf_messages_credit_before_cycle_4 crf_messages_coprocessor_keeps_work \
+	crf_messages_release_clears_on_intake
 
 .PHONY: model model-pipeline model-messages model-variants model-always
-.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
+.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
+.SECONDARY: $(patsubst %,$(MODEL_DIR)/%.m,crf_pipeline_full_set $(MODEL_FAILING))
 
 model: model-pipeline model-variants model-messages
 
-model-pipeline: $(MODEL_DIR)/crf_pipeline.pass
+model-pipeline: $(MODEL_DIR)/crf_pipeline.pass $(MODEL_DIR)/crf_pipeline_full_set.pass
 model-messages: $(MODEL_DIR)/crf_messages.pass
 model-variants: $(patsubst %,$(MODEL_DIR)/%.fail,$(MODEL_FAILING))
 
+# Fill the set with four keys in four entries and one group
+$(MODEL_DIR)/crf_pipeline_full_set.m: model/crf_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e "s/^  ENTRIES: 3;/  ENTRIES: 4;/" -e "s/^  KEYS: 3;/  KEYS: 4;/" -e "s/^  GROUPS: 2;/  GROUPS: 1;/" $< > $@
+	test $$(grep -c -E "^  (ENTRIES|KEYS): 4;|^  GROUPS: 1;" $@) = 3 || { echo "model: sizes not found in $<"; rm -f $@; exit 1; }
+
 # Set one switch of a known bad variant
-$(MODEL_DIR)/crf_pipeline_%.m: model/crf_pipeline.m
+define model_switch
 	@mkdir -p $(MODEL_DIR)
 	switch=$$(echo $* | tr a-z A-Z); \
 	sed "s/^\(  $$switch:\) false;/\1 true;/" $< > $@; \
 	grep -q "^  $$switch: true;" $@ || { echo "model: no switch $$switch in $<"; rm -f $@; exit 1; }
+endef
+
+$(MODEL_DIR)/crf_pipeline_%.m: model/crf_pipeline.m
+	$(model_switch)
+
+$(MODEL_DIR)/crf_messages_%.m: model/crf_messages.m
+	$(model_switch)
 
 # Generate the checkers, two threads for a full run and one for a short trace
 $(MODEL_DIR)/%.c: model/%.m
 	@mkdir -p $(MODEL_DIR)
+	$(MODEL_RUMUR) --threads 2 --output $@ $<
+
+$(MODEL_DIR)/crf_pipeline_full_set.c: $(MODEL_DIR)/crf_pipeline_full_set.m
 	$(MODEL_RUMUR) --threads 2 --output $@ $<
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
