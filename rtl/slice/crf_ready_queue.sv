@@ -1,0 +1,217 @@
+// Ready queues and group wait lists
+module crf_ready_queue #(
+  parameter int ENTRIES = 128,
+  parameter int GROUPS  = 8
+) (
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       scan_en,
+
+  // New request from S2
+  input  logic                       new_ready,
+  input  logic                       new_wait,
+  input  logic [$clog2(GROUPS)-1:0]  new_group,
+  input  logic [$clog2(ENTRIES)-1:0] new_entry,
+
+  // Released dependent from R2
+  input  logic                       release_push,
+  input  logic [$clog2(ENTRIES)-1:0] release_entry,
+
+  // Late reorder slot, decided a cycle ahead
+  input  logic                       decide,
+  input  logic [$clog2(GROUPS)-1:0]  decide_group,
+  input  logic                       grant_pop,
+  input  logic [$clog2(GROUPS)-1:0]  grant_group,
+  output logic [$clog2(ENTRIES)-1:0] grant_entry,
+  output logic [GROUPS-1:0]          wait_valid,
+
+  // Waiter that got its slot in the previous cycle
+  input  logic                       slotted_valid,
+  input  logic [$clog2(ENTRIES)-1:0] slotted_entry,
+  input  logic                       slotted_push,
+
+  // Issue
+  output logic                       first_valid,
+  output logic [$clog2(ENTRIES)-1:0] first_head,
+  output logic                       second_valid,
+  output logic [$clog2(ENTRIES)-1:0] second_head,
+  input  logic                       issue_pop
+);
+
+  localparam int IW = $clog2(ENTRIES);
+  localparam int GW = $clog2(GROUPS);
+
+  // Every entry sits on at most one list, so all lists share one link array
+  logic [ENTRIES-1:0][IW-1:0] link;
+
+  logic [IW-1:0] first_tail;
+  logic [IW-1:0] second_tail;
+  logic [IW-1:0] wait_head [GROUPS];
+  logic [IW-1:0] wait_tail [GROUPS];
+
+  // Hold the head of the chosen wait list, which stays in place until the grant takes it
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      grant_entry <= wait_head[decide_group];
+    end
+  end
+
+  // Follow the links of the popped heads
+  logic [IW-1:0] issue_head;
+  logic [IW-1:0] issue_next;
+  logic [IW-1:0] grant_next;
+
+  assign issue_head = first_valid ? first_head : second_head;
+
+  crf_select #(
+    .COUNT (ENTRIES),
+    .WIDTH (IW)
+  ) u_issue_next (
+    .index    (issue_head),
+    .data     (link),
+    .selected (issue_next)
+  );
+
+  crf_select #(
+    .COUNT (ENTRIES),
+    .WIDTH (IW)
+  ) u_grant_next (
+    .index    (grant_entry),
+    .data     (link),
+    .selected (grant_next)
+  );
+
+  // First queue, new requests
+  logic first_pop;
+  logic first_single;
+
+  assign first_pop    = issue_pop && first_valid;
+  assign first_single = first_head == first_tail;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_valid <= 1'b0;
+    end else if (new_ready) begin
+      first_valid <= 1'b1;
+    end else if (first_pop && first_single) begin
+      first_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_ready) begin
+      first_tail <= new_entry;
+    end
+    if (!first_valid || (first_pop && first_single)) begin
+      first_head <= new_entry;
+    end else if (first_pop) begin
+      first_head <= issue_next;
+    end
+  end
+
+  // Second queue, a late slot first, then a released dependent
+  logic          second_pop;
+  logic          second_single;
+  logic          second_push;
+  logic [IW-1:0] second_first;
+  logic [IW-1:0] second_last;
+
+  assign second_pop    = issue_pop && !first_valid;
+  assign second_single = second_head == second_tail;
+  assign second_push   = release_push || slotted_push;
+  assign second_first  = slotted_push ? slotted_entry : release_entry;
+  assign second_last   = release_push ? release_entry : slotted_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_valid <= 1'b0;
+    end else if (second_push) begin
+      second_valid <= 1'b1;
+    end else if (second_pop && second_single) begin
+      second_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_push) begin
+      second_tail <= second_last;
+    end
+    if (!second_valid || (second_pop && second_single)) begin
+      second_head <= second_first;
+    end else if (second_pop) begin
+      second_head <= issue_next;
+    end
+  end
+
+  // Group wait lists
+  logic [GROUPS-1:0] wait_push;
+  logic [GROUPS-1:0] wait_pop;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_wait
+    logic single;
+
+    assign wait_push[g] = new_wait && new_group == GW'(g);
+    assign wait_pop[g]  = grant_pop && grant_group == GW'(g);
+    assign single       = wait_head[g] == wait_tail[g];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        wait_valid[g] <= 1'b0;
+      end else if (wait_push[g]) begin
+        wait_valid[g] <= 1'b1;
+      end else if (wait_pop[g] && single) begin
+        wait_valid[g] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (wait_push[g]) begin
+        wait_tail[g] <= new_entry;
+      end
+      if (!wait_valid[g] || (wait_pop[g] && single)) begin
+        wait_head[g] <= new_entry;
+      end else if (wait_pop[g]) begin
+        wait_head[g] <= grant_next;
+      end
+    end
+  end
+
+  // Link writes
+  // The link of a tail is written in every cycle, because nothing reads it until the next push
+  // overwrites it. The write enables then come from registers alone and the late push decisions
+  // reach only the data. A waiter that got its slot is on no list, so its link takes the released
+  // dependent that may follow it into the second queue.
+  logic [IW-1:0] new_group_tail;
+  logic          new_group_valid;
+
+  assign new_group_tail  = wait_tail[new_group];
+  assign new_group_valid = wait_valid[new_group];
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_link
+    logic          new_hit;
+    logic          second_hit;
+    logic          slotted_hit;
+    logic          link_clock;
+    logic [IW-1:0] link_entry;
+
+    assign new_hit     = (first_valid && first_tail == IW'(i)) || (new_group_valid && new_group_tail == IW'(i));
+    assign second_hit  = second_valid && second_tail == IW'(i);
+    assign slotted_hit = slotted_valid && slotted_entry == IW'(i);
+
+    crf_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (new_hit || second_hit || slotted_hit),
+      .test_enable (scan_en),
+      .gated_clk   (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      link_entry <= (release_entry & {IW{slotted_hit}})
+                  | (second_first & {IW{second_hit}})
+                  | (new_entry & {IW{new_hit}});
+    end
+
+    assign link[i] = link_entry;
+  end
+
+endmodule
