@@ -205,8 +205,9 @@ The request path of a slice has five register stages, and the top adds two. A
 request that is valid on ``clN_req_data`` in cycle n appears on a coprocessor
 port in cycle n + 7 when all of the following hold: no request with the same key
 hash from that cluster is in flight, the cluster's slice has a free entry and no
-other request waits in its ready queues, the request is not an atomic, its port
-has a credit, and no other cluster's request wins the port in that cycle.
+other request waits in its ready queues, the request is not an atomic, no earlier
+request of that cluster is still waiting at the top, its port has a credit, and
+no other cluster's request wins the port in that cycle.
 
 A response accepted on a coprocessor port in cycle m can retire on its cluster
 link in cycle m + 7 at the earliest.

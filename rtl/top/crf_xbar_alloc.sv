@@ -1,0 +1,180 @@
+// Crossbar request allocator
+module crf_xbar_alloc (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [3:0][3:0]   port_pending_next,
+  input  logic [3:0]        atomic_pending_next,
+  output logic [3:0][3:0]   grant_port,
+  output logic [3:0]        grant_atomic,
+  input  logic [3:0][15:0]  source_tag,
+  input  logic [3:0][1:0]   source_port,
+  input  logic [3:0][127:0] source_data,
+  input  logic              take_ready,
+  input  logic [3:0]        share_free,
+  output logic              take_valid,
+  output logic [1:0]        take_slice,
+  output logic [6:0]        take_entry,
+  output logic [1:0]        take_port,
+  output logic [127:0]      take_data,
+  input  logic              issue_valid,
+  input  logic [1:0]        issue_port,
+  output logic              issue_grant,
+  output logic [3:0]        port_ready,
+  input  logic [3:0]        port_credit,
+  output logic [3:0][4:0]   port_select
+);
+
+  // Sources 0 to 3 are the input stages and source 4 the atomic unit.
+  // Destinations 0 to 3 are the coprocessor ports and destination 4 the atomic unit.
+  localparam int ATOMIC = 4;
+
+  // The match for a cycle is found one cycle ahead from the next state of the queues
+  // and credits, and registered, so that the crossbar selects come straight from flops.
+  // Both matrices are indexed [destination][source].
+  logic [4:0][4:0] match;
+  logic [4:0][4:0] match_next;
+  logic [4:0][4:0] served;
+
+  // Confirm a take against the atomic unit's readiness in this cycle. An issue needs
+  // no check, because the atomic unit holds it, port and all, until it is granted.
+  for (genvar d = 0; d < 4; d++) begin : g_served_port
+    assign served[d] = match[d];
+  end
+
+  assign served[ATOMIC] = match[ATOMIC] & {1'b0, share_free & {4{take_ready}}};
+
+  // Grants to the input stages, the port stages and the atomic unit
+  for (genvar s = 0; s < 4; s++) begin : g_grant
+    for (genvar d = 0; d < 4; d++) begin : g_port
+      assign grant_port[s][d] = served[d][s];
+    end
+
+    assign grant_atomic[s] = served[ATOMIC][s];
+  end
+
+  for (genvar d = 0; d < 4; d++) begin : g_select
+    assign port_select[d] = served[d];
+  end
+
+  assign issue_grant = served[0][ATOMIC] | served[1][ATOMIC] | served[2][ATOMIC] | served[3][ATOMIC];
+
+  // Hand the granted atomic to the atomic unit
+  logic [3:0][1:0]   take_slice_part;
+  logic [3:0][6:0]   take_entry_part;
+  logic [3:0][1:0]   take_port_part;
+  logic [3:0][127:0] take_data_part;
+
+  for (genvar s = 0; s < 4; s++) begin : g_take
+    assign take_slice_part[s] = {2{served[ATOMIC][s]}} & 2'(s);
+    assign take_entry_part[s] = {7{served[ATOMIC][s]}} & source_tag[s][6:0];
+    assign take_port_part[s] = {2{served[ATOMIC][s]}} & source_port[s];
+    assign take_data_part[s] = {128{served[ATOMIC][s]}} & source_data[s];
+  end
+
+  assign take_valid = |served[ATOMIC][3:0];
+  assign take_slice = take_slice_part[0] | take_slice_part[1] | take_slice_part[2] | take_slice_part[3];
+  assign take_entry = take_entry_part[0] | take_entry_part[1] | take_entry_part[2] | take_entry_part[3];
+  assign take_port = take_port_part[0] | take_port_part[1] | take_port_part[2] | take_port_part[3];
+  assign take_data = take_data_part[0] | take_data_part[1] | take_data_part[2] | take_data_part[3];
+
+  // Coprocessor request credits, up to 31 per port. Whether a port keeps a credit
+  // in the next cycle is decided from flags of the count, to keep the loop short.
+  logic [3:0][4:0] port_count;
+  logic [3:0][4:0] port_count_next;
+  logic [3:0]      port_count_one;
+  logic [3:0]      port_count_more;
+  logic [3:0]      port_served;
+  logic [3:0]      port_has_credit_next;
+
+  for (genvar d = 0; d < 4; d++) begin : g_credit
+    assign port_served[d] = |served[d];
+    assign port_count_next[d] = port_count[d] + 5'(port_credit[d]) - 5'(port_served[d]);
+    assign port_has_credit_next[d] = port_credit[d] | port_count_more[d] | (port_count_one[d] & ~port_served[d]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_count[d] <= '0;
+        port_count_one[d] <= 1'b0;
+        port_count_more[d] <= 1'b0;
+        port_ready[d] <= 1'b0;
+      end else begin
+        port_count[d] <= port_count_next[d];
+        port_count_one[d] <= port_count_next[d] == 5'd1;
+        port_count_more[d] <= port_count_next[d] > 5'd1;
+        port_ready[d] <= port_has_credit_next[d];
+      end
+    end
+  end
+
+  // Requests of the next cycle, indexed [destination][source]. Of the atomic unit's
+  // issues only one that waits now is known a cycle ahead, and its take readiness
+  // is assumed to hold and confirmed above.
+  logic [4:0][4:0] request;
+
+  for (genvar d = 0; d < 4; d++) begin : g_request_port
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      assign request[d][s] = port_pending_next[s][d] & port_has_credit_next[d];
+    end
+
+    assign request[d][ATOMIC] = issue_valid & ~issue_grant & (issue_port == 2'(d)) & port_has_credit_next[d];
+  end
+
+  assign request[ATOMIC] = {1'b0, atomic_pending_next & share_free & {4{take_ready}}};
+
+  // Choice phase, one arbiter per source over the destinations it wants. A source
+  // that wants one destination always asks for it, so a request alone in its input
+  // stage waits only when another source wins its port.
+  logic [4:0][4:0] source_request;
+  logic [4:0][4:0] source_choice;
+  logic [4:0]      source_granted;
+
+  for (genvar s = 0; s < 5; s++) begin : g_source
+    for (genvar d = 0; d < 5; d++) begin : g_destination
+      assign source_request[s][d] = request[d][s];
+    end
+
+    // Move a source's priority only when its choice was granted
+    crf_arbiter #(
+      .WIDTH (5)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (source_request[s]),
+      .advance (source_granted[s]),
+      .grant   (source_choice[s])
+    );
+  end
+
+  // Grant phase, one arbiter per destination over the sources that chose it
+  logic [4:0][4:0] destination_request;
+
+  for (genvar d = 0; d < 5; d++) begin : g_destination
+    for (genvar s = 0; s < 5; s++) begin : g_source
+      assign destination_request[d][s] = source_choice[s][d];
+    end
+
+    crf_arbiter #(
+      .WIDTH (5)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (destination_request[d]),
+      .advance (|destination_request[d]),
+      .grant   (match_next[d])
+    );
+  end
+
+  for (genvar s = 0; s < 5; s++) begin : g_granted
+    assign source_granted[s] = match_next[0][s] | match_next[1][s] | match_next[2][s]
+                               | match_next[3][s] | match_next[4][s];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match <= '0;
+    end else begin
+      match <= match_next;
+    end
+  end
+
+endmodule
