@@ -1,0 +1,53 @@
+# Slice settings
+
+set design_name crf_slice
+set design_json designs/crf_slice.json
+set sdc_func constraints/crf_slice/func.sdc
+set sdc_shift constraints/crf_slice/shift.sdc
+set clock_port clk
+set clock_period 1111
+
+# Synthesis
+set synthesis_flatten 1
+
+# Outline
+# Tree, buffering and repair cells add about a tenth to the scan netlist's area
+set target_utilization 0.54
+set aspect_ratio 1.6
+set placed_area_growth 0.10
+set core_margin 1.08
+
+# Macros
+set macro_master fakeregfile_128x64
+set macro_patterns(key_table)    {*u_order_table.* *key_table*}
+set macro_patterns(store_low)    {*store_low*}
+set macro_patterns(store_high)   {*store_high*}
+set macro_patterns(reorder_data) {*u_rob.* *reorder*}
+set macro_channel 3.0
+set macro_row_gap 1.08
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+# Straps end on M6 with block pins there, for the top's M8 and M9 mesh to join
+set grid_pin_layer M6
+set grid_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set grid_connections {{M1 M2} {M2 M5} {M5 M6}}
+set macro_grid_cells {fakeregfile_128x64}
+set macro_grid_connections {{M4 M5}}
+
+# Placement
+set place_density 0.62
+set tap_distance 25
+
+# Scan
+set scan_chain_count 40
+set scan_chain_limit 300
+set scan_chain_first 0

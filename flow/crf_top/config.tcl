@@ -1,0 +1,81 @@
+# Top settings
+
+set design_name crf_top
+set design_json designs/crf_top.json
+set sdc_func constraints/crf_top/func.sdc
+set sdc_shift constraints/crf_top/shift.sdc
+set clock_port clk
+set clock_period 1111
+set thread_count 6
+
+# Slice views
+# The slice is read as a hardened block. Its views come from its placed database, or from the provisional outline and budgets until that exists.
+set slice_master crf_slice
+set slice_pattern {u_slice[0-3]}
+set slice_view_dir $build_dir/views
+set slice_lef $slice_view_dir/crf_slice.lef
+foreach corner {slow typical fast} {
+  set slice_liberty($corner) $slice_view_dir/crf_slice_$corner.lib
+}
+lappend macro_lefs $slice_lef
+foreach corner {slow typical fast} {
+  lappend liberty($corner) $slice_liberty($corner)
+}
+
+# Synthesis
+set synthesis_flatten 1
+
+# Outline
+# The height is the cluster port buffer band, the slices and the crossbar strip. The width keeps the aspect ratio, and what the slice row leaves of it is the west area, which must hold at least the register slave and the atomic unit.
+set aspect_ratio 2.5
+set port_band_height 3.24
+set strip_height 50.0
+set slice_gap 10.0
+set west_minimum 80.0
+set core_margin 1.08
+set placed_area_growth 0.10
+set utilization_limit 0.70
+
+# Atomic unit macros
+set macro_master fakeregfile_64x64
+set macro_patterns(address_table) {*u_atomic*u_order*}
+set macro_patterns(store_low)     {*u_atomic*u_store_low*}
+set macro_patterns(store_high)    {*u_atomic*u_store_high*}
+set macro_spacing 6.0
+
+# Keep-outs around the slices and macros
+set slice_halo 1.08
+set macro_channel 1.08
+set macro_row_gap 1.08
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+# M1 and M2 rails with M5 and M6 straps feed the cells beside the slices. The M8 and M9 mesh carries the supply over the whole top, and joins the slices' M6 block pins through M7.
+set grid_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set mesh_straps {
+  M7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
+  M8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+  M9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+}
+set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
+set cut_pitch(M6,M7) {0.34 0.08}
+set cut_pitch(M8,M9) {0.114 0.114}
+set macro_grid_connections {{M4 M5}}
+
+# Placement
+set place_density 0.60
+set tap_distance 25
+
+# Scan
+# The top's own flops go on chains 160 to 207. The slices' chains run straight from port to slice.
+set scan_chain_first 160
+set scan_chain_count 48
+set scan_chain_limit 300
