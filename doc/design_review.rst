@@ -29,19 +29,20 @@ cover each finding.
        set live with probability 0.17. Stalling S1 and S2 until a way frees
        gave 0.54 of full rate at a 64-cycle entry life and 0.39 at 96.
      - serious
-     - Overflow table in flops (``ENTRIES``/2 - 16 entries), compared in S1
-       and registered into S2. Only a miss with both ways and the overflow
-       table full stalls, about 4 times in 10^9 requests.
-     - ``+test=set_overflow``, ``+test=workload``, the pipeline model
+     - Overflow table in flops (``ENTRIES``/2 - 16 entries, 32 at
+       ``ENTRIES`` = 96), compared in S1 and registered into S2. Only a miss
+       with both ways and the overflow table full stalls, about 3 times in
+       10^9 requests at ``ENTRIES`` = 96.
+     - ``+test=key_table``, ``+test=workload``, the pipeline model
    * - 2
      - An entry lives from S1 to R2, 11 cycles longer than the coprocessor
        latency. At ``ENTRIES`` = 96 and a latency of 95 cycles a slice needs
        106 entries and runs at 0.91 of full rate.
      - serious
      - The entry life bounds full rate. Full rate holds for a coprocessor
-       latency up to ``ENTRIES`` - 11 cycles (85 at 96, 117 at 128), less any
-       crossbar queueing.
-     - ``+test=latency_limit`` at the limit and one cycle beyond it,
+       latency up to ``ENTRIES`` - 11 cycles, 85 at the chosen ``ENTRIES`` of
+       96, less any crossbar queueing.
+     - ``+test=entry_life`` at the limit and one cycle beyond it,
        ``+test=workload``
    * - 3
      - Entry 5 is a tail. R1 reads its next pointer (an old value, 3) while S2
@@ -49,16 +50,16 @@ cover each finding.
        issues in error and entry 9 is never released.
      - serious
      - R2 reads the next pointer and next-valid in the cycle in which it acts.
-     - the pipeline model, ``+test=release_race``
+     - the pipeline model, ``+test=release``
    * - 4
      - Request C hits way w whose tail A is freed by R2 in the same cycle. C
        becomes the tail but R2 clears the live bit. The next request D on the
        same key misses and issues beside C, and can reach a coprocessor
        first.
      - serious
-     - S2 wins. C is made ready at once and becomes the tail, S2 writes no
-       next pointer into A, and R2 leaves the live bit set.
-     - the pipeline model, the message model, ``+test=release_race``
+     - S2 wins. C is made ready at once and becomes the tail, S2 sets no
+       next-valid bit in A, and R2 leaves the live bit set.
+     - the pipeline model, the message model, ``+test=release``
    * - 5
      - S1 stalled the whole slice when the request's group held 16 slots. A
        repeated key that holds its slot for two round trips filled its group
@@ -66,7 +67,7 @@ cover each finding.
      - serious
      - The slot is taken in S2. A request of a full group waits on its
        group's list and keeps its entry, and only that group waits.
-     - ``+test=group_full``, with one group saturated and the other seven at
+     - ``+test=group``, with one group saturated and the other seven at
        full rate
    * - 6
      - Cluster 0 sends a stream of atomics to one counter. Its chain drains
@@ -77,7 +78,10 @@ cover each finding.
      - serious
      - The atomic store is shared out as 16 indices per slice, and atomics
        use a separate 2-entry queue with separate credits on the top link.
-     - ``+test=hot_atomic``, with one hot address on cluster 0 and ordinary
+       Known limitation: S3 looks only at the head of its ready queue, so an
+       atomic that waits there for an atomic credit still holds back the
+       ordinary requests of its own slice. Other slices keep full rate.
+     - ``+test=atomic``, with one hot address on cluster 0 and ordinary
        traffic at full rate on the others, the message model
    * - 7
      - If the neighbours are not reset, the fabric starts at zero credits and
@@ -108,9 +112,11 @@ cover each finding.
      - serious
      - New requests have a ready queue of their own with priority, and
        dependents use the cycles in which it is empty. A dependent never
-       shares a key with a new ready request, so order is kept. The wait of a
-       dependent is bounded as :doc:`spec` states.
-     - ``+test=latency``, which measures the input-to-output latency of
+       shares a key with a new ready request, so order is kept. Open
+       weakness: the wait of a released dependent is bounded by ``ENTRIES``
+       cycles only at the latency limit. Below it, new keys in the other
+       seven groups can hold a dependent back without bound.
+     - ``+test=release``, which measures the input-to-output latency of
        non-conflicting requests after releases at full rate
    * - 10
      - The wires that cross the centre of the crossbar strip come to about
@@ -128,8 +134,25 @@ cover each finding.
        about 12,000, not 9,000.
      - minor
      - Budgets of 220 ps in a slice and 280 ps at the top, counted with the
-       derate and the driving cell, give 550 ps. The top has 48 scan chains
-       for its flops, and its flops and area are recounted after the trial
-       synthesis.
+       derate and the driving cell, give 550 ps. The top has 56 scan chains.
+       The trial synthesis counted 14,246 flops at the top, so its chains hold
+       up to 297 flops of the 300 allowed.
      - the flat insertion and skew script on the first routed run, not yet
-       run
+       run, and the chain length check of the flow's scan stitching
+
+Known limitations
+-----------------
+
+Two weaknesses remain after the fixes, and :doc:`spec` lists them as known
+limitations. Neither loses order or data.
+
+========================================= ========== ====================================
+weakness                                  finding    covered by
+========================================= ========== ====================================
+An atomic at the head of a slice's ready  6          ``+test=atomic``, which checks
+queue that has no atomic credit blocks                that the other slices keep full
+that slice's ordinary requests.                       rate
+The bound on the wait of a released       9          no test, because no run can show
+dependent holds only at the latency                   an unbounded wait; the bound is
+limit.                                                derived in the specification
+========================================= ========== ====================================

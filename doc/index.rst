@@ -10,6 +10,7 @@ slice partition placed four times and a top level.
 
    spec
    interface
+   integration
    design_review
    model
    flow

@@ -106,12 +106,12 @@ port                        dir   bits  meaning
 ``ahb_hresp``               out   1     response, 1 for ERROR
 ``ahb_hrdata``              out   32    read data
 ``scan_en``                 in    1     scan shift enable, 0 in functional mode
-``scan_in``                 in    208   scan chain inputs, 40 for each slice, then 48 of the top
-``scan_out``                out   208   scan chain outputs, in the same order
+``scan_in``                 in    216   scan chain inputs, 40 for each slice, then 56 of the top
+``scan_out``                out   216   scan chain outputs, in the same order
 =========================== ===== ===== ==================================================
 
 Scan bits 40N to 40N+39 belong to the slice behind cluster N, and bits 160 to
-207 to the top's own chains. ``scan_en`` must be 0 whenever ``clk`` runs at the
+215 to the top's own chains. ``scan_en`` must be 0 whenever ``clk`` runs at the
 functional period.
 
 Request format

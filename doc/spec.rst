@@ -63,6 +63,12 @@ later. Because there is only one clock domain, a reset always resets the whole
 fabric together with its neighbours' link logic. What remains after a reset in
 mid-traffic is given in :doc:`interface`.
 
+The slices see a reset three cycles after the pins do, while the neighbours are
+already in reset. To keep the pins quiet from the first cycle after ``rst_n`` is
+sampled low, the top gates ``clN_req_credit`` and ``clN_rsp_valid`` with the
+first stage of ``crf_reset``. The port registers of ``cpP_req_valid`` and
+``cpP_rsp_credit`` are cleared by ``rst_n`` directly for the same reason.
+
 Only control state is reset: valid bits, pointers, counters, credit counters
 and state machines. Data registers and memory contents have no reset, and the
 design reads them only after they have been written.
@@ -94,11 +100,12 @@ unit                   job
                        macro, retirement to the cluster
 ====================== ===========================================================
 
-The sizing parameter ``ENTRIES`` is the number of in-flight entries. It is
-planned at 128, and any value from 96 to 128 is allowed once the trial
-synthesis has been run. An entry is held from S1 until R2 has processed its
+The sizing parameter ``ENTRIES`` is the number of in-flight entries. The plan
+allowed 96 to 128, and the trial synthesis set it to 96 (see the trial
+synthesis section). An entry is held from S1 until R2 has processed its
 response. Its index is also the request store row and the slice entry of the
-coprocessor tag.
+coprocessor tag. S1 takes the lowest entry that was free at the start of its
+cycle, so an entry that R2 frees in cycle t can be taken again in cycle t+1.
 
 The key hash is the CRC-32 of the Ethernet frame check sequence (thesis on an
 Ethernet MAC IP soft core for SoC, section 2.2, the frame check sequence).
@@ -119,10 +126,10 @@ cycle    stage   work
 n        S0      captured at edge n in the register at the pins, or written into the input
                  buffer when S1 is stalled
 n+1      S1      CRC-32, key-table read address, compare of the hash with the overflow
-                 table and with the request in S2, free entry taken
+                 table and with the request in S2, free entry taken, store row written
 n+2      S2      key-table data, both tag compares with the live bits, write-in-flight
-                 bypass, decision; key-table or overflow write, store row write, next
-                 pointer write; reorder slot of the group taken; ready-queue push
+                 bypass, decision; key-table or overflow write, next pointer write;
+                 reorder slot of the group taken; ready-queue push
 n+3      S3      head of the ready queue drives the store read address, which the macro
                  takes at edge n+3
 n+4      S4      store data into the output register
@@ -133,7 +140,8 @@ In S2 a hit in a way or in the overflow table appends the request to its key's
 chain. The old tail's next pointer is written, the request becomes the new
 tail, and the request is parked. A miss with a free way allocates that way and
 makes the request ready. A miss with both ways live allocates an overflow
-entry instead. Only a miss that finds both ways and the overflow table full
+entry instead. A miss takes the lowest free way, and then the lowest free
+overflow entry. Only a miss that finds both ways and the overflow table full
 stalls S1 and S2, and they then read the same set again every cycle until a
 way or an overflow entry frees. S1 also stalls when no entry is free. While S1
 is stalled, new requests wait in the input buffer, and the cluster stops once
@@ -142,13 +150,21 @@ its eight credits are used.
 Key-order table and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each 64-bit row of the key table holds the two ways of one set, each a 32-bit
-entry of a 25-bit tag and a 7-bit chain tail. S2 writes one way at a time with
-the write mask. The live bit of each way is kept in flops, and a way whose live
-bit is clear is ignored, which makes the random contents of an unwritten row
-harmless. The overflow table is in flops and holds ``ENTRIES``/2 - 16 entries,
-32 at ``ENTRIES`` = 96 and 48 at 128. Each entry holds the full 32-bit hash, the
-chain tail and a valid bit. An overflowed key keeps its overflow entry until its
+Each 64-bit row of the key table holds the two ways of one set. S2 writes one
+way at a time with the write mask. The live bit of each way is kept in flops,
+and a way whose live bit is clear is ignored, which makes the random contents
+of an unwritten row harmless.
+
+============ ============= =====================================================
+bits         field         contents
+============ ============= =====================================================
+32w+31:32w+7 tag of way w  CRC bits 31:7 of the key
+32w+6:32w    tail of way w entry index of the last request of the chain
+============ ============= =====================================================
+
+The overflow table is in flops and holds ``ENTRIES``/2 - 16 entries, which is
+32 at ``ENTRIES`` = 96. Each entry holds the full 32-bit hash, the chain tail
+and a valid bit. An overflowed key keeps its overflow entry until its
 chain ends, even if a way of its set frees in the meantime.
 
 **Stall rate.** Take N live keys spread evenly over the 128 sets. The number of
@@ -216,24 +232,17 @@ which ``cpP_rsp_valid`` returns the response. Any cycle that a request waits at
 the crossbar for its port, or a response for its slice, adds to the life. At
 one request per cycle a slice holds L + 11 entries, and full rate holds for
 ``L <= ENTRIES - 11``. Beyond that a slice runs at ``ENTRIES / (L + 11)`` of
-full rate, for example 96/106 = 0.91 at ``ENTRIES`` = 96 and L = 95.
+full rate, for example 96/106 = 0.91 at L = 95.
 
-=================== ========================================
-``ENTRIES``         largest L at full rate, without queueing
-=================== ========================================
-96                  85 cycles
-128                 117 cycles
-=================== ========================================
+With ``ENTRIES`` = 96, full rate holds for coprocessor latencies up to 85
+cycles without crossbar queueing. This is the latency that the throughput
+workload must keep to.
 
-The chosen ``ENTRIES``, and so the stated latency, comes from the trial
-synthesis.
-
-At ``ENTRIES`` = 128 the reorder slots bind at the same point. A slot is taken
-in S2 (cycle n+2) and is free again once retirement has read it (cycle m+5 at
-the earliest), which is also L + 11 cycles. With the eight groups used evenly
-each group needs (L + 11)/8 of its 16 slots, and the slots allow L up to 117, as
-128 entries do. A group that gets more than its share fills its slots first and
-holds back only its own requests.
+The reorder slots do not bind before the entries. A slot is taken in S2
+(cycle n+2) and is free again once retirement has read it (cycle m+5 at the
+earliest), which is also L + 11 cycles. With the eight groups used evenly, each
+group needs (L + 11)/8 of its 16 slots, 12 at L = 85. A group that gets more
+than its share fills its slots first and holds back only its own requests.
 
 Ready queues and issue
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +261,33 @@ cannot reorder a key, because a dependent never shares its key with a request
 in the first queue.
 
 The slice sends an atomic (opcode bit 7 set) only with an atomic credit and
-any other request only with a request credit. The issue stage stalls while the
-request at the head of the queue has no credit of its kind.
+any other request only with a request credit. Opcode bit 7 of every store row
+is also kept in flops, so S3 knows the credit class of the head before the store
+read. S3 considers only the head of the chosen queue, and the issue stage
+stalls while that request has no credit of its kind. An atomic that waits for
+an atomic credit therefore holds back the ordinary requests of its slice behind
+it (see the known limitations below).
+
+A released dependent can leave on ``tl_req_valid`` 5 cycles after its
+predecessor's response was valid on ``tl_rsp_valid``, at the earliest. R2
+pushes it into the second queue 2 cycles after the response, and S3 and S4
+follow.
+
+**Late reorder slots.** A request that found its group without a free slot
+waits on its group's list. When retirement frees a slot, separate logic
+decides in the next cycle, from registered state, to grant it to the head of
+that group's wait list. The grant takes effect one cycle after the decision,
+and the waiter enters the second queue one cycle after that if its predecessor
+has already answered. One retirement per cycle leaves at most one group with
+both room and waiters, so one grant per cycle with a fixed priority is fair. A
+group is left out of the decision in the cycle in which its own grant takes
+effect, because its room and its wait list change at that edge.
+
+Each entry keeps a bit that says whether its successor holds a reorder slot.
+The bit is set when the successor is appended with a slot, or when a late grant
+gives it one. R2 pushes a released successor only when the bit is set, and
+otherwise only marks it released, so that the grant pushes it later. An entry
+is pushed exactly once either way.
 
 **Wait of a released dependent.** A dependent at the head of the second queue
 waits only while a new ready request reaches S3 in every cycle. Its wait ends
@@ -287,8 +321,9 @@ m+1       top          response allocator, output register toward the slice
 m+2       R0           ``tl_rsp_valid`` high, captured at the slice pins
 m+3       R1           set, way, group and slot of the entry read
 m+4       R2           reorder data written, slot marked done, entry freed; next pointer and
-                       next-valid read in this cycle; successor pushed into the second queue,
-                       or else the live bit or the overflow entry cleared
+                       next-valid read in this cycle; successor pushed into the second queue
+                       if it holds a slot, or else marked released; without a successor,
+                       the live bit or the overflow entry cleared
 m+5       retirement   reorder data read address, at the earliest
 m+6       retirement   data from the macro into the ``cl_rsp`` output register
 m+7       link         ``cl_rsp_valid`` high, at the earliest
@@ -327,16 +362,17 @@ bypass given. There are no others, and the pipeline model holds exactly these.
    * - S2 hits a chain whose tail is the entry that R2 frees in the same
        cycle.
      - S2 wins. The new request is made ready at once and becomes the tail, S2
-       writes no next pointer into the freed entry, and R2 leaves the live bit
-       or overflow entry set.
+       sets no next-valid bit in the freed entry, and R2 leaves the live bit
+       or overflow entry set. The freed entry's next pointer may be written,
+       but it is never read.
    * - A miss finds both ways live and the overflow table full.
      - S1 and S2 stall and read the set again every cycle until room frees.
    * - A request's group has no free reorder slot.
      - The request keeps its entry and store row and waits on its group's
        list. The pipeline does not stall.
-   * - S2 writes a store row while S3 reads one.
-     - No bypass is needed. S2 writes the row of an entry that is on no queue,
-       and S3 reads only rows of queued entries.
+   * - S1 writes a store row while S3 reads one.
+     - No bypass is needed. S1 writes the row of the entry that it has just
+       taken, which is on no queue, and S3 reads only rows of queued entries.
    * - R2 writes a reorder row while retirement reads one.
      - No bypass is needed. Retirement reads only slots that are already done,
        at the earliest one cycle after R2 wrote them.
@@ -356,7 +392,13 @@ returns 8 request credits and 2 atomic credits after reset, takes the port from
 
 The allocator ``crf_xbar_alloc`` makes one match per cycle between five
 sources (the four input stages and the atomic unit) and five destinations (the
-four ports and the atomic unit), round robin, from counts that it keeps itself.
+four ports and the atomic unit), from queue flags and coprocessor credit counts
+that it keeps itself. It computes the match for each cycle one cycle ahead,
+from the state that the queues and credits will have, and registers it, so the
+crossbar selects come straight from flops. The match has two phases. Each
+source first picks one of the destinations that it holds requests for, and
+each destination then picks one of the sources that picked it. Both picks are
+least-recently-served, and a source's pick moves on only when it was granted.
 Each port has an output stage ``crf_xbar_out`` with a five-input data
 multiplexer, the output register at the pin and the coprocessor's credits.
 A request captured by its input stage at edge n+5 is registered at the pin at
@@ -379,12 +421,19 @@ the top. A slice that has used its 16 indices holds back only its own atomics.
 Atomics travel on separate credits and cannot fill the buffer of ordinary
 requests.
 
+The unit issues at most one atomic every two cycles. When it is idle, an atomic
+that it takes from the allocator is on its ``issue_valid`` output 6 cycles
+later, and then goes through the allocator to its port.
+
 Response side
 ~~~~~~~~~~~~~
 
 Each port has a response stage ``crf_rsp_in`` with an 8-entry buffer
 organised as queues by destination slice. It returns the coprocessor's
-credits and sends release events to the atomic unit. The response allocator
+credits and sends release events to the atomic unit. A buffer entry is held
+until its response has gone to the slice and, for an atomic, until the atomic
+unit has accepted its release. The coprocessor's credits therefore also bound
+the release events. The response allocator
 ``crf_rsp_alloc`` makes one match per cycle between the four ports and the
 four slices and registers the response toward its slice.
 
@@ -395,6 +444,69 @@ Register slave and reset pipeline
 error bits, drives ``cfg_quiesce`` of each slice, and counts the events of the
 slices, ports and atomic unit. ``crf_reset`` holds the reset stages described
 under clock and reset.
+
+Model checking
+--------------
+
+The ordering protocol was model-checked in Murphi before the RTL of
+``crf_order_table``, ``crf_entry_pool`` and ``crf_atomic`` was written. The
+pipeline model follows one slice cycle by cycle with all of its tables, and the
+messages model follows the links between clusters, slices, the atomic unit and
+the coprocessors across a reset. All runs finish without an error, and every
+known bad variant fails. Their sizes, properties, results and what they leave
+out are in :doc:`model`. You run them with ``make model``.
+
+The models fixed the choices that the plan left open, and the RTL follows the
+same rules:
+
+#. S2 takes the whole row from the bypass register when S1 read the set that S2
+   wrote at the same edge.
+#. S2 reads the live bits in its own cycle, so a way that R2 frees in cycle t
+   can be allocated in cycle t+1.
+#. S1 compares the hash with the valid overflow entries and with S2, takes S2's
+   overflow index for the same key, and S2 qualifies the match with the current
+   valid bit.
+#. The lowest free way, overflow entry and slice entry are allocated.
+#. S2 wins against R2 on a chain whose tail R2 frees in the same cycle.
+#. R2 reads the next pointer in the cycle in which it acts, and pushes a
+   successor only if it holds a slot.
+#. S3 takes the first queue before the second, a push can be taken in the next
+   cycle, and S3 holds its entry while it lacks a credit.
+#. The second queue takes a release and a late slot in one cycle.
+#. S2 takes a slot only when its group's wait list is empty.
+#. Late slots are granted from registered state, one group per cycle, never at
+   retirement in the same cycle.
+#. Every entry is pushed exactly once.
+#. The atomic unit releases a successor when the response is accepted at the
+   top, into the queue of the successor's own port.
+#. An atomic taken in the cycle in which its address's tail is released wins,
+   as S2 does in the slice.
+#. An atomic waits at the head of its slice's atomic queue while the slice's
+   share of indices is used up, and nothing else waits with it.
+#. Every receiver returns its first credit in cycle 4 after reset or later.
+
+Each counterexample that a model found is a directed test of the top-level
+testbench, listed in :doc:`model`.
+
+Known limitations
+-----------------
+
+These weaknesses of the design are known and accepted. Neither loses order or
+data.
+
+* **Atomic at the head of a slice's queue.** S3 looks only at the head of the
+  chosen ready queue. An atomic there that waits for an atomic credit holds back
+  the ordinary requests of its own slice until the top returns an atomic
+  credit. That happens when the atomic unit takes an atomic from the slice's
+  2-entry atomic queue at the top, and while the slice's 16 atomic indices are
+  all in use it can take a coprocessor round trip. A cluster that streams
+  atomics to one address therefore slows its own ordinary requests. Other
+  slices are not affected.
+* **Wait of a released dependent.** The bound of ``ENTRIES`` cycles on the wait
+  of a released dependent holds only at the latency limit, when the entry life
+  is ``ENTRIES`` cycles or more. With a shorter entry life, a cluster that sends
+  new keys in the other seven groups in every cycle can hold a dependent back
+  for as long as it keeps doing so (see the ready queues above).
 
 Memories
 --------
@@ -498,8 +610,8 @@ Each of these starts and ends at a register. The figures are estimates.
 ========================================================== ========= ==========
 path                                                       cycle     estimate
 ========================================================== ========= ==========
-CRC-32 of the key and 48 overflow compares                 S1        500 ps
-128-entry next-pointer read and ready-queue push           R2        500 ps
+CRC-32 of the key and 32 overflow compares                 S1        500 ps
+96-entry next-pointer read and ready-queue push            R2        500 ps
 crossbar bus across the strip (up to 350 um) and port mux  n+6       450 ps
 ========================================================== ========= ==========
 
@@ -519,23 +631,24 @@ AHB-Lite ``ahb_*``, ``rst_n``    555 ps       526 ps
 ================================ ============ ===================
 
 The slice budgets follow from these. A slice stands directly above the pins of
-its cluster, about 2 um away, and at the cluster link it keeps most of what the
-top's budget leaves inside. Its budget is the 445 ps of the top plus about 25 ps
-for the port buffer and wire at the top, plus 50 ps (half the skew limit)
-because the slice registers may be clocked earlier than the mean of the top. All
-other slice ports are registered at both ends, with the slice register at the
-pin. The slice needs only clock to output and a few micrometres of wire there,
-keeps 300 ps, and leaves the rest to the top for its route into the strip or
-across to ``crf_regs``.
+its cluster, about 2 um away. At the cluster link its budget is the 445 ps of
+the top plus 45 ps for the top's port buffer and the short wire up to the slice
+edge. Every other slice port faces a register of the top at its other end, so
+the slice and the top each take about half of the cycle there. The scan ports
+take half of the 10 ns cycle in shift mode.
 
 ================================================ ======================= ==============
 slice ports                                      input and output delay  slice keeps
 ================================================ ======================= ==============
-``cl_req_*``, ``cl_rsp_*``                       520 ps                  561 ps
-``tl_req_*``, ``tl_atomic_credit``, ``tl_rsp_*`` 781 ps                  300 ps
-``cfg_quiesce``, ``evt_*``, ``rst_n``            781 ps                  300 ps
-``scan_*``                                       shift mode only
+``cl_req_*``, ``cl_rsp_*``                       490 ps                  591 ps
+``tl_req_*``, ``tl_atomic_credit``, ``tl_rsp_*`` 555 ps                  526 ps
+``cfg_quiesce``, ``evt_*``, ``rst_n``            555 ps                  526 ps
+``scan_in``, ``scan_out``                        555 ps, 5000 ps (shift) 526 ps
 ================================================ ======================= ==============
+
+All slice budgets count from the mean clock arrival at the slice's registers,
+with the same ``BUFx4`` driver and 5 fF load as at the top. The budgets of the
+slice are not locked, and its sign-off configuration holds them.
 
 Hold across the slice edge is repaired at the top, where the timing model of
 the slice gives the clock arrival of its registers. Write the slice timing
@@ -580,9 +693,9 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline comes from its cell estimate. Cells are taken at 0.20 um2
-each on average, including scan, clock and repair cells, and utilization counts
-the macros with the cells.
+The slice outline comes from its cell area. The plan took 21,000 cells at
+0.20 um2 each on average, including scan, clock and repair cells, and
+utilization counts the macros with the cells.
 
 ====================================================== ============
 item                                                   value
@@ -595,46 +708,56 @@ area of the outline                                    9,954 um2
 utilization of the outline                             53.5%
 ====================================================== ============
 
+The slice's own floorplan does not use this estimate, and only the provisional
+slice views for the top are still drawn from it. The floorplan stage counts the
+cell area of
+the synthesized netlist after the scan swap, adds 10% for the clock tree,
+buffering and repair, adds the macros, and sizes a 1.6:1 core for 54%
+utilization. At ``ENTRIES`` = 96 the floorplan stage counted 5,068 um2 of cells
+and set a core of 88.02 x 140.94 um in a die of 90.18 x 143.10 um. That outline
+is the goal for the slice from here on.
+
 Requests flow north and responses flow south. The cluster link is on the south
 short edge, the top link and ``clk`` on the north short edge, and scan,
-configuration, events and ``rst_n`` on the west long edge, in its northern
-quarter next to the top's crossbar strip. Signals use M1 to M6.
+configuration, events and ``rst_n`` on the west long edge above the west macro
+column, next to the top's crossbar strip. Signals use M1 to M6, with pins on M4
+(horizontal) and M5 (vertical).
 
-=============================================== ======== ===============================
-pins                                            count    edge
-=============================================== ======== ===============================
-``cl_rsp_*``                                    69       south, western half
-``cl_req_*``                                    130      south, eastern half
-``tl_rsp_*``                                    72       north, western half
-``clk``                                         1        north, middle
-``tl_req_*``, ``tl_atomic_credit``              138      north, eastern half
-scan, ``cfg_quiesce``, ``evt_*``, ``rst_n``     89       west, y about 92 to 124 um
-=============================================== ======== ===============================
+================================================= ======== ==================================
+pins                                              count    edge
+================================================= ======== ==================================
+``cl_req_*``, ``cl_rsp_*``                        199      south, between the macro columns
+``tl_req_*``, ``tl_atomic_credit``, ``tl_rsp_*``  210      north, between the macro columns
+``clk``                                           1        north, middle
+scan, ``cfg_quiesce``, ``evt_*``, ``rst_n``       89       west, above the west macro column
+================================================= ======== ==================================
 
-The macros stand against the long edges. Their pins all lie on one long edge,
-so the macros on the east edge are placed in R0 and those on the west edge are
-mirrored (MY), and all pin edges face the core. A channel of at least 3 um in
-front of each pin edge is kept for pin access and hold buffers. The macros'
-50 ps hold time, 55 ps with the derate, needs a few buffers on each input.
+The macros stand in two columns against the long edges. Their pins all lie on
+the west edge of the LEF, so the macros of the east column are placed in R0 and
+those of the west column are mirrored (MY), and every pin edge faces the core.
+The rows stop 3 um short of each macro, which leaves a channel for pin access
+and hold buffers. The macros' 50 ps hold time, 55 ps with the derate, needs a
+few buffers on each input.
 
-===================== ======== ================== ============ ============================
-macro                 edge     y (about)          orientation  next to
-===================== ======== ================== ============ ============================
-key table             east     6 to 40 um         R0           S0, S1 and S2 at the south
-reorder data          west     6 to 40 um         MY           retirement and ``cl_rsp``
-store, bits 63:0      west     48 to 82 um        MY           between S2 and S4
-store, bits 127:64    east     48 to 82 um        R0           between S2 and S4
-===================== ======== ================== ============ ============================
+===================== ======== ======================================== ============
+macro                 column   height                                   orientation
+===================== ======== ======================================== ============
+key table             west     south end, beside S0 to S2               MY
+reorder data          east     south end, beside retirement             R0
+store, bits 63:0      west     middle, between S2 and the issue stage   MY
+store, bits 127:64    east     middle, between S2 and the issue stage   R0
+===================== ======== ======================================== ============
 
-The output register and the issue logic sit at the north edge between the two
-halves of ``tl_req``. R0 to R2 start at the north edge below ``tl_rsp`` and
-write the reorder data macro at the south-west.
+The output register and the issue logic sit at the north edge beside
+``tl_req``. R0 to R2 start at the north edge beside ``tl_rsp`` and write the
+reorder data macro at the south-east.
 
 Top
 ~~~
 
-The top is about 450 x 180 um (2.5:1). Its outline follows from the row of
-slices and from the wiring of the crossbar, not from its cells.
+The top was planned at about 450 x 180 um (2.5:1) around slices of the
+estimated outline. Its outline follows from the row of slices and from the
+wiring of the crossbar, not from its cells.
 
 ========================================================= =========
 width                                                     um
@@ -657,21 +780,30 @@ north margin                                              2
 total                                                     180
 ========================================================= =========
 
-The slices stand in a row along the south edge in R0, 10 um apart (the limit is
-12 um). Slice N has its lower left corner at about x = 100 + 89 N um, directly
-above the pins of cluster N. Coprocessor port P is on the north edge above
-slice P, ``clk`` is at the middle of the north edge, and AHB-Lite, ``rst_n`` and
-scan are on the west edge in its southern half. Signals use M1 to M7, and M8 and
-M9 carry the supply mesh.
+The flow computes the outline from the slice's own outline by the same rules.
+The height is a 3.24 um band for the cluster port buffers below the slices, the
+slice with its 1.08 um halo, and the 50 um strip. The slice pitch is the slice
+width plus 10 um, rounded up to a 1.728 um grid, which leaves channels of 10
+to 11.7 um (the limit is 12 um). The width is 2.5 times the height, and what
+the row of slices leaves of it is the west area, which must be at least 80 um.
+With the slice outline of the first floorplan, these rules give a top of about
+494 x 198 um with a west area of about 103 um (an estimate until the top is
+placed with views of the placed slice).
+
+The slices stand in a row along the south edge in R0, each directly above the
+pins of its cluster. Coprocessor port P is on the north edge above slice P,
+``clk`` is at the middle of the north edge, and AHB-Lite, ``rst_n`` and scan
+are on the west edge. Signals use M1 to M7, and M8 and M9 carry the supply
+mesh.
 
 ===================== ======== ======================================
 pins                  count    edge
 ===================== ======== ======================================
-``cl0_`` to ``cl3_``  796      south, under slices 0 to 3
+``cl0_`` to ``cl3_``  796      south, each under the slice pin that it feeds
 ``cp0_`` to ``cp3_``  912      north, above slices 0 to 3
 ``clk``               1        north, middle
-AHB-Lite, ``rst_n``   87       west, southern half
-scan                  417      west, southern half
+AHB-Lite, ``rst_n``   87       west
+scan                  417      west
 ===================== ======== ======================================
 
 The slices route only up to M6, which leaves M7, a vertical layer, as the only
@@ -705,19 +837,17 @@ of 10 x 145 bits, four response buffers of 8 x 82 bits and the port registers),
 about 3,400 um2 as SDFHx1, a fifth of the strip. Global routing of the first
 placement sets the final height, and the width then follows to keep 2.5:1.
 
-The west area holds ``crf_regs`` and ``crf_reset`` next to their pins in the
-south-west, the scan fan-out beside the scan pins, and ``crf_atomic`` in the
-north-west next to the west end of the strip. The three 64x64 macros stand
-against the west edge in its northern half (y from about 88 to 178 um, 3 um
-apart), mirrored (MY) so that their pins face the atomic unit's logic to the
-east.
+The west area holds ``crf_regs``, ``crf_reset``, the scan fan-out and
+``crf_atomic``. The three 64x64 macros stand in a row on the south edge of the
+west area, next to slice 0 and under the west end of the strip, 6 um apart and
+in R0. Their pins lie on the west edge of the LEF, so each faces an open
+channel to its west. From east to west they are the atomic store high half,
+the low half and the address table.
 
-The cells of the top (about 17,000, of which about 12,000 are flops, both
-estimates) need about 5,000 um2. That is about 12% of the 41,000 um2 outside the
-slices, which leaves the top room for its buffers, repeaters and clock tree.
-
-These outlines are first estimates. The trial synthesis sets the cell area,
-and the outline that 54% then gives becomes a goal at RTL freeze.
+The top's own logic is more than twice the plan's 17,000 cells (see the trial
+synthesis). The floorplan stage of the flow fails when those cells, with 10%
+added for growth, take more than 70% of the area that the slices, their halos
+and the macros leave.
 
 Scan, clock gating and power
 ----------------------------
@@ -728,17 +858,21 @@ their level, and the flow stitches them by location after placement. In the RTL,
 ``scan_out`` is tied to 0 and ``scan_in`` is unused. All chains of both levels
 are brought out on the top's west edge.
 
-======= ========= ==================== ================= ===================
-level   chains    flops (estimate)     flops per chain   flops at 300 each
-======= ========= ==================== ================= ===================
-slice   40        8,400                210               12,000
-top     48        12,000               250               14,400
-======= ========= ==================== ================= ===================
+The plan counted about 28 chains in a slice and 42 at the top. The ports give
+the slice 40 chains and the top 56, because the trial synthesis found more
+flops than planned. The flow uses all of them and keeps the chains of a
+level equal in length to within one flop. With the flops of the trial synthesis
+the chains are as follows.
 
-The estimates need at least 28 chains in a slice and 40 at the top (about 42
-with some margin), and the ports give 40 and 48. The flow uses all ports and
-keeps the chains of a level equal in length. A slice can then grow to 12,000
-flops and the top to 14,400 before the limit is reached.
+======= ========= ====================== ================= ===================
+level   chains    flops (trial)          flops per chain   flops at 300 each
+======= ========= ====================== ================= ===================
+slice   40        7,089                  178 at most       12,000
+top     56        14,246                 255 at most       16,800
+======= ========= ====================== ================= ===================
+
+The top's chains leave room for about 2,500 more flops. The flow stops before
+it stitches a chain that is too long.
 
 Register banks with a common enable, such as the entries of the input and
 crossbar buffers and the rows of the overflow tables, are clock gated through
@@ -747,9 +881,10 @@ Single registers are not gated. In shift mode all gates are open and the
 shift clock reaches all flops.
 
 Static IR drop is limited to 3% on each rail, counted from the bumps to any
-cell. The M8 and M9 mesh of the top feeds the M6 straps of the slices, and the
-straps and rails inside a slice carry the current on to its cells. The two
-drops are in series and add, and the limit is shared out between the levels.
+cell. The M8 and M9 mesh of the top feeds the M6 straps of the slices through
+M7, and the straps and rails inside a slice carry the current on to its cells.
+The two drops are in series and add, and the limit is shared out between the
+levels.
 
 =========== ========== ============================================================
 level       IR drop    measured
@@ -777,12 +912,13 @@ top     ``crf_top``     ``signoff/crf_top.toml``    ``signoff/crf_top.limits.tom
 ======= =============== ========================== =================================
 
 The slice is tested where it stands, by the top's testbench through
-``dut.u_slice0``. The limits hold the cells to twice the estimates (42,000 per
-slice, 34,000 at the top), the IR drop to the shares above, the slices to M6
-and the top to M7. The top's workload run prints ``FIGURE requests_per_ns``,
-the requests accepted on all four cluster links per nanosecond over its
-measured window, and the limit is 3.6 or more. Because 3.6 is the peak itself,
-the window tolerates only a handful of lost cycles.
+``dut.u_slice0``. The limits plan the cells at twice the estimates (42,000 per
+slice, 34,000 at the top, see the trial synthesis), hold the IR drop to the
+shares above, and hold the slices to M6 and the top to M7. The top's workload
+run prints ``FIGURE requests_per_ns``, the requests accepted on all four cluster
+links per nanosecond over its measured window, and the limit is 3.6 or more.
+Because 3.6 is the peak itself, the window tolerates only a handful of lost
+cycles.
 
 The command does not measure everything. Scripts of the project cover the
 scan shift through all chains, a four-state simulation in which no control
@@ -794,33 +930,50 @@ of the nets longer than 20 um, and no endpoint that met its stage margin after
 placement or clock tree synthesis missing setup by more than 10 ps after
 extraction.
 
-The ordering protocol is model-checked in two Murphi models. The message model
-holds the clusters, the slice chains, the atomic unit, the coprocessors and the
-credits. The pipeline model holds S1 to S4 and R0 to R2 with their tables, and
-only the stalls and bypasses given above. Their sizes, properties and results
-are in :doc:`model`.
-
 Trial synthesis
 ---------------
 
-**The trial synthesis has not been run.** The cell counts, flop counts and
-areas above are estimates. When you run the trial synthesis, enter its figures
-in the table below. Then ``ENTRIES`` is chosen from 96 to 128, the latency limit
-becomes ``ENTRIES`` - 11 and the overflow table ``ENTRIES``/2 - 16 entries, and
-the outlines are recomputed at 54% utilization.
+The slice was synthesized with Yosys at both ends of the allowed range of
+``ENTRIES``, mapped to the ASAP7 RVT cells at the slow corner. The project
+flow's own synthesis, which maps for delay in LVT and RVT at the slow corner,
+was also run on the slice at ``ENTRIES`` = 128.
 
-====================================== ================= ==================
-figure                                 estimate          trial synthesis
-====================================== ================= ==================
-``ENTRIES``                            128               not yet run
-slice cells                            21,000            not yet run
-slice flops                            8,400             not yet run
-slice cell area                        4,200 um2         not yet run
-top cells, own                         17,000            not yet run
-top flops, own                         12,000            not yet run
-S2 path at SS                          715 ps            not yet run
-====================================== ================= ==================
+=================================================== =========== ======== ========
+synthesis of the slice                              ``ENTRIES`` cells    flops
+=================================================== =========== ======== ========
+Yosys, RVT, slow corner                             128         30,335   8,882
+Yosys, RVT, slow corner                             96          23,407   7,089
+project flow, LVT and RVT mapped for delay, SS      128         44,365   8,885
+plan                                                128         21,000   8,400
+=================================================== =========== ======== ========
 
-The top's estimate leaves only about 5,000 cells beside its 12,000 flops, which
-is few for the buffer reads and port multiplexers of the crossbar. The limit of
-34,000 cells leaves room if the count comes in higher.
+``ENTRIES`` is therefore set to 96, the value nearest the estimate of 21,000
+cells. Full rate then holds for coprocessor latencies up to 85 cycles, and the
+overflow table has 32 entries. At the same size, the flow's mapping for delay
+gives about 1.46 times the cells of the RVT trial.
+
+The top's own logic was synthesized with the slices as black boxes.
+
+=================================================== ============== ========
+synthesis of the top's own logic                    cells          flops
+=================================================== ============== ========
+all but the atomic unit                             25,326         10,707
+atomic unit ``crf_atomic``                          about 16,300   3,539
+total                                               about 41,600   14,246
+plan                                                17,000         12,000
+=================================================== ============== ========
+
+The plan's estimates were low. A slice at ``ENTRIES`` = 96 has 23,407 cells
+against the 21,000 estimated, and the top's own logic about 41,600 against
+17,000. The atomic unit alone is nearly as large as the whole top was thought
+to be. The RTL was neither padded nor cut to meet the estimates.
+
+The locked limits plan 42,000 cells for a slice and 34,000 for the top, and
+the sign-off size check allows a synthesized netlist of 1.5 times that, 63,000
+and 51,000 cells. Both levels are within it, and the slice also in the flow's
+mapping at ``ENTRIES`` = 128. Because the mapping for delay adds cells, the
+top's own netlist in the flow lies closer to its 51,000 than the trial
+suggests, so check it at every synthesis.
+
+The S2 path of 715 ps in the timing plan is an estimate still. The first
+figure from a placed slice will come from the placement reports of the flow.

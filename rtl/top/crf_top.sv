@@ -73,8 +73,8 @@ module crf_top (
   output logic         ahb_hresp,
   output logic [31:0]  ahb_hrdata,
   input  logic         scan_en,
-  input  logic [207:0] scan_in,
-  output logic [207:0] scan_out
+  input  logic [215:0] scan_in,
+  output logic [215:0] scan_out
 );
 
   // Reset pipeline
@@ -241,7 +241,7 @@ module crf_top (
   assign cl3_rsp_valid = cluster_rsp_valid[3] & link_enable;
 
   // Tie the top's own chains until they are stitched
-  assign scan_out[207:160] = '0;
+  assign scan_out[215:160] = '0;
 
   // Request input stages
   logic [31:0]       port_map;
@@ -461,6 +461,7 @@ module crf_top (
   crf_atomic u_atomic (
     .clk           (clk),
     .rst_n         (fabric_rst_n),
+    .scan_en       (scan_en),
     .take_valid    (take_valid),
     .take_slice    (take_slice),
     .take_entry    (take_entry),

@@ -1,0 +1,415 @@
+Implementation flow
+===================
+
+Cabourg-CRF is implemented with Yosys and OpenROAD, driven by make. Each stage
+is one Tcl script that reads the checkpoint of the stage before it and writes
+its own, so you can rerun any stage on its own. The slice is built first and
+the top second, and the top reads the slice as a hardened block. The flow now
+reaches a legalized placement at both levels. The technology set-up and the
+stage scripts are shared by both levels, and everything that belongs to one
+level (outline, macros, pins, grid, scan ports) is held in its settings and its
+floorplan and pin scripts. Another block can therefore run the flow unchanged
+with settings and constraints of its own.
+
+Running the flow
+----------------
+
+Run make from the root of the repository. The tools are the installed
+``yosys`` (with ``read_slang`` built in) and ``openroad``, and the ASAP7
+platform files are read where ``$FLOW_HOME/platforms/asap7`` puts them. Nothing
+of the kit is copied into the repository.
+
+======================== ==================================================================
+target                   what it builds
+======================== ==================================================================
+``tech``                 the technology set-up in ``build/tech``
+``slice-synth``          the slice netlist ``build/crf_slice/synth.v``
+``slice-floorplan``      the slice floorplan with its power grid, ``pdn.odb``
+``slice-global-place``   the globally placed slice, ``global_place.odb``
+``slice-place``          scan stitching, repair and detailed placement, ``placed.odb``, and
+                         a picture of the layout, ``placed.png``
+``slice-check``          the floorplan and scan check of the placed slice
+``top-views``            the slice's LEF and Liberty views for the top, in
+                         ``build/crf_top/views``
+``top-place``            top synthesis, floorplan, grid and placement, ``placed.odb``
+``model``                the Murphi models of the ordering protocol (see :doc:`model`)
+``test``                 the landing checks that CI runs
+======================== ==================================================================
+
+The top also has ``top-synth``, ``top-floorplan``, ``top-route-estimate``,
+which routes the placed top globally to measure the crossbar strip, and
+``top-image``. A stage runs again when its script, its settings, the
+constraints or the checkpoint before it change.
+
+Each stage writes its log to ``build/LEVEL/logs`` and prints a few summary
+lines when it ends. When it fails, make prints the end of the log. Every
+OpenROAD stage also writes ``NAME.odb`` and ``NAME.v``, and a report in
+``build/LEVEL/reports`` whose first line gives the worst and total negative
+slack at the slow corner with ideal clocks and the number of slew and
+capacitance violations. The paths and the design area follow.
+
+OpenROAD runs with 8 threads at the slice and 6 at the top. These counts are
+fixed in the stage set-up and the top's settings so that runs repeat.
+``make test`` passes ``THREADS`` (8 unless you set it) to the sign-off runs.
+
+Technology set-up
+-----------------
+
+``make tech`` generates the set-up from the installed kit. The generator
+``flow/tech/make_tech.tcl`` reads the Liberty files of the three corners and
+the LEFs, sorts the cells by the written cell list, and writes four files to
+``build/tech``:
+
+* ``tech.tcl``, the file lists and the cell sets that every stage reads,
+* ``layer_rc.tcl``, the layer resistance and capacitance,
+* ``stage_margins.tcl``, the setup and hold margin of each stage,
+* ``cell_report.txt``, the count of each class of cell.
+
+The set-up only removes or tightens. It never adds a cell, a layer or a value
+that the kit lacks. The generator stops with ``TECH FAIL`` when a Liberty file
+or LEF is missing, when a cell that the list names is absent from any flavour,
+when a pattern matches no cell, when a macro lacks a Liberty or LEF view, when
+the RC names a layer that the technology lacks, or when the stage margins are
+incomplete or grow from one stage to the next.
+
+Cell list
+~~~~~~~~~
+
+The cell list is ``flow/tech/cell_list.tcl``. It names the AO, INVBUF, OA,
+SIMPLE and SEQ groups of the LVT, RVT and SLVT flavours, which the generator
+reads at SS, TT and FF. With the two register files they hold 608 Liberty
+cells, which the generator sorts as follows.
+
+===================== ============================================================ =======
+class                 cells                                                        count
+===================== ============================================================ =======
+never used            flops without a scan twin of the same output (``DFFHQx4``,   190
+                      ``DFFLQx4``, ``DFFASRHQNx1``), and the small drives
+                      (``*xp*``, ``*x1p*``) that the platform keeps out to ease
+                      routing, in every flavour
+hold repair only      ``HB1xp67`` to ``HB4xp67`` in LVT and RVT                    8
+setup repair only     every other SLVT cell                                        136
+kept out of           ``SDF*``, ``ICG*``, ``DHL*`` and ``DLL*`` in LVT and RVT,    48
+synthesis             because the scan swap, the clock-gate wrapper or later
+                      stages place them
+free                  the rest of LVT and RVT, the 48 above among them             272
+===================== ============================================================ =======
+
+The delay cells ``HB*`` are exempt from the small-drive patterns, so that hold
+repair can use them and nothing else does. SLVT is allowed only while setup is
+repaired, and every repair step counts the SLVT cells afterwards and stops the
+flow when they pass 35% of the cells.
+
+The clock tree will be built from ``BUFx4``, ``BUFx8`` and ``BUFx12`` and from
+``INVx4`` and ``INVx8``, all in LVT, with ``BUFx12`` at the root. The generator
+checks that none of them falls into a class that bars its use. Flops map to
+``DFFHQNx1`` to ``x3`` and ``DFFLQNx1`` to ``x3``, whose scan twins are
+``SDFHx1`` to ``x3`` and ``SDFLx1`` to ``x3``. Tie cells are ``TIEHIx1`` and
+``TIELOx1`` in LVT. Taps and end caps are ``TAPCELL``, and the fillers and
+decaps are the RVT ones.
+
+Layer RC
+~~~~~~~~
+
+``layer_rc.tcl`` is the platform's table followed by the project's
+``flow/tech/layer_rc.tcl``. The platform's values for M1 to M7 and the vias
+come from its own correlation on other designs. The project adds M8 and M9,
+which the platform leaves without resistance, so that power grid analysis can
+run. It also estimates clock wires on M5, where the trees will be routed,
+instead of at the platform's average clock wire of 51 ohm/um.
+
+============ ===================== ===================== =========================================
+layer        resistance (ohm/um)   capacitance (fF/um)   source
+============ ===================== ===================== =========================================
+M1           70.4                  about 0               platform table, capacitance set near zero
+M2 to M7     11.9 to 46.2          0.147 to 0.189        platform table
+M8           8.4                   0.147                 extraction rules' resistance, M7's capacitance
+M9           8.9                   0.147                 extraction rules' resistance, M7's capacitance
+clock wires  19.3                  0.172                 M5 of the platform table
+============ ===================== ===================== =========================================
+
+The table correlated against OpenRCX on this block's routed database does not
+exist yet. It will replace the project's part of the file once both levels are
+routed, and the correlation results of the specification are measured on it.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage repairs setup to a margin that covers what the stage cannot see yet.
+The margins shrink as the wire estimates firm up, and the last one is zero.
+
+============== ============ =========== ===================================================
+stage          setup (ps)   hold (ps)   what the margin covers
+============== ============ =========== ===================================================
+synthesis      411                      ABC sees no wires, placement or derate, so it maps
+                                        against 700 ps of the 1111 ps cycle
+place          80                       wires estimated from placement, the tree to come
+cts            50           15          wires estimated from placement
+global_route   30           10          the difference between guides and routed wires
+route          0            6           the block's hold seen flat at the top, 4 to 6 ps
+                                        worse than alone
+============== ============ =========== ===================================================
+
+Synthesis and placement use their margins now. The others are set for the
+stages that are not built yet.
+
+Synthesis
+---------
+
+Synthesis reads the source list of ``designs/LEVEL.json``, elaborates with
+``read_slang`` (``SYNTHESIS`` defined, assertions ignored) and keeps the
+register files as black boxes. Initial values are dropped, because no kit flop
+holds one and the reset sets every control register. The design is flattened
+and synthesized generically without the built-in ABC pass, and the register
+names are kept on the flops. Flops are then mapped to the LVT flops that have a
+scan twin. Logic is mapped by ABC for delay at the slow corner, in LVT and RVT
+only, against the synthesis margin, with a ``BUFx2`` driving each input and
+about four gate inputs (3.9 fF) on each output. The ABC script is ``strash``,
+``dch``, ``map``, ``topo`` and the timing-driven ``buffer``, ``upsize`` and
+``dnsize``. Constants are tied to one tie cell of each kind, which the
+floorplan stage later splits and spreads. The netlist must be fully mapped, or
+the stage fails.
+
+The top reads each slice as its ports alone, written from ``crf_slice.sv``, so
+its netlist depends neither on the slice's inner modules nor on ``ENTRIES``.
+Its cell report counts the top's own cells only.
+
+The floorplan stage removes the buffers that ABC inserted before it counts the
+cell area, because placement and repair buffer for the real wires.
+
+Floorplan
+---------
+
+The outline, macros and pins of both levels follow the data flow, and the
+reasons are given in the floorplan section of :doc:`spec`. This section gives
+what the scripts do.
+
+Slice
+~~~~~
+
+The floorplan stage swaps in the scan flops first (see scan below), and then
+sizes the core from the cell area of that netlist.
+
+=========================== ======================================================
+setting                     value
+=========================== ======================================================
+utilization                 54%, macros counted with the cells
+growth of the cell area     10%, for the tree, buffering and repair
+aspect ratio                1.6, height to width
+core margin                 1.08 um on every side
+rows and sites              0.270 um and 0.054 um, the core snapped to both
+routing layers              signals M2 to M6, clocks M4 to M6
+pin layers                  M4 for horizontal edges, M5 for vertical edges
+=========================== ======================================================
+
+The four register files are found by their place in the RTL hierarchy, and the
+stage stops unless it finds exactly one for each role. They are placed ``FIRM``
+in two columns against the long edges, the key table and the reorder data at
+the south end and the two store halves centred between the south macros and
+the issue stage, at least one channel clear of the south pair. The west column
+is mirrored (MY), so that every pin edge faces the core.
+
+Taps and end caps are placed every 25 um (the rule is 30 um), and the rows stop
+3 um short of a macro in x and 1.08 um in y, which keeps the pin channels free
+of cells. Tie cells are spread at least 5 um apart. Every input and output gets
+a ``BUFx4`` port buffer. ``scan_en`` gets its buffer by a separate command,
+because ``buffer_ports`` skips an input under case analysis.
+
+The pins are placed by region. The cluster link goes on the south edge and the
+top link on the north edge, both between the macro columns, and scan, reset,
+configuration and events go on the west edge above the west macro column.
+``clk`` is fixed at the middle of the north edge. Global placement places the
+pins again against the placed cells, within the same regions.
+
+Top
+~~~
+
+The top's outline is computed from the slice's LEF, not from the top's cells.
+
+=========================== ======================================================
+setting                     value
+=========================== ======================================================
+aspect ratio                2.5, width to height
+port buffer band            3.24 um below the slices
+crossbar strip              50 um above the slices
+gap between slices          10 um, the pitch rounded up to 1.728 um
+west area                   what the width leaves, 80 um at least
+cells over the free area    70% at most, with 10% growth
+slice halo                  1.08 um, a hard blockage
+routing layers              signals M2 to M7, clocks M4 to M7
+=========================== ======================================================
+
+The slices are placed ``FIRM`` in R0 in a row along the south edge. The three
+64x64 register files of the atomic unit are found by hierarchy and stand in a
+row at the south of the west area, next to slice 0, 6 um apart, each with its
+pins toward an open channel on its west side. Each cluster pin is placed
+directly under the slice pin that it feeds. Coprocessor port P goes on the north
+edge above slice P, ``clk`` at the middle of the north edge, and AHB-Lite,
+``rst_n`` and scan on the west edge. The stage checks that every port that
+reaches logic has a port buffer.
+
+Power grid
+----------
+
+Both levels join every ``VDD`` and ``VSS`` pin, build the grid with
+``pdngen``, and check that every supply pin is on a grid that holds together.
+
+===== ============================ ============ ========== ============ =============
+level layer                        width (um)   pitch (um) offset (um)  use
+===== ============================ ============ ========== ============ =============
+both  M1, M2                       0.018        0.54       0            cell rails
+both  M5                           0.12         5.4        0.300        straps
+both  M6                           0.288        5.4        0.513        straps
+top   M7                           0.544        10.8       2.0          straps
+top   M8                           1.6          21.6       4.0          mesh
+top   M9                           1.6          21.6       4.0          mesh
+===== ============================ ============ ========== ============ =============
+
+The slice's grid ends in block pins on M6, and the top's in block pins on M9.
+At the top, a macro grid joins each slice's M6 pins to the M7 straps that cross
+it. The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the
+default via arrays break the rule deck's spacing there, and the vias between M8
+and M9 a cut pitch of 0.114 um. The register files' M4 supply bars are joined
+to the M5 straps above them by a macro grid at both levels.
+
+Static IR drop has not been analysed yet. The limits are 1% inside a slice and
+2% at the top.
+
+Placement
+---------
+
+Global placement runs twice. The first pass places the cells without the pins
+at the level's target density (0.62 in a slice, 0.60 at the top), the pins are
+then placed against the cells, and the second pass is timing-driven and
+routability-driven. The stage then checks the constraints, the macros and the
+supplies, and writes ``global_place.odb``, which CI hands to
+``signoff run --early``.
+
+Scan stitching follows (see below). The repair stage fixes slew, capacitance and
+fanout, and then repairs setup to the placement margin with SLVT allowed. In the
+slice, the case analysis on ``scan_en`` is lifted while slew and capacitance are
+repaired, because the resizer leaves a net under case analysis unbuffered.
+Detailed placement legalizes, optimizes the cell mirroring and checks the
+placement. In the slice it also repairs setup again where legalization cost
+slack, and legalizes the changes. It reports the utilization as sign-off counts
+it (cells, taps and macros over the core) and, at the top, also over the area
+beside the slices.
+
+Until the clock tree exists, every figure in these reports is at the slow
+corner with ideal clocks, in functional mode.
+
+Scan
+----
+
+The floorplan stage replaces every plain flop by its scan twin under the same
+name, before the cell area is counted. The scan enable goes to the buffered
+``scan_en``. Until the chains are stitched, each flop's scan input takes its own
+output, so that no timing check is left without an arrival. The stage stops if
+any flop is left without a twin.
+
+Chains are stitched by location after global placement. The flops are sorted
+along a serpentine of horizontal bands, one band for every two chains, and cut
+into chains whose lengths differ by one flop at most. Each chain starts at a
+``BUFx4`` beside its ``scan_in`` pin and ends at a ``BUFx4`` beside its
+``scan_out`` pin, and tie cells left without a load are removed. The stage
+stops before it stitches a chain longer than 300 flops.
+
+======= ========= ============== ==========================================
+level   chains    scan ports     flops per chain, trial synthesis
+======= ========= ============== ==========================================
+slice   40        0 to 39        178 at most (7,089 flops)
+                  of the slice
+top     56        160 to 215     255 at most (14,246 flops)
+======= ========= ============== ==========================================
+
+The top stitches only its own flops. The slices' chains run from the top's
+ports straight to the slices. The order of every chain, from ``scan_in`` to
+``scan_out``, is written to ``build/LEVEL/scan_chains.txt``, and a one-line
+summary of each chain to ``reports/scan_chains.txt``. Each ``SDFH`` passes on
+its inverted state, which the pattern generator must know (see
+:doc:`integration`).
+
+Slice views for the top
+-----------------------
+
+``make top-views`` writes the slice's LEF and its Liberty views at the slow,
+typical and fast corners. Once ``build/crf_slice/placed.odb`` exists, they come
+from that database. Each corner is written in a session of its own, because
+with several corners loaded every view gets the slow corner's clock to output.
+The constraints are read without the driving cell on ``clk``, which the timing
+model would otherwise count into every arc. Until the slice has its own tree,
+its budgeted insertion delay of 220 ps is charged as clock latency.
+
+Before the slice is placed, the views are provisional. The slice's floorplan
+and pin scripts are run on an empty netlist of its ports, at the outline of the
+21,000-cell estimate, and the Liberty view holds the slice's port budgets. Make
+chooses between the two when it starts, so run ``make top-views`` again after
+the first slice placement.
+
+Checks built into the flow
+--------------------------
+
+A check that cannot run fails the stage.
+
+============================================ ================================= ===========================
+check                                        stage                             fails when
+============================================ ================================= ===========================
+kit files, cells, layers and margins         ``tech``                          anything named is missing
+every SDC query matches an object            floorplan, global placement       a query matches nothing
+every endpoint is constrained                global placement                  ``check_setup`` reports
+macros are legal                             global and detailed placement     a macro is outside the
+                                                                               core, off the grid, in a
+                                                                               bad orientation, or on
+                                                                               another
+supplies are connected                       grid, global and detailed         a supply pin is open or
+                                             placement                         the grid is broken
+every flop has a scan twin                   floorplan                         a flop is left plain
+chain length                                 scan stitching                    a chain passes 300 flops
+SLVT share                                   every setup repair                SLVT passes 35%
+every top port has a buffer                  top floorplan                     a port reaches logic
+                                                                               unbuffered
+top cell area                                top floorplan                     cells pass 70% of the
+                                                                               free area
+============================================ ================================= ===========================
+
+``make slice-check`` runs ``tests/floorplan_check.tcl`` on the placed slice. It
+holds the settings and the database to the floorplan and scan targets: the
+utilization within 6 points of 54% and the aspect ratio within 0.1 of 1.6, the
+side of every pin and no pin above M6, every macro pin edge facing the core
+with no cell within 3 um of it, 3 um between macros, no routing above M6, and
+40 chains of at most 300 flops, each traced from its ``scan_in`` through its
+flops to its ``scan_out``. ``tests/cases/wrong_pin_edge.tcl`` moves a pin to
+the wrong edge, and the check must fail on it.
+
+``make test`` runs every landing check, also after one has failed, and fails
+if any failed. The checks are the function checks of both levels with
+``signoff``, the slice flow through detailed placement, ``slice-check``,
+``signoff run --early`` on the slice's ``global_place.odb``, top synthesis, and
+``signoff run --early`` on the top's netlist.
+
+What is not built yet
+---------------------
+
+The flow ends at detailed placement. The following stages and results do not
+exist yet, and no figure in the documents rests on them.
+
+* Clock tree synthesis, and with it propagated clocks, insertion delay and
+  skew, and hold repair at the fast corner.
+* Global and detailed routing. Only the top's global route estimate of the
+  crossbar strip exists (``make top-route-estimate``).
+* Extraction, the RC table correlated against OpenRCX on the routed database,
+  and the two correlation results of the specification.
+* Timing in shift mode. Repair works in functional mode at the slow corner.
+* Static IR drop analysis.
+* The hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC, and
+  ``make signoff``.
+
+Using the flow for another block
+--------------------------------
+
+Keep ``flow/tech`` and the stage scripts as they are. Write the level settings
+(outline, macros by hierarchy pattern, routing layers, grid, placement
+density, scan ports), a macro placement script and a pin script for each level
+from the block's data flow, the constraints by mode, and ``designs/LEVEL.json``.
+Add the level's targets to a file in ``mk/``. Then run the stages in the order
+of the table above and read each stage's summary before you go on.
