@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run of the flow or of a trial. Slack is setup slack at SS
+(0.63 V, 100 C) with 5% derate and 30 ps of uncertainty; before the clock tree
+it is taken with ideal clocks. Figures that rest on the register files'
+typical-only Liberty are estimates. The commit is the one whose files the run
+read.
+
+===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
+run   commit    level        stage      WNS (ps)     TNS (ps)   hold (ps)  overflow DRC      area (um2) note
+===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
+r01   04ddabb   slice        synthesis  not timed    not timed  not run    not run  not run  5,117      trial, ENTRIES = 128, Yosys RVT SS
+r01   04ddabb   slice        synthesis  not timed    not timed  not run    not run  not run  4,066      trial, ENTRIES = 96, Yosys RVT SS
+r02   59a2819   slice        placement  +83.6        0          not run    not run  not run  7,083      ENTRIES = 128, 97.3 x 155.5 um core
+r03   9e065e4   slice        placement  +81.8        0          not run    not run  not run  6,192      ENTRIES = 96, 88.0 x 140.9 um core
+r04   59a2819   top          placement  -61.1        -5,399     not run    not run  not run  8,014      stand-in slice views and atomic table
+===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
+
+Area is the synthesized standard-cell area plus the macros of that level
+(``not run`` where a stage has not been reached). Records of the runs that
+decided something:
+
+* :doc:`r01_trial_synthesis`
+* :doc:`r03_slice_placement`
+* :doc:`r04_top_placement`
