@@ -25,8 +25,12 @@ E(k-1).
   phase is in cycle 1 is answered.
 * The rest of the fabric leaves reset at E3: its first state change happens at
   that edge, and its outputs can change from cycle 4 on.
-* While ``rst_n`` is low, and in cycles 1 to 3, the fabric drives no valid and
-  returns no credit, so none of its ports accepts a transfer.
+* From the cycle after the first edge that samples ``rst_n`` low, through
+  cycle 3 after reset, the fabric drives no valid and returns no credit, so none
+  of its ports accepts a transfer. In the cycle in which ``rst_n`` first falls,
+  before any edge has sampled it, the fabric's registered outputs still show
+  the values of the cycle before. A transfer or credit in that cycle is dropped
+  on both sides, because both sides sample ``rst_n`` low at the same edge.
 * Every receiver, the fabric and its neighbours alike, returns its first credit
   in cycle 4 or later, and every sender's credit counter counts from cycle 4 on.
   The fabric's own receivers return their first credit in cycle 4 exactly.
