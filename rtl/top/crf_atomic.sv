@@ -2,6 +2,7 @@
 module crf_atomic (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         take_valid,
   input  logic [1:0]   take_slice,
   input  logic [6:0]   take_entry,
@@ -38,6 +39,8 @@ module crf_atomic (
   logic         head_ready;
   logic         head_advance;
   logic         head_free;
+  logic         head_clock;
+  logic         spare_clock;
 
   // Index pool
   logic [63:0]       index_free;
@@ -90,13 +93,20 @@ module crf_atomic (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && spare_valid) begin
+  crf_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (spare_valid) begin
       head_slice <= spare_slice;
       head_entry <= spare_entry;
       head_port  <= spare_port;
       head_data  <= spare_data;
-    end else if (head_free) begin
+    end else begin
       head_slice <= take_slice;
       head_entry <= take_entry;
       head_port  <= take_port;
@@ -104,13 +114,18 @@ module crf_atomic (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_valid && (spare_valid || !head_free)) begin
-      spare_slice <= take_slice;
-      spare_entry <= take_entry;
-      spare_port  <= take_port;
-      spare_data  <= take_data;
-    end
+  crf_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (take_valid && (spare_valid || !head_free)),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_slice <= take_slice;
+    spare_entry <= take_entry;
+    spare_port  <= take_port;
+    spare_data  <= take_data;
   end
 
   // Offer a take only if the buffer can hold it while the head stays stalled.
@@ -229,6 +244,7 @@ module crf_atomic (
   crf_atomic_order u_order (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .intake_valid   (head_valid),
     .intake_address (head_data[63:32]),
     .intake_index   (head_index),
@@ -249,6 +265,7 @@ module crf_atomic (
   crf_atomic_ready u_ready (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .new_push       (new_push),
     .new_port       (new_port),
     .new_index      (new_index),
@@ -268,6 +285,7 @@ module crf_atomic (
   crf_atomic_issue u_issue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .store_write   (head_valid),
     .store_index   (head_index),
     .store_entry   (head_entry),

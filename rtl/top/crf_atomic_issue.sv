@@ -2,6 +2,7 @@
 module crf_atomic_issue (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            store_write,
   input  logic [5:0]      store_index,
   input  logic [6:0]      store_entry,
@@ -37,16 +38,30 @@ module crf_atomic_issue (
   logic [5:0]       select_index;
   logic             issue_load;
   logic             stage_valid;
+  logic             stage_clock;
+  logic             issue_clock;
   logic [5:0]       stage_index;
   logic [1:0]       stage_port;
   logic [63:0]      data_low;
   logic [63:0]      data_high;
 
   // Keep the slice entry of every index
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      entry[store_index] <= store_entry;
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic       entry_clock;
+    logic [6:0] entry_row;
+
+    crf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_write && store_index == 6'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_row <= store_entry;
     end
+
+    assign entry[i] = entry_row;
   end
 
   // Leave out a picked queue that its pop may empty
@@ -149,11 +164,16 @@ module crf_atomic_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      stage_index <= select_index;
-      stage_port  <= pick_queue[1:0];
-    end
+  crf_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_index <= select_index;
+    stage_port  <= pick_queue[1:0];
   end
 
   // Issue register
@@ -165,12 +185,17 @@ module crf_atomic_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_load && stage_valid) begin
-      issue_port <= stage_port;
-      issue_tag  <= {1'b1, stage_index, stage_index[5:4], entry[stage_index]};
-      issue_data <= {data_high, data_low};
-    end
+  crf_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load && stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_port <= stage_port;
+    issue_tag  <= {1'b1, stage_index, stage_index[5:4], entry[stage_index]};
+    issue_data <= {data_high, data_low};
   end
 
   assign granted       = issue_valid && issue_grant;

@@ -2,6 +2,7 @@
 module crf_atomic_order (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        intake_valid,
   input  logic [31:0] intake_address,
   input  logic [5:0]  intake_index,
@@ -115,6 +116,8 @@ module crf_atomic_order (
   end
 
   // Check stage registers
+  logic check_clock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -123,15 +126,20 @@ module crf_atomic_order (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (intake_advance) begin
-      check_hash           <= intake_hash;
-      check_index          <= intake_index;
-      check_port           <= intake_port;
-      check_follows        <= intake_follows;
-      check_bypass         <= intake_bypass;
-      check_overflow_match <= intake_overflow_match;
-    end
+  crf_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (intake_advance),
+    .test_enable (scan_en),
+    .gated_clk   (check_clock)
+  );
+
+  always_ff @(posedge check_clock) begin
+    check_hash           <= intake_hash;
+    check_index          <= intake_index;
+    check_port           <= intake_port;
+    check_follows        <= intake_follows;
+    check_bypass         <= intake_bypass;
+    check_overflow_match <= intake_overflow_match;
   end
 
   // Table macro, way 0 in the low half and way 1 in the high half.
@@ -241,6 +249,9 @@ module crf_atomic_order (
   end
 
   // Keep the decided row and place for the atomic that follows
+  logic last_clock;
+  logic link_clock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
@@ -251,16 +262,29 @@ module crf_atomic_order (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      last_index <= check_index;
-      last_port  <= check_port;
-      last_place <= place;
-      bypass_row <= row_after;
-    end
-    if (append) begin
-      link_tail <= tail;
-    end
+  crf_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .gated_clk   (last_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
+    last_index <= check_index;
+    last_port  <= check_port;
+    last_place <= place;
+    bypass_row <= row_after;
+  end
+
+  crf_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (append),
+    .test_enable (scan_en),
+    .gated_clk   (link_clock)
+  );
+
+  always_ff @(posedge link_clock) begin
+    link_tail <= tail;
   end
 
   // Push ready atomics
@@ -309,13 +333,40 @@ module crf_atomic_order (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide && !hit && place[7]) begin
-      overflow_hash[place[3:0]] <= check_hash;
+  // Write the hash into the lowest free overflow entry in every cycle with an
+  // atomic in the check stage. The entry stays invalid unless the atomic takes it,
+  // so its hash is never compared, and the gate enable stays off the decide path.
+  // The free entry number reads 0 when the table is full, so the valid bit is checked too.
+  for (genvar k = 0; k < 16; k++) begin : g_overflow
+    logic        hash_clock;
+    logic        tail_clock;
+    logic [31:0] hash_row;
+    logic [5:0]  tail_row;
+
+    crf_clock_gate u_hash_gate (
+      .clk         (clk),
+      .enable      (check_valid && !overflow_valid[k] && overflow_free_entry == 4'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (hash_clock)
+    );
+
+    always_ff @(posedge hash_clock) begin
+      hash_row <= check_hash;
     end
-    if (decide && place[7]) begin
-      overflow_tail[place[3:0]] <= check_index;
+
+    crf_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (decide && place[7] && place[3:0] == 4'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clock)
+    );
+
+    always_ff @(posedge tail_clock) begin
+      tail_row <= check_index;
     end
+
+    assign overflow_hash[k] = hash_row;
+    assign overflow_tail[k] = tail_row;
   end
 
   // Link the chain one cycle after the append, and unlink a released index
@@ -332,19 +383,41 @@ module crf_atomic_order (
     end
   end
 
-  // Keep the successor's port beside its index, so a release needs one lookup
-  always_ff @(posedge clk) begin
-    if (link_valid) begin
-      next[link_tail]      <= last_index;
-      next_port[link_tail] <= last_port;
-    end
-  end
+  // Keep the successor's port beside its index, so a release needs one lookup.
+  // Record each index's place a cycle late, because nothing reads it before the index is issued.
+  for (genvar i = 0; i < 64; i++) begin : g_index
+    logic                  next_clock;
+    logic                  place_clock;
+    logic [5:0]            next_row;
+    logic [1:0]            next_port_row;
+    logic [PLACE_BITS-1:0] place_row;
 
-  // Record each index's place a cycle late, because nothing reads it before the index is issued
-  always_ff @(posedge clk) begin
-    if (last_valid) begin
-      index_place[last_index] <= last_place;
+    crf_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (link_valid && link_tail == 6'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (next_clock)
+    );
+
+    always_ff @(posedge next_clock) begin
+      next_row      <= last_index;
+      next_port_row <= last_port;
     end
+
+    crf_clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (last_valid && last_index == 6'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (place_clock)
+    );
+
+    always_ff @(posedge place_clock) begin
+      place_row <= last_place;
+    end
+
+    assign next[i]        = next_row;
+    assign next_port[i]   = next_port_row;
+    assign index_place[i] = place_row;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module crf_atomic_ready (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            new_push,
   input  logic [1:0]      new_port,
   input  logic [5:0]      new_index,
@@ -87,14 +88,27 @@ module crf_atomic_ready (
   assign released_append = released_push && queue_valid[{1'b1, released_port}];
   assign released_tail   = queue_tail[{1'b1, released_port}];
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 64; r++) begin
-      if (new_append && new_tail == 6'(r)) begin
-        link[r] <= new_index;
-      end else if (released_append && released_tail == 6'(r)) begin
-        link[r] <= released_index;
-      end
+  for (genvar r = 0; r < 64; r++) begin : g_link
+    logic       new_write;
+    logic       released_write;
+    logic       link_clock;
+    logic [5:0] link_row;
+
+    assign new_write      = new_append && new_tail == 6'(r);
+    assign released_write = released_append && released_tail == 6'(r);
+
+    crf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (new_write || released_write),
+      .test_enable (scan_en),
+      .gated_clk   (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      link_row <= new_write ? new_index : released_index;
     end
+
+    assign link[r] = link_row;
   end
 
 endmodule
