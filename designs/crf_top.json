@@ -10,11 +10,13 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=key_table",
+                 "+test=entry_life", "+test=release", "+test=group", "+test=atomic", "+test=reset",
+                 "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/crf_reference.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "crf_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/crf_top/config.tcl", "sdc": ["constraints/crf_top/func.sdc"]},
   "goal": {"figure": "bench_requests_per_ns", "claimed": null},
