@@ -14,7 +14,10 @@ All ports belong to the one clock ``clk`` (1111 ps in functional mode, 10 ns in
 scan shift mode). Every input is sampled and every output is driven on the
 rising edge. There is no other clock and no crossing.
 
-``rst_n`` is active low and synchronous. The cluster link logic of the engine
+``rst_n`` is active low and synchronous, and must stay low for at least three
+cycles (three edges must sample it low). The fabric's reset pipeline delays
+both edges of the reset by up to three cycles, and a shorter pulse would leave
+the fabric's outputs driven in cycles 1 and 2 after reset. The cluster link logic of the engine
 clusters and the coprocessors' port logic are reset by the same ``rst_n`` in the
 same cycles, so the fabric and its neighbours form one reset domain. Count the
 cycles after reset as follows. Edge E0 is the first rising edge of ``clk`` at
