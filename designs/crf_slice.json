@@ -6,12 +6,14 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "crf_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": ["rtl/models/fakeregfile_64x64.sv", "rtl/top/*.sv", "tb/*.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=key_table",
+                 "+test=entry_life", "+test=release", "+test=group", "+test=atomic", "+test=reset",
+                 "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/crf_reference.sv",

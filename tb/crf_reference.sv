@@ -1,0 +1,1047 @@
+// Fabric reference model and scoreboard
+module crf_reference #(
+  parameter int ENTRIES = 96,
+  parameter int GROUP_SLOTS = 16,
+  parameter int OVERFLOW_ENTRIES = ENTRIES / 2 - 16
+) (
+  input logic                clk,
+  input logic                rst_n,
+  input longint              cycle,
+  input int                  reset_cycle,
+
+  input logic [3:0]          cl_req_valid,
+  input logic [3:0][127:0]   cl_req_data,
+  input logic [3:0]          cl_rsp_valid,
+  input logic [3:0][2:0]     cl_rsp_group,
+  input logic [3:0][63:0]    cl_rsp_data,
+
+  input logic [3:0]          cp_req_valid,
+  input logic [3:0][15:0]    cp_req_tag,
+  input logic [3:0][127:0]   cp_req_data,
+  input logic [3:0]          cp_req_credit,
+  input logic [3:0]          cp_rsp_valid,
+  input logic [3:0][15:0]    cp_rsp_tag,
+  input logic [3:0][63:0]    cp_rsp_data,
+
+  input logic                ahb_hsel,
+  input logic [11:0]         ahb_haddr,
+  input logic [1:0]          ahb_htrans,
+  input logic                ahb_hwrite,
+  input logic [2:0]          ahb_hsize,
+  input logic [31:0]         ahb_hwdata,
+  input logic                ahb_hready,
+  input logic                ahb_hreadyout,
+  input logic                ahb_hresp,
+  input logic [31:0]         ahb_hrdata
+);
+
+  localparam int CAPACITY = 1 << 16;
+  localparam int ERROR_LIMIT = 20;
+
+  // Register offsets
+  localparam logic [11:0] ID_OFFSET = 12'h000;
+  localparam logic [11:0] CONTROL_OFFSET = 12'h004;
+  localparam logic [11:0] STATUS_OFFSET = 12'h008;
+  localparam logic [11:0] ERROR_OFFSET = 12'h00C;
+  localparam logic [11:0] PORT_MAP_OFFSET = 12'h010;
+  localparam logic [11:0] ACCEPT_OFFSET = 12'h020;
+  localparam logic [11:0] RETIRE_OFFSET = 12'h030;
+  localparam logic [11:0] PARK_OFFSET = 12'h040;
+  localparam logic [11:0] STALL_OFFSET = 12'h050;
+  localparam logic [11:0] ISSUE_OFFSET = 12'h060;
+  localparam logic [11:0] ATOMIC_COUNT_OFFSET = 12'h070;
+  localparam logic [11:0] ATOMIC_WAIT_OFFSET = 12'h074;
+  localparam logic [31:0] ID_VALUE = 32'h43524601;
+  localparam logic [31:0] PORT_MAP_RESET = 32'hE4E4E4E4;
+
+  // Margins for events that a register sees after the pins
+  localparam int EVENT_LAG = 20;
+  localparam int ERROR_SETTLE = 20;
+
+  int errors;
+
+  // Transaction store
+  logic [127:0] request_data [CAPACITY];
+  logic [1:0]   request_cluster [CAPACITY];
+  logic [2:0]   request_group [CAPACITY];
+  logic [31:0]  request_hash [CAPACITY];
+  logic [31:0]  request_address_hash [CAPACITY];
+  bit           request_atomic [CAPACITY];
+  int           request_port [CAPACITY];
+  int           request_predecessor [CAPACITY];
+  longint       accept_cycle [CAPACITY];
+  longint       issue_cycle [CAPACITY];
+  longint       response_cycle [CAPACITY];
+  longint       retire_cycle [CAPACITY];
+  int           issue_entry [CAPACITY];
+  int           issue_atomic_index [CAPACITY];
+  logic [63:0]  response_data [CAPACITY];
+  int           inflight_at_accept [CAPACITY];
+  int           group_use_at_accept [CAPACITY];
+  int           overflow_at_accept [CAPACITY];
+  bit           stall_risk_at_accept [CAPACITY];
+  int           transactions;
+  int           epoch_start;
+
+  // Lookups
+  int           last_of_key [logic [33:0]];
+  int           id_of_serial [logic [31:0]];
+  int           by_data [logic [127:0]][$];
+  int           entry_owner [4][128];
+  int           atomic_index_owner [64];
+  int           atomic_at_port [logic [31:0]];
+  longint       atomic_last_response [logic [31:0]];
+  int           group_queue [4][8][$];
+  int           unissued [4][$];
+
+  // Key-table occupancy estimate, per cluster
+  int           live_references [4][logic [31:0]];
+  bit           live_in_overflow [4][logic [31:0]];
+  int           ways_used [4][128];
+  int           overflow_used [4];
+  int           inflight_count [4];
+  bit           stall_possible [4];
+  int           release_queue [$];
+  longint       release_due [$];
+
+  // Latency check state
+  int           accepted_in [4][16];
+  longint       issued_now [4][$];
+  longint       port_credit_total [4];
+  longint       port_issue_total [4];
+  longint       port_credit_history [4][16];
+  longint       port_issue_history [4][16];
+  longint       dependent_issue_last [4];
+  int           latency_checks;
+  int           latency_checks_after_release;
+
+  // Statistics
+  int           outstanding_count;
+  longint       accepted_total;
+  longint       retired_total;
+  longint       issued_total;
+  int           parked_seen;
+  int           bad_responses;
+  int           bad_atomic_responses;
+
+  // Register model
+  logic [31:0]  control_value;
+  logic [31:0]  port_map;
+  logic [4:0]   error_must;
+  logic [4:0]   error_may;
+  logic [4:0]   error_pending_bits [$];
+  longint       error_pending_due [$];
+  longint       counter_clear [32];
+  longint       accept_events [4][$];
+  longint       retire_events [4][$];
+  longint       issue_events [4][$];
+  int           atomic_ids [$];
+  int           cluster_ids [4][$];
+  longint       last_activity [5];
+
+  // Bus monitor state
+  bit           data_phase;
+  bit           data_write;
+  logic [11:0]  data_address;
+  logic [2:0]   data_size;
+  longint       data_address_cycle;
+  bit           data_error;
+  bit           data_error_second;
+  int           register_reads_checked;
+
+  // CRC-32 of the Ethernet frame check sequence (reflected, 0x04C11DB7)
+  function automatic logic [31:0] crc32_bytes(input logic [47:0] value, input int count);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < count; i++) begin
+      crc = crc ^ {24'b0, value[8*i +: 8]};
+      for (int b = 0; b < 8; b++) begin
+        crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+      end
+    end
+    return ~crc;
+  endfunction
+
+  function automatic logic [31:0] key_hash(input logic [47:0] key);
+    return crc32_bytes(key, 6);
+  endfunction
+
+  function automatic logic [31:0] address_hash(input logic [31:0] address);
+    return crc32_bytes({16'b0, address}, 4);
+  endfunction
+
+  function automatic int port_of(input logic [7:0] opcode);
+    return int'(port_map[2 * opcode[3:0] +: 2]);
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("BENCH ERROR cycle %0d reference: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic string describe(input int id);
+    return $sformatf("request %08h of cluster %0d (key hash %08h, group %0d, accepted in cycle %0d)",
+                     request_data[id][31:0], request_cluster[id], request_hash[id], request_group[id],
+                     accept_cycle[id]);
+  endfunction
+
+  // Clear every transfer in flight
+  function automatic void reset_model();
+    epoch_start = transactions;
+    outstanding_count = 0;
+    last_of_key.delete();
+    by_data.delete();
+    atomic_at_port.delete();
+    atomic_last_response.delete();
+    for (int c = 0; c < 4; c++) begin
+      for (int e = 0; e < 128; e++) begin
+        entry_owner[c][e] = -1;
+        ways_used[c][e] = 0;
+      end
+      for (int g = 0; g < 8; g++) begin
+        group_queue[c][g].delete();
+      end
+      for (int i = 0; i < 16; i++) begin
+        accepted_in[c][i] = -1;
+        port_credit_history[c][i] = 0;
+        port_issue_history[c][i] = 0;
+      end
+      unissued[c].delete();
+      issued_now[c].delete();
+      live_references[c].delete();
+      live_in_overflow[c].delete();
+      overflow_used[c] = 0;
+      inflight_count[c] = 0;
+      stall_possible[c] = 0;
+      port_credit_total[c] = 0;
+      port_issue_total[c] = 0;
+      dependent_issue_last[c] = -1;
+      accept_events[c].delete();
+      retire_events[c].delete();
+      issue_events[c].delete();
+      cluster_ids[c].delete();
+    end
+    for (int i = 0; i < 64; i++) begin
+      atomic_index_owner[i] = -1;
+    end
+    release_queue.delete();
+    release_due.delete();
+    atomic_ids.delete();
+    control_value = 32'h0;
+    port_map = PORT_MAP_RESET;
+    error_must = 5'h0;
+    error_may = 5'h0;
+    error_pending_bits.delete();
+    error_pending_due.delete();
+    for (int i = 0; i < 32; i++) begin
+      counter_clear[i] = -1000;
+    end
+    for (int i = 0; i < 5; i++) begin
+      last_activity[i] = -1000;
+    end
+    data_phase = 0;
+    data_error_second = 0;
+  endfunction
+
+  initial begin
+    errors = 0;
+    transactions = 0;
+    accepted_total = 0;
+    retired_total = 0;
+    issued_total = 0;
+    parked_seen = 0;
+    bad_responses = 0;
+    bad_atomic_responses = 0;
+    latency_checks = 0;
+    latency_checks_after_release = 0;
+    register_reads_checked = 0;
+    reset_model();
+  end
+
+  // Key-table occupancy, allocated at acceptance and freed six cycles after the response
+  function automatic void occupy_key(input int id);
+    int c;
+    logic [31:0] hash;
+    c = request_cluster[id];
+    hash = request_hash[id];
+    inflight_count[c]++;
+    if (live_references[c].exists(hash) && live_references[c][hash] > 0) begin
+      live_references[c][hash]++;
+    end else begin
+      live_references[c][hash] = 1;
+      if (ways_used[c][hash[6:0]] < 2) begin
+        ways_used[c][hash[6:0]]++;
+        live_in_overflow[c][hash] = 0;
+      end else begin
+        overflow_used[c]++;
+        live_in_overflow[c][hash] = 1;
+      end
+    end
+    if (inflight_count[c] >= ENTRIES - 4 || overflow_used[c] >= OVERFLOW_ENTRIES - 2) begin
+      stall_possible[c] = 1;
+    end
+  endfunction
+
+  function automatic void release_key(input int id);
+    int c;
+    logic [31:0] hash;
+    c = request_cluster[id];
+    hash = request_hash[id];
+    inflight_count[c]--;
+    live_references[c][hash]--;
+    if (live_references[c][hash] == 0) begin
+      if (live_in_overflow[c][hash]) begin
+        overflow_used[c]--;
+      end else begin
+        ways_used[c][hash[6:0]]--;
+      end
+    end
+  endfunction
+
+  // Accept a request on a cluster link
+  function automatic void accept(input int c, input logic [127:0] data);
+    int id;
+    logic [33:0] key_index;
+    if (transactions >= CAPACITY) begin
+      fail("transaction store is full");
+      return;
+    end
+    id = transactions;
+    transactions++;
+    request_data[id] = data;
+    request_cluster[id] = c[1:0];
+    request_group[id] = data[71:69];
+    request_hash[id] = key_hash(data[127:80]);
+    request_atomic[id] = data[79];
+    request_address_hash[id] = address_hash(data[63:32]);
+    request_port[id] = port_of(data[79:72]);
+    accept_cycle[id] = cycle;
+    issue_cycle[id] = -1;
+    response_cycle[id] = -1;
+    retire_cycle[id] = -1;
+    issue_entry[id] = -1;
+    issue_atomic_index[id] = -1;
+    key_index = {c[1:0], request_hash[id]};
+    request_predecessor[id] = last_of_key.exists(key_index) ? last_of_key[key_index] : -1;
+    last_of_key[key_index] = id;
+    inflight_at_accept[id] = inflight_count[c];
+    group_use_at_accept[id] = group_queue[c][data[71:69]].size();
+    overflow_at_accept[id] = overflow_used[c];
+    stall_risk_at_accept[id] = stall_possible[c];
+    occupy_key(id);
+    stall_risk_at_accept[id] = stall_risk_at_accept[id] || stall_possible[c];
+    by_data[data].push_back(id);
+    id_of_serial[data[31:0]] = id;
+    group_queue[c][data[71:69]].push_back(id);
+    unissued[c].push_back(id);
+    cluster_ids[c].push_back(id);
+    accept_events[c].push_back(cycle);
+    if (data[79]) begin
+      atomic_ids.push_back(id);
+    end
+    accepted_in[c][cycle % 16] = id;
+    last_activity[c] = cycle;
+    if (data[79]) begin
+      last_activity[4] = cycle;
+    end
+    accepted_total++;
+    outstanding_count++;
+  endfunction
+
+  // Check a request sent on a coprocessor port
+  function automatic void issue(input int p, input logic [15:0] tag, input logic [127:0] data);
+    int id;
+    int c;
+    int found;
+    int predecessor;
+    c = int'(tag[8:7]);
+    found = -1;
+    if (by_data.exists(data)) begin
+      foreach (by_data[data][i]) begin
+        if (found < 0 && request_cluster[by_data[data][i]] == c[1:0] && issue_cycle[by_data[data][i]] < 0) begin
+          found = i;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("port %0d sent a request that cluster %0d never sent or sent twice (tag %04h, data %032h)",
+                     p, c, tag, data));
+      return;
+    end
+    id = by_data[data][found];
+    by_data[data].delete(found);
+    if (by_data[data].size() == 0) begin
+      by_data.delete(data);
+    end
+    issue_cycle[id] = cycle;
+    issue_entry[id] = int'(tag[6:0]);
+    issued_now[c].push_back(accept_cycle[id]);
+    issued_total++;
+    issue_events[p].push_back(cycle);
+    last_activity[c] = cycle;
+    foreach (unissued[c][i]) begin
+      if (unissued[c][i] == id) begin
+        unissued[c].delete(i);
+        break;
+      end
+    end
+
+    // Port, tag and timing
+    if (p != request_port[id]) begin
+      fail($sformatf("%s went to port %0d, PORT_MAP gives port %0d", describe(id), p, request_port[id]));
+    end
+    if (tag[15] != request_atomic[id]) begin
+      fail($sformatf("%s has tag atomic bit %0d", describe(id), tag[15]));
+    end
+    if (!request_atomic[id] && tag[14:9] != 6'd0) begin
+      fail($sformatf("%s is not an atomic but has atomic index %0d", describe(id), tag[14:9]));
+    end
+    if (cycle < accept_cycle[id] + 7) begin
+      fail($sformatf("%s reached port %0d in cycle %0d, before the 7-cycle pipeline allows", describe(id), p, cycle));
+    end
+    if (entry_owner[c][tag[6:0]] >= 0) begin
+      fail($sformatf("%s uses slice entry %0d, which %s holds", describe(id), tag[6:0],
+                     describe(entry_owner[c][tag[6:0]])));
+    end
+    entry_owner[c][tag[6:0]] = id;
+
+    // Key order within the cluster (rule 1)
+    predecessor = request_predecessor[id];
+    if (predecessor >= epoch_start && predecessor >= 0) begin
+      if (response_cycle[predecessor] < 0) begin
+        fail($sformatf("rule 1: %s was sent while %s had no response", describe(id), describe(predecessor)));
+      end else if (cycle < response_cycle[predecessor] + 3) begin
+        fail($sformatf("rule 1: %s was sent in cycle %0d, less than 3 cycles after the response of %s in cycle %0d",
+                       describe(id), cycle, describe(predecessor), response_cycle[predecessor]));
+      end
+      if (response_cycle[predecessor] < 0 || response_cycle[predecessor] > accept_cycle[id]) begin
+        dependent_issue_last[c] = cycle;
+        parked_seen++;
+      end
+    end
+
+    // Atomic exclusion per address hash (rule 3)
+    if (request_atomic[id]) begin
+      issue_atomic_index[id] = int'(tag[14:9]);
+      if (atomic_index_owner[tag[14:9]] >= 0) begin
+        fail($sformatf("%s uses atomic index %0d, which %s holds", describe(id), tag[14:9],
+                       describe(atomic_index_owner[tag[14:9]])));
+      end
+      atomic_index_owner[tag[14:9]] = id;
+      if (atomic_at_port.exists(request_address_hash[id])) begin
+        fail($sformatf("rule 3: atomic %s was sent while atomic %s to the same address hash %08h had no response",
+                       describe(id), describe(atomic_at_port[request_address_hash[id]]), request_address_hash[id]));
+      end else if (atomic_last_response.exists(request_address_hash[id]) &&
+                   atomic_last_response[request_address_hash[id]] >= cycle) begin
+        fail($sformatf("rule 3: atomic %s was sent in the cycle of the previous response to its address",
+                       describe(id)));
+      end
+      atomic_at_port[request_address_hash[id]] = id;
+      last_activity[4] = cycle;
+    end
+  endfunction
+
+  // Check a response accepted on a coprocessor port
+  function automatic void respond(input int p, input logic [15:0] tag, input logic [63:0] data);
+    int c;
+    int id;
+    bit bad_atomic;
+    logic [4:0] bits;
+    c = int'(tag[8:7]);
+    id = entry_owner[c][tag[6:0]];
+    bits = 5'h0;
+    bad_atomic = tag[15] && atomic_index_owner[tag[14:9]] < 0;
+    if (bad_atomic) begin
+      bits[4] = 1'b1;
+      bad_atomic_responses++;
+    end
+    if (id < 0) begin
+      bits[c] = 1'b1;
+      bad_responses++;
+    end else if (tag[15] != request_atomic[id] || (tag[15] && issue_atomic_index[id] != int'(tag[14:9]))) begin
+      fail($sformatf("port %0d answered %s with tag %04h, not its own", p, describe(id), tag));
+    end
+    if (bits != 5'h0) begin
+      error_may |= bits;
+      error_pending_bits.push_back(bits);
+      error_pending_due.push_back(cycle + ERROR_SETTLE);
+      last_activity[c] = cycle;
+      return;
+    end
+    entry_owner[c][tag[6:0]] = -1;
+    response_cycle[id] = cycle;
+    response_data[id] = data;
+    last_activity[c] = cycle;
+    if (request_atomic[id]) begin
+      atomic_index_owner[tag[14:9]] = -1;
+      if (atomic_at_port.exists(request_address_hash[id]) && atomic_at_port[request_address_hash[id]] == id) begin
+        atomic_at_port.delete(request_address_hash[id]);
+      end
+      atomic_last_response[request_address_hash[id]] = cycle;
+      last_activity[4] = cycle;
+    end
+    release_queue.push_back(id);
+    release_due.push_back(cycle + 6);
+  endfunction
+
+  // Check a response retired on a cluster link (rule 4)
+  function automatic void retire(input int c, input logic [2:0] group, input logic [63:0] data);
+    int id;
+    retired_total++;
+    retire_events[c].push_back(cycle);
+    last_activity[c] = cycle;
+    if (group_queue[c][group].size() == 0) begin
+      fail($sformatf("cluster %0d got a response in group %0d, which has no request outstanding", c, group));
+      return;
+    end
+    id = group_queue[c][group].pop_front();
+    outstanding_count--;
+    retire_cycle[id] = cycle;
+    if (response_cycle[id] < 0) begin
+      fail($sformatf("rule 4: cluster %0d got a response in group %0d before the coprocessor answered %s (data %016h)",
+                     c, group, describe(id), data));
+    end else if (cycle < response_cycle[id] + 7) begin
+      fail($sformatf("%s retired in cycle %0d, less than 7 cycles after its response in cycle %0d",
+                     describe(id), cycle, response_cycle[id]));
+    end else if (data !== response_data[id]) begin
+      fail($sformatf("rule 4: %s retired with data %016h, the coprocessor answered %016h",
+                     describe(id), data, response_data[id]));
+    end
+  endfunction
+
+  // Latency of a request whose way is clear (five slice stages and two top stages). The interface promises n + 7
+  // only under its listed conditions, so a request is checked only when the pins rule out everything else that
+  // may hold it: an answer of its key less than 6 cycles old, a slice near its entry, slot or overflow limits, an
+  // earlier request of its cluster still on its way or sent in the same cycle, a port without credit or taken by
+  // another request, and atomics.
+  function automatic void check_latency(input int c, input logic [3:0] port_busy);
+    int id;
+    int predecessor;
+    longint n;
+    longint credits;
+    bit eligible;
+    id = accepted_in[c][(cycle - 7) % 16];
+    if (id < epoch_start || id < 0 || accept_cycle[id] != cycle - 7) begin
+      return;
+    end
+    n = accept_cycle[id];
+    if (issue_cycle[id] >= 0) begin
+      if (issue_cycle[id] == cycle) begin
+        latency_checks++;
+        if (dependent_issue_last[c] >= 0 && n > dependent_issue_last[c]) begin
+          latency_checks_after_release++;
+        end
+      end
+      return;
+    end
+    eligible = !request_atomic[id];
+    predecessor = request_predecessor[id];
+    if (predecessor >= epoch_start && predecessor >= 0) begin
+      if (response_cycle[predecessor] < 0 || response_cycle[predecessor] > n - 6) begin
+        eligible = 0;
+      end
+    end
+    if (inflight_at_accept[id] >= ENTRIES - 2 || stall_risk_at_accept[id]) begin
+      eligible = 0;
+    end
+    if (group_use_at_accept[id] >= GROUP_SLOTS - 2) begin
+      eligible = 0;
+    end
+    if (overflow_at_accept[id] >= OVERFLOW_ENTRIES - 4) begin
+      eligible = 0;
+    end
+    credits = port_credit_history[request_port[id]][(cycle - 4) % 16] -
+              port_issue_history[request_port[id]][(cycle - 1) % 16];
+    if (credits < 1) begin
+      eligible = 0;
+    end
+    if (port_busy[request_port[id]]) begin
+      eligible = 0;
+    end
+
+    // An earlier request sent in this cycle held the crossbar input of the cluster
+    foreach (issued_now[c][i]) begin
+      if (issued_now[c][i] < n) begin
+        eligible = 0;
+      end
+    end
+
+    // Another request of the cluster that may be ready
+    foreach (unissued[c][i]) begin
+      int other;
+      int other_predecessor;
+      bit waiting;
+      other = unissued[c][i];
+      if (other == id || accept_cycle[other] >= n) begin
+        continue;
+      end
+      other_predecessor = request_predecessor[other];
+      waiting = !request_atomic[other] && other_predecessor >= epoch_start && other_predecessor >= 0 &&
+                (response_cycle[other_predecessor] < 0 || response_cycle[other_predecessor] > cycle);
+      if (!waiting) begin
+        eligible = 0;
+      end
+    end
+    if (eligible) begin
+      fail($sformatf("latency: %s found its way clear but was not on port %0d in cycle %0d (n + 7)",
+                     describe(id), request_port[id], cycle));
+      if (errors <= ERROR_LIMIT) begin
+        explain_latency(id);
+      end
+    end
+  endfunction
+
+  // Recent requests of the cluster, printed with a latency error
+  function automatic void explain_latency(input int id);
+    int c;
+    c = request_cluster[id];
+    foreach (cluster_ids[c][i]) begin
+      int other;
+      other = cluster_ids[c][i];
+      if (accept_cycle[other] >= accept_cycle[id] - 10 && accept_cycle[other] <= accept_cycle[id]) begin
+        $display("  cluster %0d request %08h: atomic %0d port %0d accepted %0d sent %0d", c, request_data[other][31:0],
+                 request_atomic[other], request_port[other], accept_cycle[other], issue_cycle[other]);
+      end
+    end
+  endfunction
+
+  // Register prediction
+  function automatic bit mapped(input logic [11:0] address);
+    if (address == ID_OFFSET || address == CONTROL_OFFSET || address == STATUS_OFFSET ||
+        address == ERROR_OFFSET || address == PORT_MAP_OFFSET ||
+        address == ATOMIC_COUNT_OFFSET || address == ATOMIC_WAIT_OFFSET) begin
+      return 1;
+    end
+    if (address >= 12'h020 && address <= 12'h06C && address[1:0] == 2'b00) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit transfer_error(input logic [11:0] address, input logic [2:0] size);
+    return size != 3'd2 || address[1:0] != 2'b00 || !mapped(address);
+  endfunction
+
+  function automatic int counter_slot(input logic [11:0] address);
+    return int'(address[6:2]);
+  endfunction
+
+  // Events of one kind (0 accepted, 1 retired, 2 sent to port n) after one cycle and up to another
+  function automatic longint count_between(input int kind, input int n, input longint after, input longint last);
+    longint total;
+    total = 0;
+    case (kind)
+      0: begin
+        foreach (accept_events[n][i]) begin
+          total += longint'(accept_events[n][i] > after && accept_events[n][i] <= last);
+        end
+      end
+      1: begin
+        foreach (retire_events[n][i]) begin
+          total += longint'(retire_events[n][i] > after && retire_events[n][i] <= last);
+        end
+      end
+      default: begin
+        foreach (issue_events[n][i]) begin
+          total += longint'(issue_events[n][i] > after && issue_events[n][i] <= last);
+        end
+      end
+    endcase
+    return total;
+  endfunction
+
+  // Parks that are certain and parks that are possible
+  function automatic bit park_possible(input int id);
+    int predecessor;
+    predecessor = request_predecessor[id];
+    if (predecessor < epoch_start || predecessor < 0) begin
+      return 0;
+    end
+    return response_cycle[predecessor] < 0 || response_cycle[predecessor] >= accept_cycle[id] - 8;
+  endfunction
+
+  function automatic bit park_certain(input int id);
+    int predecessor;
+    predecessor = request_predecessor[id];
+    if (predecessor < epoch_start || predecessor < 0 || stall_risk_at_accept[id]) begin
+      return 0;
+    end
+    return response_cycle[predecessor] < 0 || response_cycle[predecessor] > accept_cycle[id] + 12;
+  endfunction
+
+  function automatic bit atomic_wait_possible(input int id);
+    foreach (atomic_ids[i]) begin
+      int other;
+      longint other_end;
+      longint own_end;
+      other = atomic_ids[i];
+      if (other == id || request_address_hash[other] != request_address_hash[id]) begin
+        continue;
+      end
+      other_end = response_cycle[other] < 0 ? cycle + 1000 : response_cycle[other] + 10;
+      own_end = issue_cycle[id] < 0 ? cycle + 1000 : issue_cycle[id];
+      if (accept_cycle[other] <= own_end && other_end >= accept_cycle[id]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit atomic_wait_certain(input int id);
+    int c;
+    c = request_cluster[id];
+    foreach (cluster_ids[c][i]) begin
+      int other;
+      other = cluster_ids[c][i];
+      if (other != id && accept_cycle[other] < accept_cycle[id] &&
+          (issue_cycle[other] < 0 || issue_cycle[other] > accept_cycle[id])) begin
+        return 0;
+      end
+    end
+    foreach (atomic_ids[i]) begin
+      int other;
+      other = atomic_ids[i];
+      if (other != id && request_address_hash[other] == request_address_hash[id] &&
+          issue_cycle[other] >= 0 && issue_cycle[other] <= accept_cycle[id] &&
+          (response_cycle[other] < 0 || response_cycle[other] > accept_cycle[id] + 30)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Range of a counter at the end of an address phase
+  function automatic void counter_range(input logic [11:0] address, input longint at,
+                                        output longint low, output longint high);
+    int slot;
+    int n;
+    longint cleared;
+    slot = counter_slot(address);
+    n = int'(address[3:2]);
+    cleared = counter_clear[slot];
+    low = 0;
+    high = 0;
+    if (address >= ACCEPT_OFFSET && address < RETIRE_OFFSET) begin
+      low = count_between(0, n, cleared + EVENT_LAG, at - EVENT_LAG);
+      high = count_between(0, n, cleared - 2, at + 2);
+    end else if (address >= RETIRE_OFFSET && address < PARK_OFFSET) begin
+      low = count_between(1, n, cleared + EVENT_LAG, at - EVENT_LAG);
+      high = count_between(1, n, cleared - EVENT_LAG, at + 2);
+    end else if (address >= ISSUE_OFFSET && address < ATOMIC_COUNT_OFFSET) begin
+      low = count_between(2, n, cleared + EVENT_LAG, at - EVENT_LAG);
+      high = count_between(2, n, cleared - EVENT_LAG, at + 2);
+    end else if (address >= PARK_OFFSET && address < STALL_OFFSET) begin
+      foreach (cluster_ids[n][i]) begin
+        int id;
+        id = cluster_ids[n][i];
+        if (park_certain(id) && accept_cycle[id] > cleared + EVENT_LAG && accept_cycle[id] <= at - EVENT_LAG) begin
+          low++;
+        end
+        if (park_possible(id) && accept_cycle[id] > cleared - EVENT_LAG && accept_cycle[id] <= at) begin
+          high++;
+        end
+      end
+    end else if (address >= STALL_OFFSET && address < ISSUE_OFFSET) begin
+      low = 0;
+      high = stall_possible[n] ? at - cleared + EVENT_LAG : 0;
+    end else if (address == ATOMIC_COUNT_OFFSET) begin
+      foreach (atomic_ids[i]) begin
+        int id;
+        id = atomic_ids[i];
+        if (issue_cycle[id] >= 0 && issue_cycle[id] <= at - 2 && accept_cycle[id] > cleared + EVENT_LAG) begin
+          low++;
+        end
+        if (accept_cycle[id] <= at && accept_cycle[id] > cleared - EVENT_LAG) begin
+          high++;
+        end
+      end
+    end else if (address == ATOMIC_WAIT_OFFSET) begin
+      foreach (atomic_ids[i]) begin
+        int id;
+        id = atomic_ids[i];
+        if (accept_cycle[id] > cleared + EVENT_LAG && accept_cycle[id] <= at - 40 && atomic_wait_certain(id)) begin
+          low++;
+        end
+        if (accept_cycle[id] > cleared - EVENT_LAG && accept_cycle[id] <= at && atomic_wait_possible(id)) begin
+          high++;
+        end
+      end
+    end
+  endfunction
+
+  // Idle bits that are certain (known) and their values
+  function automatic void status_prediction(input longint at, output logic [4:0] known, output logic [4:0] value);
+    known = 5'h0;
+    value = 5'h0;
+    for (int c = 0; c < 4; c++) begin
+      bit outstanding;
+      bit busy;
+      outstanding = 0;
+      busy = 0;
+      for (int g = 0; g < 8; g++) begin
+        if (group_queue[c][g].size() > 0) begin
+          outstanding = 1;
+          if (accept_cycle[group_queue[c][g][0]] <= at - 10) begin
+            busy = 1;
+          end
+        end
+      end
+      for (int e = 0; e < 128; e++) begin
+        int id;
+        id = entry_owner[c][e];
+        if (id >= 0 && issue_cycle[id] <= at - 10) begin
+          busy = 1;
+        end
+      end
+      if (busy) begin
+        known[c] = 1'b1;
+        value[c] = 1'b0;
+      end else if (!outstanding && at - last_activity[c] > 20) begin
+        known[c] = 1'b1;
+        value[c] = 1'b1;
+      end
+    end
+    begin
+      bit atomic_busy;
+      bit atomic_outstanding;
+      atomic_busy = 0;
+      atomic_outstanding = 0;
+      foreach (atomic_ids[i]) begin
+        int id;
+        id = atomic_ids[i];
+        if (response_cycle[id] < 0) begin
+          atomic_outstanding = 1;
+          if (issue_cycle[id] >= 0 && issue_cycle[id] <= at - 10) begin
+            atomic_busy = 1;
+          end
+        end
+      end
+      if (atomic_busy) begin
+        known[4] = 1'b1;
+      end else if (!atomic_outstanding && at - last_activity[4] > 20) begin
+        known[4] = 1'b1;
+        value[4] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Check read data against the model
+  function automatic void check_read(input logic [11:0] address, input logic [31:0] value, input longint at);
+    longint low;
+    longint high;
+    logic [4:0] known;
+    logic [4:0] expected;
+    register_reads_checked++;
+    case (address)
+      ID_OFFSET: begin
+        if (value !== ID_VALUE) begin
+          fail($sformatf("ID read %08h, expected %08h", value, ID_VALUE));
+        end
+      end
+      CONTROL_OFFSET: begin
+        if (value !== control_value) begin
+          fail($sformatf("CONTROL read %08h, expected %08h", value, control_value));
+        end
+      end
+      STATUS_OFFSET: begin
+        status_prediction(at, known, expected);
+        if (value[31:5] !== 27'h0 || ((value[4:0] ^ expected) & known) != 5'h0) begin
+          fail($sformatf("STATUS read %08h, expected %05b in the bits %05b", value, expected, known));
+        end
+      end
+      ERROR_OFFSET: begin
+        if (value[31:5] !== 27'h0 || (value[4:0] & ~error_may) != 5'h0 || (value[4:0] & error_must) != error_must) begin
+          fail($sformatf("ERROR read %08h, expected at least %02h and at most %02h", value, error_must, error_may));
+        end
+      end
+      PORT_MAP_OFFSET: begin
+        if (value !== port_map) begin
+          fail($sformatf("PORT_MAP read %08h, expected %08h", value, port_map));
+        end
+      end
+      default: begin
+        counter_range(address, at, low, high);
+        if (longint'(value) < low || longint'(value) > high) begin
+          fail($sformatf("counter at %03h read %0d, expected %0d to %0d", address, value, low, high));
+        end
+      end
+    endcase
+  endfunction
+
+  // Apply a write at the end of its data phase
+  function automatic void apply_write(input logic [11:0] address, input logic [31:0] value);
+    case (address)
+      CONTROL_OFFSET: control_value = {28'h0, value[3:0]};
+      ERROR_OFFSET: begin
+        error_must &= ~value[4:0];
+        error_may &= ~value[4:0];
+        foreach (error_pending_bits[i]) begin
+          error_may |= error_pending_bits[i];
+        end
+      end
+      PORT_MAP_OFFSET: port_map = value;
+      ID_OFFSET, STATUS_OFFSET: begin
+      end
+      default: counter_clear[counter_slot(address)] = cycle;
+    endcase
+  endfunction
+
+  // Bus monitor
+  task automatic monitor_bus();
+    if (data_phase) begin
+      if (data_error && !data_error_second) begin
+        if (ahb_hready || ahb_hreadyout || !ahb_hresp) begin
+          fail($sformatf("transfer at %03h (size %0d) needs ERROR: first cycle has hreadyout %0d hresp %0d",
+                         data_address, data_size, ahb_hreadyout, ahb_hresp));
+          data_phase = 0;
+        end else begin
+          data_error_second = 1;
+        end
+        return;
+      end
+      if (data_error) begin
+        if (!ahb_hreadyout || !ahb_hresp) begin
+          fail($sformatf("transfer at %03h: second ERROR cycle has hreadyout %0d hresp %0d",
+                         data_address, ahb_hreadyout, ahb_hresp));
+        end
+      end else if (!ahb_hreadyout || ahb_hresp) begin
+        fail($sformatf("transfer at %03h (%s) needs OKAY with no wait state, got hreadyout %0d hresp %0d",
+                       data_address, data_write ? "write" : "read", ahb_hreadyout, ahb_hresp));
+      end else if (data_write) begin
+        apply_write(data_address, ahb_hwdata);
+      end else begin
+        if ($isunknown(ahb_hrdata)) begin
+          fail($sformatf("read of %03h returned unknown bits", data_address));
+        end else begin
+          check_read(data_address, ahb_hrdata, data_address_cycle);
+        end
+      end
+      data_phase = 0;
+      data_error_second = 0;
+    end else if (!ahb_hreadyout || ahb_hresp) begin
+      fail($sformatf("slave not in a data phase shows hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
+    end
+
+    // Take a new address phase
+    if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
+      data_phase = 1;
+      data_write = ahb_hwrite;
+      data_address = ahb_haddr;
+      data_size = ahb_hsize;
+      data_address_cycle = cycle;
+      data_error = transfer_error(ahb_haddr, ahb_hsize);
+      data_error_second = 0;
+    end
+  endtask
+
+  // Pin monitor
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_model();
+    end else if (reset_cycle >= 1) begin
+      monitor_bus();
+      if (reset_cycle >= 4) begin
+        for (int c = 0; c < 4; c++) begin
+          issued_now[c].delete();
+          if (cl_req_valid[c]) begin
+            accept(c, cl_req_data[c]);
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (cp_req_valid[p]) begin
+            issue(p, cp_req_tag[p], cp_req_data[p]);
+            port_issue_total[p]++;
+          end
+          if (cp_req_credit[p]) begin
+            port_credit_total[p]++;
+          end
+          port_credit_history[p][cycle % 16] = port_credit_total[p];
+          port_issue_history[p][cycle % 16] = port_issue_total[p];
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (cp_rsp_valid[p]) begin
+            respond(p, cp_rsp_tag[p], cp_rsp_data[p]);
+          end
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (cl_rsp_valid[c]) begin
+            retire(c, cl_rsp_group[c], cl_rsp_data[c]);
+          end
+        end
+        for (int c = 0; c < 4; c++) begin
+          check_latency(c, port_busy_other(c));
+        end
+      end
+
+      // Entries leave the occupancy estimate after their response is processed
+      while (release_due.size() > 0 && release_due[0] <= cycle) begin
+        release_key(release_queue.pop_front());
+        void'(release_due.pop_front());
+      end
+      while (error_pending_due.size() > 0 && error_pending_due[0] <= cycle) begin
+        error_must |= error_pending_bits.pop_front() & error_may;
+        void'(error_pending_due.pop_front());
+      end
+    end
+  end
+
+  // Ports that another request holds in this cycle
+  function automatic logic [3:0] port_busy_other(input int c);
+    logic [3:0] busy;
+    int id;
+    busy = 4'h0;
+    id = accepted_in[c][(cycle - 7) % 16];
+    for (int p = 0; p < 4; p++) begin
+      if (cp_req_valid[p]) begin
+        busy[p] = 1'b1;
+        if (id >= epoch_start && id >= 0 && issue_cycle[id] == cycle && request_port[id] == p) begin
+          busy[p] = 1'b0;
+        end
+      end
+    end
+    return busy;
+  endfunction
+
+  // Queries of the bench
+  function automatic longint issue_cycle_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
+      return -1;
+    end
+    return issue_cycle[id_of_serial[serial]];
+  endfunction
+
+  function automatic longint accept_cycle_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
+      return -1;
+    end
+    return accept_cycle[id_of_serial[serial]];
+  endfunction
+
+  // End-of-run checks
+  function automatic void final_check(input int injected, input int injected_atomic);
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (group_queue[c][g].size() > 0) begin
+          int first;
+          first = group_queue[c][g][0];
+          fail($sformatf("rule 4: %0d requests of group %0d never retired, the first %s sent in %0d, answered in %0d",
+                         group_queue[c][g].size(), g, describe(first), issue_cycle[first], response_cycle[first]));
+        end
+      end
+      if (unissued[c].size() > 0) begin
+        fail($sformatf("%0d requests of cluster %0d never reached a coprocessor", unissued[c].size(), c));
+      end
+    end
+    if (bad_responses != injected) begin
+      fail($sformatf("%0d responses named a slice entry not in flight, the test injected %0d", bad_responses,
+                     injected));
+    end
+    if (bad_atomic_responses != injected_atomic) begin
+      fail($sformatf("%0d responses named an atomic index not in flight, the test injected %0d",
+                     bad_atomic_responses, injected_atomic));
+    end
+  endfunction
+
+endmodule

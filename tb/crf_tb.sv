@@ -1,0 +1,1264 @@
+// Cabourg-CRF top-level testbench
+module crf_tb;
+
+  // In-flight entries of a slice as chosen for the design, and the sizes that follow from it
+  localparam int ENTRIES = 96;
+  localparam int GROUP_SLOTS = 16;
+  localparam int OVERFLOW_ENTRIES = ENTRIES / 2 - 16;
+  localparam int CREDITS = 8;
+  localparam int FULL_RATE_LATENCY = ENTRIES - 11;
+  localparam int ERROR_LIMIT = 20;
+
+  // Register offsets
+  localparam logic [11:0] ID_OFFSET = 12'h000;
+  localparam logic [11:0] CONTROL_OFFSET = 12'h004;
+  localparam logic [11:0] STATUS_OFFSET = 12'h008;
+  localparam logic [11:0] ERROR_OFFSET = 12'h00C;
+  localparam logic [11:0] PORT_MAP_OFFSET = 12'h010;
+  localparam logic [11:0] ACCEPT_OFFSET = 12'h020;
+  localparam logic [11:0] RETIRE_OFFSET = 12'h030;
+  localparam logic [11:0] PARK_OFFSET = 12'h040;
+  localparam logic [11:0] STALL_OFFSET = 12'h050;
+  localparam logic [11:0] ISSUE_OFFSET = 12'h060;
+  localparam logic [11:0] ATOMIC_COUNT_OFFSET = 12'h070;
+  localparam logic [11:0] ATOMIC_WAIT_OFFSET = 12'h074;
+
+  // Clock, reset and cycle count
+  real    period_ns;
+  int     high_ps;
+  int     low_ps;
+  logic   clk;
+  logic   rst_n;
+  longint cycle;
+  int     reset_cycle;
+  int     reset_low;
+
+  // Pins
+  logic [3:0]        cl_req_valid;
+  logic [3:0][127:0] cl_req_data;
+  logic [3:0]        cl_req_credit;
+  logic [3:0]        cl_rsp_valid;
+  logic [3:0][2:0]   cl_rsp_group;
+  logic [3:0][63:0]  cl_rsp_data;
+  logic [3:0]        cl_rsp_credit;
+  logic [3:0]        cp_req_valid;
+  logic [3:0][15:0]  cp_req_tag;
+  logic [3:0][127:0] cp_req_data;
+  logic [3:0]        cp_req_credit;
+  logic [3:0]        cp_rsp_valid;
+  logic [3:0][15:0]  cp_rsp_tag;
+  logic [3:0][63:0]  cp_rsp_data;
+  logic [3:0]        cp_rsp_credit;
+  logic              ahb_hsel;
+  logic [11:0]       ahb_haddr;
+  logic [1:0]        ahb_htrans;
+  logic              ahb_hwrite;
+  logic [2:0]        ahb_hsize;
+  logic [31:0]       ahb_hwdata;
+  logic              ahb_hready;
+  logic              ahb_hreadyout;
+  logic              ahb_hresp;
+  logic [31:0]       ahb_hrdata;
+  logic              scan_en;
+  logic [215:0]      scan_in;
+  logic [215:0]      scan_out;
+
+  // Settings of the neighbour models, indexed by the names in each model
+  longint cluster_settings [4][32];
+  longint coprocessor_settings [4][16];
+  int     scripted [4];
+
+  // Run state
+  string  test;
+  int     seed;
+  int     bench_errors;
+  int     injected;
+  int     injected_atomic;
+  longint watchdog_cycles;
+  longint accepted_count [4];
+  longint retired_count [4];
+  longint retired_group_count [4][8];
+
+  crf_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cl0_req_valid    (cl_req_valid[0]),
+    .cl0_req_data     (cl_req_data[0]),
+    .cl0_req_credit   (cl_req_credit[0]),
+    .cl0_rsp_valid    (cl_rsp_valid[0]),
+    .cl0_rsp_group    (cl_rsp_group[0]),
+    .cl0_rsp_data     (cl_rsp_data[0]),
+    .cl0_rsp_credit   (cl_rsp_credit[0]),
+    .cl1_req_valid    (cl_req_valid[1]),
+    .cl1_req_data     (cl_req_data[1]),
+    .cl1_req_credit   (cl_req_credit[1]),
+    .cl1_rsp_valid    (cl_rsp_valid[1]),
+    .cl1_rsp_group    (cl_rsp_group[1]),
+    .cl1_rsp_data     (cl_rsp_data[1]),
+    .cl1_rsp_credit   (cl_rsp_credit[1]),
+    .cl2_req_valid    (cl_req_valid[2]),
+    .cl2_req_data     (cl_req_data[2]),
+    .cl2_req_credit   (cl_req_credit[2]),
+    .cl2_rsp_valid    (cl_rsp_valid[2]),
+    .cl2_rsp_group    (cl_rsp_group[2]),
+    .cl2_rsp_data     (cl_rsp_data[2]),
+    .cl2_rsp_credit   (cl_rsp_credit[2]),
+    .cl3_req_valid    (cl_req_valid[3]),
+    .cl3_req_data     (cl_req_data[3]),
+    .cl3_req_credit   (cl_req_credit[3]),
+    .cl3_rsp_valid    (cl_rsp_valid[3]),
+    .cl3_rsp_group    (cl_rsp_group[3]),
+    .cl3_rsp_data     (cl_rsp_data[3]),
+    .cl3_rsp_credit   (cl_rsp_credit[3]),
+    .cp0_req_valid    (cp_req_valid[0]),
+    .cp0_req_tag      (cp_req_tag[0]),
+    .cp0_req_data     (cp_req_data[0]),
+    .cp0_req_credit   (cp_req_credit[0]),
+    .cp0_rsp_valid    (cp_rsp_valid[0]),
+    .cp0_rsp_tag      (cp_rsp_tag[0]),
+    .cp0_rsp_data     (cp_rsp_data[0]),
+    .cp0_rsp_credit   (cp_rsp_credit[0]),
+    .cp1_req_valid    (cp_req_valid[1]),
+    .cp1_req_tag      (cp_req_tag[1]),
+    .cp1_req_data     (cp_req_data[1]),
+    .cp1_req_credit   (cp_req_credit[1]),
+    .cp1_rsp_valid    (cp_rsp_valid[1]),
+    .cp1_rsp_tag      (cp_rsp_tag[1]),
+    .cp1_rsp_data     (cp_rsp_data[1]),
+    .cp1_rsp_credit   (cp_rsp_credit[1]),
+    .cp2_req_valid    (cp_req_valid[2]),
+    .cp2_req_tag      (cp_req_tag[2]),
+    .cp2_req_data     (cp_req_data[2]),
+    .cp2_req_credit   (cp_req_credit[2]),
+    .cp2_rsp_valid    (cp_rsp_valid[2]),
+    .cp2_rsp_tag      (cp_rsp_tag[2]),
+    .cp2_rsp_data     (cp_rsp_data[2]),
+    .cp2_rsp_credit   (cp_rsp_credit[2]),
+    .cp3_req_valid    (cp_req_valid[3]),
+    .cp3_req_tag      (cp_req_tag[3]),
+    .cp3_req_data     (cp_req_data[3]),
+    .cp3_req_credit   (cp_req_credit[3]),
+    .cp3_rsp_valid    (cp_rsp_valid[3]),
+    .cp3_rsp_tag      (cp_rsp_tag[3]),
+    .cp3_rsp_data     (cp_rsp_data[3]),
+    .cp3_rsp_credit   (cp_rsp_credit[3]),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_hrdata       (ahb_hrdata),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Neighbours
+  crf_cluster #(.NUMBER(0), .FABRIC_CREDITS(CREDITS)) cluster0 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cl_req_valid[0]), .req_data (cl_req_data[0]), .req_credit (cl_req_credit[0]),
+    .rsp_valid (cl_rsp_valid[0]), .rsp_group (cl_rsp_group[0]), .rsp_data (cl_rsp_data[0]),
+    .rsp_credit (cl_rsp_credit[0]), .settings (cluster_settings[0])
+  );
+
+  crf_cluster #(.NUMBER(1), .FABRIC_CREDITS(CREDITS)) cluster1 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cl_req_valid[1]), .req_data (cl_req_data[1]), .req_credit (cl_req_credit[1]),
+    .rsp_valid (cl_rsp_valid[1]), .rsp_group (cl_rsp_group[1]), .rsp_data (cl_rsp_data[1]),
+    .rsp_credit (cl_rsp_credit[1]), .settings (cluster_settings[1])
+  );
+
+  crf_cluster #(.NUMBER(2), .FABRIC_CREDITS(CREDITS)) cluster2 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cl_req_valid[2]), .req_data (cl_req_data[2]), .req_credit (cl_req_credit[2]),
+    .rsp_valid (cl_rsp_valid[2]), .rsp_group (cl_rsp_group[2]), .rsp_data (cl_rsp_data[2]),
+    .rsp_credit (cl_rsp_credit[2]), .settings (cluster_settings[2])
+  );
+
+  crf_cluster #(.NUMBER(3), .FABRIC_CREDITS(CREDITS)) cluster3 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cl_req_valid[3]), .req_data (cl_req_data[3]), .req_credit (cl_req_credit[3]),
+    .rsp_valid (cl_rsp_valid[3]), .rsp_group (cl_rsp_group[3]), .rsp_data (cl_rsp_data[3]),
+    .rsp_credit (cl_rsp_credit[3]), .settings (cluster_settings[3])
+  );
+
+  crf_coprocessor #(.NUMBER(0), .FABRIC_CREDITS(CREDITS)) coprocessor0 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cp_req_valid[0]), .req_tag (cp_req_tag[0]), .req_data (cp_req_data[0]),
+    .req_credit (cp_req_credit[0]), .rsp_valid (cp_rsp_valid[0]), .rsp_tag (cp_rsp_tag[0]),
+    .rsp_data (cp_rsp_data[0]), .rsp_credit (cp_rsp_credit[0]), .settings (coprocessor_settings[0])
+  );
+
+  crf_coprocessor #(.NUMBER(1), .FABRIC_CREDITS(CREDITS)) coprocessor1 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cp_req_valid[1]), .req_tag (cp_req_tag[1]), .req_data (cp_req_data[1]),
+    .req_credit (cp_req_credit[1]), .rsp_valid (cp_rsp_valid[1]), .rsp_tag (cp_rsp_tag[1]),
+    .rsp_data (cp_rsp_data[1]), .rsp_credit (cp_rsp_credit[1]), .settings (coprocessor_settings[1])
+  );
+
+  crf_coprocessor #(.NUMBER(2), .FABRIC_CREDITS(CREDITS)) coprocessor2 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cp_req_valid[2]), .req_tag (cp_req_tag[2]), .req_data (cp_req_data[2]),
+    .req_credit (cp_req_credit[2]), .rsp_valid (cp_rsp_valid[2]), .rsp_tag (cp_rsp_tag[2]),
+    .rsp_data (cp_rsp_data[2]), .rsp_credit (cp_rsp_credit[2]), .settings (coprocessor_settings[2])
+  );
+
+  crf_coprocessor #(.NUMBER(3), .FABRIC_CREDITS(CREDITS)) coprocessor3 (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle), .reset_low (reset_low),
+    .req_valid (cp_req_valid[3]), .req_tag (cp_req_tag[3]), .req_data (cp_req_data[3]),
+    .req_credit (cp_req_credit[3]), .rsp_valid (cp_rsp_valid[3]), .rsp_tag (cp_rsp_tag[3]),
+    .rsp_data (cp_rsp_data[3]), .rsp_credit (cp_rsp_credit[3]), .settings (coprocessor_settings[3])
+  );
+
+  crf_ahb_master bus (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle),
+    .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (ahb_hsize), .ahb_hwdata (ahb_hwdata), .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout), .ahb_hresp (ahb_hresp), .ahb_hrdata (ahb_hrdata)
+  );
+
+  crf_reference #(.ENTRIES(ENTRIES), .GROUP_SLOTS(GROUP_SLOTS), .OVERFLOW_ENTRIES(OVERFLOW_ENTRIES)) reference (
+    .clk (clk), .rst_n (rst_n), .cycle (cycle), .reset_cycle (reset_cycle),
+    .cl_req_valid (cl_req_valid), .cl_req_data (cl_req_data),
+    .cl_rsp_valid (cl_rsp_valid), .cl_rsp_group (cl_rsp_group), .cl_rsp_data (cl_rsp_data),
+    .cp_req_valid (cp_req_valid), .cp_req_tag (cp_req_tag), .cp_req_data (cp_req_data),
+    .cp_req_credit (cp_req_credit), .cp_rsp_valid (cp_rsp_valid), .cp_rsp_tag (cp_rsp_tag),
+    .cp_rsp_data (cp_rsp_data),
+    .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (ahb_hsize), .ahb_hwdata (ahb_hwdata), .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout), .ahb_hresp (ahb_hresp), .ahb_hrdata (ahb_hrdata)
+  );
+
+  // Clock from +period_ns, split into whole picoseconds
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    high_ps = int'(period_ns * 1000.0) / 2;
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    clk = 1'b0;
+    forever begin
+      #(low_ps * 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Cycle count, counted from the first edge that samples rst_n high
+  initial begin
+    cycle = 0;
+    reset_cycle = 0;
+    reset_low = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    reset_cycle <= rst_n ? reset_cycle + 1 : 0;
+    reset_low <= rst_n ? 0 : reset_low + 1;
+  end
+
+  // Transfers seen at the cluster links
+  always @(posedge clk) begin
+    if (rst_n && reset_cycle >= 4) begin
+      for (int c = 0; c < 4; c++) begin
+        if (cl_req_valid[c]) begin
+          accepted_count[c]++;
+        end
+        if (cl_rsp_valid[c]) begin
+          retired_count[c]++;
+          retired_group_count[c][cl_rsp_group[c]]++;
+        end
+      end
+    end
+  end
+
+  // Unknown bits on the outputs that carry no data
+  always @(posedge clk) begin
+    if (reset_cycle >= 1 || reset_low >= 1) begin
+      if ($isunknown({cl_req_credit, cl_rsp_valid, cp_req_valid, cp_rsp_credit, ahb_hreadyout, ahb_hresp})) begin
+        fail("unknown value on a valid, credit or bus response output");
+      end
+    end
+  end
+
+  // Stop on too many errors or a hang. The verdict is printed between edges, so that no model prints after it.
+  always @(negedge clk) begin
+    if (total_errors() > ERROR_LIMIT) begin
+      $display("BENCH FAIL: more than %0d errors", ERROR_LIMIT);
+      $finish;
+    end
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      $display("BENCH ERROR cycle %0d: watchdog expired in test %s, %0d requests outstanding", cycle, test,
+               reference.outstanding_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  function automatic void fail(input string message);
+    bench_errors++;
+    if (bench_errors <= ERROR_LIMIT) begin
+      $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + reference.errors + bus.errors + cluster0.errors + cluster1.errors + cluster2.errors +
+           cluster3.errors + coprocessor0.errors + coprocessor1.errors + coprocessor2.errors + coprocessor3.errors;
+  endfunction
+
+  // Model access by number
+  function automatic void set_cluster(input int c, input int index, input longint value);
+    cluster_settings[c][index] = value;
+  endfunction
+
+  function automatic void set_clusters(input int index, input longint value);
+    for (int c = 0; c < 4; c++) begin
+      cluster_settings[c][index] = value;
+    end
+  endfunction
+
+  function automatic void set_coprocessor(input int p, input int index, input longint value);
+    coprocessor_settings[p][index] = value;
+  endfunction
+
+  function automatic void set_coprocessors(input int index, input longint value);
+    for (int p = 0; p < 4; p++) begin
+      coprocessor_settings[p][index] = value;
+    end
+  endfunction
+
+  // Queue a request to go in cycle at or later; returns its serial field, bit 29 set for scripted requests
+  function automatic logic [31:0] send(input int c, input logic [47:0] key, input logic [7:0] opcode,
+                                       input logic [2:0] group, input logic [31:0] address, input longint at);
+    logic [127:0] word;
+    word = {key, opcode, group, 5'($urandom_range(31)), address, 2'(c), 1'b1, 29'(scripted[c])};
+    scripted[c]++;
+    case (c)
+      0: begin
+        cluster0.script_data.push_back(word);
+        cluster0.script_time.push_back(at);
+      end
+      1: begin
+        cluster1.script_data.push_back(word);
+        cluster1.script_time.push_back(at);
+      end
+      2: begin
+        cluster2.script_data.push_back(word);
+        cluster2.script_time.push_back(at);
+      end
+      default: begin
+        cluster3.script_data.push_back(word);
+        cluster3.script_time.push_back(at);
+      end
+    endcase
+    return word[31:0];
+  endfunction
+
+  function automatic void inject(input int p, input logic [15:0] tag, input logic [63:0] data, input longint at);
+    case (p)
+      0: coprocessor0.inject(tag, data, at);
+      1: coprocessor1.inject(tag, data, at);
+      2: coprocessor2.inject(tag, data, at);
+      default: coprocessor3.inject(tag, data, at);
+    endcase
+  endfunction
+
+  function automatic longint credits_received(input int c);
+    case (c)
+      0: return cluster0.credit_total;
+      1: return cluster1.credit_total;
+      2: return cluster2.credit_total;
+      default: return cluster3.credit_total;
+    endcase
+  endfunction
+
+  function automatic bit neighbours_idle();
+    return cluster0.script_data.size() == 0 && cluster1.script_data.size() == 0 &&
+           cluster2.script_data.size() == 0 && cluster3.script_data.size() == 0 &&
+           coprocessor0.answer_tag.size() == 0 && coprocessor1.answer_tag.size() == 0 &&
+           coprocessor2.answer_tag.size() == 0 && coprocessor3.answer_tag.size() == 0;
+  endfunction
+
+  // Keys whose hash falls in one key-table set
+  function automatic void keys_in_set(input int set, input int count, input logic [47:0] base,
+                                      output logic [47:0] keys [$]);
+    logic [47:0] candidate;
+    keys.delete();
+    candidate = base;
+    while (keys.size() < count) begin
+      logic [31:0] hash;
+      hash = reference.key_hash(candidate);
+      if (int'(hash[6:0]) == set) begin
+        keys.push_back(candidate);
+      end
+      candidate = candidate + 48'h000000010001;
+    end
+  endfunction
+
+  // Opcode whose PORT_MAP entry is port p under the reset map
+  function automatic logic [7:0] opcode_to(input int p, input bit atomic);
+    return {atomic, 3'($urandom_range(7)), 2'($urandom_range(3)), 2'(p)};
+  endfunction
+
+  // Steps shared by the tests
+  task automatic step(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Drive rst_n a picosecond after the edge, as the bus master drives its outputs
+  task automatic apply_reset(input int low_cycles);
+    @(posedge clk);
+    rst_n <= #(1ps) 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    rst_n <= #(1ps) 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic stop_traffic();
+    set_clusters(cluster0.GENERATE_ON, 0);
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while ((reference.outstanding_count > 0 || !neighbours_idle()) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain within %0d cycles, %0d requests outstanding", limit,
+                     reference.outstanding_count));
+    end
+    step(30);
+  endtask
+
+  function automatic real rate(input longint count, input longint cycles);
+    return real'(count) / (real'(cycles) * period_ns);
+  endfunction
+
+  function automatic longint all_accepted();
+    return accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3];
+  endfunction
+
+  function automatic longint all_retired();
+    return retired_count[0] + retired_count[1] + retired_count[2] + retired_count[3];
+  endfunction
+
+  // Read every register so that the model checks it
+  task automatic register_sweep();
+    logic [31:0] value;
+    logic [11:0] address;
+    for (int i = 0; i < 27; i++) begin
+      address = i < 5 ? 12'(4 * i) : i < 25 ? 12'h020 + 12'(4 * (i - 5)) : 12'h070 + 12'(4 * (i - 25));
+      bus.read(address, value);
+    end
+  endtask
+
+  task automatic finish_run();
+    stop_traffic();
+    drain(20000);
+    register_sweep();
+    step(4);
+    cluster0.final_check(reference.control_value[0] == 1'b0);
+    cluster1.final_check(reference.control_value[1] == 1'b0);
+    cluster2.final_check(reference.control_value[2] == 1'b0);
+    cluster3.final_check(reference.control_value[3] == 1'b0);
+    coprocessor0.final_check();
+    coprocessor1.final_check();
+    coprocessor2.final_check();
+    coprocessor3.final_check();
+    reference.final_check(injected, injected_atomic);
+    $display("requests: %0d accepted, %0d sent to coprocessors, %0d retired", reference.accepted_total,
+             reference.issued_total, reference.retired_total);
+    $display("checks: %0d released dependents, %0d requests at n + 7, %0d register reads", reference.parked_seen,
+             reference.latency_checks, reference.register_reads_checked);
+    $display("FIGURE cycles %0d", cycle);
+    @(negedge clk);
+    if (total_errors() > 0) begin
+      $display("BENCH FAIL: %0d errors", total_errors());
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Default neighbours: deep buffers that never push back, no generated traffic
+  function automatic void defaults();
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 32; i++) begin
+        cluster_settings[c][i] = 0;
+      end
+      for (int i = 0; i < 16; i++) begin
+        coprocessor_settings[c][i] = 0;
+      end
+    end
+    set_clusters(cluster0.RSP_DEPTH, 16);
+    set_clusters(cluster0.RSP_FIRST_CREDIT, 4);
+    set_clusters(cluster0.CHECK_CREDIT_BURST, 1);
+    set_clusters(cluster0.GENERATE_LIMIT, -1);
+    set_clusters(cluster0.ADDRESS_COUNT, 4);
+    set_clusters(cluster0.HOT_COUNT, 8);
+    set_clusters(cluster0.RECENT_SPAN, 4);
+    set_clusters(cluster0.NEAR_DISTANCE, 2);
+    set_clusters(cluster0.FAR_DISTANCE, 300);
+    set_clusters(cluster0.PORT_MAP, 32'hE4E4E4E4);
+    set_clusters(cluster0.ATOMIC_PORT, -1);
+    set_coprocessors(coprocessor0.DEPTH, 16);
+    set_coprocessors(coprocessor0.FIRST_CREDIT, 4);
+    set_coprocessors(coprocessor0.DRAIN_MIN, 1);
+    set_coprocessors(coprocessor0.DRAIN_MAX, 1);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 40);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 40);
+    set_coprocessors(coprocessor0.SLOW_SLICE, -1);
+    set_coprocessors(coprocessor0.CHECK_CREDIT_BURST, 1);
+  endfunction
+
+  // Full-rate traffic on every cluster, each to a different port in every cycle
+  task automatic full_rate_traffic(input longint start, input longint stop);
+    set_clusters(cluster0.PORT_MODE, 0);
+    set_clusters(cluster0.GROUP_MODE, 0);
+    set_clusters(cluster0.IDLE_PERCENT, 0);
+    set_clusters(cluster0.ATOMIC_PERCENT, 0);
+    set_clusters(cluster0.GENERATE_START, start);
+    set_clusters(cluster0.GENERATE_STOP, stop);
+    set_clusters(cluster0.GENERATE_ON, 1);
+  endtask
+
+  task automatic measure(input longint from, input longint to, output real accepted_rate, output real retired_rate);
+    longint accepted_start;
+    longint retired_start;
+    while (cycle < from) begin
+      step(1);
+    end
+    accepted_start = all_accepted();
+    retired_start = all_retired();
+    while (cycle < to) begin
+      step(1);
+    end
+    accepted_rate = rate(all_accepted() - accepted_start, to - from);
+    retired_rate = rate(all_retired() - retired_start, to - from);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sustained workload
+  task automatic test_workload();
+    real accepted_rate;
+    real retired_rate;
+    longint start;
+    $display("workload: one request per cycle on every cluster, coprocessor latency 40");
+    defaults();
+    apply_reset(8);
+    start = cycle + 5;
+    full_rate_traffic(start, start + 3600);
+    set_clusters(cluster0.FAR_INTERVAL, 61);
+    set_clusters(cluster0.FAR_DISTANCE, 400);
+    set_clusters(cluster0.NEAR_INTERVAL, 1021);
+    set_clusters(cluster0.NEAR_DISTANCE, 3);
+    measure(start + 400, start + 3400, accepted_rate, retired_rate);
+    $display("workload: measured cycles %0d to %0d", start + 400, start + 3400);
+    $display("FIGURE requests_per_ns %0.4f", accepted_rate);
+    $display("FIGURE retired_per_ns %0.4f", retired_rate);
+    step(200);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random destinations, latencies, atomics and repeated keys
+  task automatic test_random();
+    real accepted_rate;
+    real retired_rate;
+    longint start;
+    $display("random: seed %0d", seed);
+    defaults();
+    for (int i = 0; i < 4; i++) begin
+      set_cluster(i, cluster0.RSP_DEPTH, $urandom_range(31, 1));
+      set_cluster(i, cluster0.RSP_FIRST_CREDIT, $urandom_range(8, 4));
+      set_cluster(i, cluster0.RSP_STALL_PERCENT, $urandom_range(40));
+      set_coprocessor(i, coprocessor0.DEPTH, $urandom_range(31, 2));
+      set_coprocessor(i, coprocessor0.FIRST_CREDIT, $urandom_range(8, 4));
+      set_coprocessor(i, coprocessor0.DRAIN_MAX, $urandom_range(4, 1));
+    end
+    set_coprocessors(coprocessor0.LATENCY_MIN, 1);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 120);
+    set_coprocessors(coprocessor0.ORDER_MODE, 1);
+    apply_reset(6);
+    start = cycle + 5;
+    set_clusters(cluster0.PORT_MODE, 2);
+    set_clusters(cluster0.GROUP_MODE, 1);
+    set_clusters(cluster0.IDLE_PERCENT, 15);
+    set_clusters(cluster0.ATOMIC_PERCENT, 8);
+    set_clusters(cluster0.ADDRESS_MODE, 0);
+    set_clusters(cluster0.ADDRESS_COUNT, 4);
+    set_clusters(cluster0.HOT_PERCENT, 10);
+    set_clusters(cluster0.HOT_COUNT, 6);
+    set_clusters(cluster0.RECENT_PERCENT, 10);
+    set_clusters(cluster0.RECENT_SPAN, 6);
+    set_clusters(cluster0.GENERATE_START, start);
+    set_clusters(cluster0.GENERATE_STOP, start + 2500);
+    set_clusters(cluster0.GENERATE_ON, 1);
+    measure(start, start + 2500, accepted_rate, retired_rate);
+    $display("FIGURE random_requests_per_ns %0.4f", accepted_rate);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Key-table sets with more live keys than ways
+  task automatic test_key_table();
+    logic [47:0] keys [$];
+    logic [31:0] serials [4][$];
+    logic [31:0] value;
+    real accepted_rate;
+    longint start;
+    longint others;
+    $display("key_table: five live keys in one set on every cluster");
+    defaults();
+    set_coprocessors(coprocessor0.LATENCY_MIN, 60);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 60);
+    apply_reset(6);
+    start = cycle + 6;
+    for (int c = 0; c < 4; c++) begin
+      keys_in_set(17 + 30 * c, 5, 48'h5E7000000000 + 48'(c) * 48'h1000000, keys);
+      for (int i = 0; i < 5; i++) begin
+        serials[c].push_back(send(c, keys[i], opcode_to(c, 0), 3'(i), $urandom, start + i));
+      end
+      for (int i = 0; i < 5; i++) begin
+        void'(send(c, keys[i], opcode_to(c, 0), 3'(i + 3), $urandom, start + 5 + i));
+      end
+    end
+    step(30);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 5; i++) begin
+        longint delay;
+        delay = reference.issue_cycle_of(serials[c][i]) - reference.accept_cycle_of(serials[c][i]);
+        if (delay != 7) begin
+          fail($sformatf("key %0d of one set on cluster %0d took %0d cycles to its port, expected 7", i, c, delay));
+        end
+      end
+    end
+    drain(2000);
+
+    // Fill one set of slice 0 beyond its ways and the overflow table, on port 0 while the others share ports 1 to 3
+    $display("key_table: 72 live keys in one set of slice 0 while the other slices run at full rate");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    set_coprocessors(coprocessor0.SLOW_SLICE, 0);
+    set_coprocessors(coprocessor0.SLOW_LATENCY, 150);
+    keys_in_set(99, 72, 48'h0BE400000000, keys);
+    start = cycle + 4;
+    for (int i = 0; i < 72; i++) begin
+      void'(send(0, keys[i], opcode_to(0, 0), 3'(i), $urandom, start + i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      void'(send(0, keys[i * 9], opcode_to(0, 0), 3'(i), $urandom, start + 72 + i));
+    end
+    for (int c = 1; c < 4; c++) begin
+      set_cluster(c, cluster0.PORT_MODE, 3);
+      set_cluster(c, cluster0.GROUP_MODE, 0);
+      set_cluster(c, cluster0.GENERATE_START, start);
+      set_cluster(c, cluster0.GENERATE_STOP, start + 400);
+      set_cluster(c, cluster0.GENERATE_ON, 1);
+    end
+    while (cycle < start + 50) begin
+      step(1);
+    end
+    others = accepted_count[1] + accepted_count[2] + accepted_count[3];
+    step(340);
+    accepted_rate = rate(accepted_count[1] + accepted_count[2] + accepted_count[3] - others, 340);
+    $display("FIGURE other_slices_requests_per_ns %0.4f", accepted_rate);
+    drain(3000);
+    bus.read(STALL_OFFSET, value);
+    $display("key_table: STALL_COUNT of slice 0 reads %0d", value);
+    if (value == 0) begin
+      fail("slice 0 held 72 live keys in one set but STALL_COUNT 0 reads 0");
+    end
+    if (accepted_rate < 0.999 * 3.0 / period_ns) begin
+      fail($sformatf("slices 1 to 3 accepted %0.4f requests per ns while slice 0 stalled, expected full rate",
+                     accepted_rate));
+    end
+    set_coprocessors(coprocessor0.SLOW_SLICE, -1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Entry life at the largest latency that keeps full rate, and just beyond it
+  task automatic test_entry_life();
+    real full_rate;
+    real beyond_rate;
+    real retired_rate;
+    real expected;
+    longint start;
+    $display("entry_life: coprocessor latency %0d keeps full rate with %0d entries", FULL_RATE_LATENCY, ENTRIES);
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_clusters(cluster0.RSP_DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, FULL_RATE_LATENCY);
+    set_coprocessors(coprocessor0.LATENCY_MAX, FULL_RATE_LATENCY);
+    apply_reset(6);
+    start = cycle + 5;
+    full_rate_traffic(start, start + 800);
+    measure(start + 200, start + 800, full_rate, retired_rate);
+    $display("FIGURE largest_latency_requests_per_ns %0.4f", full_rate);
+    stop_traffic();
+    drain(3000);
+    if (full_rate < 3.6) begin
+      fail($sformatf("latency %0d gave %0.4f requests per ns, full rate is %0.4f", FULL_RATE_LATENCY, full_rate,
+                     4.0 / period_ns));
+    end
+
+    $display("entry_life: coprocessor latency %0d, entry life %0d cycles", FULL_RATE_LATENCY + 10, ENTRIES + 10);
+    set_coprocessors(coprocessor0.LATENCY_MIN, FULL_RATE_LATENCY + 10);
+    set_coprocessors(coprocessor0.LATENCY_MAX, FULL_RATE_LATENCY + 10);
+    // Measure six periods of the entry life once the first bursts have settled. The input buffer and the credits
+    // in flight hold up to 11 requests of a cluster, which bounds the error of the count to 2%.
+    start = cycle + 5;
+    full_rate_traffic(start, start + 9 * (ENTRIES + 10));
+    measure(start + 3 * (ENTRIES + 10), start + 9 * (ENTRIES + 10), beyond_rate, retired_rate);
+    expected = 4.0 * real'(ENTRIES) / real'(ENTRIES + 10) / period_ns;
+    $display("FIGURE beyond_latency_requests_per_ns %0.4f", beyond_rate);
+    $display("entry_life: expected %0.4f requests per ns from %0d entries over %0d cycles", expected, ENTRIES,
+             ENTRIES + 10);
+    if (beyond_rate > expected * 1.02 || beyond_rate < expected * 0.98) begin
+      fail($sformatf("latency %0d gave %0.4f requests per ns, expected %0.4f", FULL_RATE_LATENCY + 10, beyond_rate,
+                     expected));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Repeat keys timed around their predecessor's response, and latency after releases
+  task automatic release_sweep(input int c, input int latency);
+    logic [47:0] key;
+    logic [47:0] other_key;
+    logic [31:0] first;
+    logic [31:0] tail;
+    longint issued;
+    int gap;
+    gap = 1 + c % 2;
+    for (int offset = -8; offset <= 8; offset++) begin
+      key = 48'hA11CE0000000 + 48'(c) * 48'h100000 + 48'(offset + 8) * 48'h101;
+      other_key = key ^ 48'h00000F0F0000;
+
+      // A on one key, and a pair on another key whose second request parks
+      first = send(c, key, opcode_to(c, 0), 3'(offset + 8), $urandom, cycle + 1);
+      void'(send(c, other_key, opcode_to(c, 0), 3'(offset + 9), $urandom, cycle + 2));
+      tail = send(c, other_key, opcode_to(c, 0), 3'(offset + 10), $urandom, cycle + 3);
+
+      // B reaches the slice at the given offset from the response of A
+      issued = -1;
+      while (issued < 0) begin
+        step(1);
+        issued = reference.issue_cycle_of(first);
+      end
+      void'(send(c, key, opcode_to(c, 0), 3'(offset + 11), $urandom, issued + latency + offset));
+
+      // C and D on the second key around the response of its released tail
+      issued = -1;
+      while (issued < 0) begin
+        step(1);
+        issued = reference.issue_cycle_of(tail);
+      end
+      void'(send(c, other_key, opcode_to(c, 0), 3'(offset + 12), $urandom, issued + latency + offset));
+      void'(send(c, other_key, opcode_to(c, 0), 3'(offset + 13), $urandom, issued + latency + offset + gap));
+      step(4);
+    end
+  endtask
+
+  task automatic test_release();
+    longint start;
+    $display("release: repeat keys timed to every offset from their predecessor's response");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 12);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 12);
+    apply_reset(6);
+    fork
+      release_sweep(0, 12);
+      release_sweep(1, 12);
+      release_sweep(2, 12);
+      release_sweep(3, 12);
+    join
+    drain(2000);
+    $display("release: %0d dependents released during the sweep", reference.parked_seen);
+
+    // Non-conflicting requests after releases at full rate, each cluster on its own port
+    $display("release: latency of clear requests after released dependents at full rate");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 24);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 24);
+    start = cycle + 4;
+    set_clusters(cluster0.GROUP_MODE, 0);
+    set_clusters(cluster0.IDLE_PERCENT, 0);
+    set_clusters(cluster0.NEAR_INTERVAL, 64);
+    set_clusters(cluster0.NEAR_DISTANCE, 2);
+    for (int c = 0; c < 4; c++) begin
+      set_cluster(c, cluster0.PORT_MODE, 1);
+      set_cluster(c, cluster0.FIXED_PORT, c);
+    end
+    set_clusters(cluster0.GENERATE_START, start);
+    set_clusters(cluster0.GENERATE_STOP, start + 450);
+    set_clusters(cluster0.GENERATE_ON, 1);
+    step(460);
+    stop_traffic();
+    drain(2000);
+    $display("release: %0d requests checked at n + 7, %0d of them after a released dependent",
+             reference.latency_checks, reference.latency_checks_after_release);
+    if (reference.latency_checks_after_release < 200) begin
+      fail($sformatf("only %0d requests were checked at n + 7 after a release",
+                     reference.latency_checks_after_release));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // One thread group held back while the other seven keep full rate. The held group's requests keep their entries,
+  // so the latency and the hold are chosen to stay within ENTRIES.
+  task automatic test_group();
+    real accepted_rate;
+    real retired_rate;
+    longint start;
+    longint others_start;
+    longint others;
+    real others_rate;
+    $display("group: responses of group 3 withheld for 300 cycles at full rate");
+    defaults();
+    set_coprocessors(coprocessor0.LATENCY_MIN, 24);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 24);
+    apply_reset(6);
+    start = cycle + 5;
+    set_coprocessors(coprocessor0.WITHHOLD_GROUPS, 8'h08);
+    set_coprocessors(coprocessor0.WITHHOLD_UNTIL, start + 300);
+    full_rate_traffic(start, start + 310);
+    while (cycle < start + 40) begin
+      step(1);
+    end
+    others_start = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 8; g++) begin
+        others_start += g == 3 ? 0 : retired_group_count[c][g];
+      end
+    end
+    measure(start + 40, start + 290, accepted_rate, retired_rate);
+    others = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 8; g++) begin
+        others += g == 3 ? 0 : retired_group_count[c][g];
+      end
+    end
+    others_rate = rate(others - others_start, 250);
+    $display("FIGURE group_withheld_requests_per_ns %0.4f", accepted_rate);
+    $display("FIGURE other_groups_retired_per_ns %0.4f", others_rate);
+    if (accepted_rate < 3.6) begin
+      fail($sformatf("acceptance fell to %0.4f requests per ns while one group was withheld", accepted_rate));
+    end
+    if (others_rate < 0.99 * 3.5 / period_ns) begin
+      fail($sformatf("the seven other groups retired %0.4f per ns, expected %0.4f", others_rate, 3.5 / period_ns));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A hot atomic address on cluster 0 beside steady traffic on the others. Every atomic goes to port 0 and the
+  // ordinary requests of clusters 1 to 3 share ports 1 to 3, so that the clusters meet only at the atomic unit.
+  // Clusters 1 to 3 send an atomic and skip a cycle in every 16: a slice takes one response per cycle, and the
+  // skipped cycle leaves room for the longer round trip of its atomic.
+  task automatic test_atomic();
+    real accepted_rate;
+    real retired_rate;
+    longint start;
+    longint others_start;
+    longint starved_start;
+    longint starved;
+    logic [31:0] value;
+    $display("atomic: 48 atomics to one address on cluster 0, steady traffic with atomics on clusters 1 to 3");
+    defaults();
+    set_coprocessors(coprocessor0.LATENCY_MIN, 8);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 8);
+    apply_reset(6);
+    start = cycle + 5;
+    set_cluster(0, cluster0.PORT_MODE, 1);
+    set_cluster(0, cluster0.FIXED_PORT, 0);
+    set_cluster(0, cluster0.ATOMIC_PERCENT, 100);
+    set_cluster(0, cluster0.ADDRESS_MODE, 1);
+    set_cluster(0, cluster0.GENERATE_LIMIT, 48);
+    for (int c = 1; c < 4; c++) begin
+      set_cluster(c, cluster0.PORT_MODE, 3);
+      set_cluster(c, cluster0.GROUP_MODE, 0);
+      set_cluster(c, cluster0.ATOMIC_INTERVAL, 16);
+      set_cluster(c, cluster0.ATOMIC_PHASE, 4 * c);
+      set_cluster(c, cluster0.ATOMIC_PORT, 0);
+      set_cluster(c, cluster0.ADDRESS_MODE, 2);
+      set_cluster(c, cluster0.IDLE_INTERVAL, 16);
+      set_cluster(c, cluster0.IDLE_PHASE, (4 * c + 8) % 16);
+    end
+    set_clusters(cluster0.GENERATE_START, start);
+    set_clusters(cluster0.GENERATE_STOP, start + 600);
+    set_clusters(cluster0.GENERATE_ON, 1);
+    while (cycle < start + 50) begin
+      step(1);
+    end
+    others_start = accepted_count[1] + accepted_count[2] + accepted_count[3];
+    starved_start = cluster1.starved_total + cluster2.starved_total + cluster3.starved_total;
+    fork
+      begin
+        step(150);
+        bus.read(STATUS_OFFSET, value);
+        $display("atomic: STATUS reads %08h with the hot address in flight", value);
+        if (value[4] != 1'b0) begin
+          fail("STATUS shows the atomic unit idle while atomics wait");
+        end
+      end
+      measure(start + 50, start + 550, accepted_rate, retired_rate);
+    join
+    accepted_rate = rate(accepted_count[1] + accepted_count[2] + accepted_count[3] - others_start, 500);
+    starved = cluster1.starved_total + cluster2.starved_total + cluster3.starved_total - starved_start;
+    $display("FIGURE other_clusters_requests_per_ns %0.4f", accepted_rate);
+    $display("atomic: clusters 1 to 3 waited %0d cycles for a request credit", starved);
+    if (starved > 0) begin
+      fail($sformatf("clusters 1 to 3 waited %0d cycles for request credits beside the hot address", starved));
+    end
+    stop_traffic();
+    drain(4000);
+    bus.read(ATOMIC_WAIT_OFFSET, value);
+    $display("atomic: ATOMIC_WAIT reads %0d", value);
+    if (value < 24) begin
+      fail($sformatf("ATOMIC_WAIT reads %0d after 48 atomics to one address", value));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Reset in mid-traffic, with the neighbours reset in the same cycles
+  task automatic first_transfers(input int low_cycles);
+    logic [31:0] value;
+    logic [31:0] first [4];
+    longint base;
+    apply_reset(low_cycles);
+    base = cycle;
+
+    // A request in the cycle after the first credit, a stray response in the first cycle with a credit
+    for (int c = 0; c < 4; c++) begin
+      first[c] = send(c, 48'hF1257000000 + 48'(c), opcode_to(c, 0), 3'(c), $urandom, base + 5);
+    end
+    inject(0, {1'b0, 6'd0, 2'd1, 7'd5}, 64'h0BAD0BAD00000001, base + 5);
+    inject(1, {1'b1, 6'd7, 2'd2, 7'd9}, 64'h0BAD0BAD00000002, base + 5);
+    injected += 2;
+    injected_atomic += 1;
+    bus.read(low_cycles > 1 ? STATUS_OFFSET : PORT_MAP_OFFSET, value);
+    bus.read(CONTROL_OFFSET, value);
+    bus.read(ERROR_OFFSET, value);
+    step(40);
+    bus.read(ERROR_OFFSET, value);
+    $display("reset: ERROR reads %02h after stray responses for slices 1 and 2", value);
+    if (value != 32'h16) begin
+      fail($sformatf("ERROR reads %08h, expected 00000016", value));
+    end
+    bus.write(ERROR_OFFSET, 32'h16);
+    bus.read(ERROR_OFFSET, value);
+    for (int c = 0; c < 4; c++) begin
+      if (reference.accept_cycle_of(first[c]) != base + 5) begin
+        fail($sformatf("the first request of cluster %0d went in cycle %0d, the first credit allows cycle 5", c,
+                       reference.accept_cycle_of(first[c]) - base));
+      end
+    end
+  endtask
+
+  task automatic random_phase(input longint length);
+    set_clusters(cluster0.PORT_MODE, 2);
+    set_clusters(cluster0.GROUP_MODE, 1);
+    set_clusters(cluster0.IDLE_PERCENT, 10);
+    set_clusters(cluster0.ATOMIC_PERCENT, 8);
+    set_clusters(cluster0.ADDRESS_COUNT, 3);
+    set_clusters(cluster0.RECENT_PERCENT, 15);
+    set_clusters(cluster0.HOT_PERCENT, 10);
+    set_clusters(cluster0.GENERATE_START, cycle + 2);
+    set_clusters(cluster0.GENERATE_STOP, cycle + 2 + length);
+    set_clusters(cluster0.GENERATE_ON, 1);
+    step(int'(length));
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    $display("reset: power-on reset, first transfers, then resets of 3 and 5 cycles in mid-traffic");
+    defaults();
+    set_coprocessors(coprocessor0.LATENCY_MIN, 5);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 90);
+    set_coprocessors(coprocessor0.ORDER_MODE, 1);
+    for (int i = 0; i < 4; i++) begin
+      set_cluster(i, cluster0.RSP_DEPTH, 1 + 10 * i);
+      set_cluster(i, cluster0.RSP_STALL_PERCENT, 20);
+      set_coprocessor(i, coprocessor0.DEPTH, 31 - 9 * i);
+      set_coprocessor(i, coprocessor0.DRAIN_MAX, 3);
+    end
+    first_transfers(8);
+    bus.write(PORT_MAP_OFFSET, 32'h1B1B1B1B);
+    set_clusters(cluster0.PORT_MAP, 32'h1B1B1B1B);
+    random_phase(300);
+    bus.write(CONTROL_OFFSET, 32'h8);
+    step(20);
+
+    $display("reset: shortest reset, three cycles, with %0d requests outstanding", reference.outstanding_count);
+    set_clusters(cluster0.PORT_MAP, 32'hE4E4E4E4);
+    set_clusters(cluster0.ATOMIC_PORT, -1);
+    first_transfers(3);
+    random_phase(300);
+
+    $display("reset: five-cycle reset with %0d requests outstanding", reference.outstanding_count);
+    first_transfers(5);
+    random_phase(200);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Registers, bus responses and quiesce
+  task automatic test_registers();
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] value;
+    logic [31:0] serial;
+    longint credit_start;
+    longint base;
+    $display("registers: reset values from cycle 1");
+    defaults();
+    apply_reset(6);
+    bus.read(ID_OFFSET, value);
+    addresses = {ID_OFFSET, CONTROL_OFFSET, STATUS_OFFSET, ERROR_OFFSET, PORT_MAP_OFFSET, 12'h020, 12'h024, 12'h028,
+                 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054,
+                 12'h058, 12'h05C, 12'h060, 12'h064, 12'h068, 12'h06C, 12'h070, 12'h074};
+    bus.read_pipelined(addresses, values);
+    if (values[0] != 32'h43524601 || values[2] != 32'h1F || values[4] != 32'hE4E4E4E4) begin
+      fail($sformatf("reset values ID %08h STATUS %08h PORT_MAP %08h", values[0], values[2], values[4]));
+    end
+
+    $display("registers: read-write, read-only and bus errors");
+    bus.write(CONTROL_OFFSET, 32'h5);
+    bus.read(CONTROL_OFFSET, value);
+    bus.write(CONTROL_OFFSET, 32'hA);
+    bus.read(CONTROL_OFFSET, value);
+    if (value != 32'hA) begin
+      fail($sformatf("CONTROL reads %08h after writing 0000000A", value));
+    end
+    bus.write(ID_OFFSET, 32'hFFFFFFFF);
+    bus.write(STATUS_OFFSET, 32'h0);
+    bus.read(ID_OFFSET, value);
+    bus.read(STATUS_OFFSET, value);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        bus.expect_error(CONTROL_OFFSET, 1'b1, 3'(size));
+        bus.expect_error(PORT_MAP_OFFSET, 1'b0, 3'(size));
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      bus.expect_error(CONTROL_OFFSET + 12'(offset), 1'b1, 3'd2);
+      bus.expect_error(ERROR_OFFSET + 12'(offset), 1'b0, 3'd2);
+    end
+    addresses = {12'h014, 12'h018, 12'h01C, 12'h078, 12'h07C, 12'h080, 12'h100, 12'h820, 12'hFFC};
+    foreach (addresses[i]) begin
+      bus.expect_error(addresses[i], 1'b0, 3'd2);
+      bus.expect_error(addresses[i], 1'b1, 3'd2);
+    end
+    bus.read(CONTROL_OFFSET, value);
+    if (value != 32'hA) begin
+      fail($sformatf("CONTROL reads %08h after refused writes, expected 0000000A", value));
+    end
+    bus.ignored_transfer(2'b00, 1'b1, CONTROL_OFFSET);
+    bus.ignored_transfer(2'b01, 1'b1, CONTROL_OFFSET);
+    bus.ignored_transfer(2'b10, 1'b0, CONTROL_OFFSET);
+    bus.ignored_transfer(2'b10, 1'b0, 12'h014);
+    bus.write_behind_other(CONTROL_OFFSET, 32'h3, 3);
+    bus.read(CONTROL_OFFSET, value);
+    if (value != 32'h3) begin
+      fail($sformatf("CONTROL reads %08h after a write behind wait states, expected 00000003", value));
+    end
+
+    // A new port map while every slice is quiesced and idle
+    $display("registers: PORT_MAP 1B1B1B1B");
+    bus.write(CONTROL_OFFSET, 32'hF);
+    bus.write(PORT_MAP_OFFSET, 32'h1B1B1B1B);
+    bus.read(PORT_MAP_OFFSET, value);
+    bus.write(CONTROL_OFFSET, 32'h0);
+    base = cycle + 4;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        void'(send(c, 48'h9A9000000000 + 48'(c * 16 + i), {4'h0, 4'(i)}, 3'(i), $urandom, base + i));
+      end
+    end
+    drain(1000);
+    bus.write(CONTROL_OFFSET, 32'hF);
+    bus.write(PORT_MAP_OFFSET, 32'hE4E4E4E4);
+    bus.write(CONTROL_OFFSET, 32'h0);
+
+    // Counters after known traffic, then cleared by writes
+    $display("registers: counters");
+    register_sweep();
+    for (int n = 0; n < 4; n++) begin
+      bus.write(ACCEPT_OFFSET + 12'(4 * n), 32'h12345678);
+      bus.write(RETIRE_OFFSET + 12'(4 * n), 32'h0);
+      bus.write(PARK_OFFSET + 12'(4 * n), 32'hFFFFFFFF);
+      bus.write(STALL_OFFSET + 12'(4 * n), 32'h1);
+      bus.write(ISSUE_OFFSET + 12'(4 * n), 32'h0);
+    end
+    bus.write(ATOMIC_COUNT_OFFSET, 32'h0);
+    bus.write(ATOMIC_WAIT_OFFSET, 32'h0);
+    register_sweep();
+
+    // One certain park, one certain atomic wait
+    set_coprocessors(coprocessor0.LATENCY_MIN, 60);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 60);
+    base = cycle + 3;
+    void'(send(2, 48'h0000FACE0001, opcode_to(1, 0), 3'd1, $urandom, base));
+    void'(send(2, 48'h0000FACE0001, opcode_to(2, 0), 3'd1, $urandom, base + 1));
+    void'(send(3, 48'h0000FACE0002, opcode_to(3, 1), 3'd2, 32'h00C0FFEE, base));
+    void'(send(3, 48'h0000FACE0003, opcode_to(0, 1), 3'd2, 32'h00C0FFEE, base + 10));
+    void'(send(3, 48'h0000FACE0004, opcode_to(1, 1), 3'd5, 32'h00C0FFEF, base + 11));
+    step(30);
+    bus.read(STATUS_OFFSET, value);
+    bus.read(PARK_OFFSET + 12'd8, value);
+    drain(1000);
+    bus.read(PARK_OFFSET + 12'd8, value);
+    if (value != 1) begin
+      fail($sformatf("PARK_COUNT 2 reads %0d after one repeated key", value));
+    end
+    bus.read(ATOMIC_COUNT_OFFSET, value);
+    if (value != 3) begin
+      fail($sformatf("ATOMIC_COUNT reads %0d after three atomics", value));
+    end
+    bus.read(ATOMIC_WAIT_OFFSET, value);
+    if (value != 1) begin
+      fail($sformatf("ATOMIC_WAIT reads %0d after two atomics to one address", value));
+    end
+
+    // Sticky error bits
+    $display("registers: ERROR set by a stray response, cleared by writing one");
+    inject(2, {1'b0, 6'd0, 2'd3, 7'd100}, 64'h0BAD0BAD00000003, cycle + 2);
+    injected++;
+    step(30);
+    bus.read(ERROR_OFFSET, value);
+    bus.write(ERROR_OFFSET, 32'h7);
+    bus.read(ERROR_OFFSET, value);
+    if (value != 32'h8) begin
+      fail($sformatf("ERROR reads %08h after writing 0 to bit 3, expected 00000008", value));
+    end
+    bus.write(ERROR_OFFSET, 32'h8);
+    bus.read(ERROR_OFFSET, value);
+
+    // Quiesce one slice while the others work
+    $display("registers: quiesce slice 1");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 10);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 10);
+    base = cycle + 400;
+    full_rate_traffic(cycle + 2, base);
+    step(20);
+    bus.write(CONTROL_OFFSET, 32'h2);
+    step(10);
+    credit_start = credits_received(1);
+    step(150);
+    if (credits_received(1) != credit_start) begin
+      fail($sformatf("slice 1 returned %0d request credits while quiesced", credits_received(1) - credit_start));
+    end
+    set_cluster(1, cluster0.GENERATE_ON, 0);
+    step(40);
+    bus.read(STATUS_OFFSET, value);
+    if (value[1] != 1'b1) begin
+      fail($sformatf("STATUS reads %08h with slice 1 quiesced and empty", value));
+    end
+    credit_start = credits_received(1);
+    bus.write(CONTROL_OFFSET, 32'h0);
+    step(20);
+    $display("registers: slice 1 returned %0d owed credits after quiesce", credits_received(1) - credit_start);
+    if (credits_received(1) - credit_start != CREDITS) begin
+      fail($sformatf("slice 1 returned %0d credits after quiesce, it owed %0d", credits_received(1) - credit_start,
+                     CREDITS));
+    end
+
+    // STATUS with a request in flight
+    while (cycle < base) begin
+      step(1);
+    end
+    stop_traffic();
+    drain(2000);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 200);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 200);
+    serial = send(0, 48'h00005747B051, opcode_to(0, 0), 3'd0, $urandom, cycle + 2);
+    step(60);
+    bus.read(STATUS_OFFSET, value);
+    if (value[0] != 1'b0) begin
+      fail($sformatf("STATUS reads %08h with a request of slice 0 at its coprocessor", value));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  initial begin
+    bench_errors = 0;
+    scripted = '{0, 0, 0, 0};
+    defaults();
+    injected = 0;
+    injected_atomic = 0;
+    watchdog_cycles = 0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int c = 0; c < 4; c++) begin
+      accepted_count[c] = 0;
+      retired_count[c] = 0;
+      for (int g = 0; g < 8; g++) begin
+        retired_group_count[c][g] = 0;
+      end
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // Check the hash against known CRC-32 values
+    if (reference.key_hash(48'h060504030201) != 32'h81F67724 ||
+        reference.address_hash(32'h12345678) != 32'hAF6D87D2) begin
+      fail("CRC-32 of the bench does not match the Ethernet frame check sequence");
+    end
+
+    $display("test %s, clock period %0.3f ns", test, period_ns);
+    case (test)
+      "workload": begin
+        watchdog_cycles = 12000;
+        test_workload();
+      end
+      "random": begin
+        watchdog_cycles = 12000;
+        test_random();
+      end
+      "key_table": begin
+        watchdog_cycles = 12000;
+        test_key_table();
+      end
+      "entry_life": begin
+        watchdog_cycles = 12000;
+        test_entry_life();
+      end
+      "release": begin
+        watchdog_cycles = 12000;
+        test_release();
+      end
+      "group": begin
+        watchdog_cycles = 12000;
+        test_group();
+      end
+      "atomic": begin
+        watchdog_cycles = 12000;
+        test_atomic();
+      end
+      "reset": begin
+        watchdog_cycles = 12000;
+        test_reset();
+      end
+      "registers": begin
+        watchdog_cycles = 12000;
+        test_registers();
+      end
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
