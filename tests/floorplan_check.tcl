@@ -1,12 +1,45 @@
-# Slice floorplan and scan check
+# Floorplan and scan check
 
-set level crf_slice
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "crf_slice"}]
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$level"}]
 set database_file [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$build_dir/placed.odb"}]
 source flow/$level/config.tcl
 
+# Targets of each level
+array set expected {
+  crf_slice,aspect       1.6
+  crf_slice,top_layer    M6
+  crf_slice,supply_layer M6
+  crf_slice,macros       4
+  crf_slice,blocks       0
+  crf_slice,block_chains 0
+  crf_top,aspect         2.5
+  crf_top,top_layer      M7
+  crf_top,supply_layer   M9
+  crf_top,macros         3
+  crf_top,blocks         4
+  crf_top,block_chains   160
+}
+set expected_sides(crf_slice) {
+  cl_*     south
+  tl_*     north
+  clk      north
+  scan_*   west
+  cfg_*    west
+  evt_*    west
+  rst_n    west
+}
+set expected_sides(crf_top) {
+  cl?_*    south
+  cp?_*    north
+  clk      north
+  ahb_*    west
+  scan_*   west
+  rst_n    west
+}
 set utilization_tolerance 6.0
 set aspect_tolerance 0.1
+set slice_channel_limit 12.0
 set failures 0
 
 proc fail {message} {
@@ -22,6 +55,10 @@ proc layer_number {name} {
   return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
 }
 
+if {![info exists expected($level,aspect)]} {
+  puts "FLOORPLAN CHECK FAIL: no targets for level $level"
+  exit 1
+}
 if {![file exists $database_file]} {
   puts "FLOORPLAN CHECK FAIL: no database $database_file"
   exit 1
@@ -30,26 +67,29 @@ read_db $database_file
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+set top_level [layer_number $expected($level,top_layer)]
 puts "Checking $database_file"
 
 # Settings
 puts "Settings"
-if {$target_utilization < 0.50 || $target_utilization > 0.58} {
-  fail "target utilization $target_utilization is not about 54%"
+if {$level eq "crf_slice"} {
+  if {$target_utilization < 0.50 || $target_utilization > 0.58} {
+    fail "target utilization $target_utilization is not about 54%"
+  }
+  if {$macro_channel < 3.0} {
+    fail "macro channel of $macro_channel um is under 3 um"
+  }
 }
-if {abs($aspect_ratio - 1.6) > $aspect_tolerance} {
-  fail "aspect ratio $aspect_ratio is not about 1.6"
+if {abs($aspect_ratio - $expected($level,aspect)) > $aspect_tolerance} {
+  fail "aspect ratio $aspect_ratio is not about $expected($level,aspect)"
 }
-if {$macro_channel < 3.0} {
-  fail "macro channel of $macro_channel um is under 3 um"
-}
-if {$scan_chain_count != 40 || $scan_chain_limit > 300} {
-  fail "scan set for $scan_chain_count chains of at most $scan_chain_limit"
+if {$scan_chain_limit > 300} {
+  fail "scan chains set to at most $scan_chain_limit flops, over 300"
 }
 foreach range [list $signal_layers $clock_layers] {
   lassign [split $range -] lowest highest
-  if {[layer_number $highest] > [layer_number M6]} {
-    fail "routing layers $range reach above M6"
+  if {[layer_number $highest] > $top_level} {
+    fail "routing layers $range reach above $expected($level,top_layer)"
   }
 }
 
@@ -57,9 +97,18 @@ foreach range [list $signal_layers $clock_layers] {
 puts "Outline and utilization"
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-set aspect [expr {$core_height / $core_width}]
-if {abs($aspect - 1.6) > $aspect_tolerance} {
-  fail [format "core %.2f x %.2f um is %.2f:1, not about 1.6:1 with the long edges west and east" $core_width $core_height $aspect]
+set long_side [expr {max($core_width, $core_height)}]
+set short_side [expr {min($core_width, $core_height)}]
+set aspect [expr {$long_side / $short_side}]
+set long_edges [expr {$core_height > $core_width ? "west and east" : "north and south"}]
+if {abs($aspect - $expected($level,aspect)) > $aspect_tolerance} {
+  fail [format "core %.2f x %.2f um is %.2f:1, not about %.1f:1" $core_width $core_height $aspect $expected($level,aspect)]
+}
+if {$level eq "crf_slice" && $core_width > $core_height} {
+  fail "the slice's long edges are $long_edges, not west and east"
+}
+if {$level eq "crf_top" && $core_height > $core_width} {
+  fail "the top's long edges are $long_edges, not north and south"
 }
 set used 0.0
 foreach inst [$block getInsts] {
@@ -68,7 +117,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 puts [format "  core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $utilization]
-if {abs($utilization - 100.0 * $target_utilization) > $utilization_tolerance} {
+if {$level eq "crf_slice" && abs($utilization - 100.0 * $target_utilization) > $utilization_tolerance} {
   fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $utilization_tolerance [expr {100.0 * $target_utilization}]]
 }
 
@@ -91,15 +140,6 @@ proc side_of {bterm} {
   }
   return inside
 }
-set expected_sides {
-  cl_*     south
-  tl_*     north
-  clk      north
-  scan_*   west
-  cfg_*    west
-  evt_*    west
-  rst_n    west
-}
 set pin_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -107,7 +147,7 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set wanted ""
-  foreach {pattern side} $expected_sides {
+  foreach {pattern side} $expected_sides($level) {
     if {[string match $pattern $name]} {
       set wanted $side
       break
@@ -121,8 +161,8 @@ foreach bterm [$block getBTerms] {
   }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > [layer_number M6]} {
-        fail "pin $name lies on [[$box getTechLayer] getName], above M6"
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        fail "pin $name lies on [[$box getTechLayer] getName], above $expected($level,top_layer)"
       }
     }
   }
@@ -130,20 +170,62 @@ foreach bterm [$block getBTerms] {
 }
 puts "  $pin_count signal pins checked"
 
-# Macro orientation, keep-outs and channels
-puts "Macros"
+# Slices in a row along the south edge, each above its own cluster and coprocessor pins
+set blocks {}
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    lappend blocks $inst
+  } elseif {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
+if {[llength $blocks] != $expected($level,blocks)} {
+  fail "[llength $blocks] hardened blocks, not $expected($level,blocks)"
+}
+if {[llength $blocks] > 0} {
+  puts "Slices"
+  set blocks [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $blocks]
+  set previous ""
+  foreach slice $blocks {
+    set name [$slice getName]
+    set box [$slice getBBox]
+    regexp {(\d+)$} $name -> index
+    if {[$slice getOrient] ne "R0"} {
+      fail "slice $name stands in [$slice getOrient], not R0"
+    }
+    if {[microns [expr {[$box yMin] - [$core yMin]}]] > 10.0} {
+      fail [format "slice %s stands %.2f um above the south edge of the core" $name [microns [expr {[$box yMin] - [$core yMin]}]]]
+    }
+    if {$previous ne ""} {
+      set gap [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+      if {$gap > $slice_channel_limit} {
+        fail [format "the channel between %s and %s is %.2f um, over %.0f um" [$previous getName] $name $gap $slice_channel_limit]
+      }
+      puts [format "  channel %s to %s: %.2f um" [$previous getName] $name $gap]
+    }
+    foreach bterm [$block getBTerms] {
+      if {![string match "cl${index}_*" [$bterm getName]] && ![string match "cp${index}_*" [$bterm getName]]} {
+        continue
+      }
+      set pin_box [$bterm getBBox]
+      if {[$pin_box xMin] < [$box xMin] || [$pin_box xMax] > [$box xMax]} {
+        fail "pin [$bterm getName] does not lie within the span of slice $name"
+        break
+      }
+    }
+    set previous $slice
+  }
+}
+
+# Macro orientation, keep-outs and channels
+puts "Macros"
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set channel [ord::microns_to_dbu 3.0]
+set channel [ord::microns_to_dbu [expr {$level eq "crf_slice" ? 3.0 : $macro_channel}]]
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
-  set facing_east [expr {([$box xMin] + [$box xMax]) / 2 < $core_middle}]
+  set facing_east [expr {$level eq "crf_slice" && ([$box xMin] + [$box xMax]) / 2 < $core_middle}]
 
   # Every signal pin must lie on the edge that faces the core
   set facing_edge [expr {$facing_east ? [$box xMax] : [$box xMin]}]
@@ -152,7 +234,7 @@ foreach macro $macros {
       continue
     }
     set pin_box [$iterm getBBox]
-    if {abs(($facing_edge == [$box xMax] ? [$pin_box xMax] : [$pin_box xMin]) - $facing_edge) > 100} {
+    if {abs(($facing_east ? [$pin_box xMax] : [$pin_box xMin]) - $facing_edge) > 100} {
       fail "macro $name in [$macro getOrient] has pin [[$iterm getMTerm] getName] off the edge that faces the core"
       break
     }
@@ -176,7 +258,7 @@ foreach macro $macros {
     }
   }
   if {$intruders > 0} {
-    fail "$intruders cells stand within 3 um of the pin edge of macro $name"
+    fail [format "%d cells stand within %.2f um of the pin edge of macro %s" $intruders [microns $channel] $name]
   }
 
   # Other macros keep a channel too
@@ -191,17 +273,17 @@ foreach macro $macros {
       fail [format "macros %s and %s are %.2f um apart" $name [$other getName] [microns [expr {max($gap_x, $gap_y)}]]]
     }
   }
-  puts [format "  %-40s %-4s pins to the %s" $name [$macro getOrient] [expr {$facing_east ? "east" : "west"}]]
+  puts [format "  %-45s %-4s pins to the %s" $name [$macro getOrient] [expr {$facing_east ? "east" : "west"}]]
 }
-if {[llength $macros] != 4} {
-  fail "[llength $macros] macros, not 4"
+if {[llength $macros] != $expected($level,macros)} {
+  fail "[llength $macros] macros, not $expected($level,macros)"
 }
 
 # Routing layers in the database
 puts "Routing layers"
-set top_level [layer_number M6]
+set supply_level [layer_number $expected($level,supply_layer)]
 if {[$block getMaxRoutingLayer] > $top_level} {
-  fail "the database allows routing up to layer level [$block getMaxRoutingLayer], above M6"
+  fail "the database allows routing up to layer level [$block getMaxRoutingLayer], above $expected($level,top_layer)"
 }
 set wired 0
 set paths [odb::dbWirePathItr]
@@ -211,8 +293,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach special [$net getSWires] {
       foreach box [$special getWires] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_level} {
-          fail "supply net [$net getName] has a wire on [[$box getTechLayer] getName], above M6"
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $supply_level} {
+          fail "supply net [$net getName] has a wire on [[$box getTechLayer] getName], above $expected($level,supply_layer)"
           break
         }
       }
@@ -228,7 +310,7 @@ foreach net [$block getNets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       if {[[$shape cget -layer] getRoutingLevel] > $top_level} {
-        fail "signal net [$net getName] has a wire on [[$shape cget -layer] getName], above M6"
+        fail "signal net [$net getName] has a wire on [[$shape cget -layer] getName], above $expected($level,top_layer)"
         break
       }
     }
@@ -236,7 +318,7 @@ foreach net [$block getNets] {
 }
 puts "  $wired routed signal nets checked"
 
-# Scan chains, traced from each input port through buffers to the output port
+# Scan chains, traced from each input port through buffers to the output port or into a hardened block
 puts "Scan chains"
 proc next_links {net} {
   set found {}
@@ -249,6 +331,8 @@ proc next_links {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin eq "SI"} {
       lappend found [list flop $inst]
+    } elseif {$master in $::hardened_blocks && [string match scan_in* $pin]} {
+      lappend found [list block $iterm]
     } elseif {[string match BUF* $master] || [string match INV* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -272,14 +356,19 @@ foreach inst [$block getInsts] {
 }
 set chained 0
 set chains 0
+set block_chains 0
 set longest 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} {
     continue
   }
-  incr chains
   set length 0
   set links [next_links [$bterm getNet]]
+  if {[llength $links] == 1 && [lindex $links 0 0] eq "block"} {
+    incr block_chains
+    continue
+  }
+  incr chains
   set end ""
   while {[llength $links] == 1 && [lindex $links 0 0] eq "flop"} {
     set flop [lindex $links 0 1]
@@ -300,9 +389,12 @@ foreach bterm [$block getBTerms] {
   set longest [expr {max($longest, $length)}]
   incr chained $length
 }
-puts "  $chains chains, longest $longest flops, $chained of $scan_flops scan flops chained"
-if {$chains != 40} {
-  fail "$chains chains, not 40"
+puts "  $chains chains, longest $longest flops, $chained of $scan_flops scan flops chained, $block_chains chains into hardened blocks"
+if {$chains != $scan_chain_count} {
+  fail "$chains chains, not the $scan_chain_count of the settings"
+}
+if {$block_chains != $expected($level,block_chains)} {
+  fail "$block_chains chains into hardened blocks, not $expected($level,block_chains)"
 }
 if {$chained != $scan_flops} {
   fail "[expr {$scan_flops - $chained}] scan flops are on no chain"

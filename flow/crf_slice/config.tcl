@@ -6,6 +6,8 @@ set sdc_func constraints/crf_slice/func.sdc
 set sdc_shift constraints/crf_slice/shift.sdc
 set clock_port clk
 set clock_period 1111
+set thread_count 8
+set hardened_blocks {}
 
 # Synthesis
 set synthesis_flatten 1
@@ -40,14 +42,27 @@ set grid_straps {
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
 set grid_connections {{M1 M2} {M2 M5} {M5 M6}}
-set macro_grid_cells {fakeregfile_128x64}
-set macro_grid_connections {{M4 M5}}
+
+# Each macro grid: name, masters, halo (um) and the layers that it joins
+set macro_grids {
+  macros fakeregfile_128x64 2.0 {{M4 M5}}
+}
 
 # Placement
 set place_density 0.62
+set place_io_overflow 0.1
 set tap_distance 25
 
 # Scan
 set scan_chain_count 40
 set scan_chain_limit 300
 set scan_chain_first 0
+
+# Leave the scan enable to the resizer, which buffers it after global placement
+set scan_enable_tile 0
+
+# Global route
+# M2 loses about half of its tracks to pin access beside the M1 rails.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_skip_fanout 1000
+set route_iterations 30

@@ -1,12 +1,10 @@
-# Slice pin placement
+# Slice pin sides
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-set die_top [ord::dbu_to_microns [$die yMax]]
 
 # Find the free span between the macro columns, and the free west edge above them
 set inner_left $core_left
@@ -28,16 +26,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-
 # Cluster link on the south edge, between the macro columns
 set_io_pin_constraint -pin_names [port_names {cl_*}] -region [format "bottom:%.3f-%.3f" $inner_left $inner_right]
 
@@ -47,9 +35,3 @@ set_io_pin_constraint -pin_names [port_names {tl_*}] -region [format "top:%.3f-%
 # Scan, reset, configuration and events on the west edge, north of the macros
 set west_bottom [expr {$west_top_of_macros + $macro_channel}]
 set_io_pin_constraint -pin_names [port_names {scan_* rst_n cfg_* evt_*}] -region [format "left:%.3f-%.3f" $west_bottom [expr {$core_top - 1.0}]]
-
-# Clock in the middle of the north edge
-set clock_x [expr {0.048 * round(($core_left + $core_right) / 2 / 0.048) + 0.012}]
-place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_x $die_top] -pin_size {0.024 0.192} -force_to_die_boundary
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

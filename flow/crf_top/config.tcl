@@ -6,11 +6,12 @@ set sdc_func constraints/crf_top/func.sdc
 set sdc_shift constraints/crf_top/shift.sdc
 set clock_port clk
 set clock_period 1111
-set thread_count 6
+set thread_count 8
 
 # Slice views
 # The slice is read as a hardened block. Its views come from its placed database, or from the provisional outline and budgets until that exists.
 set slice_master crf_slice
+set hardened_blocks [list $slice_master]
 set slice_pattern {u_slice[0-3]}
 set slice_view_dir $build_dir/views
 set slice_lef $slice_view_dir/crf_slice.lef
@@ -59,23 +60,39 @@ set pin_layer_vertical M5
 set grid_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-}
-set mesh_straps {
   M7 {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
   M8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
   M9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 }
+set grid_pin_layer M9
 set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
+
+# Space the M6 to M7 and M8 to M9 vias wider than pdngen would, for the via spacing rules
 set cut_pitch(M6,M7) {0.34 0.08}
 set cut_pitch(M8,M9) {0.114 0.114}
-set macro_grid_connections {{M4 M5}}
+
+# Each macro grid: name, masters, halo (um) and the layers that it joins. The first joins the slices' M6 block pins to the M7 straps that cross them.
+set macro_grids [list \
+  slices $slice_master $slice_halo {{M6 M7}} \
+  macros fakeregfile_64x64 2.0 {{M4 M5}} \
+]
 
 # Placement
 set place_density 0.60
+set place_io_overflow 0.3
 set tap_distance 25
 
 # Scan
-# The top's own flops go on chains 160 to 207. The slices' chains run straight from port to slice.
+# The top's own flops go on chains 160 to 215. The slices' chains run straight from port to slice.
 set scan_chain_first 160
-set scan_chain_count 48
+set scan_chain_count 56
 set scan_chain_limit 300
+
+# Buffer the scan enable by tiles of about this size (um) before placement with timing and routability, because it reaches about 15,000 flops, clock gates and slices
+set scan_enable_tile 20.0
+
+# Global route
+# M2 loses about half of its tracks to pin access beside the M1 rails. The clock net is left out until it has a tree.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_skip_fanout 1000
+set route_iterations 30

@@ -1,25 +1,21 @@
-# Top pin placement
+# Top pin sides
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-set die_top [ord::dbu_to_microns [$die yMax]]
-
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
 
 # Put each cluster pin right under the slice pin that it feeds
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-                [lmap name [get_cells -quiet $slice_pattern] {$block findInst [get_full_name $name]}]] {
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master && [string match $slice_pattern [$inst getName]]} {
+    lappend slices $inst
+  }
+}
+if {[llength $slices] != 4} {
+  error "expected four slices matching $slice_pattern, found [llength $slices]"
+}
+foreach inst $slices {
   regexp {(\d+)$} [$inst getName] -> slice_number
   lassign [$inst getLocation] origin_x origin_y
   foreach mterm [[$inst getMaster] getMTerms] {
@@ -44,11 +40,3 @@ foreach slice_number [lsort [array names slice_box]] {
 
 # Bus, reset and scan on the west edge
 set_io_pin_constraint -pin_names [port_names {ahb_* rst_n scan_*}] -region [format "left:%.3f-%.3f" [expr {$core_bottom + 1.0}] [expr {$core_top - 1.0}]]
-
-# Clock in the middle of the north edge
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
-set clock_x [expr {0.048 * round(($core_left + $core_right) / 2 / 0.048) + 0.012}]
-place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_x $die_top] -pin_size {0.024 0.192} -force_to_die_boundary
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

@@ -1,13 +1,9 @@
 # Provisional slice views
 
 # The slice is laid out by its own floorplan and pin scripts on an empty netlist of its ports, with the outline that its cell estimate gives. Its timing view holds the slice's port budgets, so the top sees the same split of each cycle that the slice is built to.
-set tech_dir $::env(TECH_DIR)
-set build_dir $::env(FLOW_BUILD)
-source $tech_dir/tech.tcl
-source flow/crf_slice/config.tcl
+source flow/scripts/load.tcl
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
-set_thread_count 6
 
 # Slice size estimate, with scan, clock and repair cells counted
 set estimated_cells 21000
@@ -34,26 +30,18 @@ set input_capacitance 1.0
 set reference_load 5.0
 
 # Read the technology and the slice's ports
-read_lef $tech_lef
-foreach file [concat $cell_lefs $macro_lefs] {
-  read_lef $file
-}
-foreach file $liberty(slow) {
-  read_liberty $file
-}
-read_verilog $build_dir/slice_ports.v
+read_technology
+read_verilog $build_dir/${design_name}_ports.v
 link_design $design_name
 
-# Size the outline as the slice floorplan does
+# Size the outline as the slice floorplan does, from an estimate that counts the growth already
 set macro_width [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]]
 set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getHeight]]
 set macro_area [expr {4 * $macro_width * $macro_height}]
-set cell_area [expr {$estimated_cells * $estimated_cell_area}]
+set cell_area [expr {$estimated_cells * $estimated_cell_area / (1.0 + $placed_area_growth)}]
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area * $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+source flow/crf_slice/outline.tcl
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Slice estimate: %d cells, core %.2f x %.2f um, die %.2f x %.2f um" $estimated_cells $core_width $core_height $die_width $die_height]
@@ -71,27 +59,10 @@ foreach role {key_table store_low store_high reorder_data} {
   odb::dbInst_create $block $master [string map {* {}} $macro_patterns($role)]
 }
 source flow/crf_slice/floorplan.tcl
-source flow/crf_slice/pins.tcl
+source flow/scripts/pins.tcl
 
 # Build the slice's grid, which ends in block pins on its top strap layer
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-foreach {layer settings} $grid_straps {
-  add_pdn_stripe -grid core -layer $layer {*}$settings
-}
-foreach layers $grid_connections {
-  add_pdn_connect -grid core -layers $layers
-}
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $macro_master] -halo {2.0 2.0 2.0 2.0}
-foreach layers $macro_grid_connections {
-  add_pdn_connect -grid macros -layers $layers
-}
-pdngen
+source flow/scripts/grid.tcl
 
 # Write the abstract
 write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef

@@ -14,31 +14,31 @@ check_sdc_matches $sdc_func
 remove_buffers
 source flow/scripts/scan_replace.tcl
 
-# Count the cell and macro area
+# Count the cell and macro area, and collect the hardened blocks
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
+set blocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master getName] in $hardened_blocks} {
+    lappend blocks $inst
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set blocks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $blocks]
 
-# Size the core for the target utilization at the aspect ratio, on the row grid
+# Size the core on the row grid
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area * (1.0 + $placed_area_growth) + $macro_area) / $target_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area * $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+source flow/$level/outline.tcl
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set outline_report [format "cells %.0f um2, macros %.0f um2, growth %.0f%%, core %.2f x %.2f um (%.2f:1) at %.0f%%, die %.2f x %.2f um" \
-  $cell_area $macro_area [expr {100 * $placed_area_growth}] $core_width $core_height \
-  [expr {$core_height / $core_width}] [expr {100 * $target_utilization}] $die_width $die_height]
+append outline_report [format ", die %.2f x %.2f um" $die_width $die_height]
 puts "Outline: $outline_report"
 set file [open $build_dir/reports/outline.txt w]
 puts $file $outline_report
@@ -51,7 +51,7 @@ initialize_floorplan \
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place the macros
+# Place the blocks and macros
 source flow/$level/floorplan.tcl
 
 # Cut the rows a channel away from the macros, and place taps and end caps
@@ -73,6 +73,28 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm scan_en] getNet] getName] -buffer_name scan_enable_buffer -net_name scan_enable
 
 # Place the pins
-source flow/$level/pins.tcl
+source flow/scripts/pins.tcl
+
+# Check that a buffer stands at every port that reaches logic
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] eq $clock_port || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set cell_pins 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      incr cell_pins
+    }
+  }
+  if {$cell_pins == 0 && [llength [$net getITerms]] > 0} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+if {[llength $unbuffered] > 0} {
+  flow_fail "[llength $unbuffered] ports without a buffer, among them [lrange $unbuffered 0 4]"
+}
+puts "Check: every port that reaches logic has a buffer"
 
 write_checkpoint floorplan

@@ -14,7 +14,7 @@ colours = {
 # Build a layout with one layer for each kind of shape
 layout = pya.Layout()
 layout.dbu = 1.0 / float(database_units)
-top = layout.create_cell("slice")
+top = layout.create_cell("layout")
 layers = {}
 for number, kind in enumerate(colours):
     layers[kind] = layout.layer(number + 1, 0)

@@ -8,8 +8,11 @@ source $tech_dir/stage_margins.tcl
 source flow/$level/config.tcl
 file mkdir $build_dir/reports
 
-# Pin threads so that runs repeat
-set_thread_count 8
+# Pin the threads, from the environment or else the level's setting
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
+set_thread_count $thread_count
 suppress_message STA 1212
 
 # Read the technology and the slow corner

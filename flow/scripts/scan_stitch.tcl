@@ -7,7 +7,7 @@ set database [ord::get_db]
 set core [$block getCoreArea]
 set port_buffer [$database findMaster BUFx4_ASAP7_75t_L]
 
-# Collect the scan flops with their centres
+# Collect the scan flops with their centres. A hardened block's flops are inside it and keep their own chains.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -74,9 +74,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts "FLOW FAIL: no port pair scan_in and scan_out \[$port_index\]"
     exit 1
   }
-  set input_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set input_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$port_index"]
   [$input_buffer findITerm A] connect [$input_port getNet]
-  set link [new_net "scan_in_buffered_$chain"]
+  set link [new_net "scan_in_buffered_$port_index"]
   [$input_buffer findITerm Y] connect $link
   place_near_port $input_buffer $input_port
 
@@ -93,14 +93,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   # Move the chain output off its tie cell and onto a buffer
   $output_port disconnect
-  set output_net [new_net "scan_out_buffered_$chain"]
+  set output_net [new_net "scan_out_buffered_$port_index"]
   $output_port connect $output_net
-  set output_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set output_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port_index"]
   [$output_buffer findITerm A] connect $link
   [$output_buffer findITerm Y] connect $output_net
   place_near_port $output_buffer $output_port
 
-  puts $report [format "chain %2d: %3d flops, from %s to %s" $port_index $length [lindex $names 0] [lindex $names end]]
+  puts $report [format "chain %3d: %3d flops, from %s to %s" $port_index $length [lindex $names 0] [lindex $names end]]
   puts $listing "$port_index $names"
 }
 close $report
@@ -123,7 +123,8 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: removed $removed tie cells without loads"
 global_connect
+estimate_parasitics -placement
 
-puts "Scan: $scan_chain_count chains stitched, listed in $build_dir/scan_chains.txt"
+puts "Scan: chains $scan_chain_first to [expr {$scan_chain_first + $scan_chain_count - 1}] stitched, listed in $build_dir/scan_chains.txt"
 report_stage scan
 write_checkpoint scan

@@ -8,33 +8,49 @@ source $::env(TECH_DIR)/stage_margins.tcl
 source flow/$level/config.tcl
 file mkdir $build_dir/reports
 
-# Take the source list from the design description
+# Take the source list from the design description, unless one is given
 if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
-  set rtl_files $::env(RTL_FILES)
+  set patterns $::env(RTL_FILES)
 } else {
   set channel [open $design_json]
   set description [read $channel]
   close $channel
   regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list
-  set rtl_files {}
-  foreach pattern [regexp -all -inline {"[^"]+"} $file_list] {
-    lappend rtl_files {*}[lsort [glob -nocomplain [string trim $pattern {"}]]]
-  }
+  set patterns [lmap pattern [regexp -all -inline {"[^"]+"} $file_list] {string trim $pattern {"}}]
+}
+set rtl_files {}
+foreach pattern $patterns {
+  lappend rtl_files {*}[lsort [glob -nocomplain $pattern]]
 }
 if {[llength $rtl_files] == 0} {
   error "no RTL files found for $level"
 }
+
+# Read each hardened block as its ports alone, so that this level depends neither on its inner modules nor on its parameters
+set kit_liberty $liberty(slow)
+foreach block $hardened_blocks {
+  set block_file [lsearch -inline -glob $rtl_files */$block.sv]
+  if {$block_file eq ""} {
+    error "no RTL file for $block"
+  }
+  read_verilog -sv -lib $block_file
+  write_verilog -noattr -blackboxes $build_dir/${block}_ports.v
+  design -reset
+  set rtl_files [lsearch -all -inline -not -glob $rtl_files [file dirname $block_file]/*]
+  lappend rtl_files $build_dir/${block}_ports.v
+  set kit_liberty [lsearch -all -inline -not -glob $kit_liberty */$block*]
+}
 puts "Reading [llength $rtl_files] RTL files"
 
 # Read kit cells and macros as black boxes
-foreach file $liberty(slow) {
+foreach file $kit_liberty {
   read_liberty -overwrite -setattr liberty_cell -lib $file
 }
 
 # Elaborate
 set black_boxes {}
-foreach macro $typical_only_macros {
-  lappend black_boxes --blackboxed-module $macro
+foreach module [concat $hardened_blocks $typical_only_macros] {
+  lappend black_boxes --blackboxed-module $module
 }
 read_slang -D SYNTHESIS --ignore-assertions --top $design_name {*}$black_boxes {*}$rtl_files
 
@@ -42,7 +58,7 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design_name {*}$black_boxes {
 setattr -unset init
 hierarchy -check -top $design_name
 
-# Generic synthesis, flat, without the built-in ABC pass
+# Generic synthesis without the built-in ABC pass
 if {$synthesis_flatten} {
   synth -top $design_name -flatten -noabc
 } else {
@@ -87,9 +103,9 @@ hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 
-# Report cells and area
+# Report cells and area, hardened blocks counted apart
 set stat_arguments {}
-foreach file $liberty(slow) {
+foreach file $kit_liberty {
   lappend stat_arguments -liberty $file
 }
 tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_arguments
