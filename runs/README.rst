@@ -15,6 +15,8 @@ r01   04ddabb   slice        synthesis  not timed    not timed  not run    not r
 r02   59a2819   slice        placement  +83.6        0          not run    not run  not run  7,083      ENTRIES = 128, 97.3 x 155.5 um core
 r03   9e065e4   slice        placement  +81.8        0          not run    not run  not run  6,192      ENTRIES = 96, 88.0 x 140.9 um core
 r04   59a2819   top          placement  -61.1        -5,399     not run    not run  not run  8,014      stand-in slice views and atomic table
+r05   210d8ab   top          placement  +81.5        0          not run    not run  not run  9,038      real slice views from r03
+r05   210d8ab   top          global rte -203.5       -22,180    not run    0        not run  9,038      0 overflow on M2 to M7
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the synthesized standard-cell area plus the macros of that level
@@ -24,3 +26,5 @@ decided something:
 * :doc:`r01_trial_synthesis`
 * :doc:`r03_slice_placement`
 * :doc:`r04_top_placement`
+* :doc:`r05_top_global_route`
+* :doc:`r06_bench`
