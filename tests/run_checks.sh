@@ -42,6 +42,7 @@ check slice_floorplan make slice-check
 check slice_early signoff_check build/checks/slice_early.log \
   signoff/crf_slice.toml --early build/crf_slice/global_place.odb -j "$threads"
 check top_synthesis make top-synth
+check slice_views make top-views
 check top_early signoff_check build/checks/top_early.log \
   signoff/crf_top.toml --early build/crf_top/synth.v -j "$threads"
 
