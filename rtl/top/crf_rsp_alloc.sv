@@ -18,47 +18,94 @@ module crf_rsp_alloc (
   input  logic             release_ready
 );
 
-  // Choice phase, one arbiter per port over the slices it holds responses for
-  logic [3:0][3:0] port_choice;
-  logic [3:0]      port_granted;
-  logic [3:0][3:0] match;
-
-  for (genvar p = 0; p < 4; p++) begin : g_port
-    for (genvar s = 0; s < 4; s++) begin : g_slice
-      assign grant_slice[p][s] = match[s][p];
-    end
-
-    assign port_granted[p] = |grant_slice[p];
-
-    // Move a port's priority only when its choice was granted
-    crf_arbiter #(
-      .WIDTH (4)
-    ) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (slice_pending[p]),
-      .advance (port_granted[p]),
-      .grant   (port_choice[p])
-    );
-  end
-
-  // Grant phase, one arbiter per slice over the ports that chose it, indexed [slice][port]
+  // Primary grant, one arbiter per slice over every port that holds a
+  // response for it, indexed [slice][port]
   logic [3:0][3:0] slice_request;
+  logic [3:0][3:0] primary_grant;
+  logic [3:0][3:0] primary_match;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     for (genvar p = 0; p < 4; p++) begin : g_port
-      assign slice_request[s][p] = port_choice[p][s];
+      assign slice_request[s][p] = slice_pending[p][s];
     end
 
+    // Move a slice's priority only when its grant was accepted, which keeps the
+    // slices' priorities apart under steady load
     crf_arbiter #(
       .WIDTH (4)
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (slice_request[s]),
-      .advance (|slice_request[s]),
-      .grant   (match[s])
+      .advance (|primary_match[s]),
+      .grant   (primary_grant[s])
     );
+  end
+
+  // Primary accept, one arbiter per port over the slices that granted it
+  logic [3:0][3:0] primary_offer;
+  logic [3:0][3:0] primary_accept;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      assign primary_offer[p][s] = primary_grant[s][p];
+      assign primary_match[s][p] = primary_accept[p][s];
+    end
+
+    crf_arbiter #(
+      .WIDTH (4)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (primary_offer[p]),
+      .advance (|primary_offer[p]),
+      .grant   (primary_accept[p])
+    );
+  end
+
+  // Match the ports and slices that the primary phase left open, lowest index
+  // first. One phase alone leaves about a quarter of the slices idle when every
+  // port holds responses for several slices, and the buffers then fill. This
+  // phase moves no priority, so the primary phase alone keeps the match fair.
+  logic [3:0]      port_open;
+  logic [3:0]      slice_open;
+  logic [3:0][3:0] secondary_grant;
+  logic [3:0][3:0] secondary_accept;
+  logic [3:0][3:0] match;
+
+  for (genvar i = 0; i < 4; i++) begin : g_open
+    assign port_open[i] = ~|primary_accept[i];
+    assign slice_open[i] = ~|primary_match[i];
+  end
+
+  always_comb begin
+    secondary_grant = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 3; p >= 0; p--) begin
+        if (slice_open[s] && port_open[p] && slice_request[s][p]) begin
+          secondary_grant[s] = 4'b1 << p;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    secondary_accept = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 3; s >= 0; s--) begin
+        if (secondary_grant[s][p]) begin
+          secondary_accept[p] = 4'b1 << s;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_match
+    assign grant_slice[p] = primary_accept[p] | secondary_accept[p];
+
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      assign match[s][p] = grant_slice[p][s];
+    end
   end
 
   // Output registers toward the slices
