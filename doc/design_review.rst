@@ -82,10 +82,9 @@ cover each finding.
        atomic that waits there for an atomic credit still holds back the
        ordinary requests of its own slice. Other slices keep full rate.
      - ``+test=atomic``, with one hot address on cluster 0 and ordinary
-       traffic at full rate on the others, the message model. The run fails
-       at present: the response side takes about 0.68 responses a cycle on
-       ports 1 to 3, so the other clusters wait for request credits (run
-       r06, listed in the pending file)
+       traffic at full rate on the others, the message model. The run first
+       failed on the response side's matching (run r06) and passes since
+       the two-phase response match (run r07)
    * - 7
      - If the neighbours are not reset, the fabric starts at zero credits and
        deadlocks, or a cluster keeps its old credits and gets eight more. If

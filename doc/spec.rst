@@ -435,7 +435,14 @@ until its response has gone to the slice and, for an atomic, until the atomic
 unit has accepted its release. The coprocessor's credits therefore also bound
 the release events. The response allocator
 ``crf_rsp_alloc`` makes one match per cycle between the four ports and the
-four slices and registers the response toward its slice.
+four slices and registers the response toward its slice. The match is built in
+two phases within the cycle. In the first, every port asks for every slice it
+holds a response for, each slice grants one port and each port accepts one
+grant, both round robin, and a slice's priority moves only when its grant is
+accepted. In the second, the slices and ports left over are paired, lowest
+index first, without moving any priority. A single proposal per port is not
+enough: ports that collide on one slice then leave another slice idle, and the
+response side falls to about 0.68 responses a cycle per port (run r06).
 
 Register slave and reset pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -28,3 +28,4 @@ decided something:
 * :doc:`r04_top_placement`
 * :doc:`r05_top_global_route`
 * :doc:`r06_bench`
+* :doc:`r07_response_match`

@@ -24,7 +24,7 @@ full size; the clock tree, routing, extraction and sign-off are not run yet.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r06, 580d239 |
-| bench runs | all pass | 9 of 10; `test=atomic` fails (response side) | r06, 580d239 |
+| bench runs | all pass | 10 of 10 | r07, 3a4a69e |
 | slice setup slack at SS, placed, ideal clocks | about -55 ps or better at this stage | +81.8 ps | r03, 9e065e4 |
 | top setup slack at SS, ideal clocks | about -55 ps or better at this stage | +81.5 ps placed, -203.5 ps at global route | r05, 210d8ab |
 | top global-route overflow | none | 0; 41% of the strip's tracks at its centre | r05, 210d8ab |
@@ -39,10 +39,10 @@ full size; the clock tree, routing, extraction and sign-off are not run yet.
 Closed at this milestone: the specification and interface, the review table,
 both protocol models, the RTL of every unit, the testbench with its reference
 model, the slice flow through detailed placement with its floorplan check, and
-the top through global route on the slice's views. Open: `test=atomic`, which
-fails on the response side's throughput (listed in `signoff/pending`); the
-top's request allocator, 203 ps short at global route; mutants and coverage;
-and everything from the clock tree on. The synthesized cell counts are well
+the top through global route on the slice's views. Open: the
+top's request allocator, 203 ps short at global route, and the response
+allocator's new match, not yet placed; coverage; and everything from the clock
+tree on. The synthesized cell counts are well
 above the plan's estimates. The top's own 49,964 cells exceed the 34,000 that
 the specification's limits name, and lie within the 1.5 times (51,000) that
 sign-off's size check allows; that margin is thin, and the top's area is an open
