@@ -48,9 +48,10 @@ OpenROAD stage also writes ``NAME.odb`` and ``NAME.v``, and a report in
 slack at the slow corner with ideal clocks and the number of slew and
 capacitance violations. The paths and the design area follow.
 
-OpenROAD runs with 8 threads at the slice and 6 at the top. These counts are
-fixed in the stage set-up and the top's settings so that runs repeat.
-``make test`` passes ``THREADS`` (8 unless you set it) to the sign-off runs.
+OpenROAD runs with ``FLOW_THREADS`` threads at both levels, which defaults to
+``THREADS`` and to 8 without it. Keep the count fixed between runs that you
+compare, because a run repeats exactly only at the same count. ``make test``
+passes ``THREADS`` to the flow and to the sign-off runs.
 
 Technology set-up
 -----------------

@@ -20,3 +20,9 @@ from the unbuilt clock net and from ``scan_en``, which has about 13,000 sinks
 and was not buffered because it is under case analysis. A global route of this
 database stalled in overflow removal and was stopped, so the crossbar strip's
 height is still the planned 50 um and review finding 10 is open.
+
+A later reading of the floorplan script found that its query for the slices
+matched nothing in this run, so the cluster-link pins were not placed under
+their slices (some stood on the north edge). The figures above therefore come
+from a wrong pin placement as well as from stand-in views. The floorplan check
+now catches this case, and run r05 has the pins where the plan puts them.
