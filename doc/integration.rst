@@ -15,6 +15,10 @@ The block has the one clock ``clk``, at 1111 ps in functional mode and 10 ns in
 scan shift mode, and no other clock or crossing. ``rst_n`` is synchronous and
 active low, and it is also HRESETn of the AHB-Lite slave.
 
+Hold ``rst_n`` low for at least three cycles. The fabric's reset pipeline
+delays both edges of the reset by up to three cycles, and after a one-cycle
+pulse the slices would still drive their outputs in cycles 1 and 2.
+
 The fabric and its neighbours form one reset domain. The link logic of the
 engine clusters and the port logic of the coprocessors must be reset by the
 same ``rst_n``, in the same cycles as the fabric. A reset drops every transfer
