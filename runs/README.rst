@@ -29,3 +29,4 @@ decided something:
 * :doc:`r05_top_global_route`
 * :doc:`r06_bench`
 * :doc:`r07_response_match`
+* :doc:`r08_mutants`

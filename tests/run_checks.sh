@@ -34,7 +34,7 @@ signoff_check() {
 mkdir -p build/checks
 
 check top_function signoff_check build/checks/top_function.log \
-  signoff/crf_top.toml --only lock,design,bench -j "$threads" --out build/signoff/crf_top.function
+  signoff/crf_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/crf_top.function
 check slice_function signoff_check build/checks/slice_function.log \
   signoff/crf_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/crf_slice.function
 check slice_placement make slice-place THREADS="$threads"

@@ -25,6 +25,7 @@ full size; the clock tree, routing, extraction and sign-off are not run yet.
 |---|---|---|---|
 | throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r06, 580d239 |
 | bench runs | all pass | 10 of 10 | r07, 3a4a69e |
+| mutants | 26 of 30 and 14 of 20 caught | pass; 8 survivors listed | r08, a4541ac |
 | slice setup slack at SS, placed, ideal clocks | about -55 ps or better at this stage | +81.8 ps | r03, 9e065e4 |
 | top setup slack at SS, ideal clocks | about -55 ps or better at this stage | +81.5 ps placed, -203.5 ps at global route | r05, 210d8ab |
 | top global-route overflow | none | 0; 41% of the strip's tracks at its centre | r05, 210d8ab |
@@ -58,7 +59,7 @@ where every result goes; make it a link to a cache folder if you like.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: the testbench and mutants, the slice flow through detailed placement with its floorplan check, early sign-off of both levels |
+| `make test` | the landing checks that CI runs: the testbench and mutants, the slice flow through detailed placement with its floorplan check, the slice's views, early sign-off of both levels |
 | `make model` | builds and checks both Murphi models (outside CI) |
 | `make slice-place` | the slice from synthesis to a detailed-placed, scan-stitched database |
 | `make top-place` | the top through placement on the slice's views |
