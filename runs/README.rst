@@ -17,6 +17,8 @@ r03   9e065e4   slice        placement  +81.8        0          not run    not r
 r04   59a2819   top          placement  -61.1        -5,399     not run    not run  not run  8,014      stand-in slice views and atomic table
 r05   210d8ab   top          placement  +81.5        0          not run    not run  not run  9,038      real slice views from r03
 r05   210d8ab   top          global rte -203.5       -22,180    not run    0        not run  9,038      0 overflow on M2 to M7
+r09   a4541ac   top          placement  +47.2        0          not run    not run  not run  9,215      after the two-phase response match
+r09   a4541ac   top          global rte -92.8        -9,189     not run    0        not run  9,215      0 overflow on M2 to M7
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the synthesized standard-cell area plus the macros of that level
@@ -30,3 +32,4 @@ decided something:
 * :doc:`r06_bench`
 * :doc:`r07_response_match`
 * :doc:`r08_mutants`
+* :doc:`r09_top_global_route`

@@ -27,13 +27,13 @@ full size; the clock tree, routing, extraction and sign-off are not run yet.
 | bench runs | all pass | 10 of 10 | r07, 3a4a69e |
 | mutants | 26 of 30 and 14 of 20 caught | pass; 8 survivors listed | r08, a4541ac |
 | slice setup slack at SS, placed, ideal clocks | about -55 ps or better at this stage | +81.8 ps | r03, 9e065e4 |
-| top setup slack at SS, ideal clocks | about -55 ps or better at this stage | +81.5 ps placed, -203.5 ps at global route | r05, 210d8ab |
-| top global-route overflow | none | 0; 41% of the strip's tracks at its centre | r05, 210d8ab |
+| top setup slack at SS, ideal clocks | about -55 ps or better at this stage | +47.2 ps placed, -92.8 ps at global route | r09, a4541ac |
+| top global-route overflow | none | 0; 45% of the strip's tracks at its centre | r09, a4541ac |
 | slice cells, synthesized | estimate 21,000, ceiling 42,000 | 34,504 (ENTRIES = 96) | r03, 9e065e4 |
-| top's own cells, synthesized | estimate 17,000, ceiling 34,000 | 49,964 | r05, 210d8ab |
+| top's own cells, synthesized | estimate 17,000, ceiling 34,000 | 50,705 | r09, a4541ac |
 | slice outline | about 1.6:1 at 54% | 88.0 x 140.9 um, 52.4% after placement | r03, 9e065e4 |
-| top outline | about 2.5:1, channels at most 12 um | 493.5 x 197.6 um core, 2.50:1 | r05, 210d8ab |
-| scan chains | at most 300 flops | slice 40 of at most 178, top 56 | r03, r05 |
+| top outline | about 2.5:1, channels at most 12 um | 493.5 x 197.6 um core, 2.50:1, channels 10.0 um | r09, a4541ac |
+| scan chains | at most 300 flops | slice 40 of at most 178, top 56 of at most 260 | r03, r09 |
 | SLVT share | at most 35% | slice 0.1% | r03, 9e065e4 |
 | insertion delay, skew, hold, IR drop, DRC, LVS, correlation | 595 ps, 100 ps, FF, 3% | not run | |
 
@@ -41,10 +41,10 @@ Closed at this milestone: the specification and interface, the review table,
 both protocol models, the RTL of every unit, the testbench with its reference
 model, the slice flow through detailed placement with its floorplan check, and
 the top through global route on the slice's views. Open: the
-top's request allocator, 203 ps short at global route, and the response
-allocator's new match, not yet placed; coverage; and everything from the clock
+top's request allocator, 93 ps short at global route; better tests for the
+eight surviving mutants; coverage; and everything from the clock
 tree on. The synthesized cell counts are well
-above the plan's estimates. The top's own 49,964 cells exceed the 34,000 that
+above the plan's estimates. The top's own 50,705 cells exceed the 34,000 that
 the specification's limits name, and lie within the 1.5 times (51,000) that
 sign-off's size check allows; that margin is thin, and the top's area is an open
 item. The run table
