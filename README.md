@@ -34,7 +34,7 @@ full size; the clock tree, routing, extraction and sign-off are not run yet.
 | slice outline | about 1.6:1 at 54% | 88.0 x 140.9 um, 52.4% after placement | r03, 9e065e4 |
 | top outline | about 2.5:1, channels at most 12 um | 493.5 x 197.6 um core, 2.50:1, channels 10.0 um | r09, a4541ac |
 | scan chains | at most 300 flops | slice 40 of at most 178, top 56 of at most 260 | r03, r09 |
-| SLVT share | at most 35% | slice 0.1% | r03, 9e065e4 |
+| SLVT share | at most 35% | slice 0.1%, top 4.4% | r03, r09 |
 | insertion delay, skew, hold, IR drop, DRC, LVS, correlation | 595 ps, 100 ps, FF, 3% | not run | |
 
 Closed at this milestone: the specification and interface, the review table,
