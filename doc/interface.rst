@@ -210,11 +210,32 @@ Latency
 
 The request path of a slice has five register stages, and the top adds two. A
 request that is valid on ``clN_req_data`` in cycle n appears on a coprocessor
-port in cycle n + 7 when all of the following hold: no request with the same key
-hash from that cluster is in flight, the cluster's slice has a free entry and no
-other request waits in its ready queues, the request is not an atomic, no earlier
-request of that cluster is still waiting at the top, its port has a credit, and
-no other cluster's request wins the port in that cycle.
+port in cycle n + 7 when all of the following hold: the request is not an
+atomic, no request with the same key hash from that cluster is in flight, the
+cluster's slice has a free entry, no earlier ordinary request of that cluster
+that found its key free is still in the slice or waiting at the top, its port
+has a credit, and no other cluster's request wins the port in that cycle.
+Requests that wait in the slice for a free cycle, atomics among them (see
+below), never delay such a request.
+
+Waiting requests
+----------------
+
+Three kinds of request leave a slice in a cycle that no new request takes: a
+request released by its predecessor's response, a request that waited for a
+reorder slot, and every atomic. Among them, atomics and the other two kinds take
+turns. An atomic takes part only while the slice holds an atomic credit, so an
+atomic that waits for an atomic credit never holds back an ordinary request.
+Each kind leaves in the order in which it became ready.
+
+A waiting request at the head of its kind is passed by new requests for a
+bounded time. The slice counts the cycles in which a new request leaves while
+that request holds the credit that it needs. After 256 such cycles the slice
+stops returning request credits to its cluster, as ``CONTROL`` bit N does, until
+the waiting request has left. The credits that it owes are then returned, one
+per cycle. The cluster sees this as a pause on ``clN_req_credit``. A waiting
+request at the head of its kind therefore leaves within 300 cycles in which the
+top link has a credit of its class, however the cluster sends.
 
 A response accepted on a coprocessor port in cycle m can retire on its cluster
 link in cycle m + 7 at the earliest.
