@@ -15,6 +15,7 @@ module crf_entry_pool #(
   input  logic                       s2_valid,
   input  logic [$clog2(ENTRIES)-1:0] s2_entry,
   input  logic [2:0]                 s2_group,
+  input  logic                       s2_atomic,
   input  logic [8:0]                 s2_location,
   input  logic                       s2_released,
   input  logic                       s2_slot_free,
@@ -29,6 +30,7 @@ module crf_entry_pool #(
   output logic                       slotted_valid,
   output logic [$clog2(ENTRIES)-1:0] slotted_entry,
   output logic                       slotted_push,
+  output logic                       slotted_atomic,
 
   // Request sent on the top link
   input  logic                       sent_valid,
@@ -47,6 +49,7 @@ module crf_entry_pool #(
   output logic                       r2_last,
   output logic                       release_push,
   output logic [$clog2(ENTRIES)-1:0] release_entry,
+  output logic                       release_atomic,
 
   output logic                       all_free
 );
@@ -57,6 +60,8 @@ module crf_entry_pool #(
   logic [ENTRIES-1:0]          in_flight;
   logic [ENTRIES-1:0]          released;
   logic [ENTRIES-1:0]          successor_slot;
+  logic [ENTRIES-1:0]          successor_atomic;
+  logic [ENTRIES-1:0]          atomic;
   logic [ENTRIES-1:0]          next_valid;
   logic [ENTRIES-1:0][IW-1:0]  next;
   logic [ENTRIES-1:0][15:0]    lookup;
@@ -86,8 +91,9 @@ module crf_entry_pool #(
   );
 
   // Read the successor in R2, in the cycle in which R2 acts
-  // Each entry also keeps whether its successor holds a reorder slot, so R2 needs no second lookup.
-  logic [ENTRIES-1:0][IW+2:0] r2_state;
+  // Each entry also keeps whether its successor holds a reorder slot and whether it is an atomic, so R2
+  // needs no second lookup to choose the successor's queue.
+  logic [ENTRIES-1:0][IW+3:0] r2_state;
   logic                       r2_in_flight;
   logic                       successor_valid;
   logic                       successor_has_slot;
@@ -95,16 +101,16 @@ module crf_entry_pool #(
   logic                       successor_release;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_r2_state
-    assign r2_state[i] = {in_flight[i], next_valid[i], successor_slot[i], next[i]};
+    assign r2_state[i] = {in_flight[i], next_valid[i], successor_slot[i], successor_atomic[i], next[i]};
   end
 
   crf_select #(
     .COUNT (ENTRIES),
-    .WIDTH (IW + 3)
+    .WIDTH (IW + 4)
   ) u_r2_state (
     .index    (r2_entry),
     .data     (r2_state),
-    .selected ({r2_in_flight, successor_valid, successor_has_slot, successor})
+    .selected ({r2_in_flight, successor_valid, successor_has_slot, release_atomic, successor})
   );
 
   assign r2_active         = r2_valid && r2_in_flight;
@@ -131,13 +137,19 @@ module crf_entry_pool #(
     end
   end
 
+  logic [ENTRIES-1:0][1:0] slotted_state;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_slotted_state
+    assign slotted_state[i] = {released[i], atomic[i]};
+  end
+
   crf_select #(
     .COUNT (ENTRIES),
-    .WIDTH (1)
-  ) u_slotted_released (
+    .WIDTH (2)
+  ) u_slotted_state (
     .index    (slotted_entry),
-    .data     (released),
-    .selected (slotted_released)
+    .data     (slotted_state),
+    .selected ({slotted_released, slotted_atomic})
   );
 
   assign slotted_push = slotted_valid && slotted_released;
@@ -174,7 +186,9 @@ module crf_entry_pool #(
     logic [8:0]    location;
     logic [2:0]    group;
     logic [3:0]    slot;
+    logic          atomic_held;
     logic [IW-1:0] next_entry;
+    logic          next_atomic;
     logic          next_held;
     logic          successor_slot_held;
     logic          release_held;
@@ -193,8 +207,9 @@ module crf_entry_pool #(
     );
 
     always_ff @(posedge decision_clock) begin
-      location <= s2_location;
-      group    <= s2_group;
+      location    <= s2_location;
+      group       <= s2_group;
+      atomic_held <= s2_atomic;
     end
 
     // Reorder slot, from S2 or from a late grant
@@ -220,7 +235,8 @@ module crf_entry_pool #(
     );
 
     always_ff @(posedge next_clock) begin
-      next_entry <= s2_entry;
+      next_entry  <= s2_entry;
+      next_atomic <= s2_atomic;
     end
 
     // Follow the successor's slot, which a grant can give after the append
@@ -246,11 +262,13 @@ module crf_entry_pool #(
       end
     end
 
-    assign successor_slot[i] = successor_slot_held;
-    assign next_valid[i]     = next_held;
-    assign released[i]       = release_held;
-    assign next[i]           = next_entry;
-    assign lookup[i]         = {location, group, slot};
+    assign successor_slot[i]   = successor_slot_held;
+    assign successor_atomic[i] = next_atomic;
+    assign atomic[i]           = atomic_held;
+    assign next_valid[i]       = next_held;
+    assign released[i]         = release_held;
+    assign next[i]             = next_entry;
+    assign lookup[i]           = {location, group, slot};
   end
 
 endmodule

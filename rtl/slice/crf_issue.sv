@@ -16,7 +16,14 @@ module crf_issue #(
   input  logic [$clog2(ENTRIES)-1:0] first_head,
   input  logic                       second_valid,
   input  logic [$clog2(ENTRIES)-1:0] second_head,
-  output logic                       issue_pop,
+  input  logic                       atomic_valid,
+  input  logic [$clog2(ENTRIES)-1:0] atomic_head,
+  output logic                       first_pop,
+  output logic                       second_pop,
+  output logic                       atomic_pop,
+
+  // Request credits to the cluster held back for a waiting head
+  output logic                       wait_hold,
 
   // Request that leaves in the next cycle
   output logic                       sent_valid,
@@ -31,15 +38,6 @@ module crf_issue #(
 );
 
   localparam int IW = $clog2(ENTRIES);
-
-  // Keep opcode bit 7 of every row in flops, so S3 knows the credit class before the read
-  logic [ENTRIES-1:0] atomic_row;
-
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      atomic_row[store_row] <= store_data[79];
-    end
-  end
 
   // Credit counters
   logic       request_credit_in;
@@ -57,25 +55,63 @@ module crf_issue #(
     end
   end
 
-  // Pick the head in S3
-  logic          issue_any;
+  // Pick the queue in S3
+  // Each queue holds one credit class, so the choice needs no lookup of the head's opcode.
+  logic          request_ready;
+  logic          atomic_ready;
+  logic          second_go;
+  logic          atomic_go;
+  logic          atomic_turn;
+  logic          issue_pop;
   logic [IW-1:0] issue_entry;
-  logic          issue_atomic;
-  logic          issue_allowed;
 
-  assign issue_any     = first_valid || second_valid;
-  assign issue_entry   = first_valid ? first_head : second_head;
-  assign issue_allowed = issue_atomic ? atomic_credits != '0 : request_credits != '0;
-  assign issue_pop     = issue_any && issue_allowed;
+  assign request_ready = request_credits != '0;
+  assign atomic_ready  = atomic_credits != '0;
+  assign second_go     = second_valid && request_ready;
+  assign atomic_go     = atomic_valid && atomic_ready;
 
-  crf_select #(
-    .COUNT (ENTRIES),
-    .WIDTH (1)
-  ) u_issue_atomic (
-    .index    (issue_entry),
-    .data     (atomic_row),
-    .selected (issue_atomic)
-  );
+  assign first_pop  = first_valid && request_ready;
+  assign atomic_pop = !first_pop && atomic_go && (!second_go || atomic_turn);
+  assign second_pop = !first_pop && second_go && (!atomic_go || !atomic_turn);
+  assign issue_pop  = first_pop || second_pop || atomic_pop;
+
+  assign issue_entry = first_pop ? first_head : (atomic_pop ? atomic_head : second_head);
+
+  // Alternate the second and the atomic queue
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      atomic_turn <= 1'b0;
+    end else if (second_pop) begin
+      atomic_turn <= 1'b1;
+    end else if (atomic_pop) begin
+      atomic_turn <= 1'b0;
+    end
+  end
+
+  // Count the cycles that the first queue takes from a head with its credit
+  // Both counts stop at 256 and hold request credits to the cluster until their queue pops.
+  logic [8:0] second_wait;
+  logic [8:0] atomic_wait;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_wait <= '0;
+      atomic_wait <= '0;
+    end else begin
+      if (second_pop) begin
+        second_wait <= '0;
+      end else if (first_pop && second_valid && !second_wait[8]) begin
+        second_wait <= second_wait + 9'd1;
+      end
+      if (atomic_pop) begin
+        atomic_wait <= '0;
+      end else if (first_pop && atomic_go && !atomic_wait[8]) begin
+        atomic_wait <= atomic_wait + 9'd1;
+      end
+    end
+  end
+
+  assign wait_hold = second_wait[8] || atomic_wait[8];
 
   // Count credits, with the late issue decision selecting between precomputed values
   logic [3:0] request_credits_kept;
@@ -89,8 +125,8 @@ module crf_issue #(
       request_credits <= '0;
       atomic_credits  <= '0;
     end else begin
-      request_credits <= (issue_pop && !issue_atomic) ? request_credits_kept - 4'd1 : request_credits_kept;
-      atomic_credits  <= (issue_pop && issue_atomic) ? atomic_credits_kept - 4'd1 : atomic_credits_kept;
+      request_credits <= (first_pop || second_pop) ? request_credits_kept - 4'd1 : request_credits_kept;
+      atomic_credits  <= atomic_pop ? atomic_credits_kept - 4'd1 : atomic_credits_kept;
     end
   end
 

@@ -9,6 +9,7 @@ module crf_link_rx #(
   input  logic [127:0] cl_req_data,
   output logic         cl_req_credit,
   input  logic         cfg_quiesce,
+  input  logic         wait_hold,
   input  logic         request_taken,
   output logic         request_valid,
   output logic [127:0] request_data,
@@ -109,7 +110,8 @@ module crf_link_rx #(
   end
 
   // Return one credit per request that leaves the buffer or bypasses it
-  assign credit_return = credits_owed != '0 && !cfg_quiesce;
+  // A head that new requests have passed for too long holds the credits back as the quiesce bit does.
+  assign credit_return = credits_owed != '0 && !(cfg_quiesce || wait_hold);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

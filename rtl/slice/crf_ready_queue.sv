@@ -8,13 +8,16 @@ module crf_ready_queue #(
   input  logic                       scan_en,
 
   // New request from S2
+  input  logic                       new_valid,
   input  logic                       new_ready,
   input  logic                       new_wait,
+  input  logic                       new_atomic,
   input  logic [$clog2(GROUPS)-1:0]  new_group,
   input  logic [$clog2(ENTRIES)-1:0] new_entry,
 
   // Released dependent from R2
   input  logic                       release_push,
+  input  logic                       release_atomic,
   input  logic [$clog2(ENTRIES)-1:0] release_entry,
 
   // Late reorder slot, decided a cycle ahead
@@ -29,13 +32,18 @@ module crf_ready_queue #(
   input  logic                       slotted_valid,
   input  logic [$clog2(ENTRIES)-1:0] slotted_entry,
   input  logic                       slotted_push,
+  input  logic                       slotted_atomic,
 
   // Issue
   output logic                       first_valid,
   output logic [$clog2(ENTRIES)-1:0] first_head,
   output logic                       second_valid,
   output logic [$clog2(ENTRIES)-1:0] second_head,
-  input  logic                       issue_pop
+  output logic                       atomic_valid,
+  output logic [$clog2(ENTRIES)-1:0] atomic_head,
+  input  logic                       first_pop,
+  input  logic                       second_pop,
+  input  logic                       atomic_pop
 );
 
   localparam int IW = $clog2(ENTRIES);
@@ -46,6 +54,7 @@ module crf_ready_queue #(
 
   logic [IW-1:0] first_tail;
   logic [IW-1:0] second_tail;
+  logic [IW-1:0] atomic_tail;
   logic [IW-1:0] wait_head [GROUPS];
   logic [IW-1:0] wait_tail [GROUPS];
 
@@ -61,7 +70,7 @@ module crf_ready_queue #(
   logic [IW-1:0] issue_next;
   logic [IW-1:0] grant_next;
 
-  assign issue_head = first_valid ? first_head : second_head;
+  assign issue_head = first_pop ? first_head : (atomic_pop ? atomic_head : second_head);
 
   crf_select #(
     .COUNT (ENTRIES),
@@ -81,17 +90,30 @@ module crf_ready_queue #(
     .selected (grant_next)
   );
 
-  // First queue, new requests
-  logic first_pop;
+  // Sort the pushes by credit class
+  logic new_first;
+  logic new_atomic_push;
+  logic release_second;
+  logic release_atomic_push;
+  logic slotted_second;
+  logic slotted_atomic_push;
+
+  assign new_first           = new_ready && !new_atomic;
+  assign new_atomic_push     = new_ready && new_atomic;
+  assign release_second      = release_push && !release_atomic;
+  assign release_atomic_push = release_push && release_atomic;
+  assign slotted_second      = slotted_push && !slotted_atomic;
+  assign slotted_atomic_push = slotted_push && slotted_atomic;
+
+  // First queue, new ordinary requests
   logic first_single;
 
-  assign first_pop    = issue_pop && first_valid;
   assign first_single = first_head == first_tail;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first_valid <= 1'b0;
-    end else if (new_ready) begin
+    end else if (new_first) begin
       first_valid <= 1'b1;
     end else if (first_pop && first_single) begin
       first_valid <= 1'b0;
@@ -99,7 +121,7 @@ module crf_ready_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (new_ready) begin
+    if (new_first) begin
       first_tail <= new_entry;
     end
     if (!first_valid || (first_pop && first_single)) begin
@@ -109,18 +131,16 @@ module crf_ready_queue #(
     end
   end
 
-  // Second queue, a late slot first, then a released dependent
-  logic          second_pop;
+  // Second queue, ordinary requests, a late slot first, then a released dependent
   logic          second_single;
   logic          second_push;
   logic [IW-1:0] second_first;
   logic [IW-1:0] second_last;
 
-  assign second_pop    = issue_pop && !first_valid;
   assign second_single = second_head == second_tail;
-  assign second_push   = release_push || slotted_push;
-  assign second_first  = slotted_push ? slotted_entry : release_entry;
-  assign second_last   = release_push ? release_entry : slotted_entry;
+  assign second_push   = release_second || slotted_second;
+  assign second_first  = slotted_second ? slotted_entry : release_entry;
+  assign second_last   = release_second ? release_entry : slotted_entry;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -140,6 +160,39 @@ module crf_ready_queue #(
       second_head <= second_first;
     end else if (second_pop) begin
       second_head <= issue_next;
+    end
+  end
+
+  // Atomic queue, a late slot first, then a new atomic, then a released dependent
+  // A released dependent is always pushed last, so its index is only ever data and never decoded.
+  logic          atomic_single;
+  logic          atomic_push;
+  logic [IW-1:0] atomic_first;
+  logic [IW-1:0] atomic_last;
+
+  assign atomic_single = atomic_head == atomic_tail;
+  assign atomic_push   = slotted_atomic_push || new_atomic_push || release_atomic_push;
+  assign atomic_first  = slotted_atomic_push ? slotted_entry : (new_atomic_push ? new_entry : release_entry);
+  assign atomic_last   = release_atomic_push ? release_entry : (new_atomic_push ? new_entry : slotted_entry);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      atomic_valid <= 1'b0;
+    end else if (atomic_push) begin
+      atomic_valid <= 1'b1;
+    end else if (atomic_pop && atomic_single) begin
+      atomic_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (atomic_push) begin
+      atomic_tail <= atomic_last;
+    end
+    if (!atomic_valid || (atomic_pop && atomic_single)) begin
+      atomic_head <= atomic_first;
+    end else if (atomic_pop) begin
+      atomic_head <= issue_next;
     end
   end
 
@@ -179,35 +232,43 @@ module crf_ready_queue #(
   // Link writes
   // The link of a tail is written in every cycle, because nothing reads it until the next push
   // overwrites it. The write enables then come from registers alone and the late push decisions
-  // reach only the data. A waiter that got its slot is on no list, so its link takes the released
-  // dependent that may follow it into the second queue.
+  // reach only the data. A waiter that got its slot and the request in S2 are on no list, so their
+  // links take whatever may follow them into their queue in the same cycle.
   logic [IW-1:0] new_group_tail;
   logic          new_group_valid;
+  logic [IW-1:0] slotted_next;
 
   assign new_group_tail  = wait_tail[new_group];
   assign new_group_valid = wait_valid[new_group];
+  assign slotted_next    = (slotted_atomic && new_atomic_push) ? new_entry : release_entry;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_link
     logic          new_hit;
     logic          second_hit;
+    logic          atomic_hit;
     logic          slotted_hit;
+    logic          owned_hit;
     logic          link_clock;
     logic [IW-1:0] link_entry;
 
     assign new_hit     = (first_valid && first_tail == IW'(i)) || (new_group_valid && new_group_tail == IW'(i));
     assign second_hit  = second_valid && second_tail == IW'(i);
+    assign atomic_hit  = atomic_valid && atomic_tail == IW'(i);
     assign slotted_hit = slotted_valid && slotted_entry == IW'(i);
+    assign owned_hit   = new_valid && new_entry == IW'(i);
 
     crf_clock_gate u_link_gate (
       .clk         (clk),
-      .enable      (new_hit || second_hit || slotted_hit),
+      .enable      (new_hit || second_hit || atomic_hit || slotted_hit || owned_hit),
       .test_enable (scan_en),
       .gated_clk   (link_clock)
     );
 
     always_ff @(posedge link_clock) begin
-      link_entry <= (release_entry & {IW{slotted_hit}})
+      link_entry <= (slotted_next & {IW{slotted_hit}})
+                  | (release_entry & {IW{owned_hit}})
                   | (second_first & {IW{second_hit}})
+                  | (atomic_first & {IW{atomic_hit}})
                   | (new_entry & {IW{new_hit}});
     end
 

@@ -55,6 +55,7 @@ module crf_slice #(
   logic [127:0] s1_data;
   logic         s1_advance;
   logic         buffer_empty;
+  logic         wait_hold;
 
   crf_link_rx u_link_rx (
     .clk           (clk),
@@ -64,6 +65,7 @@ module crf_slice #(
     .cl_req_data   (cl_req_data),
     .cl_req_credit (cl_req_credit),
     .cfg_quiesce   (cfg_quiesce),
+    .wait_hold     (wait_hold),
     .request_taken (s1_advance),
     .request_valid (s1_valid),
     .request_data  (s1_data),
@@ -82,6 +84,7 @@ module crf_slice #(
   logic          s2_valid;
   logic [IW-1:0] s2_entry;
   logic [2:0]    s2_group;
+  logic          s2_atomic;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -101,8 +104,9 @@ module crf_slice #(
   );
 
   always_ff @(posedge s2_clock) begin
-    s2_entry <= s1_entry;
-    s2_group <= s1_data[71:69];
+    s2_entry  <= s1_entry;
+    s2_group  <= s1_data[71:69];
+    s2_atomic <= s1_data[79];
   end
 
   // Response capture, R1 lookup and R2 registers
@@ -219,8 +223,10 @@ module crf_slice #(
   logic          slotted_valid;
   logic [IW-1:0] slotted_entry;
   logic          slotted_push;
+  logic          slotted_atomic;
   logic          release_push;
   logic [IW-1:0] release_entry;
+  logic          release_atomic;
   logic          sent_valid;
   logic [IW-1:0] sent_entry;
   logic          all_free;
@@ -237,6 +243,7 @@ module crf_slice #(
     .s2_valid        (s2_valid),
     .s2_entry        (s2_entry),
     .s2_group        (s2_group),
+    .s2_atomic       (s2_atomic),
     .s2_location     (s2_location),
     .s2_released     (s2_released),
     .s2_slot_free    (s2_slot_free),
@@ -249,6 +256,7 @@ module crf_slice #(
     .slotted_valid   (slotted_valid),
     .slotted_entry   (slotted_entry),
     .slotted_push    (slotted_push),
+    .slotted_atomic  (slotted_atomic),
     .sent_valid      (sent_valid),
     .sent_entry      (sent_entry),
     .r1_entry        (r1_entry),
@@ -261,6 +269,7 @@ module crf_slice #(
     .r2_last         (r2_last),
     .release_push    (release_push),
     .release_entry   (release_entry),
+    .release_atomic  (release_atomic),
     .all_free        (all_free)
   );
 
@@ -269,35 +278,47 @@ module crf_slice #(
   logic [IW-1:0] first_head;
   logic          second_valid;
   logic [IW-1:0] second_head;
-  logic          issue_pop;
+  logic          atomic_valid;
+  logic [IW-1:0] atomic_head;
+  logic          first_pop;
+  logic          second_pop;
+  logic          atomic_pop;
 
   crf_ready_queue #(
     .ENTRIES (ENTRIES),
     .GROUPS  (8)
   ) u_ready_queue (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .scan_en       (scan_en),
-    .new_ready     (new_ready),
-    .new_wait      (new_wait),
-    .new_group     (s2_group),
-    .new_entry     (s2_entry),
-    .release_push  (release_push),
-    .release_entry (release_entry),
-    .decide        (decide),
-    .decide_group  (decide_group),
-    .grant_pop     (grant),
-    .grant_group   (grant_group),
-    .grant_entry   (grant_entry),
-    .slotted_valid (slotted_valid),
-    .slotted_entry (slotted_entry),
-    .slotted_push  (slotted_push),
-    .wait_valid    (wait_valid),
-    .first_valid   (first_valid),
-    .first_head    (first_head),
-    .second_valid  (second_valid),
-    .second_head   (second_head),
-    .issue_pop     (issue_pop)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .new_valid      (s2_valid),
+    .new_ready      (new_ready),
+    .new_wait       (new_wait),
+    .new_atomic     (s2_atomic),
+    .new_group      (s2_group),
+    .new_entry      (s2_entry),
+    .release_push   (release_push),
+    .release_atomic (release_atomic),
+    .release_entry  (release_entry),
+    .decide         (decide),
+    .decide_group   (decide_group),
+    .grant_pop      (grant),
+    .grant_group    (grant_group),
+    .grant_entry    (grant_entry),
+    .slotted_valid  (slotted_valid),
+    .slotted_entry  (slotted_entry),
+    .slotted_push   (slotted_push),
+    .slotted_atomic (slotted_atomic),
+    .wait_valid     (wait_valid),
+    .first_valid    (first_valid),
+    .first_head     (first_head),
+    .second_valid   (second_valid),
+    .second_head    (second_head),
+    .atomic_valid   (atomic_valid),
+    .atomic_head    (atomic_head),
+    .first_pop      (first_pop),
+    .second_pop     (second_pop),
+    .atomic_pop     (atomic_pop)
   );
 
   // Request store and top link
@@ -314,7 +335,12 @@ module crf_slice #(
     .first_head       (first_head),
     .second_valid     (second_valid),
     .second_head      (second_head),
-    .issue_pop        (issue_pop),
+    .atomic_valid     (atomic_valid),
+    .atomic_head      (atomic_head),
+    .first_pop        (first_pop),
+    .second_pop       (second_pop),
+    .atomic_pop       (atomic_pop),
+    .wait_hold        (wait_hold),
     .sent_valid       (sent_valid),
     .sent_entry       (sent_entry),
     .tl_req_valid     (tl_req_valid),
