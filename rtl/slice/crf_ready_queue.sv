@@ -8,7 +8,6 @@ module crf_ready_queue #(
   input  logic                       scan_en,
 
   // New request from S2
-  input  logic                       new_valid,
   input  logic                       new_ready,
   input  logic                       new_wait,
   input  logic                       new_atomic,
@@ -107,8 +106,10 @@ module crf_ready_queue #(
 
   // First queue, new ordinary requests
   logic first_single;
+  logic first_empties;
 
-  assign first_single = first_head == first_tail;
+  assign first_single  = first_head == first_tail;
+  assign first_empties = !first_valid || (first_pop && first_single);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -124,7 +125,7 @@ module crf_ready_queue #(
     if (new_first) begin
       first_tail <= new_entry;
     end
-    if (!first_valid || (first_pop && first_single)) begin
+    if (first_empties) begin
       first_head <= new_entry;
     end else if (first_pop) begin
       first_head <= issue_next;
@@ -163,7 +164,27 @@ module crf_ready_queue #(
     end
   end
 
-  // Atomic queue, a late slot first, then a new atomic, then a released dependent
+  // Hold a new atomic for one cycle before its push
+  // The atomic queue then takes all of its push decisions from registers and from R2, which keeps the late S2
+  // decision off the link data of every entry. Atomics have no latency bound at the pins.
+  logic          staged_valid;
+  logic [IW-1:0] staged_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= new_atomic_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_atomic) begin
+      staged_entry <= new_entry;
+    end
+  end
+
+  // Atomic queue, a late slot first, then a staged atomic, then a released dependent
   // A released dependent is always pushed last, so its index is only ever data and never decoded.
   logic          atomic_single;
   logic          atomic_push;
@@ -171,9 +192,9 @@ module crf_ready_queue #(
   logic [IW-1:0] atomic_last;
 
   assign atomic_single = atomic_head == atomic_tail;
-  assign atomic_push   = slotted_atomic_push || new_atomic_push || release_atomic_push;
-  assign atomic_first  = slotted_atomic_push ? slotted_entry : (new_atomic_push ? new_entry : release_entry);
-  assign atomic_last   = release_atomic_push ? release_entry : (new_atomic_push ? new_entry : slotted_entry);
+  assign atomic_push   = slotted_atomic_push || staged_valid || release_atomic_push;
+  assign atomic_first  = slotted_atomic_push ? slotted_entry : (staged_valid ? staged_entry : release_entry);
+  assign atomic_last   = release_atomic_push ? release_entry : (staged_valid ? staged_entry : slotted_entry);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -232,22 +253,22 @@ module crf_ready_queue #(
   // Link writes
   // The link of a tail is written in every cycle, because nothing reads it until the next push
   // overwrites it. The write enables then come from registers alone and the late push decisions
-  // reach only the data. A waiter that got its slot and the request in S2 are on no list, so their
-  // links take whatever may follow them into their queue in the same cycle.
+  // reach only the data. A waiter that got its slot and a staged atomic are on no list, so their links
+  // take whatever may follow them into their queue in the same cycle.
   logic [IW-1:0] new_group_tail;
   logic          new_group_valid;
   logic [IW-1:0] slotted_next;
 
   assign new_group_tail  = wait_tail[new_group];
   assign new_group_valid = wait_valid[new_group];
-  assign slotted_next    = (slotted_atomic && new_atomic_push) ? new_entry : release_entry;
+  assign slotted_next    = (slotted_atomic && staged_valid) ? staged_entry : release_entry;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_link
     logic          new_hit;
     logic          second_hit;
     logic          atomic_hit;
     logic          slotted_hit;
-    logic          owned_hit;
+    logic          staged_hit;
     logic          link_clock;
     logic [IW-1:0] link_entry;
 
@@ -255,18 +276,18 @@ module crf_ready_queue #(
     assign second_hit  = second_valid && second_tail == IW'(i);
     assign atomic_hit  = atomic_valid && atomic_tail == IW'(i);
     assign slotted_hit = slotted_valid && slotted_entry == IW'(i);
-    assign owned_hit   = new_valid && new_entry == IW'(i);
+    assign staged_hit  = staged_valid && staged_entry == IW'(i);
 
     crf_clock_gate u_link_gate (
       .clk         (clk),
-      .enable      (new_hit || second_hit || atomic_hit || slotted_hit || owned_hit),
+      .enable      (new_hit || second_hit || atomic_hit || slotted_hit || staged_hit),
       .test_enable (scan_en),
       .gated_clk   (link_clock)
     );
 
     always_ff @(posedge link_clock) begin
       link_entry <= (slotted_next & {IW{slotted_hit}})
-                  | (release_entry & {IW{owned_hit}})
+                  | (release_entry & {IW{staged_hit}})
                   | (second_first & {IW{second_hit}})
                   | (atomic_first & {IW{atomic_hit}})
                   | (new_entry & {IW{new_hit}});

@@ -291,7 +291,6 @@ module crf_slice #(
     .clk            (clk),
     .reset_n        (reset_n),
     .scan_en        (scan_en),
-    .new_valid      (s2_valid),
     .new_ready      (new_ready),
     .new_wait       (new_wait),
     .new_atomic     (s2_atomic),
