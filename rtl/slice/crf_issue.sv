@@ -14,6 +14,7 @@ module crf_issue #(
   // Ready queue heads in S3
   input  logic                       first_valid,
   input  logic [$clog2(ENTRIES)-1:0] first_head,
+  input  logic                       first_fresh,
   input  logic                       second_valid,
   input  logic [$clog2(ENTRIES)-1:0] second_head,
   input  logic                       atomic_valid,
@@ -61,6 +62,7 @@ module crf_issue #(
   logic          atomic_ready;
   logic          second_go;
   logic          atomic_go;
+  logic          held_go;
   logic          atomic_turn;
   logic          issue_pop;
   logic [IW-1:0] issue_entry;
@@ -70,26 +72,16 @@ module crf_issue #(
   assign second_go     = second_valid && request_ready;
   assign atomic_go     = atomic_valid && atomic_ready;
 
-  assign first_pop  = first_valid && request_ready;
+  assign first_pop  = first_valid && request_ready && (first_fresh || !held_go);
   assign atomic_pop = !first_pop && atomic_go && (!second_go || atomic_turn);
   assign second_pop = !first_pop && second_go && (!atomic_go || !atomic_turn);
   assign issue_pop  = first_pop || second_pop || atomic_pop;
 
   assign issue_entry = first_pop ? first_head : (atomic_pop ? atomic_head : second_head);
 
-  // Alternate the second and the atomic queue
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      atomic_turn <= 1'b0;
-    end else if (second_pop) begin
-      atomic_turn <= 1'b1;
-    end else if (atomic_pop) begin
-      atomic_turn <= 1'b0;
-    end
-  end
-
   // Count the cycles that the first queue takes from a head with its credit
-  // Both counts stop at 256 and hold request credits to the cluster until their queue pops.
+  // At 256 the count holds request credits to the cluster until its queue pops. While it holds, the head also
+  // passes a first-queue backlog, since only a head that entered an empty first queue keeps its five-cycle bound.
   logic [8:0] second_wait;
   logic [8:0] atomic_wait;
 
@@ -111,7 +103,19 @@ module crf_issue #(
     end
   end
 
+  assign held_go   = (second_wait[8] && second_go) || (atomic_wait[8] && atomic_go);
   assign wait_hold = second_wait[8] || atomic_wait[8];
+
+  // Alternate the second and the atomic queue
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      atomic_turn <= 1'b0;
+    end else if (second_pop) begin
+      atomic_turn <= 1'b1;
+    end else if (atomic_pop) begin
+      atomic_turn <= 1'b0;
+    end
+  end
 
   // Count credits, with the late issue decision selecting between precomputed values
   logic [3:0] request_credits_kept;

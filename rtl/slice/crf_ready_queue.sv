@@ -36,6 +36,7 @@ module crf_ready_queue #(
   // Issue
   output logic                       first_valid,
   output logic [$clog2(ENTRIES)-1:0] first_head,
+  output logic                       first_fresh,
   output logic                       second_valid,
   output logic [$clog2(ENTRIES)-1:0] second_head,
   output logic                       atomic_valid,
@@ -118,6 +119,15 @@ module crf_ready_queue #(
       first_valid <= 1'b1;
     end else if (first_pop && first_single) begin
       first_valid <= 1'b0;
+    end
+  end
+
+  // Mark a head that entered an empty queue, the only kind that the five-cycle bound covers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_fresh <= 1'b0;
+    end else begin
+      first_fresh <= new_first && first_empties;
     end
   end
 

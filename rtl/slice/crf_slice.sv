@@ -276,6 +276,7 @@ module crf_slice #(
   // Ready queues and wait lists
   logic          first_valid;
   logic [IW-1:0] first_head;
+  logic          first_fresh;
   logic          second_valid;
   logic [IW-1:0] second_head;
   logic          atomic_valid;
@@ -311,6 +312,7 @@ module crf_slice #(
     .wait_valid     (wait_valid),
     .first_valid    (first_valid),
     .first_head     (first_head),
+    .first_fresh    (first_fresh),
     .second_valid   (second_valid),
     .second_head    (second_head),
     .atomic_valid   (atomic_valid),
@@ -332,6 +334,7 @@ module crf_slice #(
     .store_data       (s1_data),
     .first_valid      (first_valid),
     .first_head       (first_head),
+    .first_fresh      (first_fresh),
     .second_valid     (second_valid),
     .second_head      (second_head),
     .atomic_valid     (atomic_valid),
