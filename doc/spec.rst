@@ -86,16 +86,17 @@ the eight thread groups.
 unit                   job
 ====================== ===========================================================
 ``crf_link_rx``        request capture at the pins, 8-entry input buffer with
-                       bypass, request credits to the cluster
+                       bypass, request credits to the cluster and their hold
 ``crf_crc32``          CRC-32 of the 48-bit key in one cycle
 ``crf_order_table``    two-way key-order table of 128 sets in one 128x64 macro,
                        live bits in flops, overflow table in flops
 ``crf_entry_pool``     free entry list and per-entry state in flops: set, way,
-                       group, slot, next pointer and next-valid
-``crf_ready_queue``    two ready queues (new requests, released dependents) and
-                       the wait lists of the groups
-``crf_issue``          request store (two 128x64 macros), top-link output
-                       register and its credits
+                       group, slot, atomic bit, next pointer, next-valid and the
+                       successor's atomic bit
+``crf_ready_queue``    three ready queues (new ordinary requests, other ordinary
+                       requests, atomics) and the wait lists of the groups
+``crf_issue``          request store (two 128x64 macros), queue choice and wait
+                       counts, top-link output register and its credits
 ``crf_rob``            eight reorder buffers of 16 slots, data in one 128x64
                        macro, retirement to the cluster
 ====================== ===========================================================
@@ -130,8 +131,8 @@ n+1      S1      CRC-32, key-table read address, compare of the hash with the ov
 n+2      S2      key-table data, both tag compares with the live bits, write-in-flight
                  bypass, decision; key-table or overflow write, next pointer write;
                  reorder slot of the group taken; ready-queue push
-n+3      S3      head of the ready queue drives the store read address, which the macro
-                 takes at edge n+3
+n+3      S3      head of the chosen ready queue drives the store read address, which the
+                 macro takes at edge n+3
 n+4      S4      store data into the output register
 n+5      link    ``tl_req_valid`` high
 ======== ======= ==========================================================================
@@ -247,37 +248,67 @@ than its share fills its slots first and holds back only its own requests.
 Ready queues and issue
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A new request that is ready in S2 goes into the first ready queue. Released
-dependents from R2, and requests that have just received a late reorder slot,
-go into the second. In S3 the head of the first queue drives the store read
-address, and the second queue is served only in a cycle in which the first is
-empty. A request pushed into an empty queue in S2 is its head in the next
-cycle. An entry is on at most one queue or wait list at a time, and the queues
-are built to hold all entries, which means that they cannot fill.
+A ready request waits in one of three queues, which differ in the requests that
+they take and in the credit that their heads need.
+
+=========== ============================================================ =========
+queue       requests                                                     credit
+=========== ============================================================ =========
+first       new ordinary requests that are ready in S2                   request
+second      ordinary requests released by R2 or given a late slot        request
+atomic      atomics from S2, released by R2 or given a late slot         atomic
+=========== ============================================================ =========
+
+In S3 the issue stage picks one head, and its entry drives the store read
+address. The first queue goes whenever it is not empty and the slice holds a
+request credit. In a cycle that the first queue does not take, the atomic queue
+can go while the slice holds an atomic credit, and the second queue can go
+while it holds a request credit. When both can go they take turns, and
+otherwise the one that can go goes. Each queue is served in order. Because each
+queue holds one credit class, S3 knows the class of its heads without a lookup,
+and an atomic that waits for an atomic credit never holds back an ordinary
+request.
 
 The first queue has priority so that the five-cycle bound holds for every
-request that finds its key free while the top link has credit. The priority
-cannot reorder a key, because a dependent never shares its key with a request
-in the first queue.
+ordinary request that finds its key free while the top link has credit. Such a
+request finds the first queue empty, is its head in the next cycle and leaves
+in S3, whatever waits in the other two queues.
 
-The slice sends an atomic (opcode bit 7 set) only with an atomic credit and
-any other request only with a request credit. Opcode bit 7 of every store row
-is also kept in flops, so S3 knows the credit class of the head before the store
-read. S3 considers only the head of the chosen queue, and the issue stage
-stalls while that request has no credit of its kind. An atomic that waits for
-an atomic credit therefore holds back the ordinary requests of its slice behind
-it (see the known limitations below).
+A request pushed into an empty first or second queue is its head in the next
+cycle. A new atomic is held in a register for one cycle before its push, so
+every push decision of the atomic queue comes from registers or from R2, and
+the late S2 decision stays off the link registers of all entries. Atomics have
+no latency bound at the pins, so the extra cycle costs nothing that is
+specified.
+
+An entry is on at most one queue or wait list at a time. All lists share one
+link array, and the queues are built to hold all entries, which means that they
+cannot fill. In one cycle a queue can take a late-slot push, a staged atomic
+and a released dependent, in any mix of classes. Pushes into one queue in one
+cycle are linked in that order, with the released dependent last, so its index
+is only ever written as data and is never decoded. R2 reads the class of the
+released entry from a bit that each entry keeps beside its next pointer, written
+when S2 appends the successor. This bit comes out of the same read as the next
+pointer, so no second lookup lies in series with it. A late-slot push reads the
+entry's own atomic bit through its registered index.
+
+No queue can reorder a key. A parked request becomes ready only after the
+response of its predecessor, so a chain has at most one ready member, and no two
+requests on the ready lists share a key. Any order between the queues therefore
+keeps key order. Atomics with different keys are not ordered within a cluster
+(see the ordering rules in :doc:`interface`), and the atomic unit keeps atomics
+to one address from overlapping.
 
 A released dependent can leave on ``tl_req_valid`` 5 cycles after its
 predecessor's response was valid on ``tl_rsp_valid``, at the earliest. R2
-pushes it into the second queue 2 cycles after the response, and S3 and S4
-follow.
+pushes it into the second or the atomic queue 2 cycles after the response, and
+S3 and S4 follow.
 
 **Late reorder slots.** A request that found its group without a free slot
 waits on its group's list. When retirement frees a slot, separate logic
 decides in the next cycle, from registered state, to grant it to the head of
 that group's wait list. The grant takes effect one cycle after the decision,
-and the waiter enters the second queue one cycle after that if its predecessor
+and the waiter enters its ready queue one cycle after that if its predecessor
 has already answered. One retirement per cycle leaves at most one group with
 both room and waiters, so one grant per cycle with a fixed priority is fair. A
 group is left out of the decision in the cycle in which its own grant takes
@@ -289,22 +320,38 @@ gives it one. R2 pushes a released successor only when the bit is set, and
 otherwise only marks it released, so that the grant pushes it later. An entry
 is pushed exactly once either way.
 
-**Wait of a released dependent.** A dependent at the head of the second queue
-waits only while a new ready request reaches S3 in every cycle. Its wait ends
-at the first cycle without one: the cluster sends nothing, a new request parks
-on its key or waits for a reorder slot, or S1 stalls. Each new request that
-passes the dependent takes an entry, and the dependent holds one. When the
-entry life is ``ENTRIES`` cycles or more, as at the latency limit, no entry
-taken during the wait comes back within ``ENTRIES`` cycles. At most
-``ENTRIES`` - 1 new requests can then pass, and the dependent issues within
-``ENTRIES`` cycles in which the top link has credit. With a shorter entry life
-the entries come back during the wait and this bound does not apply. The group
-then bounds the wait instead. At most 15 later requests of the dependent's
-group can take slots, because none of them can retire before it. The next
-request of that group waits for a slot and leaves a free cycle. With entries to
-spare, a cluster that sends new keys in the other seven groups every cycle can
-hold a dependent back for as long as it keeps doing so. The dependents in the
-second queue are served in order.
+**Bounded wait.** The issue stage keeps a wait count for the second and for the
+atomic queue. A count goes up in each cycle in which the first queue issues
+while the head of its queue holds the credit that it needs, and it is cleared
+when its queue pops. When a count reaches 256, the slice stops returning
+request credits to its cluster in the same way as ``cfg_quiesce`` does. The
+owed credits are kept and are returned one per cycle once the queue has popped.
+While a count stands at 256, the first queue also gives way to that queue's
+head, unless the first queue's head entered an empty queue. Only such a head is
+covered by the five-cycle bound, because any other one found an earlier request
+still in the slice. Without this, a backlog that the first queue built up while
+the top link had no request credit would still go first after the hold.
+
+The head of the second or the atomic queue therefore leaves within 300 cycles in
+which the slice holds a credit of its class. In each such cycle the first queue
+issues, the other waiting queue takes its turn, or the head itself leaves. Once
+the hold has started, the first queue can still take the requests that enter it
+while it is empty. These are the requests in S1 and S2 and those that the
+cluster can still send with its 8 credits.
+
+================================================== ========
+cycles in which the head holds its credit          at most
+================================================== ========
+first-queue issues counted before the hold         256
+new requests after the hold, S1, S2 and 8 credits  10
+one turn of the other waiting queue                1
+the head's own issue                               1
+total                                              268
+================================================== ========
+
+The interface states 300 cycles, which leaves a margin of 32. A cluster that
+sends in every cycle sees the hold as a pause of a few cycles on
+``cl_req_credit``.
 
 Response pipeline and reorder buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,10 +367,11 @@ m         top          captured by ``crf_rsp_in`` at edge m
 m+1       top          response allocator, output register toward the slice
 m+2       R0           ``tl_rsp_valid`` high, captured at the slice pins
 m+3       R1           set, way, group and slot of the entry read
-m+4       R2           reorder data written, slot marked done, entry freed; next pointer and
-                       next-valid read in this cycle; successor pushed into the second queue
-                       if it holds a slot, or else marked released; without a successor,
-                       the live bit or the overflow entry cleared
+m+4       R2           reorder data written, slot marked done, entry freed; next pointer,
+                       next-valid and the successor's atomic bit read in this cycle;
+                       successor pushed into the second or the atomic queue if it holds a
+                       slot, or else marked released; without a successor, the live bit or
+                       the overflow entry cleared
 m+5       retirement   reorder data read address, at the earliest
 m+6       retirement   data from the macro into the ``cl_rsp`` output register
 m+7       link         ``cl_rsp_valid`` high, at the earliest
@@ -355,7 +403,10 @@ bypass given. There are no others, and the pipeline model holds exactly these.
    * - A in S2 allocates or appends to an overflow entry while B in S1
        compares against the overflow table.
      - S1 compares B's hash with A as well, and the result is registered into
-       S2 with the table compare.
+       S2 with the table compare. A match on an overflow entry that R2
+       releases at the same edge is dropped. R2 releases it only when it frees
+       the chain's last request and S2 does not win that tail, so the match
+       stays when S2 wins.
    * - S2 appends a request to an entry whose response is in R1.
      - R2 reads the next pointer and next-valid in the cycle in which it acts,
        never in R1.
@@ -470,15 +521,16 @@ same rules:
    wrote at the same edge.
 #. S2 reads the live bits in its own cycle, so a way that R2 frees in cycle t
    can be allocated in cycle t+1.
-#. S1 compares the hash with the valid overflow entries and with S2, takes S2's
-   overflow index for the same key, and S2 qualifies the match with the current
-   valid bit.
+#. S1 compares the hash with the valid overflow entries and with S2, and takes
+   S2's overflow index for the same key. The match is qualified with an R2
+   release of that entry at the same edge, which R2 makes only when S2 does
+   not win the tail.
 #. The lowest free way, overflow entry and slice entry are allocated.
 #. S2 wins against R2 on a chain whose tail R2 frees in the same cycle.
 #. R2 reads the next pointer in the cycle in which it acts, and pushes a
    successor only if it holds a slot.
-#. S3 takes the first queue before the second, a push can be taken in the next
-   cycle, and S3 holds its entry while it lacks a credit.
+#. S3 takes the first queue before the second, and a push can be taken in the
+   next cycle.
 #. The second queue takes a release and a late slot in one cycle.
 #. S2 takes a slot only when its group's wait list is empty.
 #. Late slots are granted from registered state, one group per cycle, never at
@@ -495,25 +547,26 @@ same rules:
 Each counterexample that a model found is a directed test of the top-level
 testbench, listed in :doc:`model`.
 
+The pipeline model still has two ready queues, with atomics in them, and S3
+holding its entry while it lacks a credit. The atomic queue, the turns between
+the waiting queues and the wait counts came later and are not in the model.
+
 Known limitations
 -----------------
 
 These weaknesses of the design are known and accepted. Neither loses order or
 data.
 
-* **Atomic at the head of a slice's queue.** S3 looks only at the head of the
-  chosen ready queue. An atomic there that waits for an atomic credit holds back
-  the ordinary requests of its own slice until the top returns an atomic
-  credit. That happens when the atomic unit takes an atomic from the slice's
-  2-entry atomic queue at the top, and while the slice's 16 atomic indices are
-  all in use it can take a coprocessor round trip. A cluster that streams
-  atomics to one address therefore slows its own ordinary requests. Other
-  slices are not affected.
-* **Wait of a released dependent.** The bound of ``ENTRIES`` cycles on the wait
-  of a released dependent holds only at the latency limit, when the entry life
-  is ``ENTRIES`` cycles or more. With a shorter entry life, a cluster that sends
-  new keys in the other seven groups in every cycle can hold a dependent back
-  for as long as it keeps doing so (see the ready queues above).
+* **Credit pause under steady passing.** A cluster that keeps a dependent or an
+  atomic waiting behind a new request in every cycle gets a pause of a few
+  cycles on its request credits after every 256 counted cycles (see the bounded
+  wait under the ready queues). Its request rate then drops by a few percent,
+  and the pause applies to all eight groups of the cluster.
+* **Atomic wait without an atomic credit.** The bound of 300 cycles counts only
+  cycles in which the slice holds an atomic credit. While the slice's 16 atomic
+  indices at the top are in use, an atomic waits for as long as the atomic unit
+  takes to return a credit, which can be a coprocessor round trip. Only the
+  atomics of that slice wait. Its ordinary requests go on.
 
 Memories
 --------
