@@ -53,13 +53,15 @@ stands at 256, a first-queue head that entered a non-empty queue now gives way,
 since such a head is not covered by the five-cycle bound. The same case then
 ends after 257 cycles.
 
-``make slice-place`` and ``signoff run signoff/crf_top.toml --only design,bench``
-at commit 60301c7::
+``make slice-place slice-check`` and ``signoff run signoff/crf_top.toml --only
+design,bench`` at commit 60301c7, which the slice's own bench configuration also
+passes::
 
    global_place: WNS 3.3 ps, TNS 0.0 ps (slow corner, ideal clocks), 7693 slew and 0 capacitance violations
    Scan: 7229 flops in 40 chains of at most 181
    repair: WNS 80.4 ps, TNS 0.0 ps (slow corner, ideal clocks), 0 slew and 0 capacitance violations
    placed: WNS 77.2 ps, TNS 0.0 ps (slow corner, ideal clocks), 0 slew and 0 capacitance violations
+   FLOORPLAN CHECK PASS
 
 ================================ ================ ================ ================
 figure                           before           db2dd76          r10, 60301c7
@@ -76,11 +78,16 @@ bench runs passing               10 of 10         10 of 10         10 of 10
 workload, requests/ns            3.6004           3.6004           3.6004
 ================================ ================ ================ ================
 
-The slice figures before the change are those of r03 (commit 9e065e4), the
-bench figures those of r07. The worst placed endpoint is the existing S2 path from the key table to an
-entry's successor-slot bit. The R2 path into the link registers follows at
-+81.7 ps. The bench's random runs gave 0.8443 and 0.9818 requests/ns for seeds
-1 and 2.
+The slice figures before the change are those of r03 (commit 9e065e4), and
+the bench figures are those of the parent commit 6eb866b. The worst placed
+endpoint is the existing S2 path from the key table to an entry's
+successor-slot bit. The R2 path into the link registers follows at +81.7 ps.
+
+The random runs of the bench moved from 0.9404 and 0.9422 requests/ns to 0.8443
+and 0.9818 for seeds 1 and 2. The change in scheduling gives them other traffic.
+Over seeds 1 to 12 of the same test, run outside sign-off, the mean went from
+0.913 to 0.930 requests/ns. No slice held its credits in any run of the bench,
+so the hold is not exercised there.
 
 The slice grew by 4,088 cells (12%). A generic synthesis of the units alone
 puts nearly all of the growth in ``crf_ready_queue``, whose link array now has
