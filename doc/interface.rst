@@ -218,6 +218,9 @@ has a credit, and no other cluster's request wins the port in that cycle.
 Requests that wait in the slice for a free cycle, atomics among them (see
 below), never delay such a request.
 
+A response accepted on a coprocessor port in cycle m can retire on its cluster
+link in cycle m + 7 at the earliest.
+
 Waiting requests
 ----------------
 
@@ -232,13 +235,13 @@ A waiting request at the head of its kind is passed by new requests for a
 bounded time. The slice counts the cycles in which a new request leaves while
 that request holds the credit that it needs. After 256 such cycles the slice
 stops returning request credits to its cluster, as ``CONTROL`` bit N does, until
-the waiting request has left. The credits that it owes are then returned, one
-per cycle. The cluster sees this as a pause on ``clN_req_credit``. A waiting
-request at the head of its kind therefore leaves within 300 cycles in which the
-top link has a credit of its class, however the cluster sends.
-
-A response accepted on a coprocessor port in cycle m can retire on its cluster
-link in cycle m + 7 at the earliest.
+the waiting request has left. While the hold lasts, the waiting request also
+goes ahead of new requests that are not covered by the latency above, because
+they arrived while earlier new requests were still waiting to leave. The
+credits that the slice owes are returned, one per cycle, once the waiting
+request has left. The cluster sees this as a pause on ``clN_req_credit``. A
+waiting request at the head of its kind therefore leaves within 300 cycles in
+which the top link has a credit of its class, however the cluster sends.
 
 Throughput
 ----------
