@@ -212,9 +212,9 @@ The request path of a slice has five register stages, and the top adds two. A
 request that is valid on ``clN_req_data`` in cycle n appears on a coprocessor
 port in cycle n + 7 when all of the following hold: the request is not an
 atomic, no request with the same key hash from that cluster is in flight, the
-cluster's slice has a free entry, no earlier ordinary request of that cluster
-that found its key free is still in the slice or waiting at the top, its port
-has a credit, and no other cluster's request wins the port in that cycle.
+cluster's slice has a free entry, every earlier ordinary request of that
+cluster that found its key free appears on its port by its own cycle n + 7, its
+port has a credit, and no other cluster's request wins the port in that cycle.
 Requests that wait in the slice for a free cycle, atomics among them (see
 below), never delay such a request.
 
