@@ -1,0 +1,176 @@
+# Project checks on final data
+
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_TECH ?= $(BUILD)/tech
+CHECK_JOBS ?= 2
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+SLICE_DIR ?= $(BUILD)/crf_slice
+TOP_DIR ?= $(BUILD)/crf_top
+
+# Slice data
+SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+SLICE_CHAINS ?= $(SLICE_DIR)/scan_chains.txt
+SLICE_FINAL_DB ?= $(SLICE_DIR)/final.odb
+SLICE_PLACED_DB ?= $(SLICE_DIR)/placed.odb
+SLICE_CTS_DB ?= $(SLICE_DIR)/cts.odb
+SLICE_GLOBAL_ROUTE_DB ?= $(SLICE_DIR)/global_route.odb
+SLICE_SPEF_SLOW ?= $(SLICE_DIR)/final_slow.spef
+SLICE_SPEF_FAST ?= $(SLICE_DIR)/final_fast.spef
+
+# Top data
+TOP_NETLIST ?= $(TOP_DIR)/final.v
+TOP_CHAINS ?= $(TOP_DIR)/scan_chains.txt
+TOP_FINAL_DB ?= $(TOP_DIR)/final.odb
+TOP_PLACED_DB ?= $(TOP_DIR)/placed.odb
+TOP_CTS_DB ?= $(TOP_DIR)/cts.odb
+TOP_GLOBAL_ROUTE_DB ?= $(TOP_DIR)/global_route.odb
+TOP_SPEF_SLOW ?= $(TOP_DIR)/final_slow.spef
+TOP_SPEF_FAST ?= $(TOP_DIR)/final_fast.spef
+TOP_SLICE_LIBERTY ?= $(TOP_DIR)/views/crf_slice_slow.lib
+
+# Run one check into its log, and pass only on its PASS line
+# Arguments: log, command.
+run_check = mkdir -p $(dir $(1)) && ($(2)) 2>&1 | tee $(1) && grep -q "^CHECK .* PASS$$" $(1)
+
+CHECKS_slice = check-slice-scan-shift check-slice-reset-x check-slice-slvt-share check-slice-outline check-slice-correlation
+CHECKS_top = check-top-scan-shift check-top-reset-x check-top-flat-timing check-top-slvt-share check-top-outline \
+  check-top-channel-width check-top-correlation
+
+.PHONY: checks-slice checks-top checks-cases rc-table $(CHECKS_slice) $(CHECKS_top)
+
+# Every check of a level, also after one has failed
+checks-slice checks-top: checks-%:
+	mkdir -p $(CHECK_DIR)/crf_$*
+	rm -f $(CHECK_DIR)/crf_$*/*.log
+	$(MAKE) --no-print-directory -k $(CHECKS_$*) > $(CHECK_DIR)/crf_$*.log 2>&1 || true
+	grep -h "^CHECK " $(CHECK_DIR)/crf_$*/*.log || true
+	passed=$$(grep -l "^CHECK .* PASS$$" $(CHECK_DIR)/crf_$*/*.log | wc -l); \
+	  echo "crf_$*: $$passed of $(words $(CHECKS_$*)) checks passed"; test $$passed -eq $(words $(CHECKS_$*))
+
+# Scan shift
+check-slice-scan-shift:
+	$(call run_check,$(CHECK_DIR)/crf_slice/scan_shift.log,python3 checks/scan_shift.py --level crf_slice \
+	  --netlist $(SLICE_NETLIST) --chains $(SLICE_CHAINS) --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_slice/scan_shift)
+
+check-top-scan-shift:
+	$(call run_check,$(CHECK_DIR)/crf_top/scan_shift.log,python3 checks/scan_shift.py --level crf_top \
+	  --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS) \
+	  --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_top/scan_shift)
+
+# Unknown outputs after reset
+check-slice-reset-x:
+	$(call run_check,$(CHECK_DIR)/crf_slice/reset_x.log,python3 checks/reset_x.py --level crf_slice \
+	  --netlist $(SLICE_NETLIST) --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_slice/reset_x)
+
+check-top-reset-x:
+	$(call run_check,$(CHECK_DIR)/crf_top/reset_x.log,python3 checks/reset_x.py --level crf_top \
+	  --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_top/reset_x)
+
+# Flat timing of the top with its slices
+check-top-flat-timing:
+	$(call run_check,$(CHECK_DIR)/crf_top/flat_timing.log,python3 checks/flat_timing.py \
+	  --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --top-spef-slow $(TOP_SPEF_SLOW) --top-spef-fast $(TOP_SPEF_FAST) \
+	  --slice-spef-slow $(SLICE_SPEF_SLOW) --slice-spef-fast $(SLICE_SPEF_FAST) \
+	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CHECK_DIR)/crf_top/flat_timing)
+
+# SLVT share, outline and channels
+check-slice-slvt-share check-top-slvt-share: check-%-slvt-share:
+	$(call run_check,$(CHECK_DIR)/crf_$*/slvt_share.log,CHECK_DATABASE=$($(if $(filter slice,$*),SLICE,TOP)_FINAL_DB) \
+	  $(CHECK_OPENROAD) checks/slvt_share.tcl)
+
+check-slice-outline check-top-outline: check-%-outline:
+	$(call run_check,$(CHECK_DIR)/crf_$*/outline.log,CHECK_LEVEL=crf_$* CHECK_DATABASE=$($(if $(filter slice,$*),SLICE,TOP)_FINAL_DB) \
+	  $(CHECK_OPENROAD) checks/outline.tcl)
+
+check-top-channel-width:
+	$(call run_check,$(CHECK_DIR)/crf_top/channel_width.log,CHECK_DATABASE=$(TOP_FINAL_DB) $(CHECK_OPENROAD) checks/channel_width.tcl)
+
+# Correlation of estimates with extraction
+check-slice-correlation:
+	$(call run_check,$(CHECK_DIR)/crf_slice/correlation.log,python3 checks/correlation.py --level crf_slice \
+	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --global-route $(SLICE_GLOBAL_ROUTE_DB) --final $(SLICE_FINAL_DB) \
+	  --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_slice/correlation)
+
+check-top-correlation:
+	$(call run_check,$(CHECK_DIR)/crf_top/correlation.log,python3 checks/correlation.py --level crf_top \
+	  --placed $(TOP_PLACED_DB) --cts $(TOP_CTS_DB) --global-route $(TOP_GLOBAL_ROUTE_DB) --final $(TOP_FINAL_DB) \
+	  --block-liberty $(TOP_SLICE_LIBERTY) --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_top/correlation)
+
+# Layer RC table fitted to both levels' extraction
+rc-table:
+	$(call run_check,$(CHECK_DIR)/rc_table.log,python3 checks/rc_table.py --final $(SLICE_FINAL_DB) $(TOP_FINAL_DB) \
+	  --out $(CHECK_DIR)/rc_table --table $(CHECK_DIR)/rc_table.tcl)
+
+# Bad inputs, on each of which its check must fail
+CASE_DIR = $(CHECK_DIR)/cases
+expect_fail = mkdir -p $(CASE_DIR) && ($(2)) 2>&1 | tee $(CASE_DIR)/$(1).log; \
+  if grep -q "^CHECK .* FAIL" $(CASE_DIR)/$(1).log; then echo "CASE $(1) PASS: the check failed"; \
+  else echo "CASE $(1) FAIL: the check did not fail"; exit 1; fi
+
+CASES = case-scan-shift case-reset-x case-flat-timing case-slvt-share case-outline case-channel-width case-correlation case-rc-table
+
+.PHONY: $(CASES)
+
+checks-cases:
+	mkdir -p $(CASE_DIR)
+	$(MAKE) --no-print-directory -k $(CASES) > $(CASE_DIR).log 2>&1 || true
+	grep -h "^CASE " $(CASE_DIR).log || true
+	passed=$$(grep -c "^CASE .* PASS" $(CASE_DIR).log); \
+	  echo "cases: $$passed of $(words $(CASES)) checks failed on their bad input"; test $$passed -eq $(words $(CASES))
+
+case-scan-shift:
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/scan_shift_cut_chain.py $(SLICE_NETLIST) $(SLICE_CHAINS) $(CASE_DIR)/scan_shift_cut_chain.v 7 90
+	$(call expect_fail,scan_shift,python3 checks/scan_shift.py --level crf_slice --netlist $(CASE_DIR)/scan_shift_cut_chain.v \
+	  --chains $(SLICE_CHAINS) --tech $(CHECK_TECH) --out $(CASE_DIR)/scan_shift)
+
+case-reset-x:
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/reset_x_open_reset.py $(TOP_NETLIST) $(CASE_DIR)/reset_x_open_reset.v u_slice0
+	$(call expect_fail,reset_x,python3 checks/reset_x.py --level crf_top --netlist $(CASE_DIR)/reset_x_open_reset.v \
+	  --slice-netlist $(SLICE_NETLIST) --tech $(CHECK_TECH) --out $(CASE_DIR)/reset_x)
+
+case-flat-timing:
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/flat_timing_scaled_net.py $(SLICE_SPEF_SLOW) $(CASE_DIR)/flat_timing_slow.spef clk 50
+	python3 tests/cases/flat_timing_scaled_net.py $(SLICE_SPEF_FAST) $(CASE_DIR)/flat_timing_fast.spef clk 50
+	$(call expect_fail,flat_timing,python3 checks/flat_timing.py --modes func \
+	  --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --top-spef-slow $(TOP_SPEF_SLOW) --top-spef-fast $(TOP_SPEF_FAST) \
+	  --slice-spef-slow $(CASE_DIR)/flat_timing_slow.spef --slice-spef-fast $(CASE_DIR)/flat_timing_fast.spef \
+	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CASE_DIR)/flat_timing)
+
+case-slvt-share:
+	mkdir -p $(CASE_DIR)
+	CASE_DATABASE=$(SLICE_FINAL_DB) CASE_OUTPUT=$(CASE_DIR)/slvt_share.odb $(CHECK_OPENROAD) tests/cases/slvt_share_all_slvt.tcl
+	$(call expect_fail,slvt_share,CHECK_DATABASE=$(CASE_DIR)/slvt_share.odb $(CHECK_OPENROAD) checks/slvt_share.tcl)
+
+case-outline:
+	mkdir -p $(CASE_DIR)
+	CASE_DATABASE=$(SLICE_FINAL_DB) CASE_OUTPUT=$(CASE_DIR)/outline.odb $(CHECK_OPENROAD) tests/cases/outline_short_core.tcl
+	$(call expect_fail,outline,CHECK_LEVEL=crf_slice CHECK_DATABASE=$(CASE_DIR)/outline.odb $(CHECK_OPENROAD) checks/outline.tcl)
+
+case-channel-width:
+	mkdir -p $(CASE_DIR)
+	CASE_DATABASE=$(TOP_FINAL_DB) CASE_OUTPUT=$(CASE_DIR)/channel_width.odb $(CHECK_OPENROAD) tests/cases/channel_width_moved_slice.tcl
+	$(call expect_fail,channel_width,CHECK_DATABASE=$(CASE_DIR)/channel_width.odb $(CHECK_OPENROAD) checks/channel_width.tcl)
+
+case-correlation:
+	mkdir -p $(CASE_DIR)
+	CHECK_DATABASE=$(SLICE_FINAL_DB) CHECK_SPEF=$(CASE_DIR)/correlation_extracted.spef $(CHECK_OPENROAD) checks/extract.tcl \
+	  > $(CASE_DIR)/correlation_extract.log 2>&1
+	python3 tests/cases/correlation_scaled_spef.py $(CASE_DIR)/correlation_extracted.spef $(CASE_DIR)/correlation_scaled.spef 1.25
+	$(call expect_fail,correlation,python3 checks/correlation.py --level crf_slice \
+	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --global-route $(SLICE_GLOBAL_ROUTE_DB) --final $(SLICE_FINAL_DB) \
+	  --extracted-spef $(CASE_DIR)/correlation_scaled.spef --tech $(CHECK_TECH) --out $(CASE_DIR)/correlation)
+
+case-rc-table:
+	mkdir -p $(CASE_DIR)
+	CHECK_DATABASE=$(SLICE_FINAL_DB) CHECK_SPEF=$(CASE_DIR)/rc_table_extracted.spef $(CHECK_OPENROAD) checks/extract.tcl \
+	  > $(CASE_DIR)/rc_table_extract.log 2>&1
+	openroad -python -no_init -no_splash -threads 1 -exit checks/wire_lengths.py $(SLICE_FINAL_DB) $(CASE_DIR)/rc_table_lengths.txt
+	python3 tests/cases/rc_table_shuffled_lengths.py $(CASE_DIR)/rc_table_lengths.txt $(CASE_DIR)/rc_table_shuffled.txt
+	$(call expect_fail,rc_table,python3 checks/rc_table.py --final $(SLICE_FINAL_DB) \
+	  --extracted-spef $(CASE_DIR)/rc_table_extracted.spef --wire-lengths $(CASE_DIR)/rc_table_shuffled.txt \
+	  --out $(CASE_DIR)/rc_table --table $(CASE_DIR)/rc_table.tcl)
