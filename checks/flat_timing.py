@@ -80,8 +80,20 @@ while waiting or running:
         results[key] = figures
         print(f"finished {key[0]} {key[1]} after {time.time() - start:.0f} s", flush=True)
 
-# Judge setup at the slow corner and hold at the fast one
+# Judge the parasitics that were read
 failures = []
+for mode, corner in sessions:
+    folder = os.path.join(args.out, f"{mode}_{corner}")
+    with open(os.path.join(args.out, f"{mode}_{corner}.log")) as handle:
+        spef_warnings = [line.strip() for line in handle if ".spef line" in line]
+    if spef_warnings:
+        print(f"note: {len(spef_warnings)} SPEF warnings in {mode} {corner}, first: {spef_warnings[0]}")
+    with open(os.path.join(folder, "annotation.txt")) as handle:
+        for line in handle:
+            if line.startswith("Found") and "unannotated" in line and int(line.split()[1]) > 0:
+                failures.append(f"{line.strip().rstrip('.')} ({mode} {corner})")
+
+# Judge setup at the slow corner and hold at the fast one
 print("mode   corner  check  WNS (ps)   TNS (ps)   failing endpoints")
 for mode in args.modes:
     for corner, check in (("slow", "setup"), ("fast", "hold")):
@@ -123,5 +135,5 @@ if "func" in args.modes:
 if failures:
     for line in failures:
         print("  " + line)
-    netlist.fail(CHECK, "; ".join(failures[:3]) + (f" and {len(failures) - 3} more" if len(failures) > 3 else ""))
+    netlist.fail(CHECK, "; ".join(failures))
 print(f"CHECK {CHECK} PASS")

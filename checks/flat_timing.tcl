@@ -40,6 +40,9 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# Count drivers whose nets the SPEF files left unannotated
+report_parasitic_annotation > $out/annotation.txt
+
 # Report setup and hold
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -54,12 +57,7 @@ foreach {check side} {setup max hold min} {
 
 # Measure insertion delay to every flop and register file clock pin
 if {$mode eq "func"} {
-  set sinks {}
-  foreach pin [all_registers -clock_pins] {
-    if {![string match ICG* [get_property [get_property $pin cell] ref_name]]} {
-      lappend sinks $pin
-    }
-  }
+  set sinks [all_registers -edge_triggered -clock_pins]
   foreach pin [get_pins -hierarchical -quiet {*/rclk */wclk}] {
     lappend sinks $pin
   }

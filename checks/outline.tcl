@@ -40,6 +40,9 @@ set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 puts [format "Utilization: %.1f%% of the core" $utilization]
 
 set failures {}
+if {($level eq "crf_slice") != ($core_height > $core_width)} {
+  lappend failures "the long edges run the wrong way"
+}
 if {abs($aspect - $target_aspect($level)) > $aspect_tolerance} {
   lappend failures [format "aspect ratio %.2f:1 is not within %.1f of %.1f:1" $aspect $aspect_tolerance $target_aspect($level)]
 }

@@ -102,11 +102,12 @@ rc-table:
 	$(call run_check,$(CHECK_DIR)/rc_table.log,python3 checks/rc_table.py --final $(SLICE_FINAL_DB) $(TOP_FINAL_DB) \
 	  --out $(CHECK_DIR)/rc_table --table $(CHECK_DIR)/rc_table.tcl)
 
-# Bad inputs, on each of which its check must fail
+# Bad inputs, on each of which its check must fail for the fault put in
+# Arguments: check, command, pattern of the expected reason.
 CASE_DIR = $(CHECK_DIR)/cases
-expect_fail = mkdir -p $(CASE_DIR) && ($(2)) 2>&1 | tee $(CASE_DIR)/$(1).log; \
-  if grep -q "^CHECK .* FAIL" $(CASE_DIR)/$(1).log; then echo "CASE $(1) PASS: the check failed"; \
-  else echo "CASE $(1) FAIL: the check did not fail"; exit 1; fi
+expect_fail = mkdir -p $(CASE_DIR) && ($(2)) 2>&1 | tee $(CASE_DIR)/$(1).log || true; \
+  if grep -qE "^CHECK $(1) FAIL: .*($(3))" $(CASE_DIR)/$(1).log; then echo "CASE $(1) PASS: the check failed as it must"; \
+  else echo "CASE $(1) FAIL: the check did not fail on the fault"; exit 1; fi
 
 CASES = case-scan-shift case-reset-x case-flat-timing case-slvt-share case-outline case-channel-width case-correlation case-rc-table
 
@@ -123,38 +124,38 @@ case-scan-shift:
 	mkdir -p $(CASE_DIR)
 	python3 tests/cases/scan_shift_cut_chain.py $(SLICE_NETLIST) $(SLICE_CHAINS) $(CASE_DIR)/scan_shift_cut_chain.v 7 90
 	$(call expect_fail,scan_shift,python3 checks/scan_shift.py --level crf_slice --netlist $(CASE_DIR)/scan_shift_cut_chain.v \
-	  --chains $(SLICE_CHAINS) --tech $(CHECK_TECH) --out $(CASE_DIR)/scan_shift)
+	  --chains $(SLICE_CHAINS) --tech $(CHECK_TECH) --out $(CASE_DIR)/scan_shift,broken chains)
 
 case-reset-x:
 	mkdir -p $(CASE_DIR)
 	python3 tests/cases/reset_x_open_reset.py $(TOP_NETLIST) $(CASE_DIR)/reset_x_open_reset.v u_slice0
 	$(call expect_fail,reset_x,python3 checks/reset_x.py --level crf_top --netlist $(CASE_DIR)/reset_x_open_reset.v \
-	  --slice-netlist $(SLICE_NETLIST) --tech $(CHECK_TECH) --out $(CASE_DIR)/reset_x)
+	  --slice-netlist $(SLICE_NETLIST) --tech $(CHECK_TECH) --out $(CASE_DIR)/reset_x,unknown after reset)
 
 case-flat-timing:
 	mkdir -p $(CASE_DIR)
-	python3 tests/cases/flat_timing_scaled_net.py $(SLICE_SPEF_SLOW) $(CASE_DIR)/flat_timing_slow.spef clk 50
-	python3 tests/cases/flat_timing_scaled_net.py $(SLICE_SPEF_FAST) $(CASE_DIR)/flat_timing_fast.spef clk 50
+	python3 tests/cases/flat_timing_scaled_net.py $(SLICE_SPEF_SLOW) $(CASE_DIR)/flat_timing_slow.spef clk 500
+	python3 tests/cases/flat_timing_scaled_net.py $(SLICE_SPEF_FAST) $(CASE_DIR)/flat_timing_fast.spef clk 500
 	$(call expect_fail,flat_timing,python3 checks/flat_timing.py --modes func \
 	  --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	  --top-spef-slow $(TOP_SPEF_SLOW) --top-spef-fast $(TOP_SPEF_FAST) \
 	  --slice-spef-slow $(CASE_DIR)/flat_timing_slow.spef --slice-spef-fast $(CASE_DIR)/flat_timing_fast.spef \
-	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CASE_DIR)/flat_timing)
+	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CASE_DIR)/flat_timing,insertion|skew)
 
 case-slvt-share:
 	mkdir -p $(CASE_DIR)
 	CASE_DATABASE=$(SLICE_FINAL_DB) CASE_OUTPUT=$(CASE_DIR)/slvt_share.odb $(CHECK_OPENROAD) tests/cases/slvt_share_all_slvt.tcl
-	$(call expect_fail,slvt_share,CHECK_DATABASE=$(CASE_DIR)/slvt_share.odb $(CHECK_OPENROAD) checks/slvt_share.tcl)
+	$(call expect_fail,slvt_share,CHECK_DATABASE=$(CASE_DIR)/slvt_share.odb $(CHECK_OPENROAD) checks/slvt_share.tcl,are SLVT)
 
 case-outline:
 	mkdir -p $(CASE_DIR)
 	CASE_DATABASE=$(SLICE_FINAL_DB) CASE_OUTPUT=$(CASE_DIR)/outline.odb $(CHECK_OPENROAD) tests/cases/outline_short_core.tcl
-	$(call expect_fail,outline,CHECK_LEVEL=crf_slice CHECK_DATABASE=$(CASE_DIR)/outline.odb $(CHECK_OPENROAD) checks/outline.tcl)
+	$(call expect_fail,outline,CHECK_LEVEL=crf_slice CHECK_DATABASE=$(CASE_DIR)/outline.odb $(CHECK_OPENROAD) checks/outline.tcl,aspect ratio)
 
 case-channel-width:
 	mkdir -p $(CASE_DIR)
 	CASE_DATABASE=$(TOP_FINAL_DB) CASE_OUTPUT=$(CASE_DIR)/channel_width.odb $(CHECK_OPENROAD) tests/cases/channel_width_moved_slice.tcl
-	$(call expect_fail,channel_width,CHECK_DATABASE=$(CASE_DIR)/channel_width.odb $(CHECK_OPENROAD) checks/channel_width.tcl)
+	$(call expect_fail,channel_width,CHECK_DATABASE=$(CASE_DIR)/channel_width.odb $(CHECK_OPENROAD) checks/channel_width.tcl,u_slice2 to u_slice3)
 
 case-correlation:
 	mkdir -p $(CASE_DIR)
@@ -163,7 +164,7 @@ case-correlation:
 	python3 tests/cases/correlation_scaled_spef.py $(CASE_DIR)/correlation_extracted.spef $(CASE_DIR)/correlation_scaled.spef 1.25
 	$(call expect_fail,correlation,python3 checks/correlation.py --level crf_slice \
 	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --global-route $(SLICE_GLOBAL_ROUTE_DB) --final $(SLICE_FINAL_DB) \
-	  --extracted-spef $(CASE_DIR)/correlation_scaled.spef --tech $(CHECK_TECH) --out $(CASE_DIR)/correlation)
+	  --extracted-spef $(CASE_DIR)/correlation_scaled.spef --tech $(CHECK_TECH) --out $(CASE_DIR)/correlation,total wire capacitance)
 
 case-rc-table:
 	mkdir -p $(CASE_DIR)
@@ -173,4 +174,4 @@ case-rc-table:
 	python3 tests/cases/rc_table_shuffled_lengths.py $(CASE_DIR)/rc_table_lengths.txt $(CASE_DIR)/rc_table_shuffled.txt
 	$(call expect_fail,rc_table,python3 checks/rc_table.py --final $(SLICE_FINAL_DB) \
 	  --extracted-spef $(CASE_DIR)/rc_table_extracted.spef --wire-lengths $(CASE_DIR)/rc_table_shuffled.txt \
-	  --out $(CASE_DIR)/rc_table --table $(CASE_DIR)/rc_table.tcl)
+	  --out $(CASE_DIR)/rc_table --table $(CASE_DIR)/rc_table.tcl,holds only|misses the extracted)

@@ -1,0 +1,215 @@
+Project checks
+==============
+
+Each level of Cabourg-CRF is signed off by the ``signoff`` command, which
+does not trace scan chains, simulate the netlist through reset, time the two
+levels flat or measure the floorplan and correlation targets. The scripts in
+``checks/`` cover these. Each one reads a level's final data, prints its
+progress, and ends with one line, ``CHECK NAME PASS`` or
+``CHECK NAME FAIL: reason``. A check that cannot run, because a file or tool
+is missing, a tool stops or a time limit passes, fails.
+
+======================= ======== ========================================== ==========================
+check                   levels   what it does                               fails when
+======================= ======== ========================================== ==========================
+``scan_shift``          both     shifts random data through every chain     a chain has the wrong
+                                 of the netlist in Verilator, the slices    length or inversion, is
+                                 inside the top                             stuck, or gives no copy
+                                                                            of its input
+``reset_x``             both     simulates the netlist in Icarus with       a valid, credit,
+                                 four-state values, flops starting          ``ahb_hreadyout`` or
+                                 unknown, ``rst_n`` low for three cycles    ``ahb_hresp`` output is
+                                 and idle inputs                            unknown in any of the 20
+                                                                            cycles after reset
+``flat_timing``         top      times the top and the four slice copies    setup misses at SS or
+                                 flat in OpenSTA, in both modes at SS and   hold at FF, insertion
+                                 FF, with each level's extracted SPEF       delay passes 595 ps, or
+                                                                            skew passes 100 ps
+``slvt_share``          both     counts the SLVT cells                      more than 35% of the
+                                                                            cells are SLVT
+``outline``             both     measures the core, its aspect ratio and    the aspect ratio is more
+                                 the utilization                            than 0.1 from 1.6:1
+                                                                            (slice) or 2.5:1 (top),
+                                                                            or the slice is more than
+                                                                            6 points from 54%
+``channel_width``       top      measures the gaps between adjacent         a gap is wider than 12 um
+                                 slices
+``correlation``         both     compares the wire estimate of the          see below
+                                 global-route database with OpenRCX
+                                 extraction, and stage slacks with
+                                 extracted slack
+``rc_table``            both     fits the layer RC table to OpenRCX         the table misses the
+                                 extraction                                 extraction (see below)
+======================= ======== ========================================== ==========================
+
+Running the checks
+------------------
+
+Run make from the root of the repository once a level is routed.
+
+=================== =========================================================================
+target              what it runs
+=================== =========================================================================
+``checks-slice``    every slice check, also after one has failed, and a summary line
+``checks-top``      every top check, likewise
+``check-LEVEL-NAME`` one check, for example ``check-top-flat-timing``
+``rc-table``        the RC table from both levels' routed databases
+``checks-cases``    every check on its bad input, each of which must fail
+=================== =========================================================================
+
+Each check writes ``build/checks/LEVEL/NAME.log`` and a folder of the same name
+with its scripts, reports and tool logs. The targets read the final data where
+the flow will write it. You can point them at other data with make variables,
+for example to run the checks on a run in another folder.
+
+============================================== =====================================================
+variable                                       default
+============================================== =====================================================
+``SLICE_NETLIST``, ``TOP_NETLIST``             ``build/LEVEL/final.v``
+``SLICE_CHAINS``, ``TOP_CHAINS``               ``build/LEVEL/scan_chains.txt``
+``SLICE_FINAL_DB``, ``TOP_FINAL_DB``           ``build/LEVEL/final.odb``
+``SLICE_PLACED_DB``, ``TOP_PLACED_DB``         ``build/LEVEL/placed.odb``
+``SLICE_CTS_DB``, ``TOP_CTS_DB``               ``build/LEVEL/cts.odb``
+``SLICE_GLOBAL_ROUTE_DB``, ``TOP_GLOBAL_ROUTE_DB`` ``build/LEVEL/global_route.odb``
+``SLICE_SPEF_SLOW`` and ``_FAST``, likewise    ``build/LEVEL/final_slow.spef``, ``final_fast.spef``
+``TOP_SLICE_LIBERTY``                          ``build/crf_top/views/crf_slice_slow.lib``
+``CHECK_TECH``                                 ``build/tech``
+``CHECK_JOBS``                                 2, the sta sessions of ``flat_timing`` run at once
+============================================== =====================================================
+
+Every tool runs with one thread, and ``flat_timing`` runs ``CHECK_JOBS``
+sessions side by side. On placed data, ``scan_shift`` took 1.5 minutes for the
+slice and 5 minutes for the top, and ``reset_x`` 2 minutes for the top.
+
+Scan shift
+----------
+
+The testbench holds ``scan_en`` at 1 and ``rst_n`` high, and drives every
+``scan_in`` bit with random data for twice the longest chain and 40 cycles
+more. Each cycle it records ``scan_in`` and ``scan_out``. For every chain the
+check then looks for the delay and the inversion at which ``scan_out`` repeats
+``scan_in``, and compares them with the chain list of the flow. A chain of N
+flops must repeat its input N cycles later, inverted when N is odd, because
+every ``SDFH`` passes on its QN. At the top, chain i below 160 is chain
+i mod 40 of slice i / 40, whose length comes from the slice's chain list.
+
+The cells are modelled from the Liberty files by Yosys ``read_liberty``. That
+leaves out the clock gates, so ``checks/netlist.py`` adds a latch-and-AND
+model for every ``ICG`` cell, and empty modules for cells without signal pins.
+The register files use the models in ``rtl/models``. Verilator is two-state,
+so an unknown value shows as a stuck or wrong bit rather than as X.
+
+The flow's netlists give some scan-enable buffers the name of the net that
+they drive (92 at the top after placement). Verilog does not allow that, and
+both simulators stop on it, so the checks simulate a copy in which those
+instances are renamed.
+
+Unknown outputs after reset
+---------------------------
+
+The testbench starts every flop and register file word unknown, holds
+``rst_n`` low for three clock cycles, the least that the integration notes
+allow, and holds every other input idle (``ahb_hready`` high, the rest low).
+It then checks every control output at each falling clock edge for 20 cycles.
+Data outputs are not checked, because data registers have no reset. Because
+the cell models are Verilog expressions, they are pessimistic where logic
+reconverges, so an unknown output can be a false alarm. Look at the cone of
+the output before you change the design.
+
+Flat timing
+-----------
+
+``flat_timing`` reads the slice netlist and the top netlist, links
+``crf_top``, reads the top's SPEF and the slice's SPEF once for each of
+``u_slice0`` to ``u_slice3`` (``read_spef -path``), and reads the top's
+constraints of the mode with the clock tree built. The slice's register files
+get the same 10% derate as in the slice constraints, because the top's
+constraints name only the top's own. Setup is judged at SS and hold at FF, in
+both modes.
+
+In functional mode it also takes the late arrival of the rising clock at every
+flop and register file clock pin of both levels, clock gates left out, and
+reports the latest and earliest pins at each corner. The arrival counts from
+the clock edge at ``clk`` with the port's driving cell and the 5% derate, as
+in the timing plan of the specification. Skew is the latest arrival less the
+earliest, over all pins of both levels.
+
+Each session writes ``setup_endpoints.txt``, ``setup_paths.txt``,
+``hold_endpoints.txt``, ``hold_paths.txt`` and, in functional mode,
+``insertion.txt`` with the arrival at every pin.
+
+SLVT share, outline and channels
+--------------------------------
+
+These checks read the final database. ``slvt_share`` counts every placed cell
+except fillers, decaps, taps and macros, as the flow's own count after repair
+does. ``outline`` takes the aspect ratio from the core, long side over short
+side, and the utilization as cells, taps and macros over the core area,
+fillers and decaps left out. ``channel_width`` measures the gaps between the
+four slice instances from west to east.
+
+Correlation
+-----------
+
+``correlation`` needs four databases of one run: ``placed.odb``, ``cts.odb``,
+``global_route.odb`` and ``final.odb``. It measures the two results that the
+specification asks of the flow.
+
+For the wire estimate, it loads the route guides stored in the global-route
+database (a database read from disk gives the router no routes), estimates the
+parasitics with ``estimate_parasitics -global_routing`` and the flow's layer RC
+table, and extracts ``final.odb`` with OpenRCX and the kit's rules. Wire
+capacitance is the sum of the ground and coupling capacitance of a net in each
+SPEF, pin capacitance left out. The check fails when the total over the nets
+found in both differs by more than 5%, or when fewer than 90% of the nets with
+more than 20 um of routed wire lie within 20%.
+
+For the stage slacks, it times every endpoint at the slow corner in functional
+mode three times: ``placed.odb`` with ideal clocks and wires estimated from
+placement, ``cts.odb`` with the tree propagated, and ``final.odb`` with the
+extracted SPEF. It fails when an endpoint whose slack met the stage's setup
+margin (80 ps after placement and 50 ps after the tree, from the stage margins)
+has less than -10 ps after extraction.
+
+RC table
+--------
+
+``make rc-table`` extracts both levels' routed databases with OpenRCX, sums
+each net's routed wire by layer and its vias by cut layer, and fits the
+capacitance and resistance per micrometre of every layer (and the resistance
+of every via) to all nets of 5 um or more by least squares, with every value
+kept positive. It also averages resistance and capacitance per micrometre
+over the signal nets and over the clock nets for ``set_wire_rc``. It writes
+``build/checks/rc_table.tcl`` in the units of the Liberty files (kohm and fF),
+with a header that names the generator. The flow sources that file in place
+of the platform's table.
+
+The table is accepted only if it predicts the extracted capacitance of the
+fitted nets within 5% in total and within 20% for 90% of the nets longer than
+20 um, the same bar as the correlation result. A layer that no net uses gets no
+entry, and the generator fails if a used layer gets no positive capacitance.
+
+Bad inputs
+----------
+
+``make checks-cases`` makes one bad input for every check from the same final
+data and runs the check on it. The target passes only if every check fails.
+
+================= ======================================= =====================================
+check             bad input                               script
+================= ======================================= =====================================
+``scan_shift``    the scan input of flop 90 of slice      ``tests/cases/scan_shift_cut_chain.py``
+                  chain 7 tied low
+``reset_x``       ``rst_n`` of ``u_slice0`` left open     ``tests/cases/reset_x_open_reset.py``
+``flat_timing``   the capacitance of the slice's ``clk``  ``tests/cases/flat_timing_scaled_net.py``
+                  net multiplied by 500
+``slvt_share``    every slice cell swapped to its SLVT    ``tests/cases/slvt_share_all_slvt.tcl``
+                  twin
+``outline``       the slice rows above the middle         ``tests/cases/outline_short_core.tcl``
+                  removed
+``channel_width`` ``u_slice3`` moved 5 um east            ``tests/cases/channel_width_moved_slice.tcl``
+``correlation``   every extracted capacitance of the      ``tests/cases/correlation_scaled_spef.py``
+                  slice multiplied by 1.25
+``rc_table``      the wire lengths of the slice's nets    ``tests/cases/rc_table_shuffled_lengths.py``
+                  shuffled among them
+================= ======================================= =====================================
