@@ -55,6 +55,23 @@ if args.level == "crf_top":
     for copy in range(SLICE_COUNT):
         for chain in range(SLICE_CHAINS):
             expected[copy * SLICE_CHAINS + chain] = slice_lengths[chain]
+# Every scan flop of a netlist must be on one of its level's chains
+def flop_count(path):
+    with open(path) as handle:
+        return sum(1 for line in handle if re.match(r"\s*SDF\w+\s", line))
+
+
+def listed_count(path):
+    return sum(chain_lengths(path).values())
+
+
+pairs = [(args.netlist, args.chains)] + ([(args.slice_netlist, args.slice_chains)] if args.level == "crf_top" else [])
+for path, chains in pairs:
+    flops, listed = flop_count(path), listed_count(chains)
+    print(f"{path}: {flops} scan flops, {listed} on the chains", flush=True)
+    if flops != listed:
+        netlist.fail(CHECK, f"{path} has {flops} scan flops but its chains list {listed}")
+
 ports = netlist.module_ports(args.netlist, args.level)
 width = dict((name, size) for _, name, size in ports)["scan_in"]
 if sorted(expected) != list(range(width)):

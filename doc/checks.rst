@@ -47,35 +47,36 @@ Running the checks
 
 Run make from the root of the repository once a level is routed.
 
-=================== =========================================================================
-target              what it runs
-=================== =========================================================================
-``checks-slice``    every slice check, also after one has failed, and a summary line
-``checks-top``      every top check, likewise
+==================== =========================================================================
+target               what it runs
+==================== =========================================================================
+``checks-slice``     every slice check, also after one has failed, and a summary line
+``checks-top``       every top check, likewise
 ``check-LEVEL-NAME`` one check, for example ``check-top-flat-timing``
-``rc-table``        the RC table from both levels' routed databases
-``checks-cases``    every check on its bad input, each of which must fail
-=================== =========================================================================
+``rc-table``         the RC table from both levels' routed databases
+``checks-cases``     every check on its bad input, each of which must fail
+==================== =========================================================================
 
 Each check writes ``build/checks/LEVEL/NAME.log`` and a folder of the same name
 with its scripts, reports and tool logs. The targets read the final data where
 the flow will write it. You can point them at other data with make variables,
 for example to run the checks on a run in another folder.
 
-============================================== =====================================================
-variable                                       default
-============================================== =====================================================
-``SLICE_NETLIST``, ``TOP_NETLIST``             ``build/LEVEL/final.v``
-``SLICE_CHAINS``, ``TOP_CHAINS``               ``build/LEVEL/scan_chains.txt``
-``SLICE_FINAL_DB``, ``TOP_FINAL_DB``           ``build/LEVEL/final.odb``
-``SLICE_PLACED_DB``, ``TOP_PLACED_DB``         ``build/LEVEL/placed.odb``
-``SLICE_CTS_DB``, ``TOP_CTS_DB``               ``build/LEVEL/cts.odb``
-``SLICE_GLOBAL_ROUTE_DB``, ``TOP_GLOBAL_ROUTE_DB`` ``build/LEVEL/global_route.odb``
-``SLICE_SPEF_SLOW`` and ``_FAST``, likewise    ``build/LEVEL/final_slow.spef``, ``final_fast.spef``
-``TOP_SLICE_LIBERTY``                          ``build/crf_top/views/crf_slice_slow.lib``
-``CHECK_TECH``                                 ``build/tech``
-``CHECK_JOBS``                                 2, the sta sessions of ``flat_timing`` run at once
-============================================== =====================================================
+====================================================== ====================================================
+variable                                               default
+====================================================== ====================================================
+``SLICE_NETLIST``, ``TOP_NETLIST``                     ``build/LEVEL/final.v``
+``SLICE_CHAINS``, ``TOP_CHAINS``                       ``build/LEVEL/scan_chains.txt``
+``SLICE_FINAL_DB``, ``TOP_FINAL_DB``                   ``build/LEVEL/final.odb``
+``SLICE_PLACED_DB``, ``TOP_PLACED_DB``                 ``build/LEVEL/placed.odb``
+``SLICE_CTS_DB``, ``TOP_CTS_DB``                       ``build/LEVEL/cts.odb``
+``SLICE_GLOBAL_ROUTE_DB``, ``TOP_GLOBAL_ROUTE_DB``     ``build/LEVEL/global_route.odb``
+``SLICE_SPEF_SLOW``, ``SLICE_SPEF_FAST``, likewise top ``build/LEVEL/final_slow.spef``, ``final_fast.spef``
+``TOP_SLICE_LIBERTY``                                  ``build/crf_top/views/crf_slice_slow.lib``
+``CHECK_TECH``                                         ``build/tech``
+``CHECK_DIR``                                          ``build/checks``
+``CHECK_JOBS``                                         2, the sta sessions of ``flat_timing`` run at once
+====================================================== ====================================================
 
 Every tool runs with one thread, and ``flat_timing`` runs ``CHECK_JOBS``
 sessions side by side. On placed data, ``scan_shift`` took 1.5 minutes for the
@@ -84,7 +85,8 @@ slice and 5 minutes for the top, and ``reset_x`` 2 minutes for the top.
 Scan shift
 ----------
 
-The testbench holds ``scan_en`` at 1 and ``rst_n`` high, and drives every
+The check first counts the scan flops of each netlist and fails unless the
+level's chain list holds exactly as many. The testbench holds ``scan_en`` at 1 and ``rst_n`` high, and drives every
 ``scan_in`` bit with random data for twice the longest chain and 40 cycles
 more. Each cycle it records ``scan_in`` and ``scan_out``. For every chain the
 check then looks for the delay and the inversion at which ``scan_out`` repeats
