@@ -5,7 +5,7 @@ set stage $::env(CHECK_STAGE)
 set level $::env(CHECK_LEVEL)
 set output $::env(CHECK_OUTPUT)
 set tech_dir $::env(CHECK_TECH)
-set sdc constraints/$level/func.sdc
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$level/func.sdc"}]
 foreach file [list $database $tech_dir/tech.tcl $tech_dir/layer_rc.tcl $sdc] {
   if {![file exists $file]} {
     puts "SLACK FAIL: missing file $file"
@@ -37,8 +37,7 @@ if {$stage eq "place" || $stage eq "cts"} {
 # Write each endpoint's worst setup slack
 set channel [open $output w]
 set count 0
-foreach vertex [sta::endpoints] {
-  set pin [$vertex pin]
+foreach pin [sta::endpoints] {
   set slack [get_property $pin slack_max]
   if {$slack eq "" || abs($slack) > 1e6} {
     continue

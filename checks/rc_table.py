@@ -106,7 +106,9 @@ if "SIGNAL" not in averages:
 
 # Write the table
 missing = [layer for layer, value in zip(layers, layer_capacitance) if value <= 0]
-with open(args.table, "w") as table:
+accepted = not missing and abs(capacitance_error) <= TOTAL_LIMIT_PCT and share >= NET_SHARE_PCT
+written = args.table if accepted else args.table + ".rejected"
+with open(written, "w") as table:
     table.write("# Layer RC correlated against OpenRCX, written by checks/rc_table.py\n")
     table.write(f"# Fitted to {len(nets)} routed nets of {' and '.join(os.path.abspath(path) for path in args.final)}\n")
     table.write("# Resistance in kohm/um (via in kohm) and capacitance in fF/um, as the Liberty units\n\n")
@@ -121,7 +123,7 @@ for layer, resistance_value, capacitance_value in zip(layers, layer_resistance, 
     print(f"  {layer}: {1000 * resistance_value:.1f} ohm/um, {capacitance_value:.4f} fF/um")
 for use, (resistance_value, capacitance_value, count) in averages.items():
     print(f"  {use.lower()} ({count} nets): {1000 * resistance_value:.1f} ohm/um, {capacitance_value:.4f} fF/um")
-print(f"wrote {args.table}")
+print(f"wrote {written}")
 if missing:
     netlist.fail(CHECK, f"no positive capacitance fitted for {' '.join(missing)}")
 if abs(capacitance_error) > TOTAL_LIMIT_PCT:

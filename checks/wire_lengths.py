@@ -1,5 +1,4 @@
 # Routed wire length by layer
-# Run as: openroad -python -exit checks/wire_lengths.py DATABASE OUTPUT
 
 import sys
 
