@@ -215,3 +215,68 @@ check             bad input                               script
 ``rc_table``      the wire lengths of the slice's nets    ``tests/cases/rc_table_shuffled_lengths.py``
                   shuffled among them
 ================= ======================================= =====================================
+
+What has been run
+-----------------
+
+No level is routed yet, so every figure below is from placed data, not final.
+The checks read ``placed.v`` and ``placed.odb`` of both levels in place of the
+final netlists and databases.
+
+================== ========= ================================================================
+check              level     result on placed data
+================== ========= ================================================================
+``scan_shift``     slice     pass, 40 of 40 chains of 177 to 178 flops shift correctly
+``scan_shift``     top       pass, 216 of 216 chains of 177 to 260 flops, the slices inside
+``reset_x``        slice     pass, 3 of 3 control outputs known in every idle cycle
+``reset_x``        top       pass, 18 of 18 control outputs known in every idle cycle
+``flat_timing``    top       fail, as expected without a clock tree (see below)
+``slvt_share``     slice     pass, 100 of 34,726 cells (0.3%)
+``slvt_share``     top       pass, 2,719 of 56,286 cells (4.8%)
+``outline``        slice     pass, core 88.02 x 140.94 um, 1.60:1, 52.4%
+``outline``        top       pass, core 493.51 x 197.64 um, 2.50:1, 63.7%
+``channel_width``  top       pass, 10.04 um between each pair of slices
+``correlation``    both      not run, it needs the routed databases
+``rc_table``       both      not run, it needs the routed databases
+================== ========= ================================================================
+
+``flat_timing`` was run with wires estimated by OpenROAD in place of extracted
+SPEF (the top's from its global-route database, the slice's from placement).
+Without a clock tree every clock net is one net from the pin to every sink, so
+its figures only show that the check runs: setup WNS -12,853 ps at SS, hold
+WNS -2,827 ps at FF, and insertion delay from 15.0 to 18.4 ns at SS over 42,973
+clock pins. The estimated SPEF of the top also left 18,270 drivers partly
+unannotated, which fails the check on its own.
+
+On placed data, the bad inputs of ``scan_shift``, ``reset_x``, ``slvt_share``,
+``outline`` and ``channel_width`` each failed their check for the fault put in.
+
+================== ==================================================================
+check              failure on its bad input
+================== ==================================================================
+``scan_shift``     chain 7 stuck at 0, the other 39 chains correct
+``reset_x``        ``cl0_req_credit`` and ``cl0_rsp_valid`` unknown in every idle cycle
+``slvt_share``     100.0% of cells are SLVT
+``outline``        the core is 88.02 x 70.47 um, 1.25:1 with its long edges east-west
+``channel_width``  15.04 um from ``u_slice2`` to ``u_slice3``
+================== ==================================================================
+
+The bad inputs of ``flat_timing``, ``correlation`` and ``rc_table`` need the
+final data, because on placed data the good input fails as well.
+
+Known limits
+------------
+
+* The top netlist names 92 scan-enable buffers (``scan_enable_tile_*``) like
+  the nets that they drive. Besides the simulators, OpenSTA's SPEF reader is
+  caught by it. It reads an internal node such as ``scan_enable_tile_02299:17``
+  as a pin of the instance, warns, and leaves the net partly unannotated, so
+  ``flat_timing`` will fail on final data until the flow gives those buffers
+  names of their own.
+* ``scan_shift`` is a zero-delay simulation and sees no hold problem in the
+  chains. Shift-mode hold is judged by ``flat_timing`` and by ``signoff``.
+* ``reset_x`` checks the control outputs only after reset, not while
+  ``rst_n`` is low.
+* ``correlation`` compares the wire capacitance of the nets that carry the same
+  name before and after detailed routing. Nets that repair after global
+  routing added or renamed are left out and counted in its report.
