@@ -22,6 +22,8 @@ parser.add_argument("--slice-netlist", help="the slice netlist, for the top")
 parser.add_argument("--slice-chains", help="the slice's scan_chains.txt, for the top")
 parser.add_argument("--tech", default="build/tech")
 parser.add_argument("--out", required=True)
+parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
+                    help="icarus is slower but shows unknown values")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
@@ -103,7 +105,7 @@ module scan_shift_tb;
       pattern = {{{words}}};
       scan_in = pattern[{width - 1}:0];
       #4;
-      $fwrite(file, "%h %h\\n", scan_in, scan_out);
+      $fwrite(file, "%b %b\\n", scan_in, scan_out);
       clk = 1;
       #5;
       clk = 0;
@@ -118,32 +120,36 @@ endmodule
 # Build and run the simulation
 models = netlist.cell_models(CHECK, args.out, args.tech, netlists)
 netlists = netlist.simulation_copies(args.out, netlists)
-objects = os.path.join(args.out, "obj")
-command = ["verilator", "--binary", "-j", "1", "--build-jobs", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--x-initial", "unique", "--x-assign", "unique",
-           "-CFLAGS", "-O1", "--top-module", "scan_shift_tb", "--Mdir", objects, "-o", "scan_shift_tb",
-           testbench] + models + netlists
-netlist.run(CHECK, command, os.path.join(args.out, "verilator.log"), args.timeout)
-print("built the simulation", flush=True)
-netlist.run(CHECK, [os.path.join(objects, "scan_shift_tb"), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
-            os.path.join(args.out, "simulation.log"), args.timeout)
+if args.simulator == "verilator":
+    objects = os.path.join(args.out, "obj")
+    command = ["verilator", "--binary", "-j", "1", "--build-jobs", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--x-initial", "unique", "--x-assign", "unique",
+               "-CFLAGS", "-O1", "--top-module", "scan_shift_tb", "--Mdir", objects, "-o", "scan_shift_tb",
+               testbench] + models + netlists
+    netlist.run(CHECK, command, os.path.join(args.out, "verilator.log"), args.timeout)
+    print("built the simulation", flush=True)
+    netlist.run(CHECK, [os.path.join(objects, "scan_shift_tb"), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
+                os.path.join(args.out, "simulation.log"), args.timeout)
+else:
+    simulation = os.path.join(args.out, "scan_shift.vvp")
+    netlist.run(CHECK, ["iverilog", "-g2012", "-o", simulation, "-s", "scan_shift_tb", testbench] + models + netlists,
+                os.path.join(args.out, "iverilog.log"), args.timeout)
+    print("built the simulation", flush=True)
+    netlist.run(CHECK, ["vvp", "-n", simulation], os.path.join(args.out, "simulation.log"), args.timeout)
 
 # Read the trace, one row a cycle
 inputs, outputs = [], []
 with open(trace) as handle:
     for line in handle:
         source, sink = line.split()
-        inputs.append(bin(int(source, 16))[2:].zfill(width)[::-1])
-        outputs.append(sink.lower().zfill((width + 3) // 4))
+        inputs.append(source[::-1])
+        outputs.append(sink.lower()[::-1])
 if len(inputs) != cycles:
     netlist.fail(CHECK, f"the trace has {len(inputs)} of {cycles} cycles")
 
 
 def output_bit(row, bit):
-    digit = outputs[row][len(outputs[row]) - 1 - bit // 4]
-    if digit in "xz":
-        return digit
-    return str((int(digit, 16) >> (bit % 4)) & 1)
+    return outputs[row][bit]
 
 
 # Find each chain's delay and inversion from scan_in to scan_out
