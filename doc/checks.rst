@@ -78,6 +78,7 @@ variable                                               default
 ``CHECK_TECH``                                         ``build/tech``
 ``CHECK_DIR``                                          ``build/checks``
 ``CHECK_JOBS``                                         2, the sta sessions of ``flat_timing`` run at once
+``SCAN_SIMULATOR``                                     ``verilator``, or ``icarus``
 ====================================================== ====================================================
 
 Every tool runs with one thread, and ``flat_timing`` runs ``CHECK_JOBS``
@@ -101,7 +102,9 @@ The cells are modelled from the Liberty files by Yosys ``read_liberty``. That
 leaves out the clock gates, so ``checks/netlist.py`` adds a latch-and-AND
 model for every ``ICG`` cell, and empty modules for cells without signal pins.
 The register files use the models in ``rtl/models``. Verilator is two-state,
-so an unknown value shows as a stuck or wrong bit rather than as X.
+so an unknown value shows as a stuck or wrong bit rather than as X. Set
+``SCAN_SIMULATOR=icarus`` to run the same testbench in Icarus, which shows an
+unknown chain output as such.
 
 The flow's netlists give some scan-enable buffers the name of the net that
 they drive (92 at the top after placement). Verilog does not allow that, and
@@ -245,10 +248,22 @@ check              level     result on placed data
 ``flat_timing`` was run with wires estimated by OpenROAD in place of extracted
 SPEF (the top's from its global-route database, the slice's from placement).
 Without a clock tree every clock net is one net from the pin to every sink, so
-its figures only show that the check runs: setup WNS -12,853 ps at SS, hold
-WNS -2,827 ps at FF, and insertion delay from 15.0 to 18.4 ns at SS over 42,973
-clock pins. The estimated SPEF of the top also left 18,270 drivers partly
-unannotated, which fails the check on its own.
+its figures only show that the check runs. The four sessions took 50 minutes
+one after another, because the clock nets are so large.
+
+======= ======== ======= ============ ==================
+mode    corner   check   WNS (ps)     failing endpoints
+======= ======== ======= ============ ==================
+func    SS       setup   -12,853.0    81,278
+func    FF       hold    -2,827.2     81,046
+shift   SS       setup   -3,964.0     2,502
+shift   FF       hold    -2,652.7     16,435
+======= ======== ======= ============ ==================
+
+Insertion delay over the 42,973 flop and register file clock pins ran from
+15.0 to 18.4 ns at SS and from 7.1 to 7.9 ns at FF. The estimated SPEF of the
+top also left 18,271 drivers partly unannotated and 4 unannotated, which fails
+the check on its own.
 
 On placed data, the bad inputs of ``scan_shift``, ``reset_x``, ``slvt_share``,
 ``outline`` and ``channel_width`` each failed their check for the fault put in.

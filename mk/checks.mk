@@ -3,6 +3,7 @@
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TECH ?= $(BUILD)/tech
 CHECK_JOBS ?= 2
+SCAN_SIMULATOR ?= verilator
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 SLICE_DIR ?= $(BUILD)/crf_slice
 TOP_DIR ?= $(BUILD)/crf_top
@@ -49,11 +50,11 @@ checks-slice checks-top: checks-%:
 
 # Scan shift
 check-slice-scan-shift:
-	$(call run_check,$(CHECK_DIR)/crf_slice/scan_shift.log,python3 checks/scan_shift.py --level crf_slice \
+	$(call run_check,$(CHECK_DIR)/crf_slice/scan_shift.log,python3 checks/scan_shift.py --level crf_slice --simulator $(SCAN_SIMULATOR) \
 	  --netlist $(SLICE_NETLIST) --chains $(SLICE_CHAINS) --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_slice/scan_shift)
 
 check-top-scan-shift:
-	$(call run_check,$(CHECK_DIR)/crf_top/scan_shift.log,python3 checks/scan_shift.py --level crf_top \
+	$(call run_check,$(CHECK_DIR)/crf_top/scan_shift.log,python3 checks/scan_shift.py --level crf_top --simulator $(SCAN_SIMULATOR) \
 	  --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS) \
 	  --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_top/scan_shift)
 
