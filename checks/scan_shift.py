@@ -4,14 +4,12 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
 CHECK = "scan_shift"
-SLICE_CHAINS = 40
 SLICE_COUNT = 4
 
 parser = argparse.ArgumentParser(description="Flush random data through every scan chain of a netlist")
@@ -23,7 +21,7 @@ parser.add_argument("--slice-chains", help="the slice's scan_chains.txt, for the
 parser.add_argument("--tech", default="build/tech")
 parser.add_argument("--out", required=True)
 parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
-                    help="icarus is slower but shows unknown values")
+                    help="icarus also shows unknown values")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
@@ -38,6 +36,11 @@ def chain_lengths(path):
             index, rest = line.split(" ", 1)
             lengths[int(index)] = len(re.findall(r"\{[^}]*\}|\S+", rest))
     return lengths
+
+
+def flop_count(path):
+    with open(path) as handle:
+        return sum(1 for line in handle if re.match(r"\s*SDF\w+\s", line))
 
 
 # Read the chain lists
@@ -55,25 +58,18 @@ expected = chain_lengths(args.chains)
 if args.level == "crf_top":
     slice_lengths = chain_lengths(args.slice_chains)
     for copy in range(SLICE_COUNT):
-        for chain in range(SLICE_CHAINS):
-            expected[copy * SLICE_CHAINS + chain] = slice_lengths[chain]
-# Every scan flop of a netlist must be on one of its level's chains
-def flop_count(path):
-    with open(path) as handle:
-        return sum(1 for line in handle if re.match(r"\s*SDF\w+\s", line))
+        for chain, length in slice_lengths.items():
+            expected[copy * len(slice_lengths) + chain] = length
 
-
-def listed_count(path):
-    return sum(chain_lengths(path).values())
-
-
+# Count the scan flops of each netlist against its chain list
 pairs = [(args.netlist, args.chains)] + ([(args.slice_netlist, args.slice_chains)] if args.level == "crf_top" else [])
 for path, chains in pairs:
-    flops, listed = flop_count(path), listed_count(chains)
+    flops, listed = flop_count(path), sum(chain_lengths(chains).values())
     print(f"{path}: {flops} scan flops, {listed} on the chains", flush=True)
     if flops != listed:
         netlist.fail(CHECK, f"{path} has {flops} scan flops but its chains list {listed}")
 
+# Match the chains to the scan ports
 ports = netlist.module_ports(args.netlist, args.level)
 width = dict((name, size) for _, name, size in ports)["scan_in"]
 if sorted(expected) != list(range(width)):
