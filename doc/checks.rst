@@ -278,6 +278,9 @@ check              failure on its bad input
 ``channel_width``  15.04 um from ``u_slice2`` to ``u_slice3``
 ================== ==================================================================
 
+With the same scan input left open instead of tied low, the check in Icarus
+reported chain 7 as an unknown output.
+
 The bad inputs of ``flat_timing``, ``correlation`` and ``rc_table`` need the
 final data, because on placed data the good input fails as well.
 
