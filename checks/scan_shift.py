@@ -20,8 +20,8 @@ parser.add_argument("--slice-netlist", help="the slice netlist, for the top")
 parser.add_argument("--slice-chains", help="the slice's scan_chains.txt, for the top")
 parser.add_argument("--tech", default="build/tech")
 parser.add_argument("--out", required=True)
-parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
-                    help="icarus also shows unknown values")
+parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus",
+                    help="verilator is two-state and shows no unknown values")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()

@@ -13,9 +13,9 @@ is missing, a tool stops or a time limit passes, fails.
 check                   levels   what it does                               fails when
 ======================= ======== ========================================== ==========================
 ``scan_shift``          both     shifts random data through every chain     a chain has the wrong
-                                 of the netlist in Verilator, the slices    length or inversion, is
-                                 inside the top                             stuck, or gives no copy
-                                                                            of its input
+                                 of the netlist in Icarus, the slices       length or inversion, is
+                                 inside the top                             stuck or unknown, or gives
+                                                                            no copy of its input
 ``reset_x``             both     simulates the netlist in Icarus with       a valid, credit,
                                  four-state values, flops starting          ``ahb_hreadyout`` or
                                  unknown, ``rst_n`` low for three cycles    ``ahb_hresp`` output is
@@ -78,12 +78,13 @@ variable                                               default
 ``CHECK_TECH``                                         ``build/tech``
 ``CHECK_DIR``                                          ``build/checks``
 ``CHECK_JOBS``                                         2, the sta sessions of ``flat_timing`` run at once
-``SCAN_SIMULATOR``                                     ``verilator``, or ``icarus``
+``SCAN_SIMULATOR``                                     ``icarus``, or ``verilator``
 ====================================================== ====================================================
 
 Every tool runs with one thread, and ``flat_timing`` runs ``CHECK_JOBS``
-sessions side by side. On placed data, ``scan_shift`` took 1.5 minutes for the
-slice and 5 minutes for the top, and ``reset_x`` 2 minutes for the top.
+sessions side by side. On placed data, ``scan_shift`` took 1 minute for the
+slice and 7.5 minutes for the top in Icarus (1.5 and 5 minutes in Verilator),
+and ``reset_x`` 2 minutes for the top.
 
 Scan shift
 ----------
@@ -101,10 +102,10 @@ i mod 40 of slice i / 40, whose length comes from the slice's chain list.
 The cells are modelled from the Liberty files by Yosys ``read_liberty``. That
 leaves out the clock gates, so ``checks/netlist.py`` adds a latch-and-AND
 model for every ``ICG`` cell, and empty modules for cells without signal pins.
-The register files use the models in ``rtl/models``. Verilator is two-state,
-so an unknown value shows as a stuck or wrong bit rather than as X. Set
-``SCAN_SIMULATOR=icarus`` to run the same testbench in Icarus, which shows an
-unknown chain output as such.
+The register files use the models in ``rtl/models``. Icarus is the default
+because it shows an unknown chain output as such. ``SCAN_SIMULATOR=verilator``
+runs the same testbench in Verilator, which is two-state, so there an unknown
+value shows as a stuck or wrong bit.
 
 The flow's netlists give some scan-enable buffers the name of the net that
 they drive (92 at the top after placement). Verilog does not allow that, and
@@ -231,8 +232,8 @@ final netlists and databases.
 ================== ========= ================================================================
 check              level     result on placed data
 ================== ========= ================================================================
-``scan_shift``     slice     pass, 40 of 40 chains of 177 to 178 flops shift correctly
-``scan_shift``     top       pass, 216 of 216 chains of 177 to 260 flops, the slices inside
+``scan_shift``     slice     pass, 40 of 40 chains of 177 to 178 flops, in both simulators
+``scan_shift``     top       pass, 216 of 216 chains of 177 to 260 flops, in both simulators
 ``reset_x``        slice     pass, 3 of 3 control outputs known in every idle cycle
 ``reset_x``        top       pass, 18 of 18 control outputs known in every idle cycle
 ``flat_timing``    top       fail, as expected without a clock tree (see below)

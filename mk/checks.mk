@@ -3,7 +3,7 @@
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_TECH ?= $(BUILD)/tech
 CHECK_JOBS ?= 2
-SCAN_SIMULATOR ?= verilator
+SCAN_SIMULATOR ?= icarus
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 SLICE_DIR ?= $(BUILD)/crf_slice
 TOP_DIR ?= $(BUILD)/crf_top
