@@ -25,7 +25,7 @@ parser.add_argument("--tech", default="build/tech")
 parser.add_argument("--out", required=True)
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
-parser.add_argument("--timeout", type=int, default=3600)
+parser.add_argument("--timeout", type=int, default=3600, help="seconds for each sta session")
 args = parser.parse_args()
 
 netlist.need_files(CHECK, [args.top_netlist, args.slice_netlist, args.top_spef_slow, args.top_spef_fast,
@@ -53,12 +53,12 @@ while waiting or running:
         process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                     os.path.join(netlist.ROOT, "checks", "flat_timing.tcl")],
                                    stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=netlist.ROOT)
-        running[(mode, corner)] = (process, log)
+        running[(mode, corner)] = (process, log, time.time())
         print(f"started sta, {mode} mode at the {corner} corner", flush=True)
     time.sleep(5)
-    for key, (process, log) in list(running.items()):
+    for key, (process, log, began) in list(running.items()):
         if process.poll() is None:
-            if time.time() - start > args.timeout:
+            if time.time() - began > args.timeout:
                 process.kill()
                 netlist.fail(CHECK, f"sta ran past {args.timeout} s ({key[0]} {key[1]})")
             continue
