@@ -33,6 +33,12 @@ netlist.need_files(CHECK, [args.top_netlist, args.slice_netlist, args.top_spef_s
 os.makedirs(args.out, exist_ok=True)
 spefs = {"slow": (args.top_spef_slow, args.slice_spef_slow), "fast": (args.top_spef_fast, args.slice_spef_fast)}
 
+def stop(reason):
+    for process, log, _ in running.values():
+        process.kill()
+    netlist.fail(CHECK, reason)
+
+
 # Start one sta session for each mode and corner
 sessions = [(mode, corner) for mode in args.modes for corner in ("slow", "fast")]
 waiting = list(sessions)
@@ -59,8 +65,7 @@ while waiting or running:
     for key, (process, log, began) in list(running.items()):
         if process.poll() is None:
             if time.time() - began > args.timeout:
-                process.kill()
-                netlist.fail(CHECK, f"sta ran past {args.timeout} s ({key[0]} {key[1]})")
+                stop(f"sta ran past {args.timeout} s ({key[0]} {key[1]})")
             continue
         log.close()
         del running[key]
@@ -74,9 +79,9 @@ while waiting or running:
                 elif fields[:1] == ["FLAT"] and fields[1] == "DONE":
                     done = True
                 elif fields[:2] == ["FLAT", "FAIL:"]:
-                    netlist.fail(CHECK, " ".join(fields[2:]))
+                    stop(" ".join(fields[2:]))
         if process.returncode != 0 or not done:
-            netlist.fail(CHECK, f"sta stopped in {key[0]} mode at the {key[1]} corner, see {log.name}")
+            stop(f"sta stopped in {key[0]} mode at the {key[1]} corner, see {log.name}")
         results[key] = figures
         print(f"finished {key[0]} {key[1]} after {time.time() - start:.0f} s", flush=True)
 
