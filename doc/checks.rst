@@ -90,9 +90,9 @@ Scan shift
 ----------
 
 The check first counts the scan flops of each netlist and fails unless the
-level's chain list holds exactly as many. The testbench holds ``scan_en`` at 1 and ``rst_n`` high, and drives every
-``scan_in`` bit with random data for twice the longest chain and 40 cycles
-more. Each cycle it records ``scan_in`` and ``scan_out``. For every chain the
+level's chain list holds exactly as many. The testbench then holds ``scan_en``
+at 1 and ``rst_n`` high, and drives every ``scan_in`` bit with random data for
+twice the longest chain and 40 cycles more. Each cycle it records ``scan_in`` and ``scan_out``. For every chain the
 check then looks for the delay and the inversion at which ``scan_out`` repeats
 ``scan_in``, and compares them with the chain list of the flow. A chain of N
 flops must repeat its input N cycles later, inverted when N is odd, because
@@ -107,10 +107,10 @@ because it shows an unknown chain output as such. ``SCAN_SIMULATOR=verilator``
 runs the same testbench in Verilator, which is two-state, so there an unknown
 value shows as a stuck or wrong bit.
 
-The flow's netlists give some scan-enable buffers the name of the net that
-they drive (92 at the top after placement). Verilog does not allow that, and
-both simulators stop on it, so the checks simulate a copy in which those
-instances are renamed.
+Both simulators stop on an instance that has the name of a net, which Verilog
+does not allow and the top netlist contains (see the known limits below). The
+checks therefore simulate a copy of each netlist in which such instances are
+renamed.
 
 Unknown outputs after reset
 ---------------------------
@@ -150,10 +150,9 @@ SLVT share, outline and channels
 --------------------------------
 
 These checks read the final database. ``slvt_share`` counts every placed cell
-except fillers, decaps, taps and macros, as the flow's own count after repair
-does. ``outline`` takes the aspect ratio from the core, long side over short
-side, and the utilization as cells, taps and macros over the core area,
-fillers and decaps left out. ``channel_width`` measures the gaps between the
+except fillers, decaps, taps and macros, tie cells included. ``outline`` takes
+the aspect ratio from the core, long side over short side, and the utilization
+as cells, taps and macros over the core area, fillers and decaps left out. ``channel_width`` measures the gaps between the
 four slice instances from west to east.
 
 Correlation
@@ -189,8 +188,8 @@ of every via) to all nets of 5 um or more by least squares, with every value
 kept positive. It also averages resistance and capacitance per micrometre
 over the signal nets and over the clock nets for ``set_wire_rc``. It writes
 ``build/checks/rc_table.tcl`` in the units of the Liberty files (kohm and fF),
-with a header that names the generator. The flow sources that file in place
-of the platform's table.
+with a header that names the generator. It is written for
+``flow/tech/rc_table.tcl``, where the flow reads it after the platform's table.
 
 The table is accepted only if it predicts the extracted capacitance of the
 fitted nets within 5% in total and within 20% for 90% of the nets longer than
@@ -213,8 +212,7 @@ check             bad input                               script
                   net multiplied by 500
 ``slvt_share``    every slice cell swapped to its SLVT    ``tests/cases/slvt_share_all_slvt.tcl``
                   twin
-``outline``       the slice rows above the middle         ``tests/cases/outline_short_core.tcl``
-                  removed
+``outline``       the slice core cut to its lower half    ``tests/cases/outline_short_core.tcl``
 ``channel_width`` ``u_slice3`` moved 5 um east            ``tests/cases/channel_width_moved_slice.tcl``
 ``correlation``   every extracted capacitance of the      ``tests/cases/correlation_scaled_spef.py``
                   slice multiplied by 1.25
@@ -291,9 +289,9 @@ Known limits
 * The top netlist names 92 scan-enable buffers (``scan_enable_tile_*``) like
   the nets that they drive. Besides the simulators, OpenSTA's SPEF reader is
   caught by it. It reads an internal node such as ``scan_enable_tile_02299:17``
-  as a pin of the instance, warns, and leaves the net partly unannotated, so
-  ``flat_timing`` will fail on final data until the flow gives those buffers
-  names of their own.
+  as a pin of the instance, warns, and leaves the net partly unannotated.
+  ``flat_timing`` is therefore expected to fail on final data as well until
+  the flow gives those buffers names of their own.
 * ``scan_shift`` is a zero-delay simulation and sees no hold problem in the
   chains. Shift-mode hold is judged by ``flat_timing`` and by ``signoff``.
 * ``reset_x`` checks the control outputs only after reset, not while
