@@ -51,5 +51,10 @@ if {$stage eq "global_routing"} {
 }
 
 # Estimate the wires as the flow does at this stage
+file delete -force $spef
 estimate_parasitics -$stage -spef_file $spef
+if {![file exists $spef] || [file size $spef] == 0} {
+  puts "ESTIMATE FAIL: no parasitics written for $database"
+  exit 1
+}
 puts "Wrote $spef from $database, estimated at $stage"

@@ -15,5 +15,10 @@ read_db $database
 # Extract the routed wires with the kit's rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
+file delete -force $spef
 write_spef $spef
+if {![file exists $spef] || [file size $spef] == 0} {
+  puts "EXTRACT FAIL: nothing extracted from $database"
+  exit 1
+}
 puts "Wrote $spef from $database"

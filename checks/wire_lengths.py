@@ -48,3 +48,6 @@ with open(output_file, "w") as output:
         fields += [f"{name}={count}" for name, count in sorted(vias.items())]
         output.write(" ".join(fields) + "\n")
 print(f"Wrote the wire lengths of {routed} routed nets to {output_file}")
+if routed == 0:
+    print(f"WIRE LENGTHS FAIL: {database_file} has no routed wires")
+    sys.exit(1)
