@@ -14,3 +14,4 @@ slice partition placed four times and a top level.
    design_review
    model
    flow
+   checks
