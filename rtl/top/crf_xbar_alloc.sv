@@ -121,52 +121,66 @@ module crf_xbar_alloc (
 
   assign request[ATOMIC] = {1'b0, atomic_pending_next & share_free & {4{take_ready}}};
 
-  // Choice phase, one arbiter per source over the destinations it wants. A source
-  // that wants one destination always asks for it, so a request alone in its input
-  // stage waits only when another source wins its port.
-  logic [4:0][4:0] source_request;
-  logic [4:0][4:0] source_choice;
-  logic [4:0]      source_granted;
+  // Choice phase, one least-recently-served arbiter per source over the
+  // destinations it wants. A source that wants one destination always asks for
+  // it, so a request alone in its input stage waits only when another source
+  // wins its port. Grant phase, one arbiter per destination over the sources
+  // that chose it. Arbiters 0 to 4 are the sources' and 5 to 9 the destinations'.
+  localparam int PAIRS = 10;
+
+  logic [9:0][4:0]       arbiter_request;
+  logic [9:0][4:0]       arbiter_grant;
+  logic [9:0][4:0]       arbiter_winner;
+  logic [9:0][PAIRS-1:0] ahead;
+  logic [9:0][PAIRS-1:0] ahead_held;
 
   for (genvar s = 0; s < 5; s++) begin : g_source
     for (genvar d = 0; d < 5; d++) begin : g_destination
-      assign source_request[s][d] = request[d][s];
+      assign arbiter_request[s][d] = request[d][s];
+      assign arbiter_request[5 + d][s] = arbiter_grant[s][d];
+      assign arbiter_winner[s][d] = match[d][s];
+      assign arbiter_winner[5 + d][s] = match[d][s];
+      assign match_next[d][s] = arbiter_grant[5 + d][s];
     end
-
-    // Move a source's priority only when its choice was granted
-    crf_arbiter #(
-      .WIDTH (5)
-    ) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (source_request[s]),
-      .advance (source_granted[s]),
-      .grant   (source_choice[s])
-    );
   end
 
-  // Grant phase, one arbiter per destination over the sources that chose it
-  logic [4:0][4:0] destination_request;
+  // Bring each arbiter's order up to date with the registered match at the
+  // start of the cycle. A source's order moves only when its choice was granted,
+  // and a destination's whenever it grants, so the match alone holds both
+  // winners. This keeps the update off the request path.
+  for (genvar a = 0; a < 10; a++) begin : g_arbiter
+    logic [4:0][4:0] blocking;
 
-  for (genvar d = 0; d < 5; d++) begin : g_destination
-    for (genvar s = 0; s < 5; s++) begin : g_source
-      assign destination_request[d][s] = source_choice[s][d];
+    for (genvar j = 1; j < 5; j++) begin : g_pair_high
+      for (genvar i = 0; i < j; i++) begin : g_pair_low
+        localparam int PAIR = j * (j - 1) / 2 + i;
+
+        assign ahead[a][PAIR] = (arbiter_winner[a][i] | arbiter_winner[a][j]) ? arbiter_winner[a][j]
+                                                                              : ahead_held[a][PAIR];
+      end
     end
 
-    crf_arbiter #(
-      .WIDTH (5)
-    ) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (destination_request[d]),
-      .advance (|destination_request[d]),
-      .grant   (match_next[d])
-    );
-  end
+    for (genvar i = 0; i < 5; i++) begin : g_input
+      for (genvar j = 0; j < 5; j++) begin : g_other
+        if (j < i) begin : g_lower
+          assign blocking[i][j] = arbiter_request[a][j] & ahead[a][i * (i - 1) / 2 + j];
+        end else if (j > i) begin : g_higher
+          assign blocking[i][j] = arbiter_request[a][j] & ~ahead[a][j * (j - 1) / 2 + i];
+        end else begin : g_self
+          assign blocking[i][j] = 1'b0;
+        end
+      end
 
-  for (genvar s = 0; s < 5; s++) begin : g_granted
-    assign source_granted[s] = match_next[0][s] | match_next[1][s] | match_next[2][s]
-                               | match_next[3][s] | match_next[4][s];
+      assign arbiter_grant[a][i] = arbiter_request[a][i] & ~|blocking[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ahead_held[a] <= '1;
+      end else begin
+        ahead_held[a] <= ahead[a];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
