@@ -399,6 +399,10 @@ crossbar selects come straight from flops. The match has two phases. Each
 source first picks one of the destinations that it holds requests for, and
 each destination then picks one of the sources that picked it. Both picks are
 least-recently-served, and a source's pick moves on only when it was granted.
+The registered match holds every winner of the cycle before, so each arbiter
+brings its order up to date from the match at the start of the cycle. The
+request path then ends at the match registers, and the order update is not on
+it.
 Each port has an output stage ``crf_xbar_out`` with a five-input data
 multiplexer, the output register at the pin and the coprocessor's credits.
 A request captured by its input stage at edge n+5 is registered at the pin at
