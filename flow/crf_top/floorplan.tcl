@@ -14,6 +14,15 @@ foreach inst $slices {
   incr slice_index
 }
 
+# Keep cells out of the slices and their halos
+foreach inst $slices {
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu $slice_halo]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 # Find the atomic unit's three register files by their place in the RTL hierarchy
 foreach role {address_table store_low store_high} {
   set found {}
@@ -37,58 +46,6 @@ foreach role {store_high store_low address_table} {
   place_macro -macro_name [$macro($role) getName] -location [list $x $core_bottom] -orientation R0
   $macro($role) setPlacementStatus FIRM
   incr position
-}
-
-# Guide the request crossbar's cells to their places in the strip
-# Each guide is a fence: its cells stay inside and every other cell stays out. Synthesis flattens the top, so only registers and clock gates keep their module's name, and the logic between them follows by its wires. The guides leave the rows right above each slice, a band across the middle of the strip and the gaps between columns free for that logic and for repair buffers.
-# The slices' halos are kept by the rows that tapcell cuts around them, not by placement blockages, because the global placer subtracts every blockage from each fence's area and then diverges (GPL-0304).
-# PORT_MAP stands with the request allocator, so that its wires pull the opcode lookups toward the allocator and not toward the west area.
-# The response stages are left to the placer. Fenced under their pins, with the response registers above their slices, the response match crossed the strip twice in one cycle (-830 ps at global placement).
-set strip_bottom [expr {$slice_y + $slice_height + $slice_halo}]
-set strip_top [expr {$core_bottom + $core_height}]
-set strip_centre [expr {[lindex $slice_x 1] + $slice_width + $slice_gap / 2}]
-set guides {}
-for {set index 0} {$index < 4} {incr index} {
-  set left [lindex $slice_x $index]
-  set right [expr {$left + $slice_width}]
-  lappend guides u_xbar_in$index [list u_xbar_in$index.*] \
-    [expr {$left + 1.0}] [expr {$strip_bottom + 3.0}] [expr {$right - 1.0}] [expr {$strip_bottom + 16.0}]
-  lappend guides u_xbar_out$index [list u_xbar_out$index.*] \
-    [expr {$left + 1.0}] [expr {$strip_top - 6.0}] [expr {$right - 1.0}] $strip_top
-}
-lappend guides u_xbar_alloc {u_xbar_alloc.* u_regs.port_map\\[*} \
-  [expr {$strip_centre - 10.0}] [expr {$strip_bottom + 18.0}] [expr {$strip_centre + 10.0}] [expr {$strip_bottom + 30.5}]
-
-# Fence each guide's cells, found by name
-foreach {name patterns x_min y_min x_max y_max} $guides {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region \
-    [ord::microns_to_dbu [expr {$site_width * round($x_min / $site_width)}]] [ord::microns_to_dbu [expr {$row_height * round(($y_min - $core_bottom) / $row_height) + $core_bottom}]] \
-    [ord::microns_to_dbu [expr {$site_width * round($x_max / $site_width)}]] [ord::microns_to_dbu [expr {$row_height * round(($y_max - $core_bottom) / $row_height) + $core_bottom}]]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
-      continue
-    }
-    set inst_name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        $group addInst $inst
-        incr count
-        set master [$inst getMaster]
-        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    error "no cells match the guide $name"
-  }
-  puts [format "Guide %-12s %5d cells, %6.1f um2 in (%.2f, %.2f) to (%.2f, %.2f), %.0f%% full" $name $count $area \
-    $x_min $y_min $x_max $y_max [expr {100.0 * $area / (($x_max - $x_min) * ($y_max - $y_min))}]]
 }
 
 # Report the placement
