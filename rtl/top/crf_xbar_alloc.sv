@@ -121,11 +121,11 @@ module crf_xbar_alloc (
 
   assign request[ATOMIC] = {1'b0, atomic_pending_next & share_free & {4{take_ready}}};
 
-  // Choice phase, one least-recently-served arbiter per source over the
-  // destinations it wants. A source that wants one destination always asks for
+  // Least-recently-served arbiters, 0 to 4 for each source's choice among the
+  // destinations it wants and 5 to 9 for each destination's grant among the
+  // sources that chose it. A source that wants one destination always asks for
   // it, so a request alone in its input stage waits only when another source
-  // wins its port. Grant phase, one arbiter per destination over the sources
-  // that chose it. Arbiters 0 to 4 are the sources' and 5 to 9 the destinations'.
+  // wins its port.
   localparam int PAIRS = 10;
 
   logic [9:0][4:0]       arbiter_request;
@@ -144,13 +144,14 @@ module crf_xbar_alloc (
     end
   end
 
-  // Bring each arbiter's order up to date with the registered match at the
-  // start of the cycle. A source's order moves only when its choice was granted,
-  // and a destination's whenever it grants, so the match alone holds both
-  // winners. This keeps the update off the request path.
+  // Update each order from the registered match at the start of the cycle, to
+  // keep the update off the request path. The match holds every winner, since a
+  // source's order moves only when its choice was granted and a destination's
+  // whenever it grants.
   for (genvar a = 0; a < 10; a++) begin : g_arbiter
     logic [4:0][4:0] blocking;
 
+    // Send the last winner behind every other input
     for (genvar j = 1; j < 5; j++) begin : g_pair_high
       for (genvar i = 0; i < j; i++) begin : g_pair_low
         localparam int PAIR = j * (j - 1) / 2 + i;
@@ -160,6 +161,7 @@ module crf_xbar_alloc (
       end
     end
 
+    // Grant a request that no request ahead of it blocks
     for (genvar i = 0; i < 5; i++) begin : g_input
       for (genvar j = 0; j < 5; j++) begin : g_other
         if (j < i) begin : g_lower
