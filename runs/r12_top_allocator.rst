@@ -36,14 +36,14 @@ lookup, and another 80 ps between the lookup and the allocator. The placement sh
 The registers of the crossbar stand far from the places that the floorplan
 plans for them, crowded toward the west area:
 
-=============== ==================== ===========================
-module          centre of its flops  planned place
-=============== ==================== ===========================
-``u_xbar_in2``  x = 275 um           above slice 2, x = 304-394
-``u_xbar_in3``  x = 211 um           above slice 3, x = 404-494
-``u_xbar_alloc`` x = 153 um          between slices 1 and 2, x = 299
-``u_xbar_out3`` x = 205 um           under port 3's pins, x = 404-494
-=============== ==================== ===========================
+================== ==================== ===========================
+module             centre of its flops  planned place
+================== ==================== ===========================
+``u_xbar_in2``     x = 275 um           above slice 2, x = 304-394
+``u_xbar_in3``     x = 211 um           above slice 3, x = 404-494
+``u_xbar_alloc``   x = 153 um           between slices 1 and 2, x = 299
+``u_xbar_out3``    x = 205 um           under port 3's pins, x = 404-494
+================== ==================== ===========================
 
 Slice 2's opcode pins are at x = 317 to 382 um, so the opcode crossed about
 200 um to reach its lookup and the allocator. The lookup has 32 inputs from
