@@ -213,8 +213,11 @@ request that is valid on ``clN_req_data`` in cycle n appears on a coprocessor
 port in cycle n + 7 when all of the following hold: the request is not an
 atomic, no request with the same key hash from that cluster is in flight, the
 cluster's slice has a free entry, every earlier ordinary request of that
-cluster that found its key free appears on its port by its own cycle n + 7, its
-port has a credit, and no other cluster's request wins the port in that cycle.
+cluster that found its key free appears on its port by its own cycle n + 7, and
+its port has a credit. In the cycle in which it would win the port at the top,
+no request of another cluster or of the atomic unit may win that port, and no
+atomic of the same cluster may leave the cluster's input stage for the atomic
+unit, since an input stage passes one request per cycle.
 Requests that wait in the slice for a free cycle, atomics among them (see
 below), never delay such a request.
 
