@@ -9,7 +9,16 @@ OPENROAD_GUI ?= openroad -no_init -no_splash -gui -exit
 FLOW_THREADS ?= $(or $(THREADS),8)
 SLICE_ENV = FLOW_LEVEL=crf_slice FLOW_BUILD=$(SLICE_DIR) TECH_DIR=$(TECH_DIR) FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(SLICE_RTL_FILES)"
 
-.PHONY: tech slice-synth slice-floorplan slice-global-place slice-place slice-image slice-check slice-route-estimate
+# Content stamps
+# $(call stamp,FILE,INPUTS,SETTINGS) writes the settings and the checksums of the inputs to FILE and names it. FILE is rewritten only when they change, so a stage that depends on it reruns when the content of its inputs changes, never for the dates that a checkout gives them. Checkpoints in the build folder keep their date dependencies.
+stamp = $(shell mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(sort $(2)) 2>&1; } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi && echo $(1))
+
+# The stage margins that one stage reads
+stage_margins = $(shell grep -h "_margin($(1))" flow/tech/stage_margins.tcl)
+
+.PHONY: tech slice-synth slice-floorplan slice-global-place slice-place slice-image slice-check slice-route-estimate \
+  slice-cts slice-guides slice-route slice-final adopt-build
 
 tech: $(TECH_DIR)/tech.tcl
 slice-synth: $(SLICE_DIR)/synth.v
@@ -20,15 +29,27 @@ slice-image: $(SLICE_DIR)/placed.png
 slice-check: $(SLICE_DIR)/placed.odb
 	$(SLICE_ENV) $(OPENROAD) tests/floorplan_check.tcl 2>&1 | tee $(SLICE_DIR)/logs/floorplan_check.log
 slice-route-estimate: $(SLICE_DIR)/global_route.odb
+slice-cts: $(SLICE_DIR)/cts.odb
+slice-guides: $(SLICE_DIR)/guides.odb
+slice-route: $(SLICE_DIR)/routed.odb
+slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 
 # Technology set-up from the installed kit
-$(TECH_DIR)/tech.tcl: $(wildcard flow/tech/*.tcl)
-	mkdir -p $(TECH_DIR)
-	TECH_DIR=$(TECH_DIR) $(OPENROAD) flow/tech/make_tech.tcl > $(TECH_DIR)/make_tech.log 2>&1 || (tail -5 $(TECH_DIR)/make_tech.log; exit 1)
-	tail -12 $(TECH_DIR)/make_tech.log
+# Each file is replaced only when its content changes, so a new stage margin reruns the stages that read it and no others.
+$(TECH_DIR)/make_tech.log: $(call stamp,$(TECH_DIR)/stamps/tech,$(wildcard flow/tech/*.tcl),$(FLOW_HOME))
+	mkdir -p $(TECH_DIR)/new
+	TECH_DIR=$(TECH_DIR)/new $(OPENROAD) flow/tech/make_tech.tcl > $(TECH_DIR)/new/make_tech.log 2>&1 || (tail -5 $(TECH_DIR)/new/make_tech.log; exit 1)
+	for file in tech.tcl layer_rc.tcl stage_margins.tcl layout_files.tcl cell_report.txt; do \
+	  cmp -s $(TECH_DIR)/new/$$file $(TECH_DIR)/$$file || mv $(TECH_DIR)/new/$$file $(TECH_DIR)/$$file; \
+	done
+	mv $(TECH_DIR)/new/make_tech.log $@
+	rm -rf $(TECH_DIR)/new
+	tail -12 $@
+$(TECH_DIR)/tech.tcl $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/layout_files.tcl: $(TECH_DIR)/make_tech.log ;
 
 # Slice synthesis
-$(SLICE_DIR)/synth.v: $(TECH_DIR)/tech.tcl flow/scripts/synth.tcl flow/crf_slice/config.tcl designs/crf_slice.json $(wildcard rtl/lib/*.sv rtl/slice/*.sv) $(SLICE_RTL_FILES)
+$(SLICE_DIR)/synth.v: $(TECH_DIR)/tech.tcl $(call stamp,$(SLICE_DIR)/stamps/synth,flow/scripts/synth.tcl flow/crf_slice/config.tcl designs/crf_slice.json \
+    $(wildcard rtl/lib/*.sv rtl/slice/*.sv) $(SLICE_RTL_FILES),$(call stage_margins,synthesis))
 	mkdir -p $(SLICE_DIR)/logs
 	$(SLICE_ENV) yosys -c flow/scripts/synth.tcl > $(SLICE_DIR)/logs/synth.log 2>&1 || (tail -20 $(SLICE_DIR)/logs/synth.log; exit 1)
 	grep -E "cells$$|Chip area" $(SLICE_DIR)/reports/synth_stat.txt
@@ -36,40 +57,67 @@ $(SLICE_DIR)/synth.v: $(TECH_DIR)/tech.tcl flow/scripts/synth.tcl flow/crf_slice
 # Stages from the floorplan to global route, the same scripts at every level
 # Arguments: level, its build folder, and the variable that holds its environment.
 define level_stages
-$(2)/floorplan.odb: $(2)/synth.v flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/pins.tcl flow/scripts/load.tcl flow/scripts/checks.tcl \
-    flow/$(1)/config.tcl flow/$(1)/outline.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl constraints/$(1)/func.sdc $(TECH_DIR)/tech.tcl
+$(2)/floorplan.odb: $(2)/synth.v $(TECH_DIR)/tech.tcl $(TECH_DIR)/layer_rc.tcl $$(call stamp,$(2)/stamps/floorplan,flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
+    flow/scripts/pins.tcl flow/scripts/load.tcl flow/scripts/checks.tcl flow/$(1)/config.tcl flow/$(1)/outline.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
+    constraints/$(1)/func.sdc /opt/signoff/sdc.tcl)
 	$$($(3)) $$(OPENROAD) flow/scripts/floorplan.tcl > $(2)/logs/floorplan.log 2>&1 || (tail -20 $(2)/logs/floorplan.log; exit 1)
 	grep -E "^Outline|^Scan|^Slice|^Macro|^Check" $(2)/logs/floorplan.log
 
-$(2)/pdn.odb: $(2)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/grid.tcl
+$(2)/pdn.odb: $(2)/floorplan.odb $$(call stamp,$(2)/stamps/pdn,flow/scripts/pdn.tcl flow/scripts/grid.tcl)
 	$$($(3)) $$(OPENROAD) flow/scripts/pdn.tcl > $(2)/logs/pdn.log 2>&1 || (tail -20 $(2)/logs/pdn.log; exit 1)
 	grep -E "^Check" $(2)/logs/pdn.log
 
-$(2)/global_place.odb: $(2)/pdn.odb flow/scripts/global_place.tcl flow/scripts/pins.tcl flow/$(1)/pins.tcl
+$(2)/global_place.odb: $(2)/pdn.odb $$(call stamp,$(2)/stamps/global_place,flow/scripts/global_place.tcl flow/scripts/pins.tcl flow/$(1)/pins.tcl)
 	$$($(3)) $$(OPENROAD) flow/scripts/global_place.tcl > $(2)/logs/global_place.log 2>&1 || (tail -30 $(2)/logs/global_place.log; exit 1)
 	grep -E "^Check|^Scan enable|^global_place:" $(2)/logs/global_place.log
 
-$(2)/scan.odb: $(2)/global_place.odb flow/scripts/scan_stitch.tcl
+$(2)/scan.odb: $(2)/global_place.odb $$(call stamp,$(2)/stamps/scan,flow/scripts/scan_stitch.tcl)
 	$$($(3)) $$(OPENROAD) flow/scripts/scan_stitch.tcl > $(2)/logs/scan_stitch.log 2>&1 || (tail -20 $(2)/logs/scan_stitch.log; exit 1)
 	grep -E "^Scan" $(2)/logs/scan_stitch.log
 
-$(2)/repair.odb: $(2)/scan.odb flow/scripts/repair.tcl
+$(2)/repair.odb: $(2)/scan.odb $$(call stamp,$(2)/stamps/repair,flow/scripts/repair.tcl,$$(call stage_margins,place))
 	$$($(3)) $$(OPENROAD) flow/scripts/repair.tcl > $(2)/logs/repair.log 2>&1 || (tail -20 $(2)/logs/repair.log; exit 1)
 	grep -E "^repair:|^SLVT" $(2)/logs/repair.log
 
-$(2)/placed.odb: $(2)/repair.odb flow/scripts/detail_place.tcl
+$(2)/placed.odb: $(2)/repair.odb $$(call stamp,$(2)/stamps/placed,flow/scripts/detail_place.tcl,$$(call stage_margins,place))
 	$$($(3)) $$(OPENROAD) flow/scripts/detail_place.tcl > $(2)/logs/detail_place.log 2>&1 || (tail -20 $(2)/logs/detail_place.log; exit 1)
 	grep -E "^placed:|^Utilization|^Check" $(2)/logs/detail_place.log
 
-$(2)/placed.png: $(2)/placed.odb flow/scripts/image.tcl flow/scripts/layout_image.py
+$(2)/placed.png: $(2)/placed.odb $$(call stamp,$(2)/stamps/image,flow/scripts/image.tcl flow/scripts/layout_image.py)
 	$$($(3)) $$(OPENROAD) flow/scripts/image.tcl > $(2)/logs/image.log 2>&1 || (tail -20 $(2)/logs/image.log; exit 1)
 	grep -E "^Wrote" $(2)/logs/image.log
 
 # A global route that has not ended in 15 minutes is stopped, and the target fails
-$(2)/global_route.odb: $(2)/placed.odb flow/scripts/global_route.tcl
+$(2)/global_route.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/global_route,flow/scripts/global_route.tcl)
 	$$($(3)) QT_QPA_PLATFORM=offscreen timeout 900 $$(OPENROAD_GUI) flow/scripts/global_route.tcl > $(2)/logs/global_route.log 2>&1 || (tail -20 $(2)/logs/global_route.log; exit 1)
 	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/global_route.log
 	grep -E "^global_route:|^Wrote" $(2)/logs/global_route.log
+
+$(2)/cts.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,cts))
+	$$($(3)) $$(OPENROAD) flow/scripts/cts.tcl > $(2)/logs/cts.log 2>&1 || (tail -20 $(2)/logs/cts.log; exit 1)
+	grep -E "^Clock|^cts|^SLVT" $(2)/logs/cts.log
+
+$(2)/guides.odb: $(2)/cts.odb $$(call stamp,$(2)/stamps/guides,flow/scripts/route_guides.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,global_route))
+	$$($(3)) $$(OPENROAD) flow/scripts/route_guides.tcl > $(2)/logs/route_guides.log 2>&1 || (tail -20 $(2)/logs/route_guides.log; exit 1)
+	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/route_guides.log | tail -14
+	grep -E "^Clock|^guides|^Antennas|^SLVT" $(2)/logs/route_guides.log
+
+$(2)/routed.odb: $(2)/guides.odb $$(call stamp,$(2)/stamps/routed,flow/scripts/detail_route.tcl)
+	$$($(3)) $$(OPENROAD) flow/scripts/detail_route.tcl > $(2)/logs/detail_route.log 2>&1 || (tail -20 $(2)/logs/detail_route.log; exit 1)
+	grep -E "^Route" $(2)/logs/detail_route.log
+
+$(2)/final.odb $(2)/final.def: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,route))
+	$$($(3)) $$(OPENROAD) flow/scripts/final.tcl > $(2)/logs/final.log 2>&1 || (tail -20 $(2)/logs/final.log; exit 1)
+	grep -E "^Clock|^final|^Wrote" $(2)/logs/final.log
+
+$(2)/final.gds: $(2)/final.def $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/gds,flow/scripts/gds.tcl flow/scripts/gds.py)
+	$$($(3)) $$(OPENROAD) flow/scripts/gds.tcl > $(2)/logs/gds.log 2>&1 || (tail -20 $(2)/logs/gds.log; exit 1)
+	grep -E "^GDS" $(2)/logs/gds.log
 endef
 
 $(eval $(call level_stages,crf_slice,$(SLICE_DIR),SLICE_ENV))
+
+# Take a build folder written before the stamps existed as built from this checkout
+# The stamps are written now and dated back, so that nothing reruns for them. Use it only on a folder that you know matches the checkout.
+adopt-build:
+	find $(BUILD) -path '*/stamps/*' -exec touch -d @0 {} +

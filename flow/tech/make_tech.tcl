@@ -265,6 +265,27 @@ foreach stage {synthesis place cts global_route route} {
 }
 file copy -force $flow_tech_dir/stage_margins.tcl $output_dir/stage_margins.tcl
 
+# Write the kit files that only the stages after routing read, apart from tech.tcl so that a change to them reruns no earlier stage
+set extraction_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt {RVT LVT SLVT} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_$vt_suffix($vt)_220121a.gds
+}
+foreach file [concat $extraction_rules $klayout_tech $cell_gds] {
+  if {![file readable $file]} {
+    fail "missing kit file $file"
+  }
+}
+set file [open $output_dir/layout_files.tcl w]
+puts $file "# Kit files for extraction and the GDS, written by flow/tech/make_tech.tcl"
+puts $file ""
+puts $file "set extraction_rules $extraction_rules"
+puts $file "set klayout_tech $klayout_tech"
+puts $file "set cell_gds [list $cell_gds]"
+puts $file "set gds_empty_cells [list [join $macros |]]"
+close $file
+
 # Report the sort
 set file [open $output_dir/cell_report.txt w]
 foreach channel [list stdout $file] {
