@@ -5,7 +5,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "placed"}]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 file mkdir $view_dir
 
 # Load one corner only, because with several loaded every view gets the slow corner's clock to output
@@ -13,6 +13,16 @@ foreach file $liberty($corner) {
   read_liberty $file
 }
 read_db $build_dir/$stage.odb
+
+# Charge the budgeted insertion delay until the block has its own clock tree, which then drives the clock port's net alone
+set block [ord::get_db_block]
+set tree_cells [concat $clock_buffers $clock_inverters $clock_root_buffer]
+set clock_tree_built 1
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  if {[lsearch -exact $tree_cells [[[$iterm getInst] getMaster] getName]] < 0} {
+    set clock_tree_built 0
+  }
+}
 
 # Read the constraints without a driving cell on the clock port, which the timing model would otherwise count into every arc
 rename ::set_driving_cell ::constraint_set_driving_cell
@@ -33,23 +43,19 @@ rename ::set_driving_cell {}
 rename ::constraint_set_driving_cell ::set_driving_cell
 apply_settings
 
-# Charge the budgeted insertion delay until the block has its own clock tree, which then drives the clock port's net alone
-set block [ord::get_db_block]
-set tree_cells [concat $clock_buffers $clock_inverters $clock_root_buffer]
-set tree_built 1
-foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
-  if {[lsearch -exact $tree_cells [[[$iterm getInst] getMaster] getName]] < 0} {
-    set tree_built 0
-  }
-}
-if {!$tree_built} {
+# Time the final database on its extracted wires, and earlier ones on the placement estimate
+if {$clock_tree_built} {
+  set_propagated_clock [get_clocks $clock_port]
+} else {
   set insertion_budget $::env(VIEW_INSERTION)
   set_clock_latency $insertion_budget [get_clocks $clock_port]
   puts "Abstract: no clock tree yet, $insertion_budget ps of insertion delay charged"
-} else {
-  set_propagated_clock [get_clocks $clock_port]
 }
-estimate_parasitics -placement
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model of this corner, and the abstract once
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $view_dir/${design_name}_$corner.lib

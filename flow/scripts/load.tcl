@@ -35,13 +35,27 @@ proc apply_settings {} {
   }
 }
 
-proc read_checkpoint {name} {
-  foreach file $::liberty(slow) {
-    read_liberty $file
+# Read a checkpoint at the slow corner, or at several. Stages after the tree set ::clock_tree_built first, so that the constraints count the port budgets from the propagated clock.
+proc read_checkpoint {name {corners slow}} {
+  set ::checkpoint_corners $corners
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file $::liberty($corner) {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    foreach file $::liberty($corners) {
+      read_liberty $file
+    }
   }
   read_db $::build_dir/$name.odb
   read_sdc $::sdc_func
   apply_settings
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc write_checkpoint {name} {
@@ -56,13 +70,26 @@ proc report_stage {stage} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set summary [format "%s: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps (corners %s, propagated clocks), %d slew and %d capacitance violations" \
+      $stage $worst $total $hold_worst $hold_total [join $::checkpoint_corners " and "] $slew $capacitance]
+  } else {
+    set summary [format "%s: WNS %.1f ps, TNS %.1f ps (slow corner, ideal clocks), %d slew and %d capacitance violations" \
+      $stage $worst $total $slew $capacitance]
+  }
   set file [open $report w]
   foreach channel [list stdout $file] {
-    puts $channel "$stage: WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps (slow corner, ideal clocks), $slew slew and $capacitance capacitance violations"
+    puts $channel $summary
   }
   close $file
   report_checks -path_delay max -group_path_count 50 -format end -digits 1 >> $report
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_checks -path_delay min -group_path_count 50 -format end -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+  }
   report_design_area >> $report
 }
 

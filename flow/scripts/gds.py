@@ -1,0 +1,53 @@
+# GDS from the final DEF
+
+import re
+import sys
+
+import pya
+
+# Read the DEF with the kit's layer map and the LEFs named by absolute path. The technology's own LEF paths count from the DEF's folder, and a DEF read from elsewhere would lose its vias with only a warning.
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(def_file, options)
+print(f"GDS: read {def_file} with {len(lef_files.split())} LEFs")
+
+# Empty the cells that the DEF brought in, keeping the via cells, and fill them from the layouts of the cells and blocks
+top_index = layout.cell(design).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# Let each layout replace a cell of the same name, so that a block's copy of a standard cell is not drawn twice
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for file in gds_files.split():
+    layout.read(file, merge_options)
+    print(f"GDS: merged {file}")
+
+# Keep the top's tree alone
+merged = pya.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+# Fail on a cell left empty, apart from the macros that have no layout in the kit
+allowed = re.compile(empty_cells) if empty_cells else None
+errors = 0
+for cell in merged.each_cell():
+    if cell.is_empty():
+        if allowed and allowed.fullmatch(cell.name):
+            print(f"GDS: {cell.name} has no layout in the kit and stays empty")
+        else:
+            print(f"GDS FAIL: {cell.name} has no layout")
+            errors += 1
+    elif cell.name != design and cell.parent_cells() == 0:
+        print(f"GDS FAIL: {cell.name} is an orphan")
+        errors += 1
+
+merged.write(gds_file)
+print(f"GDS: wrote {gds_file}, {merged.cells()} cells")
+sys.exit(1 if errors else 0)
