@@ -102,7 +102,7 @@ $(2)/guides.odb: $(2)/cts.odb $$(call stamp,$(2)/stamps/guides,flow/scripts/rout
 	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/route_guides.log | tail -14
 	grep -E "^Clock|^guides|^Antennas|^SLVT" $(2)/logs/route_guides.log
 
-$(2)/routed.odb: $(2)/guides.odb $$(call stamp,$(2)/stamps/routed,flow/scripts/detail_route.tcl)
+$(2)/routed.odb: $(2)/guides.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/routed,flow/scripts/detail_route.tcl)
 	$$($(3)) $$(OPENROAD) flow/scripts/detail_route.tcl > $(2)/logs/detail_route.log 2>&1 || (tail -20 $(2)/logs/detail_route.log; exit 1)
 	grep -E "^Route" $(2)/logs/detail_route.log
 
@@ -120,4 +120,4 @@ $(eval $(call level_stages,crf_slice,$(SLICE_DIR),SLICE_ENV))
 # Take a build folder written before the stamps existed as built from this checkout
 # The stamps are written now and dated back, so that nothing reruns for them. Use it only on a folder that you know matches the checkout.
 adopt-build:
-	find $(BUILD) -path '*/stamps/*' -exec touch -d @0 {} +
+	find $(BUILD)/ -path '*/stamps/*' -exec touch -d @0 {} +

@@ -7,8 +7,9 @@ if {![grt::have_routes]} {
   flow_fail "guides.odb holds no global route"
 }
 
-# Fill the rows before routing, because decap cells placed after it can break spacing to the wires
-filler_placement $fill_cells
+# Fill the rows before routing, because decap cells placed after it can break spacing to the wires. The placer matches each gap to the flavour beside it, so it needs the fillers of every flavour.
+source $tech_dir/layout_files.tcl
+filler_placement $row_fill_cells
 global_connect
 check_placement -verbose
 

@@ -284,6 +284,11 @@ puts $file "set extraction_rules $extraction_rules"
 puts $file "set klayout_tech $klayout_tech"
 puts $file "set cell_gds [list $cell_gds]"
 puts $file "set gds_empty_cells [list [join $macros |]]"
+set row_fill_cells {}
+foreach vt {RVT LVT SLVT} {
+  lappend row_fill_cells {*}[lmap base $fill_cells {full_name $base $vt}]
+}
+puts $file "set row_fill_cells [list $row_fill_cells]"
 close $file
 
 # Report the sort
