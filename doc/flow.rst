@@ -4,8 +4,8 @@ Implementation flow
 Cabourg-CRF is implemented with Yosys and OpenROAD, driven by make. Each stage
 is one Tcl script that reads the checkpoint of the stage before it and writes
 its own, so you can rerun any stage on its own. The slice is built first and
-the top second, and the top reads the slice as a hardened block. The flow now
-reaches a legalized placement at both levels. The technology set-up and the
+the top second, and the top reads the slice as a hardened block. The flow runs
+from the RTL to the GDS at both levels. The technology set-up and the
 stage scripts are shared by both levels, and everything that belongs to one
 level (outline, macros, pins, grid, scan ports) is held in its settings and its
 floorplan and pin scripts. Another block can therefore run the flow unchanged
@@ -29,24 +29,48 @@ target                   what it builds
 ``slice-place``          scan stitching, repair and detailed placement, ``placed.odb``, and
                          a picture of the layout, ``placed.png``
 ``slice-check``          the floorplan and scan check of the placed slice
-``top-views``            the slice's LEF and Liberty views for the top, in
-                         ``build/crf_top/views``
+``slice-cts``            the clock tree with setup and hold repair, ``cts.odb``
+``slice-route``          global route with repair, ``guides.odb``, and detailed route,
+                         ``routed.odb``
+``slice-final``          the final database, netlist, DEF, SDC and SPEF (``final.*``)
+                         and the GDS, ``final.gds``
+``slice-views``          the slice's LEF and Liberty views for the top, in
+                         ``build/crf_top/views`` (also ``top-views``)
 ``top-place``            top synthesis, floorplan, grid and placement, ``placed.odb``
+``top-cts``              the top's clock tree, ``cts.odb``
+``top-route``            the routed top, ``routed.odb``
+``top-final``            the top's final database and GDS, with the slice's GDS merged
 ``model``                the Murphi models of the ordering protocol (see :doc:`model`)
 ``test``                 the landing checks that CI runs
 ======================== ==================================================================
 
-The top also has ``top-synth``, ``top-floorplan``, ``top-route-estimate``,
-which routes the placed top globally to measure the crossbar strip, and
-``top-image``. A stage runs again when its script, its settings, the
-constraints or the checkpoint before it change.
+Each target builds everything that it needs, so ``make top-final`` runs the
+whole flow from a clean checkout. The top also has ``top-synth``,
+``top-floorplan``, ``top-route-estimate``, which routes the placed top globally
+to measure the crossbar strip, and ``top-image``. Both levels also have
+``LEVEL-guides``, which stops at global route.
+
+A stage runs again when the content of its scripts, its settings, the
+constraints or the sources changes, or when the checkpoint before it is
+rebuilt. File dates of the checkout do not count. Each stage keeps the checksums
+of its inputs in ``build/LEVEL/stamps/STAGE``, and make rewrites that file only
+when they differ, so a build folder copied with its dates (``cp -a``) into a
+fresh checkout is reused as it is, and a changed script reruns its own stage and
+those after it. A stage reads only the margins of its own stage from the margin
+file, and the technology files are replaced only when their content changes,
+so a new cts margin reruns the flow from the clock tree and not from synthesis.
+A build folder written before the stamps existed has none, and would be rebuilt
+in full. If you know that it matches the checkout, ``make adopt-build`` writes
+the stamps and dates them back.
 
 Each stage writes its log to ``build/LEVEL/logs`` and prints a few summary
 lines when it ends. When it fails, make prints the end of the log. Every
 OpenROAD stage also writes ``NAME.odb`` and ``NAME.v``, and a report in
 ``build/LEVEL/reports`` whose first line gives the worst and total negative
 slack at the slow corner with ideal clocks and the number of slew and
-capacitance violations. The paths and the design area follow.
+capacitance violations. From the clock tree on, the line also gives hold slack,
+and both the slow and the fast corner are loaded, with propagated clocks. The
+paths and the design area follow.
 
 OpenROAD runs with ``FLOW_THREADS`` threads at both levels, which defaults to
 ``THREADS`` and to 8 without it. Keep the count fixed between runs that you
@@ -58,12 +82,15 @@ Technology set-up
 
 ``make tech`` generates the set-up from the installed kit. The generator
 ``flow/tech/make_tech.tcl`` reads the Liberty files of the three corners and
-the LEFs, sorts the cells by the written cell list, and writes four files to
+the LEFs, sorts the cells by the written cell list, and writes five files to
 ``build/tech``:
 
 * ``tech.tcl``, the file lists and the cell sets that every stage reads,
 * ``layer_rc.tcl``, the layer resistance and capacitance,
 * ``stage_margins.tcl``, the setup and hold margin of each stage,
+* ``layout_files.tcl``, the extraction rules, the KLayout technology, the cell
+  GDS files and the fillers of every flavour, which only the stages after the
+  global route read,
 * ``cell_report.txt``, the count of each class of cell.
 
 The set-up only removes or tightens. It never adds a cell, a layer or a value
@@ -101,7 +128,7 @@ repair can use them and nothing else does. SLVT is allowed only while setup is
 repaired, and every repair step counts the SLVT cells afterwards and stops the
 flow when they pass 35% of the cells.
 
-The clock tree will be built from ``BUFx4``, ``BUFx8`` and ``BUFx12`` and from
+The clock tree is built from ``BUFx4``, ``BUFx8`` and ``BUFx12`` and from
 ``INVx4`` and ``INVx8``, all in LVT, with ``BUFx12`` at the root. The generator
 checks that none of them falls into a class that bars its use. Flops map to
 ``DFFHQNx1`` to ``x3`` and ``DFFLQNx1`` to ``x3``, whose scan twins are
@@ -151,8 +178,8 @@ route          0            6           the block's hold seen flat at the top, 4
                                         worse than alone
 ============== ============ =========== ===================================================
 
-Synthesis and placement use their margins now. The others are set for the
-stages that are not built yet.
+The route margin of zero is not used by a repair, because the flow repairs
+nothing after detailed routing.
 
 Synthesis
 ---------
@@ -330,22 +357,100 @@ summary of each chain to ``reports/scan_chains.txt``. Each ``SDFH`` passes on
 its inverted state, which the pattern generator must know (see
 :doc:`integration`).
 
+Clock tree
+----------
+
+``cts.tcl`` reads the placed database at the slow and the fast corner. It first
+takes the register files' clock pins (``rclk`` and ``wclk``) off the clock net,
+because the tree builder would otherwise put them on a macro tree of their own
+and clock them well apart from their flops. At the top the slices stay on the
+net, and the builder balances them by the insertion delay in their Liberty
+view.
+
+The tree is then built with ``clock_tree_synthesis`` from the written clock
+buffers, ``BUFx12`` at the root, with sink clustering and clock net repair. The
+builder takes its dummy loads from any usable inverter, so every cell other than
+the written clock cells is barred while it runs, and the stage fails if the tree
+holds any other cell. The clock gates (``ICGx1``) are sinks of the root tree,
+and each gated net gets a tree of its own below its gate. Clock wires are
+estimated on M5 (see the layer RC above).
+
+After the tree, each register file is hung on the register tree beside its
+nearest ungated flop. A ``BUFx8`` of its own drives both clock pins from the net
+that feeds that flop's leaf buffer, so the register file is clocked with its
+neighbours. Its clock pins take 25 fF each, and on a shared leaf they would
+break the clock slew limit.
+
+The stage then sets ``::clock_tree_built`` and reads the constraints again. The
+port budgets in the constraints count from the registers' mean clock arrival,
+which now comes from the propagated tree (``at_mean_arrival`` in the sign-off
+helper that the constraints read). Setup is repaired to the cts margin with
+SLVT allowed, and hold to the hold margin at both corners with the ``HB``
+delay cells freed for that step alone. Detailed placement legalizes the new
+cells.
+
+``reports/clock.txt`` gives the late insertion delay at the slow corner to every
+flop and to every macro clock pin, and its spread, with OpenSTA's latency and
+skew reports below it. The targets are 595 ps of insertion across both levels,
+of which 220 ps are budgeted inside the slice, and 100 ps of skew. The clock
+tree is reported in the same way at every later stage.
+
+Routing
+-------
+
+``route_guides.tcl`` routes every net globally, the clock tree included, with
+the layer adjustments of the level. It then repairs slew and capacitance, setup
+to the global route margin and hold to its hold margin on the routed wire
+estimates, legalizes the new cells and routes the changed nets again. Antennas
+are checked by the technology's rules, and repaired where any are found (ASAP7
+has none). Read the congestion report and the stage report of ``guides.odb``
+before you route in detail. Route in detail only with no overflow and with setup
+and hold nearly met.
+
+``detail_route.tcl`` fills the rows first, because decap cells added after
+routing can break spacing to the wires. The filler placer matches each gap to
+the threshold flavour beside it, so it gets the fillers and decaps of every
+flavour. The router then routes on the level's signal layers (up to M6 in the
+slice and M7 at the top, M1 for pin access) and writes its remaining violations
+to ``reports/route_drc.rpt``. M8 and M9 carry only the supply.
+
+Final database and GDS
+----------------------
+
+``final.tcl`` connects the supplies, checks the grid, and writes
+``final.odb``, ``final.v``, ``final.def`` and ``final.sdc`` before it extracts,
+because extraction drops the router's patches. It then extracts the wires once
+with the kit's OpenRCX rules, since ASAP7 has one set, writes ``final.spef``,
+and reads it at both corners for the final report.
+
+``gds.tcl`` streams ``final.def`` with KLayout. The DEF is read with the kit's
+technology file and layer map, and with every LEF named by its full path, since
+the technology file's own LEF paths count from the DEF's folder and a DEF read
+from elsewhere loses its vias with only a warning. The cells are then filled
+from the kit's cell GDS files, and at the top the slices from
+``build/crf_slice/final.gds``. The register files have no layout in the kit and
+stay empty. Any other empty or orphan cell fails the stage.
+
+The sign-off configurations read ``final.odb``, ``final.gds`` and ``synth.v`` of
+each level (the ``[files]`` table).
+
 Slice views for the top
 -----------------------
 
-``make top-views`` writes the slice's LEF and its Liberty views at the slow,
-typical and fast corners. Once ``build/crf_slice/placed.odb`` exists, they come
-from that database. Each corner is written in a session of its own, because
-with several corners loaded every view gets the slow corner's clock to output.
-The constraints are read without the driving cell on ``clk``, which the timing
-model would otherwise count into every arc. Until the slice has its own tree,
-its budgeted insertion delay of 220 ps is charged as clock latency.
+``make slice-views`` (or ``make top-views``) writes the slice's LEF and its
+Liberty views at the slow, typical and fast corners from
+``build/crf_slice/final.odb``, timed on its extracted wires and propagated
+clock tree. Each corner is written in a session of its own, because with
+several corners loaded every view gets the slow corner's clock to output. The
+constraints are read without the driving cell on ``clk``, which the timing
+model would otherwise count into every arc. The Liberty view gives the slice's
+insertion delay on its clock pin, which the top's tree balances.
 
-Before the slice is placed, the views are provisional. The slice's floorplan
-and pin scripts are run on an empty netlist of its ports, at the outline of the
-21,000-cell estimate, and the Liberty view holds the slice's port budgets. Make
-chooses between the two when it starts, so run ``make top-views`` again after
-the first slice placement.
+With ``SLICE_VIEW_STAGE=placed``, the views are taken from the placed slice
+instead, and its budgeted insertion delay of 220 ps is charged as clock latency
+(``SLICE_INSERTION_PS``). That is quicker and serves an early look at the top.
+The top's floorplan depends on the views, so any change to them reruns the top
+from its floorplan.
 
 Checks built into the flow
 --------------------------
@@ -371,6 +476,12 @@ every top port has a buffer                  top floorplan                     a
                                                                                unbuffered
 top cell area                                top floorplan                     cells pass 70% of the
                                                                                free area
+the tree holds only the written clock cells  clock tree                        the builder placed another
+                                                                               cell
+the database holds a global route            detailed route                    ``guides.odb`` has none
+every cell of the GDS has a layout           GDS                               a cell other than a register
+                                                                               file is empty, or a cell is
+                                                                               an orphan
 ============================================ ================================= ===========================
 
 ``make slice-check`` runs ``tests/floorplan_check.tcl`` on the placed slice. It
@@ -391,19 +502,16 @@ if any failed. The checks are the function checks of both levels with
 What is not built yet
 ---------------------
 
-The flow ends at detailed placement. The following stages and results do not
-exist yet, and no figure in the documents rests on them.
+The following results do not exist yet, and no figure in the documents rests
+on them.
 
-* Clock tree synthesis, and with it propagated clocks, insertion delay and
-  skew, and hold repair at the fast corner.
-* Global and detailed routing. Only the top's global route estimate of the
-  crossbar strip exists (``make top-route-estimate``).
-* Extraction, the RC table correlated against OpenRCX on the routed database,
-  and the two correlation results of the specification.
-* Timing in shift mode. Repair works in functional mode at the slow corner.
-* Static IR drop analysis.
-* The hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC, and
-  ``make signoff``.
+* The RC table correlated against OpenRCX on the routed database, and the two
+  correlation results of the specification. The layer RC is still the
+  platform's table with the project's additions.
+* Repair in shift mode. Every repair works in functional mode, at the slow
+  corner for setup and at both corners for hold.
+* Static IR drop analysis in the flow. Sign-off runs it on the final database.
+* A metal-only ECO script on the final database.
 
 Using the flow for another block
 --------------------------------

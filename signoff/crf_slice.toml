@@ -1,6 +1,11 @@
 include = "signoff/crf_slice.limits.toml"
 design = "designs/crf_slice.json"
 
+[files]
+synth = "build/crf_slice/synth.v"
+odb = "build/crf_slice/final.odb"
+gds = "build/crf_slice/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/crf_slice/func.sdc"]

@@ -1,6 +1,11 @@
 include = "signoff/crf_top.limits.toml"
 design = "designs/crf_top.json"
 
+[files]
+synth = "build/crf_top/synth.v"
+odb = "build/crf_top/final.odb"
+gds = "build/crf_top/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/crf_top/func.sdc"]
