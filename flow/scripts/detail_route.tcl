@@ -13,10 +13,8 @@ filler_placement $row_fill_cells
 global_connect
 check_placement -verbose
 
-# Route on the level's signal layers, with M1 for pin access
-set top_layer [lindex [split $signal_layers -] end]
+# Route on the level's signal layers, which the settings pass to the router, with M1 for pin access
 detailed_route \
-  -top_routing_layer $top_layer \
   -output_drc $build_dir/reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
