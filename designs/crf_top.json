@@ -12,7 +12,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=key_table",
                  "+test=entry_life", "+test=release", "+test=group", "+test=atomic", "+test=reset",
-                 "+test=registers"]
+                 "+test=registers", "+test=waiting", "+test=arbitration"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/crf_reference.sv",

@@ -160,7 +160,8 @@ module crf_cluster #(
     case (settings[GROUP_MODE])
       0: group = 3'(generated % 8);
       1: group = 3'($urandom_range(7));
-      default: group = 3'(settings[FIXED_GROUP]);
+      2: group = 3'(settings[FIXED_GROUP]);
+      default: group = 3'(settings[FIXED_GROUP] + 1 + generated % 7);
     endcase
     atomic = settings[ATOMIC_PERCENT] > 0 && $urandom_range(99) < settings[ATOMIC_PERCENT];
     if (settings[ATOMIC_INTERVAL] > 0) begin

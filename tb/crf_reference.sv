@@ -92,6 +92,8 @@ module crf_reference #(
   int           atomic_at_port [logic [31:0]];
   longint       atomic_last_response [logic [31:0]];
   int           group_queue [4][8][$];
+  bit           stale_request [logic [127:0]];
+  bit           stale_response [logic [63:0]];
   int           unissued [4][$];
 
   // Key-table occupancy estimate, per cluster
@@ -189,6 +191,18 @@ module crf_reference #(
 
   // Clear every transfer in flight
   function automatic void reset_model();
+    foreach (by_data[data]) begin
+      stale_request[data] = 1;
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 8; g++) begin
+        foreach (group_queue[c][g][i]) begin
+          if (response_cycle[group_queue[c][g][i]] >= 0) begin
+            stale_response[response_data[group_queue[c][g][i]]] = 1;
+          end
+        end
+      end
+    end
     epoch_start = transactions;
     outstanding_count = 0;
     last_of_key.delete();
@@ -365,6 +379,11 @@ module crf_reference #(
         end
       end
     end
+    if (found < 0 && stale_request.exists(data)) begin
+      fail($sformatf("port %0d sent a request that cluster %0d sent before the last reset (tag %04h, data %032h)",
+                     p, c, tag, data));
+      return;
+    end
     if (found < 0) begin
       fail($sformatf("port %0d sent a request that cluster %0d never sent or sent twice (tag %04h, data %032h)",
                      p, c, tag, data));
@@ -492,6 +511,11 @@ module crf_reference #(
     retired_total++;
     retire_events[c].push_back(cycle);
     last_activity[c] = cycle;
+    if (stale_response.exists(data) &&
+        (group_queue[c][group].size() == 0 || data !== response_data[group_queue[c][group][0]])) begin
+      fail($sformatf("cluster %0d got a response in group %0d from before the last reset (data %016h)", c, group,
+                     data));
+    end
     if (group_queue[c][group].size() == 0) begin
       fail($sformatf("cluster %0d got a response in group %0d, which has no request outstanding", c, group));
       return;
@@ -568,19 +592,15 @@ module crf_reference #(
       end
     end
 
-    // Another request of the cluster that may be ready
+    // An earlier ordinary request of the cluster that found its key free. A request that found its key in flight
+    // waits for a free cycle even after its release, and so does an atomic, and neither may hold this one back.
     foreach (unissued[c][i]) begin
       int other;
-      int other_predecessor;
-      bit waiting;
-      other = unissued[c][i];
-      if (other == id || accept_cycle[other] >= n) begin
+      if (unissued[c][i] == id || accept_cycle[unissued[c][i]] >= n) begin
         continue;
       end
-      other_predecessor = request_predecessor[other];
-      waiting = !request_atomic[other] && other_predecessor >= epoch_start && other_predecessor >= 0 &&
-                (response_cycle[other_predecessor] < 0 || response_cycle[other_predecessor] > cycle);
-      if (!waiting) begin
+      other = unissued[c][i];
+      if (!request_atomic[other] && !parked_at_accept(other)) begin
         eligible = 0;
       end
     end
@@ -591,6 +611,16 @@ module crf_reference #(
         explain_latency(id);
       end
     end
+  endfunction
+
+  // The request's predecessor on its key had not answered when it arrived, so it certainly parked in S2
+  function automatic bit parked_at_accept(input int id);
+    int predecessor;
+    predecessor = request_predecessor[id];
+    if (predecessor < epoch_start || predecessor < 0) begin
+      return 0;
+    end
+    return response_cycle[predecessor] < 0 || response_cycle[predecessor] >= accept_cycle[id];
   endfunction
 
   // Recent requests of the cluster, printed with a latency error
@@ -1010,6 +1040,20 @@ module crf_reference #(
       return -1;
     end
     return issue_cycle[id_of_serial[serial]];
+  endfunction
+
+  function automatic longint response_cycle_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
+      return -1;
+    end
+    return response_cycle[id_of_serial[serial]];
+  endfunction
+
+  function automatic bit overflowed(input int c, input logic [47:0] key);
+    logic [31:0] hash;
+    hash = key_hash(key);
+    return live_in_overflow[c].exists(hash) && live_in_overflow[c][hash] &&
+           live_references[c].exists(hash) && live_references[c][hash] > 0;
   endfunction
 
   function automatic longint accept_cycle_of(input logic [31:0] serial);

@@ -9,6 +9,17 @@ module crf_tb;
   localparam int FULL_RATE_LATENCY = ENTRIES - 11;
   localparam int ERROR_LIMIT = 20;
 
+  // Pairs of keys with one CRC-32. The differences of the pairs span the keys that hash alike, so together they
+  // reach every key bit.
+  localparam logic [47:0] SAME_HASH_FIRST [16] = '{
+    48'h97B73CEB3FFD, 48'h21638B529B4A, 48'hEA7B5EB561A4, 48'h795B9A9A80FD, 48'h94B2A02F34A6, 48'h9B0810C67FD9,
+    48'hE8A8035EFA25, 48'h781FD6645FA9, 48'h8D0042650644, 48'h31163BFD1D33, 48'hB797FEE29476, 48'h8A7D78633074,
+    48'h8CB4D6225675, 48'h65AA79F248B0, 48'hDC6BA399F82A, 48'h3B5F268ECC45};
+  localparam logic [47:0] SAME_HASH_SECOND [16] = '{
+    48'h97B6E79A39BC, 48'h2161E6C19189, 48'hEA7F85937422, 48'h7953F7A7ADB0, 48'h94A27A556E3C, 48'h9B287F43CCAC,
+    48'hE8E8DC559CCF, 48'h789FB303943C, 48'h8C0088AA916E, 48'h331675133526, 48'hB397633EC45C, 48'h827D98AA9661,
+    48'h9CB4CCC01C1E, 48'h45AA4C36DC66, 48'h9C6BC810D186, 48'hBB5FF19C9F1D};
+
   // Register offsets
   localparam logic [11:0] ID_OFFSET = 12'h000;
   localparam logic [11:0] CONTROL_OFFSET = 12'h004;
@@ -680,6 +691,75 @@ module crf_tb;
                      accepted_rate));
     end
     set_coprocessors(coprocessor0.SLOW_SLICE, -1);
+    same_hash_pairs();
+    freed_way();
+  endtask
+
+  // Keys with one CRC-32 are one key, whichever key bits differ
+  task automatic same_hash_pairs();
+    logic [31:0] first [16];
+    logic [31:0] second [16];
+    longint start;
+    $display("key_table: 16 pairs of different keys with one CRC-32, the second sent while the first is in flight");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 40);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 40);
+    start = cycle + 4;
+    for (int i = 0; i < 16; i++) begin
+      if (reference.key_hash(SAME_HASH_FIRST[i]) != reference.key_hash(SAME_HASH_SECOND[i])) begin
+        fail($sformatf("keys %012h and %012h were chosen for one CRC-32 but hash to %08h and %08h",
+                       SAME_HASH_FIRST[i], SAME_HASH_SECOND[i], reference.key_hash(SAME_HASH_FIRST[i]),
+                       reference.key_hash(SAME_HASH_SECOND[i])));
+      end
+      first[i] = send(i % 4, SAME_HASH_FIRST[i], opcode_to(i / 4, 0), 3'(i / 4), $urandom, start + i / 4);
+      second[i] = send(i % 4, SAME_HASH_SECOND[i], opcode_to((i / 4 + 1) % 4, 0), 3'(i / 4 + 4), $urandom,
+                       start + 8 + i / 4);
+    end
+    drain(2000);
+    for (int i = 0; i < 16; i++) begin
+      if (reference.issue_cycle_of(second[i]) < reference.response_cycle_of(first[i]) + 3) begin
+        fail($sformatf("key %012h went out in cycle %0d, before the answer to key %012h with the same CRC-32",
+                       SAME_HASH_SECOND[i], reference.issue_cycle_of(second[i]), SAME_HASH_FIRST[i]));
+      end
+    end
+  endtask
+
+  // Way 0 of a set frees while way 1 and an overflow entry of the set stay live. Hits on both follow, then a new
+  // key that must take way 0 at once, all in consecutive cycles so that each reads the row that the last one wrote.
+  task automatic freed_way();
+    logic [47:0] keys [$];
+    logic [31:0] fresh [4];
+    longint start;
+    $display("key_table: way 0 freed under a live way 1 and an overflow key, then hits and a new key in the set");
+    set_coprocessor(0, coprocessor0.LATENCY_MIN, 10);
+    set_coprocessor(0, coprocessor0.LATENCY_MAX, 10);
+    for (int p = 1; p < 4; p++) begin
+      set_coprocessor(p, coprocessor0.LATENCY_MIN, 150);
+      set_coprocessor(p, coprocessor0.LATENCY_MAX, 150);
+    end
+    start = cycle + 4;
+    for (int c = 0; c < 4; c++) begin
+      longint base;
+      base = start + 8 * c;
+      keys_in_set(41 + 20 * c, 4, 48'h00F4EE000000 + 48'(c) * 48'h1000000, keys);
+      void'(send(c, keys[0], opcode_to(0, 0), 3'd0, $urandom, base));
+      void'(send(c, keys[1], opcode_to(1, 0), 3'd1, $urandom, base + 1));
+      void'(send(c, keys[2], opcode_to(2, 0), 3'd2, $urandom, base + 2));
+      void'(send(c, keys[1], opcode_to(3, 0), 3'd3, $urandom, base + 40));
+      void'(send(c, keys[2], opcode_to(1, 0), 3'd4, $urandom, base + 41));
+      fresh[c] = send(c, keys[3], opcode_to(0, 0), 3'd5, $urandom, base + 42);
+      void'(send(c, keys[1], opcode_to(2, 0), 3'd6, $urandom, base + 43));
+      void'(send(c, keys[2], opcode_to(3, 0), 3'd7, $urandom, base + 44));
+      void'(send(c, keys[3], opcode_to(0, 0), 3'd0, $urandom, base + 45));
+    end
+    drain(2000);
+    for (int c = 0; c < 4; c++) begin
+      longint delay;
+      delay = reference.issue_cycle_of(fresh[c]) - reference.accept_cycle_of(fresh[c]);
+      if (delay != 7) begin
+        fail($sformatf("a new key in a set with way 0 free took %0d cycles to its port on cluster %0d, expected 7",
+                       delay, c));
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -807,6 +887,55 @@ module crf_tb;
       fail($sformatf("only %0d requests were checked at n + 7 after a release",
                      reference.latency_checks_after_release));
     end
+
+    // Overflow keys, with both ways of their set held by two keys on a slow port 3
+    $display("release: overflow keys repeated at every offset from their only request's response");
+    set_coprocessor(3, coprocessor0.LATENCY_MIN, 1500);
+    set_coprocessor(3, coprocessor0.LATENCY_MAX, 1500);
+    for (int p = 0; p < 3; p++) begin
+      set_coprocessor(p, coprocessor0.LATENCY_MIN, 12);
+      set_coprocessor(p, coprocessor0.LATENCY_MAX, 12);
+    end
+    fork
+      overflow_sweep(0, 12);
+      overflow_sweep(1, 12);
+      overflow_sweep(2, 12);
+      overflow_sweep(3, 12);
+    join
+    drain(3000);
+  endtask
+
+  task automatic overflow_sweep(input int c, input int latency);
+    logic [47:0] keys [$];
+    logic [31:0] first;
+    longint issued;
+    int overflowed;
+    overflowed = 0;
+    keys_in_set(9 + 31 * c, 19, 48'h0F10E0000000 + 48'(c) * 48'h1000000, keys);
+    void'(send(c, keys[0], opcode_to(3, 0), 3'd7, $urandom, cycle + 1));
+    void'(send(c, keys[1], opcode_to(3, 0), 3'd7, $urandom, cycle + 2));
+    step(4);
+    for (int offset = -8; offset <= 8; offset++) begin
+      logic [47:0] key;
+      key = keys[offset + 10];
+
+      // A takes an overflow entry, B arrives at the given offset from A's response, C just after B
+      first = send(c, key, opcode_to(c % 3, 0), 3'((offset + 8) % 7), $urandom, cycle + 1);
+      issued = -1;
+      while (issued < 0) begin
+        step(1);
+        issued = reference.issue_cycle_of(first);
+      end
+      overflowed += int'(reference.overflowed(c, key));
+      void'(send(c, key, opcode_to((c + 1) % 3, 0), 3'((offset + 9) % 7), $urandom, issued + latency + offset));
+      void'(send(c, key, opcode_to((c + 2) % 3, 0), 3'((offset + 10) % 7), $urandom,
+                 issued + latency + offset + 1 + c % 2));
+      step(4);
+    end
+    $display("release: cluster %0d, %0d of 17 swept keys took an overflow entry", c, overflowed);
+    if (overflowed != 17) begin
+      fail($sformatf("only %0d of 17 keys of cluster %0d found both ways of their set live", overflowed, c));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -852,6 +981,55 @@ module crf_tb;
     end
     if (others_rate < 0.99 * 3.5 / period_ns) begin
       fail($sformatf("the seven other groups retired %0.4f per ns, expected %0.4f", others_rate, 3.5 / period_ns));
+    end
+    stop_traffic();
+    drain(2000);
+
+    // Late reorder slots, granted while released dependents wait in the slice
+    set_coprocessor(0, coprocessor0.LATENCY_MIN, 100);
+    set_coprocessor(0, coprocessor0.LATENCY_MAX, 100);
+    set_coprocessor(1, coprocessor0.LATENCY_MIN, 40);
+    set_coprocessor(1, coprocessor0.LATENCY_MAX, 40);
+    for (int p = 2; p < 4; p++) begin
+      set_coprocessor(p, coprocessor0.LATENCY_MIN, 10);
+      set_coprocessor(p, coprocessor0.LATENCY_MAX, 10);
+    end
+    for (int c = 0; c < 4; c++) begin
+      late_slot_round(c, 60 + 10 * c);
+    end
+  endtask
+
+  // Group 1 is filled, so that a repeat of a key in flight and four new keys wait for its slots. Released
+  // dependents and a stream of new requests are in the slice when the slots come back.
+  task automatic late_slot_round(input int c, input int stream);
+    logic [31:0] blocker;
+    logic [31:0] waiter;
+    logic [47:0] base_key;
+    longint base;
+    $display("group: cluster %0d, late slots in group 1 with released dependents waiting", c);
+    base = cycle + 2;
+    base_key = 48'h1A7E50000000 + 48'(c) * 48'h01000000;
+    blocker = send(c, base_key, opcode_to(0, 0), 3'd0, $urandom, base);
+    for (int i = 0; i < 16; i++) begin
+      void'(send(c, base_key + 48'h100 + 48'(i), opcode_to(1, 0), 3'd1, $urandom, base + 1 + i));
+    end
+    waiter = send(c, base_key, opcode_to(2, 0), 3'd1, $urandom, base + 17);
+    for (int i = 0; i < 4; i++) begin
+      void'(send(c, base_key + 48'h200 + 48'(i), opcode_to(2, 0), 3'd1, $urandom, base + 18 + i));
+    end
+    for (int i = 0; i < 6; i++) begin
+      void'(send(c, base_key + 48'h300 + 48'(i), opcode_to(3, 0), 3'd2, $urandom, base + 22 + i));
+    end
+    for (int i = 0; i < 6; i++) begin
+      void'(send(c, base_key + 48'h300 + 48'(i), opcode_to(3, 0), 3'd3, $urandom, base + 28 + i));
+    end
+    for (int i = 0; i < stream; i++) begin
+      void'(send(c, base_key + 48'h400 + 48'(i), opcode_to(2 + i % 2, 0), 3'(4 + i % 4), $urandom, base + 34 + i));
+    end
+    drain(2000);
+    if (reference.issue_cycle_of(waiter) < reference.response_cycle_of(blocker) + 3) begin
+      fail($sformatf("a repeated key that waited for a late slot went out in cycle %0d, its predecessor answered in %0d",
+                     reference.issue_cycle_of(waiter), reference.response_cycle_of(blocker)));
     end
   endtask
 
@@ -925,6 +1103,222 @@ module crf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Waiting requests: a released dependent behind new keys, and atomics without an atomic credit
+  localparam int WAIT_BOUND = 300;
+  localparam int HOLD_AFTER = 256;
+
+  task automatic released_dependent();
+    logic [47:0] key;
+    logic [31:0] first;
+    logic [31:0] dependent;
+    longint answered;
+    longint released;
+    longint issued;
+    longint stop;
+    longint deadline;
+    longint starved_start;
+    longint last_credit;
+    longint pause_start;
+    longint pause_end;
+    int longest_gap;
+    int checks_start;
+    int run_after_pause;
+    bit reported;
+    $display("waiting: A and B on one key in group 0 of cluster 0, new keys in groups 1 to 7 in every cycle");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 60);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 60);
+    key = 48'h0DE9E4D00000;
+    first = send(0, key, opcode_to(0, 0), 3'd0, $urandom, cycle + 2);
+    dependent = send(0, key, opcode_to(1, 0), 3'd0, $urandom, cycle + 3);
+    set_cluster(0, cluster0.PORT_MODE, 0);
+    set_cluster(0, cluster0.GROUP_MODE, 3);
+    set_cluster(0, cluster0.FIXED_GROUP, 0);
+    set_cluster(0, cluster0.IDLE_PERCENT, 0);
+    set_cluster(0, cluster0.ATOMIC_PERCENT, 0);
+    set_cluster(0, cluster0.GENERATE_START, cycle + 4);
+    set_cluster(0, cluster0.GENERATE_STOP, cycle + 4 + 800);
+    set_cluster(0, cluster0.GENERATE_ON, 1);
+    stop = cycle + 4 + 800;
+    answered = -1;
+    while (answered < 0) begin
+      step(1);
+      answered = reference.response_cycle_of(first);
+    end
+
+    // B is released in R2, four cycles after A's response, and from there needs S3, S4 and the two top stages
+    released = answered + 4;
+    deadline = released + WAIT_BOUND + 4;
+    $display("waiting: A answered in cycle %0d, B must reach its port by cycle %0d", answered, deadline);
+    starved_start = cluster0.starved_total;
+    checks_start = reference.latency_checks;
+    last_credit = cycle;
+    longest_gap = 0;
+    pause_start = -1;
+    pause_end = -1;
+    run_after_pause = 0;
+    reported = 0;
+    issued = -1;
+    while (cycle < stop) begin
+      step(1);
+      issued = reference.issue_cycle_of(dependent);
+      if (cl_req_credit[0]) begin
+        if (cycle - last_credit - 1 > longest_gap) begin
+          longest_gap = int'(cycle - last_credit - 1);
+        end
+        if (cycle - last_credit > 2 && pause_start < 0) begin
+          pause_start = last_credit + 1;
+          pause_end = cycle;
+          run_after_pause = 1;
+          $display("waiting: cl0_req_credit paused in cycles %0d to %0d, %0d cycles after B's release",
+                   pause_start, pause_end - 1, pause_start - released);
+        end else if (pause_start >= 0 && cycle == last_credit + 1 && run_after_pause == cycle - pause_end) begin
+          run_after_pause++;
+        end
+        last_credit = cycle;
+      end
+      if (cycle == released + HOLD_AFTER && cluster0.starved_total != starved_start) begin
+        fail($sformatf("cluster 0 waited %0d cycles for request credits before B had waited %0d passed cycles",
+                       cluster0.starved_total - starved_start, HOLD_AFTER));
+      end
+      if (issued < 0 && cycle > deadline && !reported) begin
+        reported = 1;
+        fail($sformatf("released dependent B is still in the slice %0d cycles after A's response; the waiting bound is %0d cycles",
+                       cycle - answered, WAIT_BOUND));
+      end
+      if (issued >= 0 && cycle > issued + 20 && pause_start >= 0) begin
+        break;
+      end
+    end
+    $display("waiting: B reached its port in cycle %0d, %0d cycles after A's response", issued, issued - answered);
+    $display("waiting: %0d new requests checked at n + 7 meanwhile, longest gap in cl0_req_credit %0d cycles",
+             reference.latency_checks - checks_start, longest_gap);
+    if (issued < 0) begin
+      fail($sformatf("released dependent B never left while cluster 0 kept sending, %0d cycles after A's response",
+                     cycle - answered));
+    end
+    if (pause_start < 0) begin
+      fail("cl0_req_credit never paused while released dependent B waited behind new requests");
+    end else begin
+      if (pause_start < released + HOLD_AFTER) begin
+        fail($sformatf("cl0_req_credit paused in cycle %0d, before B had waited %0d passed cycles", pause_start,
+                       HOLD_AFTER));
+      end
+      if (issued >= 0 && (pause_end < issued - 8 || pause_end > issued + 4)) begin
+        fail($sformatf("the credit pause ended in cycle %0d, B left for its port in cycle %0d", pause_end, issued));
+      end
+      if (run_after_pause < 8) begin
+        fail($sformatf("only %0d credits came one per cycle after the pause, the slice owed 8", run_after_pause));
+      end
+    end
+    if (reference.latency_checks - checks_start < 200) begin
+      fail($sformatf("only %0d new requests were checked at n + 7 while B waited", reference.latency_checks -
+                     checks_start));
+    end
+    stop_traffic();
+    drain(2000);
+  endtask
+
+  task automatic blocked_atomics();
+    logic [31:0] ordinary [$];
+    longint start;
+    int late;
+    int first_late;
+    $display("waiting: 24 atomics to one address on cluster 0, then 40 ordinary requests with free keys");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 30);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 30);
+    start = cycle + 4;
+    for (int i = 0; i < 24; i++) begin
+      void'(send(0, 48'h0A70A7000000 + 48'(i) * 48'h10001, opcode_to(1, 1), 3'(i), 32'h00A70A70, start + i));
+    end
+    for (int i = 0; i < 40; i++) begin
+      ordinary.push_back(send(0, 48'h0D1A7E000000 + 48'(i) * 48'h10001, opcode_to(2 + i % 2, 0), 3'(i), $urandom,
+                              start + 60 + i));
+    end
+    for (int i = 0; i < 40; i++) begin
+      ordinary.push_back(send(0, 48'h0D1A7F000000 + 48'(i) * 48'h10001, opcode_to(2 + i % 2, 0), 3'(i), $urandom,
+                              start + 300 + i));
+    end
+    drain(4000);
+    late = 0;
+    first_late = -1;
+    foreach (ordinary[i]) begin
+      if (reference.issue_cycle_of(ordinary[i]) - reference.accept_cycle_of(ordinary[i]) != 7) begin
+        late++;
+        if (first_late < 0) begin
+          first_late = i;
+        end
+      end
+    end
+    $display("waiting: %0d of %0d ordinary requests beside waiting atomics missed n + 7", late, ordinary.size());
+    if (late > 0) begin
+      fail($sformatf("%0d of %0d ordinary requests missed n + 7 behind atomics without an atomic credit; request %0d took %0d cycles",
+                     late, ordinary.size(), first_late,
+                     reference.issue_cycle_of(ordinary[first_late]) - reference.accept_cycle_of(ordinary[first_late])));
+    end
+  endtask
+
+  task automatic test_waiting();
+    $display("waiting: waiting requests pass new requests for a bounded time and never hold them back");
+    defaults();
+    apply_reset(6);
+    released_dependent();
+    blocked_atomics();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Four clusters at full rate on port 0. Without atomics, a request at the head of its queue at the top waits at
+  // most for the other three clusters.
+  task automatic test_arbitration();
+    longint start;
+    int since [4];
+    int worst [4];
+    int grants [4];
+    $display("arbitration: every cluster sends to port 0 in every cycle");
+    defaults();
+    set_coprocessor(0, coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    apply_reset(6);
+    start = cycle + 5;
+    full_rate_traffic(start, start + 700);
+    set_clusters(cluster0.PORT_MODE, 1);
+    set_clusters(cluster0.FIXED_PORT, 0);
+    for (int c = 0; c < 4; c++) begin
+      since[c] = 0;
+      worst[c] = 0;
+      grants[c] = 0;
+    end
+    while (cycle < start + 60) begin
+      step(1);
+    end
+    while (cycle < start + 660) begin
+      step(1);
+      if (cp_req_valid[0]) begin
+        for (int c = 0; c < 4; c++) begin
+          if (int'(cp_req_tag[0][8:7]) == c) begin
+            grants[c]++;
+            since[c] = 0;
+          end else begin
+            since[c]++;
+            if (since[c] > worst[c]) begin
+              worst[c] = since[c];
+            end
+          end
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      $display("arbitration: cluster %0d got %0d grants of port 0, and waited for at most %0d others", c,
+               grants[c], worst[c]);
+      if (worst[c] > 3) begin
+        fail($sformatf("cluster %0d waited for %0d grants of port 0 to other clusters in a row, at most 3 are allowed",
+                       c, worst[c]));
+      end
+    end
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Reset in mid-traffic, with the neighbours reset in the same cycles
   task automatic first_transfers(input int low_cycles);
     logic [31:0] value;
@@ -994,7 +1388,13 @@ module crf_tb;
     bus.write(CONTROL_OFFSET, 32'h8);
     step(20);
 
-    $display("reset: shortest reset, three cycles, with %0d requests outstanding", reference.outstanding_count);
+    // Keep the clusters sending into the reset, so that transfers are on every link when rst_n falls
+    set_clusters(cluster0.GENERATE_START, cycle);
+    set_clusters(cluster0.GENERATE_STOP, cycle + 60);
+    set_clusters(cluster0.GENERATE_ON, 1);
+    step(30);
+    $display("reset: shortest reset, three cycles, with %0d requests outstanding and the clusters sending",
+             reference.outstanding_count);
     set_clusters(cluster0.PORT_MAP, 32'hE4E4E4E4);
     set_clusters(cluster0.ATOMIC_PORT, -1);
     first_transfers(3);
@@ -1252,6 +1652,14 @@ module crf_tb;
       "registers": begin
         watchdog_cycles = 12000;
         test_registers();
+      end
+      "waiting": begin
+        watchdog_cycles = 12000;
+        test_waiting();
+      end
+      "arbitration": begin
+        watchdog_cycles = 12000;
+        test_arbitration();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test);
