@@ -693,14 +693,47 @@ module crf_tb;
     set_coprocessors(coprocessor0.SLOW_SLICE, -1);
     same_hash_pairs();
     freed_way();
+    overflow_full();
+  endtask
+
+  // Both ways and all overflow entries live on every slice, then six more keys of the set, each repeated at once
+  task automatic overflow_full();
+    logic [47:0] keys [$];
+    logic [31:0] value;
+    longint start;
+    $display("key_table: 34 live keys in one set of every slice, then six more keys of the set and their repeats");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 150);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 150);
+    for (int n = 0; n < 4; n++) begin
+      bus.write(STALL_OFFSET + 12'(4 * n), 32'h0);
+    end
+    start = cycle + 4;
+    for (int c = 0; c < 4; c++) begin
+      keys_in_set(77 + 11 * c, 40, 48'h0F0F00000000 + 48'(c) * 48'h1000000, keys);
+      for (int i = 0; i < 40; i++) begin
+        void'(send(c, keys[i], opcode_to((i + c) % 4, 0), 3'(i), $urandom, start + i));
+      end
+      for (int i = 34; i < 40; i++) begin
+        void'(send(c, keys[i], opcode_to((i + c + 1) % 4, 0), 3'(i + 1), $urandom, start + 40 + i));
+      end
+    end
+    drain(3000);
+    for (int n = 0; n < 4; n++) begin
+      bus.read(STALL_OFFSET + 12'(4 * n), value);
+      $display("key_table: STALL_COUNT of slice %0d reads %0d", n, value);
+      if (value == 0) begin
+        fail($sformatf("slice %0d held 40 live keys in one set but STALL_COUNT %0d reads 0", n, n));
+      end
+    end
   endtask
 
   // Keys with one CRC-32 are one key, whichever key bits differ
   task automatic same_hash_pairs();
-    logic [31:0] first [16];
-    logic [31:0] second [16];
+    logic [31:0] first [4][16];
+    logic [31:0] second [4][16];
     longint start;
-    $display("key_table: 16 pairs of different keys with one CRC-32, the second sent while the first is in flight");
+    $display("key_table: 16 pairs of different keys with one CRC-32 on every cluster, each second key sent while %s",
+             "the first is in flight");
     set_coprocessors(coprocessor0.LATENCY_MIN, 40);
     set_coprocessors(coprocessor0.LATENCY_MAX, 40);
     start = cycle + 4;
@@ -710,15 +743,24 @@ module crf_tb;
                        SAME_HASH_FIRST[i], SAME_HASH_SECOND[i], reference.key_hash(SAME_HASH_FIRST[i]),
                        reference.key_hash(SAME_HASH_SECOND[i])));
       end
-      first[i] = send(i % 4, SAME_HASH_FIRST[i], opcode_to(i / 4, 0), 3'(i / 4), $urandom, start + i / 4);
-      second[i] = send(i % 4, SAME_HASH_SECOND[i], opcode_to((i / 4 + 1) % 4, 0), 3'(i / 4 + 4), $urandom,
-                       start + 8 + i / 4);
+      for (int c = 0; c < 4; c++) begin
+        first[c][i] = send(c, SAME_HASH_FIRST[i], opcode_to((i + c) % 4, 0), 3'(i), $urandom, start + i);
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        second[c][i] = send(c, SAME_HASH_SECOND[i], opcode_to((i + c + 1) % 4, 0), 3'(i + 1), $urandom,
+                            start + 16 + i);
+      end
     end
     drain(2000);
-    for (int i = 0; i < 16; i++) begin
-      if (reference.issue_cycle_of(second[i]) < reference.response_cycle_of(first[i]) + 3) begin
-        fail($sformatf("key %012h went out in cycle %0d, before the answer to key %012h with the same CRC-32",
-                       SAME_HASH_SECOND[i], reference.issue_cycle_of(second[i]), SAME_HASH_FIRST[i]));
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (reference.issue_cycle_of(second[c][i]) < reference.response_cycle_of(first[c][i]) + 3) begin
+          fail($sformatf("key %012h went out on cluster %0d in cycle %0d, before the answer to key %012h %s",
+                         SAME_HASH_SECOND[i], c, reference.issue_cycle_of(second[c][i]), SAME_HASH_FIRST[i],
+                         "with the same CRC-32"));
+        end
       end
     end
   endtask
@@ -728,6 +770,7 @@ module crf_tb;
   task automatic freed_way();
     logic [47:0] keys [$];
     logic [31:0] fresh [4];
+    logic [31:0] again [4][4];
     longint start;
     $display("key_table: way 0 freed under a live way 1 and an overflow key, then hits and a new key in the set");
     set_coprocessor(0, coprocessor0.LATENCY_MIN, 10);
@@ -758,6 +801,27 @@ module crf_tb;
       if (delay != 7) begin
         fail($sformatf("a new key in a set with way 0 free took %0d cycles to its port on cluster %0d, expected 7",
                        delay, c));
+      end
+    end
+
+    // Every chain of the set has ended, so each key must find the set empty
+    $display("key_table: the same keys again after their chains ended");
+    start = cycle + 4;
+    for (int c = 0; c < 4; c++) begin
+      keys_in_set(41 + 20 * c, 4, 48'h00F4EE000000 + 48'(c) * 48'h1000000, keys);
+      for (int i = 0; i < 4; i++) begin
+        again[c][i] = send(c, keys[i], opcode_to(c, 0), 3'(i), $urandom, start + 8 * c + i);
+      end
+    end
+    drain(2000);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        longint delay;
+        delay = reference.issue_cycle_of(again[c][i]) - reference.accept_cycle_of(again[c][i]);
+        if (delay != 7) begin
+          fail($sformatf("key %0d of the set on cluster %0d took %0d cycles to its port after its chain ended, %s", i,
+                         c, delay, "expected 7"));
+        end
       end
     end
   endtask
@@ -997,6 +1061,53 @@ module crf_tb;
     for (int c = 0; c < 4; c++) begin
       late_slot_round(c, 60 + 10 * c);
     end
+    for (int round = 1; round <= 3; round++) begin
+      parked_late_slots(16 * round);
+    end
+  endtask
+
+  // Every cluster sends count keys to the slow port 0, fills group 1, and then repeats the keys in group 1 and
+  // adds 16 new keys to it. The repeats take late slots while their keys are in flight, and the new keys take
+  // late slots one per cycle once the repeats retire. Each round moves both onto higher slice entries.
+  task automatic parked_late_slots(input int count);
+    logic [31:0] first [4][$];
+    logic [31:0] repeated [4][$];
+    logic [47:0] base_key;
+    longint start;
+    int early;
+    $display("group: %0d parked repeats and 16 new keys waiting for late slots in group 1 on every cluster", count);
+    start = cycle + 4;
+    for (int c = 0; c < 4; c++) begin
+      base_key = 48'h5A7ED0000000 + 48'(c) * 48'h01000000 + 48'(count) * 48'h10000;
+      first[c].delete();
+      repeated[c].delete();
+      for (int i = 0; i < count; i++) begin
+        first[c].push_back(send(c, base_key + 48'(i), opcode_to(0, 0), 3'(i % 7 == 0 ? 0 : i % 7 + 1), $urandom,
+                                start + i));
+      end
+      for (int i = 0; i < 16; i++) begin
+        void'(send(c, base_key + 48'h100 + 48'(i), opcode_to(1, 0), 3'd1, $urandom, start + count + i));
+      end
+      for (int i = 0; i < count; i++) begin
+        repeated[c].push_back(send(c, base_key + 48'(i), opcode_to(2, 0), 3'd1, $urandom, start + count + 16 + i));
+      end
+      for (int i = 0; i < 16; i++) begin
+        void'(send(c, base_key + 48'h200 + 48'(i), opcode_to(3, 0), 3'd1, $urandom, start + 2 * count + 16 + i));
+      end
+    end
+    drain(4000);
+    early = 0;
+    for (int c = 0; c < 4; c++) begin
+      foreach (repeated[c][i]) begin
+        if (reference.issue_cycle_of(repeated[c][i]) < reference.response_cycle_of(first[c][i]) + 3) begin
+          early++;
+        end
+      end
+    end
+    if (early > 0) begin
+      fail($sformatf("%0d repeated keys that waited for late slots went out before their predecessors answered",
+                     early));
+    end
   endtask
 
   // Group 1 is filled, so that a repeat of a key in flight and four new keys wait for its slots. Released
@@ -1028,8 +1139,9 @@ module crf_tb;
     end
     drain(2000);
     if (reference.issue_cycle_of(waiter) < reference.response_cycle_of(blocker) + 3) begin
-      fail($sformatf("a repeated key that waited for a late slot went out in cycle %0d, its predecessor answered in %0d",
-                     reference.issue_cycle_of(waiter), reference.response_cycle_of(blocker)));
+      fail($sformatf("a repeated key that waited for a late slot went out in cycle %0d, its predecessor %s",
+                     reference.issue_cycle_of(waiter),
+                     $sformatf("answered in cycle %0d", reference.response_cycle_of(blocker))));
     end
   endtask
 
@@ -1182,14 +1294,16 @@ module crf_tb;
       end
       if (issued < 0 && cycle > deadline && !reported) begin
         reported = 1;
-        fail($sformatf("released dependent B is still in the slice %0d cycles after A's response; the waiting bound is %0d cycles",
-                       cycle - answered, WAIT_BOUND));
+        fail($sformatf("released dependent B is still in the slice %0d cycles after A's response, %s",
+                       cycle - answered, $sformatf("beyond the waiting bound of %0d cycles", WAIT_BOUND)));
       end
       if (issued >= 0 && cycle > issued + 20 && pause_start >= 0) begin
         break;
       end
     end
-    $display("waiting: B reached its port in cycle %0d, %0d cycles after A's response", issued, issued - answered);
+    if (issued >= 0) begin
+      $display("waiting: B reached its port in cycle %0d, %0d cycles after A's response", issued, issued - answered);
+    end
     $display("waiting: %0d new requests checked at n + 7 meanwhile, longest gap in cl0_req_credit %0d cycles",
              reference.latency_checks - checks_start, longest_gap);
     if (issued < 0) begin
@@ -1216,6 +1330,10 @@ module crf_tb;
     end
     stop_traffic();
     drain(2000);
+    if (issued < 0) begin
+      $display("waiting: B reached its port in cycle %0d, after cluster 0 stopped sending in cycle %0d",
+               reference.issue_cycle_of(dependent), stop);
+    end
   endtask
 
   task automatic blocked_atomics();
@@ -1223,7 +1341,8 @@ module crf_tb;
     longint start;
     int late;
     int first_late;
-    $display("waiting: 24 atomics to one address on cluster 0, then 40 ordinary requests with free keys");
+    longint delay;
+    $display("waiting: 24 atomics to one address on cluster 0, then two bursts of 40 ordinary requests");
     set_coprocessors(coprocessor0.LATENCY_MIN, 30);
     set_coprocessors(coprocessor0.LATENCY_MAX, 30);
     start = cycle + 4;
@@ -1251,9 +1370,9 @@ module crf_tb;
     end
     $display("waiting: %0d of %0d ordinary requests beside waiting atomics missed n + 7", late, ordinary.size());
     if (late > 0) begin
-      fail($sformatf("%0d of %0d ordinary requests missed n + 7 behind atomics without an atomic credit; request %0d took %0d cycles",
-                     late, ordinary.size(), first_late,
-                     reference.issue_cycle_of(ordinary[first_late]) - reference.accept_cycle_of(ordinary[first_late])));
+      delay = reference.issue_cycle_of(ordinary[first_late]) - reference.accept_cycle_of(ordinary[first_late]);
+      fail($sformatf("%0d of %0d ordinary requests missed n + 7 behind atomics without an atomic credit, %s", late,
+                     ordinary.size(), $sformatf("the first of them request %0d after %0d cycles", first_late, delay)));
     end
   endtask
 
@@ -1273,49 +1392,52 @@ module crf_tb;
     int since [4];
     int worst [4];
     int grants [4];
-    $display("arbitration: every cluster sends to port 0 in every cycle");
     defaults();
-    set_coprocessor(0, coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.DEPTH, 31);
     set_coprocessors(coprocessor0.LATENCY_MIN, 20);
     set_coprocessors(coprocessor0.LATENCY_MAX, 20);
     apply_reset(6);
-    start = cycle + 5;
-    full_rate_traffic(start, start + 700);
-    set_clusters(cluster0.PORT_MODE, 1);
-    set_clusters(cluster0.FIXED_PORT, 0);
-    for (int c = 0; c < 4; c++) begin
-      since[c] = 0;
-      worst[c] = 0;
-      grants[c] = 0;
-    end
-    while (cycle < start + 60) begin
-      step(1);
-    end
-    while (cycle < start + 660) begin
-      step(1);
-      if (cp_req_valid[0]) begin
-        for (int c = 0; c < 4; c++) begin
-          if (int'(cp_req_tag[0][8:7]) == c) begin
-            grants[c]++;
-            since[c] = 0;
-          end else begin
-            since[c]++;
-            if (since[c] > worst[c]) begin
-              worst[c] = since[c];
+    for (int p = 0; p < 4; p++) begin
+      $display("arbitration: every cluster sends to port %0d in every cycle", p);
+      start = cycle + 5;
+      full_rate_traffic(start, start + 200);
+      set_clusters(cluster0.PORT_MODE, 1);
+      set_clusters(cluster0.FIXED_PORT, p);
+      for (int c = 0; c < 4; c++) begin
+        since[c] = 0;
+        worst[c] = 0;
+        grants[c] = 0;
+      end
+      while (cycle < start + 60) begin
+        step(1);
+      end
+      while (cycle < start + 200) begin
+        step(1);
+        if (cp_req_valid[p]) begin
+          for (int c = 0; c < 4; c++) begin
+            if (int'(cp_req_tag[p][8:7]) == c) begin
+              grants[c]++;
+              since[c] = 0;
+            end else begin
+              since[c]++;
+              if (since[c] > worst[c]) begin
+                worst[c] = since[c];
+              end
             end
           end
         end
       end
-    end
-    for (int c = 0; c < 4; c++) begin
-      $display("arbitration: cluster %0d got %0d grants of port 0, and waited for at most %0d others", c,
-               grants[c], worst[c]);
-      if (worst[c] > 3) begin
-        fail($sformatf("cluster %0d waited for %0d grants of port 0 to other clusters in a row, at most 3 are allowed",
-                       c, worst[c]));
+      for (int c = 0; c < 4; c++) begin
+        $display("arbitration: cluster %0d got %0d grants of port %0d, and waited for at most %0d others", c,
+                 grants[c], p, worst[c]);
+        if (worst[c] > 3) begin
+          fail($sformatf("cluster %0d waited for %0d grants of port %0d to other clusters in a row, at most 3 %s",
+                         c, worst[c], p, "are allowed"));
+        end
       end
+      stop_traffic();
+      drain(3000);
     end
-    stop_traffic();
   endtask
 
   //--------------------------------------------------------------------------
