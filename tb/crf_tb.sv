@@ -1061,14 +1061,17 @@ module crf_tb;
     for (int c = 0; c < 4; c++) begin
       late_slot_round(c, 60 + 10 * c);
     end
+    set_coprocessor(0, coprocessor0.LATENCY_MIN, 300);
+    set_coprocessor(0, coprocessor0.LATENCY_MAX, 300);
     for (int round = 1; round <= 3; round++) begin
       parked_late_slots(16 * round);
     end
   endtask
 
   // Every cluster sends count keys to the slow port 0, fills group 1, and then repeats the keys in group 1 and
-  // adds 16 new keys to it. The repeats take late slots while their keys are in flight, and the new keys take
-  // late slots one per cycle once the repeats retire. Each round moves both onto higher slice entries.
+  // adds 16 new keys to it. The first 16 repeats take late slots while their keys are in flight. The new keys take
+  // theirs last, while a stream of new requests keeps them queued behind each other. Each round moves both onto
+  // higher slice entries.
   task automatic parked_late_slots(input int count);
     logic [31:0] first [4][$];
     logic [31:0] repeated [4][$];
@@ -1093,6 +1096,10 @@ module crf_tb;
       end
       for (int i = 0; i < 16; i++) begin
         void'(send(c, base_key + 48'h200 + 48'(i), opcode_to(3, 0), 3'd1, $urandom, start + 2 * count + 16 + i));
+      end
+      for (int i = 0; i < 250; i++) begin
+        void'(send(c, base_key + 48'h400 + 48'(i), opcode_to(1 + 2 * (i % 2), 0), 3'(2 + i % 6), $urandom,
+                   start + 4 * count + 250 + i));
       end
     end
     drain(4000);
@@ -1389,24 +1396,37 @@ module crf_tb;
   // most for the other three clusters.
   task automatic test_arbitration();
     longint start;
-    int since [4];
-    int worst [4];
-    int grants [4];
+    int since [5];
+    int worst [5];
+    int grants [5];
     defaults();
     set_coprocessors(coprocessor0.DEPTH, 31);
     set_coprocessors(coprocessor0.LATENCY_MIN, 20);
     set_coprocessors(coprocessor0.LATENCY_MAX, 20);
     apply_reset(6);
-    for (int p = 0; p < 4; p++) begin
-      $display("arbitration: every cluster sends to port %0d in every cycle", p);
+    for (int phase = 0; phase < 8; phase++) begin
+      int p;
+      bit atomics;
+      int limit;
+      p = phase % 4;
+      atomics = phase >= 4;
+      limit = atomics ? 4 : 3;
       start = cycle + 5;
       full_rate_traffic(start, start + 200);
       set_clusters(cluster0.PORT_MODE, 1);
       set_clusters(cluster0.FIXED_PORT, p);
-      for (int c = 0; c < 4; c++) begin
-        since[c] = 0;
-        worst[c] = 0;
-        grants[c] = 0;
+      if (atomics) begin
+        $display("arbitration: every cluster sends to port %0d in every cycle, one atomic in four %s", p,
+                 "to random addresses");
+        set_clusters(cluster0.ATOMIC_PERCENT, 25);
+        set_clusters(cluster0.ADDRESS_MODE, 2);
+      end else begin
+        $display("arbitration: every cluster sends to port %0d in every cycle", p);
+      end
+      for (int source = 0; source < 5; source++) begin
+        since[source] = 0;
+        worst[source] = 0;
+        grants[source] = 0;
       end
       while (cycle < start + 60) begin
         step(1);
@@ -1414,25 +1434,28 @@ module crf_tb;
       while (cycle < start + 200) begin
         step(1);
         if (cp_req_valid[p]) begin
-          for (int c = 0; c < 4; c++) begin
-            if (int'(cp_req_tag[p][8:7]) == c) begin
-              grants[c]++;
-              since[c] = 0;
+          for (int source = 0; source < 5; source++) begin
+            if ((cp_req_tag[p][15] ? 4 : int'(cp_req_tag[p][8:7])) == source) begin
+              grants[source]++;
+              since[source] = 0;
             end else begin
-              since[c]++;
-              if (since[c] > worst[c]) begin
-                worst[c] = since[c];
+              since[source]++;
+              if (since[source] > worst[source]) begin
+                worst[source] = since[source];
               end
             end
           end
         end
       end
+      if (atomics) begin
+        $display("arbitration: the atomic unit got %0d grants of port %0d", grants[4], p);
+      end
       for (int c = 0; c < 4; c++) begin
         $display("arbitration: cluster %0d got %0d grants of port %0d, and waited for at most %0d others", c,
                  grants[c], p, worst[c]);
-        if (worst[c] > 3) begin
-          fail($sformatf("cluster %0d waited for %0d grants of port %0d to other clusters in a row, at most 3 %s",
-                         c, worst[c], p, "are allowed"));
+        if (worst[c] > limit) begin
+          fail($sformatf("cluster %0d waited for %0d grants of port %0d to other sources in a row, at most %0d %s",
+                         c, worst[c], p, limit, "are allowed"));
         end
       end
       stop_traffic();
