@@ -142,6 +142,78 @@ cover each finding.
      - the flat insertion and skew script on the first routed run, not yet
        run, and the chain length check of the flow's scan stitching
 
+Second review
+-------------
+
+These findings come from reading the design against the interface once the
+waiting rules and the reset length had been specified. Each again comes with a
+failing case. The directed tests that cover them are described in run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 36 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Cluster 0 sends A and then B on one key in group 0, and a new key in
+       one of the other seven groups in every cycle. With a 60-cycle
+       coprocessor latency the entries come back during the wait, so B is
+       passed by every new request and stays in the slice for as long as the
+       cluster keeps sending.
+     - serious
+     - After 256 cycles in which a new request passes a waiting request that
+       holds its credit, the slice stops returning request credits to the
+       cluster until the waiting request has left, and then returns the owed
+       credits one per cycle. The wait is bounded by 300 cycles.
+     - ``+test=waiting`` (B at its port within the bound, the pause on
+       ``cl0_req_credit``, and new requests at n + 7 meanwhile)
+   * - 2
+     - Key K holds an overflow entry with A as its only request, and both ways
+       of its set are live. B on key K is compared with the overflow table in
+       S1 in the cycle in which A's response clears the entry. The registered
+       hit then appends B to an entry that has gone, and B is never released.
+     - serious
+     - S2 qualifies the registered overflow hit with the current valid bit of
+       the entry.
+     - ``+test=release`` (overflow keys repeated at every offset from -8 to
+       +8 cycles around their only request's response, on all four clusters)
+   * - 3
+     - Cluster 0 sends 24 atomics to one address and then ordinary requests
+       with free keys. The atomics use up the slice's 16 indices and its
+       2-entry atomic queue at the top, and the next atomic waits at the head
+       of S3 for an atomic credit. Every ordinary request behind it waits for
+       a coprocessor round trip.
+     - serious
+     - Atomics wait in a queue of their own and leave only in a cycle that no
+       new request takes, while the slice holds an atomic credit, so they
+       never hold back an ordinary request.
+     - ``+test=waiting`` (ordinary requests at n + 7 behind the waiting
+       atomics, every atomic answered with exclusion per address), and the
+       latency check of every run
+   * - 4
+     - A reset of one or two cycles in mid-traffic leaves the fabric's
+       outputs driven in cycles 1 and 2 after reset, because the reset
+       pipeline delays both edges of the reset by up to three cycles.
+     - serious
+     - ``rst_n`` is held low for at least three cycles, as the interface
+       states.
+     - ``+test=reset`` (a three-cycle reset while the clusters send, quiet
+       outputs from the first low edge through cycle 3, nothing from before
+       the reset afterwards, the neighbours' credits)
+   * - 5
+     - The top's IR drop analysis counted only the current of the top's own
+       cells. The four slices draw most of the power through the top's grid,
+       so a drop within the limit at the top could hide one beyond it at the
+       slice pins.
+     - serious
+     - The top's sign-off run applies each slice's load, taken from the
+       slice's own run.
+     - the top's whole sign-off run
+
 Known limitations
 -----------------
 
