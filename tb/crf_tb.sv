@@ -1295,7 +1295,7 @@ module crf_tb;
         end
         last_credit = cycle;
       end
-      if (cycle == released + HOLD_AFTER && cluster0.starved_total != starved_start) begin
+      if (cycle == answered + HOLD_AFTER && cluster0.starved_total != starved_start) begin
         fail($sformatf("cluster 0 waited %0d cycles for request credits before B had waited %0d passed cycles",
                        cluster0.starved_total - starved_start, HOLD_AFTER));
       end
@@ -1320,7 +1320,7 @@ module crf_tb;
     if (pause_start < 0) begin
       fail("cl0_req_credit never paused while released dependent B waited behind new requests");
     end else begin
-      if (pause_start < released + HOLD_AFTER) begin
+      if (pause_start < answered + HOLD_AFTER) begin
         fail($sformatf("cl0_req_credit paused in cycle %0d, before B had waited %0d passed cycles", pause_start,
                        HOLD_AFTER));
       end
