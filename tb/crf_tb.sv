@@ -1066,6 +1066,40 @@ module crf_tb;
     for (int round = 1; round <= 3; round++) begin
       parked_late_slots(16 * round);
     end
+    set_coprocessor(1, coprocessor0.LATENCY_MIN, 204);
+    set_coprocessor(1, coprocessor0.LATENCY_MAX, 204);
+    set_coprocessor(2, coprocessor0.LATENCY_MIN, 120);
+    set_coprocessor(2, coprocessor0.LATENCY_MAX, 120);
+    for (int c = 0; c < 4; c++) begin
+      slots_beside_releases(c);
+    end
+  endtask
+
+  // New keys on entries 80 to 95 receive late slots two cycles apart, while a released dependent enters the
+  // second queue in every cycle, so that each late slot meets a release in one cycle.
+  task automatic slots_beside_releases(input int c);
+    logic [47:0] base_key;
+    longint start;
+    $display("group: cluster %0d, late slots on entries 80 to 95 in the cycles of releases", c);
+    base_key = 48'h11E4C0000000 + 48'(c) * 48'h01000000;
+    start = cycle + 4;
+    for (int i = 0; i < 24; i++) begin
+      void'(send(c, base_key + 48'(i), opcode_to(1, 0), 3'(i % 7 == 0 ? 0 : i % 7 + 1), $urandom, start + i));
+    end
+    for (int i = 0; i < 24; i++) begin
+      void'(send(c, base_key + 48'(i), opcode_to(3, 0), 3'(i % 7 == 0 ? 0 : i % 7 + 1), $urandom, start + 24 + i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      void'(send(c, base_key + 48'h100 + 48'(i), opcode_to(0, 0), 3'(i % 7 == 0 ? 0 : i % 7 + 1), $urandom,
+                 start + 48 + i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      void'(send(c, base_key + 48'h200 + 48'(i), opcode_to(2, 0), 3'd1, $urandom, start + 64 + 2 * i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      void'(send(c, base_key + 48'h300 + 48'(i), opcode_to(3, 0), 3'd1, $urandom, start + 96 + i));
+    end
+    drain(3000);
   endtask
 
   // Every cluster sends count keys to the slow port 0, fills group 1, and then repeats the keys in group 1 and
@@ -1783,7 +1817,7 @@ module crf_tb;
         test_release();
       end
       "group": begin
-        watchdog_cycles = 12000;
+        watchdog_cycles = 20000;
         test_group();
       end
       "atomic": begin
