@@ -22,7 +22,8 @@ run               added
                   every slice with six more keys and their repeats
 ``group``         late reorder slots for parked repeats whose keys are still in
                   flight, and for new keys queued behind each other, across slice
-                  entries 32 to 95
+                  entries 32 to 95; late slots on entries 80 to 95 in the cycles
+                  in which dependents are released
 ``arbitration``   new. All four clusters on one port at a time, with and without
                   atomics, and the wait of each cluster counted in grants
 ================= ==================================================================
@@ -43,11 +44,11 @@ reference model reports any request or response from before the reset.
 Bench
 -----
 
-``signoff run signoff/crf_top.toml --only design,bench`` at commit 968fbae. The
-twelve runs take 12.3 s together::
+``signoff run signoff/crf_top.toml --only design,bench`` at commit 4013201. The
+twelve runs take 11.9 s together::
 
-   PASS  design       14 of 14 items passed, 11 s
-   FAIL  bench        13 of 15 items passed, 116 s
+   PASS  design       14 of 14 items passed, 9 s
+   FAIL  bench        13 of 15 items passed, 98 s
            fail run/test=atomic: BENCH FAIL: 1 errors, after: BENCH ERROR cycle 23 reference: latency: request c0000004 of cluster 3 (key hash 69c0db14, group 4, accepted in cycle 16) found its way clear but was not on port 2 in cycle 23 (n + 7)
            fail run/test=waiting: BENCH FAIL: 6 errors, after: BENCH ERROR cycle 388: released dependent B is still in the slice 309 cycles after A's response, beyond the waiting bound of 300 cycles
 
@@ -59,7 +60,7 @@ test=random       pass     seeds 1 and 2
 test=key_table    pass     STALL_COUNT 126 on every slice with a full overflow table
 test=entry_life   pass     3.6004 at latency 85, 3.2607 at 95, unchanged
 test=release      pass     17 of 17 swept keys in the overflow table on each cluster
-test=group        pass     412 released dependents
+test=group        pass     508 released dependents
 test=atomic       fail     an atomic delays an ordinary request by one cycle
 test=reset        pass     three-cycle reset with 705 requests outstanding
 test=registers    pass
@@ -95,18 +96,18 @@ Mutants
 -------
 
 A mutant check needs every run to pass with no mutant on. It was therefore run
-on a copy of the project at commit 05baa10 in which ``test=waiting`` was left
+on a copy of the project at commit 4013201 in which ``test=waiting`` was left
 out and the latency check let earlier atomics excuse a delay, as before
-(``signoff run signoff/crf_top.toml --only mutants -j 2``, 1170 s). The draw is
+(``signoff run signoff/crf_top.toml --only mutants -j 2``, 1118 s). The draw is
 the same as in run r08, because no RTL has changed since::
 
-   PASS  mutants      2 of 2 items passed, 1170 s
+   PASS  mutants      2 of 2 items passed, 1118 s
 
 ========================= ========== ========== ==========
 draw                      bar        r08        r11
 ========================= ========== ========== ==========
 all modules               26 of 30   26         27
-control logic             14 of 20   16         19
+control logic             14 of 20   16         20
 ========================= ========== ========== ==========
 
 ========= ========================================== ========= ===================================
@@ -122,15 +123,18 @@ mutant    place                                      r11       test
 100       ``crf_order_table.sv:211``, slice 2        caught    ``test=release``, overflow sweep
 103       ``crf_order_table.sv:230``, slice 2        caught    ``test=key_table``, full overflow
                                                                table on every slice
-106       ``crf_ready_queue.sv:199``, slice 2 link   survived  ``test=group``
-          93
+106       ``crf_ready_queue.sv:199``, slice 2 link   caught    ``test=group``, late slots in the
+          93                                                   cycles of releases
 ========= ========================================== ========= ===================================
 
 Each mutant sits in one instance, so a test has to reach that slice, port or
 entry. At commit 3748367, with the tests on fewer slices, ports and entries,
-only mutant 100 was caught, and at commit 31742e6 mutants 94 and 103 as well.
+only mutant 100 was caught, at commit 31742e6 mutants 94 and 103 as well, and
+at commit 05baa10 mutant 0. Mutant 106 needs a late slot granted to entry 93
+in the same cycle as a dependent's release, because the slotted entry's link
+then points to the released one.
 
-Four survive:
+Three survive:
 
 * Mutant 18 inverts a constant 0 at one input of the XOR tree of one CRC bit,
   so that bit of the hash is inverted for every key. All equal hashes stay
@@ -147,12 +151,9 @@ Four survive:
   another. That only changes the order in which two queued responses for
   one slice reach it. The interface gives a lower bound on the response
   latency but no upper one, so no pin check can fail.
-* Mutant 106 drops the link write for entry 93 of slice 2's second ready
-  queue when a late slot is granted while entry 93 is the queue's tail. The
-  group run places new keys that wait for late slots on entries 48 to 95 and
-  keeps them queued with a stream of new requests, but it was not confirmed
-  that entry 93 is ever the tail at such a grant. The ready queue's RTL will
-  change with the fix of finding 3, so the mutant may move.
+
+The ready queue's RTL will change with the fix of finding 3, so mutant 106 and
+its test may move apart.
 
 Not checked: the bench on the fixed RTL, because the fix is not in. The
 waiting run's credit-pause checks (the pause starts no earlier than 256 cycles
