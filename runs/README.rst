@@ -19,9 +19,13 @@ r05   210d8ab   top          placement  +81.5        0          not run    not r
 r05   210d8ab   top          global rte -203.5       -22,180    not run    0        not run  9,038      0 overflow on M2 to M7
 r09   a4541ac   top          placement  +47.2        0          not run    not run  not run  9,215      after the two-phase response match
 r09   a4541ac   top          global rte -92.8        -9,189     not run    0        not run  9,215      0 overflow on M2 to M7
+r10   60301c7   slice        placement  +77.2        0          not run    not run  not run  6,255      three ready queues, 90.8 x 145.5 um core
+r12   8079efb   top          placement  +71.0        0          not run    not run  not run  8,366      allocator order from the registered match
+r12   8079efb   top          global rte -176.7       -11,739    not run    0        not run  8,366      crossbar still crowds to the west
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
-Area is the synthesized standard-cell area plus the macros of that level
+Area is the standard-cell area plus the macros of that level, as the run's
+report gives it; from r10 on it is the synthesized area that Yosys reports
 (``not run`` where a stage has not been reached). Records of the runs that
 decided something:
 
@@ -33,3 +37,6 @@ decided something:
 * :doc:`r07_response_match`
 * :doc:`r08_mutants`
 * :doc:`r09_top_global_route`
+* :doc:`r10_waiting_requests`
+* :doc:`r11_directed_tests`
+* :doc:`r12_top_allocator`
