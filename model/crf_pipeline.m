@@ -1,19 +1,20 @@
 -- Slice ordering pipeline
 
 const
-  -- Three entries keep a full run under five minutes. Four entries did not
-  -- finish in ten minutes.
+  -- Three entries and one slot per group keep a full run under five
+  -- minutes. Four entries, or two slots per group, did not finish in ten.
   ENTRIES: 3;
   WAYS: 2;
   OVERFLOW: 1;
   KEYS: 3;
   GROUPS: 2;
-  SLOTS: 2;
-  LINK_DEPTH: 1;
+  SLOTS: 1;
+  ATOMICS: true;
 
   -- Known bad variants, each must fail when set
   NEXT_READ_IN_R1: false;
   CLEAR_LIVE_ON_APPEND: false;
+  RELEASE_CLASS_OF_SELF: false;
 
 type
   Entry: 0..ENTRIES-1;
@@ -25,14 +26,15 @@ type
   Place: 0..WAYS+OVERFLOW-1;
   Slot: 0..SLOTS-1;
   SlotCount: 0..SLOTS;
-  Credit: 0..LINK_DEPTH;
   Position: 0..ENTRIES+SLOTS-1;
 
-  Phase: enum { Free, Decode, Waiting, Queued, Reading, Flight, Answered };
+  Phase: enum { Free, Decode, Waiting, Staged, Queued, Flight, Answered };
+  Issue: enum { Hold, IssueFirst, IssueSecond, IssueAtomic };
 
   Request: record
     key: Key;
     group: Group;
+    atomic: boolean;
   end;
 
   -- Per-entry flops, plus the accepted request for checking
@@ -40,12 +42,14 @@ type
     phase: Phase;
     accepted: Request;
     group: Group;
+    atomic: boolean;
     place: Place;
     has_slot: boolean;
     slot: Slot;
     released: boolean;
     next: Entry;
     next_valid: boolean;
+    next_atomic: boolean;
     sent: Key;
   end;
 
@@ -90,6 +94,7 @@ type
     place: Place;
     next: Entry;
     next_valid: boolean;
+    next_atomic: boolean;
   end;
 
   ArrivalOrder: record
@@ -111,11 +116,10 @@ type
       valid: boolean;
       row: Row;
     end;
-    s3: record
+    stage: record
       valid: boolean;
       entry: Entry;
     end;
-    credit: Credit;
 
     -- Order tables
     table: Row;
@@ -123,8 +127,9 @@ type
     overflow: array [OverflowIndex] of OverflowEntry;
     entry: array [Entry] of EntryState;
     store: array [Entry] of Request;
-    ready_new: Queue;
-    ready_released: Queue;
+    ready_first: Queue;
+    ready_second: Queue;
+    ready_atomic: Queue;
     wait: array [Group] of Queue;
     rob: array [Group] of ReorderBuffer;
 
@@ -144,6 +149,7 @@ type
     answered: Entry;
     retire: boolean;
     retired: Group;
+    issue: Issue;
   end;
 
 var
@@ -206,13 +212,24 @@ var
   found: boolean;
   successor: Entry;
   successor_valid: boolean;
-  sent: boolean;
+  successor_atomic: boolean;
+  release_push: boolean;
+  staged: boolean;
+  staged_entry: Entry;
   granted: boolean;
   place: Place;
   g: Group;
   s: Slot;
 begin
   update := slice;
+
+  -- Empty the atomic stage, its push follows the late slot
+  staged := slice.stage.valid;
+  if staged then
+    staged_entry := slice.stage.entry;
+  end;
+  undefine update.stage;
+  update.stage.valid := false;
 
   -- S2 decision from registered state
   hit_way := false;
@@ -284,6 +301,7 @@ begin
   end;
 
   -- R2 acts on the entry
+  release_push := false;
   if slice.r2.valid then
     x := slice.r2.entry;
     g := slice.r2.group;
@@ -297,20 +315,26 @@ begin
       successor_valid := slice.r2.next_valid;
       if successor_valid then
         successor := slice.r2.next;
+        successor_atomic := slice.r2.next_atomic;
       end;
     else
       successor_valid := slice.entry[x].next_valid;
       if successor_valid then
         successor := slice.entry[x].next;
+        successor_atomic := slice.entry[x].next_atomic;
       end;
     end;
+    if successor_valid & RELEASE_CLASS_OF_SELF then
+      successor_atomic := slice.entry[x].atomic;
+    end;
 
+    -- Release the successor, pushed below after the late slot
     if successor_valid then
       assert slice.entry[successor].phase = Waiting & !slice.entry[successor].released "release of an entry that is not parked";
       update.entry[successor].released := true;
       if slice.entry[successor].has_slot then
         update.entry[successor].phase := Queued;
-        Push(update.ready_released, successor);
+        release_push := true;
       end;
     elsif !s2_wins | CLEAR_LIVE_ON_APPEND then
       place := slice.r2.place;
@@ -333,8 +357,10 @@ begin
     g := request.group;
     update.store[x] := request;
     update.entry[x].group := g;
+    update.entry[x].atomic := request.atomic;
     update.entry[x].next_valid := false;
     undefine update.entry[x].next;
+    undefine update.entry[x].next_atomic;
 
     if hit then
       update.entry[x].released := s2_wins;
@@ -343,6 +369,7 @@ begin
       if !s2_wins then
         update.entry[tail].next := x;
         update.entry[tail].next_valid := true;
+        update.entry[tail].next_atomic := request.atomic;
       end;
 
       if hit_way then
@@ -380,9 +407,16 @@ begin
       Push(update.wait[g], x);
     end;
 
+    -- Stage a new atomic for a cycle, push a new ordinary request
     if update.entry[x].released & update.entry[x].has_slot then
-      update.entry[x].phase := Queued;
-      Push(update.ready_new, x);
+      if request.atomic then
+        update.entry[x].phase := Staged;
+        update.stage.valid := true;
+        update.stage.entry := x;
+      else
+        update.entry[x].phase := Queued;
+        Push(update.ready_first, x);
+      end;
     else
       update.entry[x].phase := Waiting;
     end;
@@ -455,39 +489,32 @@ begin
     undefine update.table_write.row;
   end;
 
-  -- Send from S3 when the top link has a credit
-  sent := false;
-  if slice.s3.valid & slice.credit > 0 then
-    x := slice.s3.entry;
-    assert slice.entry[x].phase = Reading "issue of an entry that is not being read";
-    assert slice.store[x].key = slice.entry[x].accepted.key & slice.store[x].group = slice.entry[x].accepted.group "issued request is not the one stored in its entry";
+  -- Issue one head that holds a credit of its class
+  -- Any head may go, or none, because safety must not depend on the turns,
+  -- the bounded wait or the credits. S3, S4 and the output register only
+  -- delay a request once it holds its credit, so the pick is the send.
+  if input.issue != Hold then
+    switch input.issue
+    case IssueFirst:
+      x := slice.ready_first.item[0];
+      Pop(update.ready_first);
+    case IssueSecond:
+      x := slice.ready_second.item[0];
+      Pop(update.ready_second);
+    case IssueAtomic:
+      x := slice.ready_atomic.item[0];
+      Pop(update.ready_atomic);
+    end;
+    assert slice.entry[x].phase = Queued "issue of an entry that is not queued";
+    assert slice.store[x].key = slice.entry[x].accepted.key
+           & slice.store[x].group = slice.entry[x].accepted.group
+           & slice.store[x].atomic = slice.entry[x].accepted.atomic "issued request is not the one stored in its entry";
+    assert slice.store[x].atomic = (input.issue = IssueAtomic) "issued with a credit of the other class";
     for f: Entry do
       assert !slice.older[f][x] "issued while an older request with the same key is in the slice";
     end;
     update.entry[x].phase := Flight;
     update.entry[x].sent := slice.store[x].key;
-    update.credit := update.credit - 1;
-    sent := true;
-  end;
-
-  -- Pick the next store read, new requests first
-  if !slice.s3.valid | sent then
-    if slice.ready_new.count > 0 then
-      x := slice.ready_new.item[0];
-      Pop(update.ready_new);
-      update.s3.valid := true;
-      update.s3.entry := x;
-      update.entry[x].phase := Reading;
-    elsif slice.ready_released.count > 0 then
-      x := slice.ready_released.item[0];
-      Pop(update.ready_released);
-      update.s3.valid := true;
-      update.s3.entry := x;
-      update.entry[x].phase := Reading;
-    else
-      update.s3.valid := false;
-      undefine update.s3.entry;
-    end;
   end;
 
   -- Advance the response pipeline
@@ -503,8 +530,10 @@ begin
       update.r2.next_valid := slice.entry[x].next_valid;
       if slice.entry[x].next_valid then
         update.r2.next := slice.entry[x].next;
+        update.r2.next_atomic := slice.entry[x].next_atomic;
       else
         undefine update.r2.next;
+        undefine update.r2.next_atomic;
       end;
     end;
   else
@@ -559,8 +588,25 @@ begin
       update.entry[y].slot := s;
       if update.entry[y].released then
         update.entry[y].phase := Queued;
-        Push(update.ready_released, y);
+        if update.entry[y].atomic then
+          Push(update.ready_atomic, y);
+        else
+          Push(update.ready_second, y);
+        end;
       end;
+    end;
+  end;
+
+  -- Push the staged atomic, then the released dependent
+  if staged then
+    update.entry[staged_entry].phase := Queued;
+    Push(update.ready_atomic, staged_entry);
+  end;
+  if release_push then
+    if successor_atomic then
+      Push(update.ready_atomic, successor);
+    else
+      Push(update.ready_second, successor);
     end;
   end;
 
@@ -612,138 +658,158 @@ begin
   return exists e: Entry do slice.entry[e].phase = Free end;
 end;
 
--- A credit pulse is an input that only S3 reads, so it may arrive between
--- any two cycles.
-rule "top-link credit"
-  slice.credit < LINK_DEPTH
-==>
+-- Issue with a credit of either class, or hold
+
+function Issuable(p: Issue): boolean;
 begin
-  slice.credit := slice.credit + 1;
-end;
-
-rule "idle"
-  NoneRetirable()
-==>
-var input: Inputs;
-begin
-  undefine input;
-  input.arrive := false;
-  input.answer := false;
-  input.retire := false;
-  Cycle(input);
-end;
-
-ruleset k: Key; g: Group do
-  rule "arrive"
-    NoneRetirable() & EntryFree()
-  ==>
-  var input: Inputs;
-  begin
-    undefine input;
-    input.arrive := true;
-    input.request.key := k;
-    input.request.group := g;
-    input.answer := false;
-    input.retire := false;
-    Cycle(input);
+  switch p
+  case IssueFirst:
+    return slice.ready_first.count > 0;
+  case IssueSecond:
+    return slice.ready_second.count > 0;
+  case IssueAtomic:
+    return slice.ready_atomic.count > 0;
   end;
+  return true;
 end;
 
-ruleset r: Entry do
-  rule "answer"
-    slice.entry[r].phase = Flight & NoneRetirable()
-  ==>
-  var input: Inputs;
-  begin
-    undefine input;
-    input.arrive := false;
-    input.answer := true;
-    input.answered := r;
-    input.retire := false;
-    Cycle(input);
-  end;
-end;
-
-ruleset k: Key; g: Group; r: Entry do
-  rule "arrive and answer"
-    slice.entry[r].phase = Flight & NoneRetirable() & EntryFree()
-  ==>
-  var input: Inputs;
-  begin
-    undefine input;
-    input.arrive := true;
-    input.request.key := k;
-    input.request.group := g;
-    input.answer := true;
-    input.answered := r;
-    input.retire := false;
-    Cycle(input);
-  end;
-end;
-
-ruleset rg: Group do
-  rule "retire"
-    Retirable(rg)
+ruleset p: Issue do
+  rule "idle"
+    NoneRetirable() & Issuable(p)
   ==>
   var input: Inputs;
   begin
     undefine input;
     input.arrive := false;
     input.answer := false;
-    input.retire := true;
-    input.retired := rg;
+    input.retire := false;
+    input.issue := p;
     Cycle(input);
   end;
-end;
 
-ruleset k: Key; g: Group; rg: Group do
-  rule "arrive and retire"
-    Retirable(rg) & EntryFree()
-  ==>
-  var input: Inputs;
-  begin
-    undefine input;
-    input.arrive := true;
-    input.request.key := k;
-    input.request.group := g;
-    input.answer := false;
-    input.retire := true;
-    input.retired := rg;
-    Cycle(input);
+  ruleset k: Key; g: Group; a: boolean do
+    rule "arrive"
+      NoneRetirable() & EntryFree() & (ATOMICS | !a) & Issuable(p)
+    ==>
+    var input: Inputs;
+    begin
+      undefine input;
+      input.arrive := true;
+      input.request.key := k;
+      input.request.group := g;
+      input.request.atomic := a;
+      input.answer := false;
+      input.retire := false;
+      input.issue := p;
+      Cycle(input);
+    end;
   end;
-end;
 
-ruleset r: Entry; rg: Group do
-  rule "answer and retire"
-    slice.entry[r].phase = Flight & Retirable(rg)
-  ==>
-  var input: Inputs;
-  begin
-    undefine input;
-    input.arrive := false;
-    input.answer := true;
-    input.answered := r;
-    input.retire := true;
-    input.retired := rg;
-    Cycle(input);
+  ruleset r: Entry do
+    rule "answer"
+      slice.entry[r].phase = Flight & NoneRetirable() & Issuable(p)
+    ==>
+    var input: Inputs;
+    begin
+      undefine input;
+      input.arrive := false;
+      input.answer := true;
+      input.answered := r;
+      input.retire := false;
+      input.issue := p;
+      Cycle(input);
+    end;
   end;
-end;
 
-ruleset k: Key; g: Group; r: Entry; rg: Group do
-  rule "arrive, answer and retire"
-    slice.entry[r].phase = Flight & Retirable(rg) & EntryFree()
-  ==>
-  var input: Inputs;
-  begin
-    undefine input;
-    input.arrive := true;
-    input.request.key := k;
-    input.request.group := g;
-    input.answer := true;
-    input.answered := r;
-    input.retire := true;
-    input.retired := rg;
-    Cycle(input);
+  ruleset k: Key; g: Group; a: boolean; r: Entry do
+    rule "arrive and answer"
+      slice.entry[r].phase = Flight & NoneRetirable() & EntryFree() & (ATOMICS | !a) & Issuable(p)
+    ==>
+    var input: Inputs;
+    begin
+      undefine input;
+      input.arrive := true;
+      input.request.key := k;
+      input.request.group := g;
+      input.request.atomic := a;
+      input.answer := true;
+      input.answered := r;
+      input.retire := false;
+      input.issue := p;
+      Cycle(input);
+    end;
+  end;
+
+  ruleset rg: Group do
+    rule "retire"
+      Retirable(rg) & Issuable(p)
+    ==>
+    var input: Inputs;
+    begin
+      undefine input;
+      input.arrive := false;
+      input.answer := false;
+      input.retire := true;
+      input.retired := rg;
+      input.issue := p;
+      Cycle(input);
+    end;
+  end;
+
+  ruleset k: Key; g: Group; a: boolean; rg: Group do
+    rule "arrive and retire"
+      Retirable(rg) & EntryFree() & (ATOMICS | !a) & Issuable(p)
+    ==>
+    var input: Inputs;
+    begin
+      undefine input;
+      input.arrive := true;
+      input.request.key := k;
+      input.request.group := g;
+      input.request.atomic := a;
+      input.answer := false;
+      input.retire := true;
+      input.retired := rg;
+      input.issue := p;
+      Cycle(input);
+    end;
+  end;
+
+  ruleset r: Entry; rg: Group do
+    rule "answer and retire"
+      slice.entry[r].phase = Flight & Retirable(rg) & Issuable(p)
+    ==>
+    var input: Inputs;
+    begin
+      undefine input;
+      input.arrive := false;
+      input.answer := true;
+      input.answered := r;
+      input.retire := true;
+      input.retired := rg;
+      input.issue := p;
+      Cycle(input);
+    end;
+  end;
+
+  ruleset k: Key; g: Group; a: boolean; r: Entry; rg: Group do
+    rule "arrive, answer and retire"
+      slice.entry[r].phase = Flight & Retirable(rg) & EntryFree() & (ATOMICS | !a) & Issuable(p)
+    ==>
+    var input: Inputs;
+    begin
+      undefine input;
+      input.arrive := true;
+      input.request.key := k;
+      input.request.group := g;
+      input.request.atomic := a;
+      input.answer := true;
+      input.answered := r;
+      input.retire := true;
+      input.retired := rg;
+      input.issue := p;
+      Cycle(input);
+    end;
   end;
 end;
 
@@ -754,8 +820,7 @@ begin
   undefine slice;
   slice.s2.valid := false;
   slice.table_write.valid := false;
-  slice.s3.valid := false;
-  slice.credit := 0;
+  slice.stage.valid := false;
   for w: Way do
     slice.live[w] := false;
   end;
@@ -769,8 +834,9 @@ begin
       slice.older[e][f] := false;
     end;
   end;
-  slice.ready_new.count := 0;
-  slice.ready_released.count := 0;
+  slice.ready_first.count := 0;
+  slice.ready_second.count := 0;
+  slice.ready_atomic.count := 0;
   for g: Group do
     slice.wait[g].count := 0;
     slice.rob[g].count := 0;
@@ -786,6 +852,13 @@ procedure Own(var owners: array [Entry] of Count; x: Entry);
 begin
   assert owners[x] = 0 "entry held in two places";
   owners[x] := 1;
+end;
+
+procedure OwnReady(var owners: array [Entry] of Count; var ready: array [Entry] of boolean; x: Entry; atomic: boolean);
+begin
+  Own(owners, x);
+  ready[x] := true;
+  assert slice.entry[x].atomic = atomic "ready entry on the queue of the other credit class";
 end;
 
 function KeyProtected(k: Key): boolean;
@@ -812,6 +885,7 @@ var
   owners: array [Entry] of Count;
   predecessors: array [Entry] of Count;
   tail: array [Entry] of boolean;
+  ready: array [Entry] of boolean;
   x: Entry;
   g: Group;
 begin
@@ -819,6 +893,7 @@ begin
     owners[e] := 0;
     predecessors[e] := 0;
     tail[e] := false;
+    ready[e] := false;
   end;
 
   -- Collect the holders of each entry
@@ -826,11 +901,14 @@ begin
     Own(owners, slice.s2.entry);
   end;
   for i: Entry do
-    if i < slice.ready_new.count then
-      Own(owners, slice.ready_new.item[i]);
+    if i < slice.ready_first.count then
+      OwnReady(owners, ready, slice.ready_first.item[i], false);
     end;
-    if i < slice.ready_released.count then
-      Own(owners, slice.ready_released.item[i]);
+    if i < slice.ready_second.count then
+      OwnReady(owners, ready, slice.ready_second.item[i], false);
+    end;
+    if i < slice.ready_atomic.count then
+      OwnReady(owners, ready, slice.ready_atomic.item[i], true);
     end;
     for gw: Group do
       if i < slice.wait[gw].count then
@@ -838,8 +916,8 @@ begin
       end;
     end;
   end;
-  if slice.s3.valid then
-    Own(owners, slice.s3.entry);
+  if slice.stage.valid then
+    OwnReady(owners, ready, slice.stage.entry, true);
   end;
   if slice.r1.valid then
     Own(owners, slice.r1.entry);
@@ -855,6 +933,7 @@ begin
       predecessors[x] := predecessors[x] + 1;
       assert slice.entry[x].phase = Waiting & !slice.entry[x].released "successor is not parked";
       assert slice.entry[x].accepted.key = slice.entry[p].accepted.key "successor has another key";
+      assert slice.entry[p].next_atomic = slice.entry[x].atomic "successor class bit differs from the successor";
     end;
   end;
 
@@ -899,10 +978,12 @@ begin
       assert !(slice.entry[e].released & slice.entry[e].has_slot) "ready entry left waiting";
       assert owners[e] = (slice.entry[e].has_slot ? 0 : 1) "waiting entry not on its wait list";
       assert slice.entry[e].released | predecessors[e] = 1 "parked entry without exactly one predecessor";
+    case Staged:
+      assert ready[e] & slice.stage.valid & slice.stage.entry = e "staged entry not in the atomic stage";
+      assert slice.entry[e].has_slot & slice.entry[e].released "staged entry not ready";
     case Queued:
-      assert owners[e] = 1 & slice.entry[e].has_slot & slice.entry[e].released "queued entry not ready";
-    case Reading:
-      assert owners[e] = 1 & slice.s3.valid & slice.s3.entry = e "entry in issue is not in S3";
+      assert ready[e] & !(slice.stage.valid & slice.stage.entry = e) "queued entry not on a ready queue";
+      assert slice.entry[e].has_slot & slice.entry[e].released "queued entry not ready";
     case Flight:
       assert owners[e] = 0 "entry in flight held by the slice";
     case Answered:
@@ -910,6 +991,7 @@ begin
     end;
 
     if slice.entry[e].phase != Free & slice.entry[e].phase != Decode then
+      assert slice.entry[e].atomic = slice.entry[e].accepted.atomic "entry class differs from its request";
       assert KeyProtected(slice.entry[e].accepted.key) "entry of a key that has no chain";
       if slice.entry[e].has_slot then
         g := slice.entry[e].group;
@@ -919,12 +1001,12 @@ begin
     end;
   end;
 
-  -- Check that queue priority cannot reorder a key
-  for i: Entry do
-    for j: Entry do
-      if i < slice.ready_new.count & j < slice.ready_released.count then
-        assert slice.entry[slice.ready_new.item[i]].accepted.key
-               != slice.entry[slice.ready_released.item[j]].accepted.key "released dependent shares a key with a new ready request";
+  -- Check that no order between the queues can reorder a key
+  for e: Entry do
+    assert ready[e] = (slice.entry[e].phase = Staged | slice.entry[e].phase = Queued) "ready list holds an entry that is not ready";
+    for f: Entry do
+      if e != f & ready[e] & ready[f] then
+        assert slice.entry[e].accepted.key != slice.entry[f].accepted.key "two ready requests share a key";
       end;
     end;
   end;
@@ -1009,13 +1091,40 @@ cover "a parked request waits for its slot"
     slice.entry[e].phase = Waiting & !slice.entry[e].released & !slice.entry[e].has_slot
   end;
 
--- One group of two slots never has a new and a released request ready at once
-cover "both ready queues hold entries"
+-- One group of two slots never has two ready ordinary requests at once
+cover "the first and the second queue hold entries"
   GROUPS = 1
-  | (slice.ready_new.count > 0 & slice.ready_released.count > 0);
+  | (slice.ready_first.count > 0 & slice.ready_second.count > 0);
 
-cover "the issue stage waits for a credit"
-  slice.s3.valid & slice.credit = 0;
+-- A run without atomics reaches none of the atomic hazards
+cover "an atomic and an ordinary request are ready at once"
+  !ATOMICS
+  | ((slice.stage.valid | slice.ready_atomic.count > 0)
+     & (slice.ready_first.count > 0 | slice.ready_second.count > 0));
+
+cover "the staged atomic joins a waiting atomic"
+  !ATOMICS | (slice.stage.valid & slice.ready_atomic.count > 0);
+
+cover "an atomic is parked behind an ordinary request"
+  !ATOMICS
+  | exists e: Entry do
+    slice.entry[e].phase != Free & slice.entry[e].next_valid
+    & !slice.entry[e].atomic & slice.entry[e].next_atomic
+  end;
+
+cover "an ordinary request is parked behind an atomic"
+  !ATOMICS
+  | exists e: Entry do
+    slice.entry[e].phase != Free & slice.entry[e].next_valid
+    & slice.entry[e].atomic & !slice.entry[e].next_atomic
+  end;
+
+cover "a released atomic waits for its slot"
+  !ATOMICS
+  | exists e: Entry do
+    slice.entry[e].phase = Waiting & slice.entry[e].released & !slice.entry[e].has_slot
+    & slice.entry[e].atomic
+  end;
 
 -- Deadlock freedom
 
