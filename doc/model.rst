@@ -18,8 +18,8 @@ compiled into ``build/model/`` (``cc -O2 -mcx16``), every run prints its
 progress and its state count, and its full output, with any trace, is kept in
 ``build/model/NAME.log``. The target fails when a model finds an error, when a
 cover property is never reached, when a run takes more than five minutes, or
-when a known bad variant passes. Compiling the generated C takes about two
-minutes per model.
+when a known bad variant passes. Compiling the generated C takes about half a
+minute for the pipeline model and a minute and a half for the messages model.
 
 Pipeline model
 --------------
@@ -35,46 +35,69 @@ key-order table                 one set of two ways with tag and tail, read in
 live bits                       flops, read by S2 in its own cycle
 overflow table                  flops, searched in S1, qualified in S2
 entry pool                      free set, per-entry set and way, group, slot,
-                                next pointer and next-valid bit
-request store                   one row per entry, written in S2, read by S3
+                                atomic bit, next pointer, next-valid bit and
+                                the successor's atomic bit
+request store                   one row per entry, written in S2, read at
+                                issue
 reorder buffers                 per group, slots taken in arrival order, a
                                 wait list for a full group
-ready queues                    new requests, and released dependents or late
-                                slots, the first with priority
-issue                           S3 with one top-link credit
+atomic stage                    one register that holds a new ready atomic for
+                                a cycle before its push
+ready queues                    first (new ordinary requests), second
+                                (released or late-slotted ordinary requests)
+                                and atomic (every ready atomic)
+issue                           any head or none in every cycle, which is the
+                                send itself
 response path                   R1 reads set, way, group and slot, R2 acts
 =============================== ==============================================
 
-The environment is free in every cycle: a request with any key and group may
-arrive, the coprocessor may answer any request in flight, and a top-link
-credit may return.
+The environment is free in every cycle: a request with any key, group and
+class (ordinary or atomic) may arrive, the coprocessor may answer any request
+in flight, and the issue stage may send the head of any non-empty ready queue
+or none. A head that is not sent stands for a missing credit of its class, a
+lost turn or the first queue's priority, so the order between the queues that
+the specification gives is one of the choices and safety cannot depend on it.
 
 The main run has one set of two ways, a one-entry overflow table, three keys,
-three entries, and two thread groups of two slots. A second run of the same
-file, ``crf_pipeline_full_set``, has four keys, four entries and one group,
+three entries, and two thread groups of one slot. Two more runs are made from
+the same file. ``crf_pipeline_one_group`` has one group of two slots, so that
+responses of one group can return out of order. ``crf_pipeline_full_set`` has
+four keys, four entries, one group of two slots and ordinary requests only,
 because a request can only find both ways and the overflow table full with a
 fourth key.
 
 The model checks these properties:
 
 * Ownership. Every entry is free or held in exactly the place that its state
-  names (S2, a wait list, a ready queue, S3, the coprocessor, R1 or R2). A free
-  entry is nobody's tail or successor. A live way or overflow entry names an
-  entry of its own key that has no successor, and no key has two chains.
+  names (S2, a wait list, the atomic stage, a ready queue, the coprocessor, R1
+  or R2), so an entry is on at most one queue or list. A free entry is nobody's
+  tail or successor. A live way or overflow entry names an entry of its own
+  key that has no successor, and no key has two chains.
 * Chains. A parked entry has exactly one predecessor, of its own key, and
-  every entry past S2 is covered by a live chain of its key.
-* Data. The request sent for an entry is the one stored in it, and each group
-  retires the coprocessor's data in the order in which the requests arrived.
+  every entry past S2 is covered by a live chain of its key. The successor's
+  atomic bit kept beside the next pointer equals the successor's own bit.
+* Data. The request sent for an entry is the one stored in it, with its key,
+  group and class, and each group retires the coprocessor's data in the order
+  in which the requests arrived.
+* Credit class. The first and the second queue hold only ordinary requests,
+  and the atomic stage and the atomic queue only atomics, so a request is
+  always sent with a credit of its own class.
 * Key order. A request is sent only when no older request with its key is in
   the slice, so a key reaches the coprocessor in order and one at a time.
-* Ready queues. No released dependent shares a key with a new ready request.
+* Ready lists. No two requests on the ready queues and the atomic stage share
+  a key.
 * Deadlock. From every state, the slice can drain completely when the
   environment cooperates (a liveness property).
 
 Cover properties make the run fail unless it reaches each hazard: S2 appending
 to the tail that R2 frees, S2 appending to an overflow chain, the stall on a
-full set, requests waiting for a slot, both ready queues occupied, and S3
-waiting for a credit.
+full set, requests waiting for a slot, a released atomic waiting for its slot,
+the first and the second queue occupied at once, an atomic and an ordinary
+request ready at once, the staged atomic joining a waiting one, and chains in
+which an atomic follows an ordinary request and the reverse. A cover that a run
+cannot reach at its size (the full set in the main run, two ordinary queues in
+one group, the atomic hazards in a run without atomics) is excused in that run
+only.
 
 Messages model
 --------------
@@ -116,15 +139,24 @@ ports hold work at once.
 Results
 -------
 
-============================= ============ ========== =========== =========
-run                           result       states     rules       time (s)
-============================= ============ ========== =========== =========
-``crf_pipeline``              no error     411,971    1,695,965   71
-``crf_pipeline_full_set``     no error     399,728    1,421,756   82
-``crf_messages``              no error     1,397,274  6,828,321   91
-============================= ============ ========== =========== =========
+========================================== ============ ========== =========== =========
+run                                        result       states     rules       time (s)
+========================================== ============ ========== =========== =========
+``crf_pipeline``                           no error     121,706    543,050     81
+``crf_pipeline_one_group``                 no error     88,750     294,054     23
+``crf_pipeline_full_set``                  no error     196,594    710,974     81
+``crf_messages``                           no error     1,397,274  6,828,321   83
+``crf_pipeline_next_read_in_r1``           error        2,407      5,621       1
+``crf_pipeline_clear_live_on_append``      error        2,287      5,517       0
+``crf_pipeline_release_class_of_self``     error        2,424      5,684       0
+``crf_messages_credit_before_cycle_4``     error        5          5           0
+``crf_messages_coprocessor_keeps_work``    error        345        658         0
+``crf_messages_release_clears_on_intake``  error        11,487     31,565      1
+========================================== ============ ========== =========== =========
 
-All runs use two threads. The known bad variants below all fail, as they must.
+The full runs use two threads and the known bad variants one. Every known bad
+variant fails with the error given below, as it must. Most of the time of a
+pipeline run goes into the liveness proof after the states are explored.
 
 Decisions for the RTL
 ---------------------
@@ -156,18 +188,27 @@ S2 against R2:
    entry in R2, S2 wins. The new request is ready at once and becomes the
    tail, S2 writes no next pointer into the freed entry, and R2 leaves the live
    bit or the overflow entry set.
-#. R2 reads the next pointer and next-valid bit in the cycle in which it acts.
-   With a successor, R2 pushes it into the second ready queue if it holds a
-   slot, and otherwise only marks it released. Without one, R2 clears the live
-   bit or overflow entry that R1 read, unless S2 wins.
+#. R2 reads the next pointer, the next-valid bit and the successor's atomic
+   bit in the cycle in which it acts. With a successor, R2 pushes it into the
+   second or the atomic queue, by that bit, if it holds a slot, and otherwise
+   only marks it released. Without one, R2 clears the live bit or overflow
+   entry that R1 read, unless S2 wins.
+#. S2 writes the successor's atomic bit together with the next pointer when it
+   appends a request. R2 never takes the class from its own entry, because a
+   chain can hold atomics and ordinary requests of one key in any mix.
 
 Ready queues and groups:
 
-#. S3 takes the head of the first queue when it is not empty, and otherwise
-   the head of the second. A push in cycle t can be taken in cycle t+1. S3
-   holds its entry while the top link has no credit.
-#. The second queue accepts two pushes in one cycle: a release from R2 and a
-   late slot.
+#. Any head may leave in any cycle, or none. A push in cycle t can be taken
+   in cycle t+1. Key order and ownership therefore hold for the priority, the
+   turns and the bounded wait of the specification, and for any other order
+   between the queues.
+#. A new ordinary request that is ready in S2 is pushed into the first queue.
+   A new atomic that is ready in S2 is held in the atomic stage for one cycle
+   and then pushed into the atomic queue.
+#. The second and the atomic queue each accept a late slot and a release from
+   R2 in one cycle, and the atomic queue also the staged atomic. They are
+   linked in the order late slot, staged atomic, released dependent.
 #. S2 takes a reorder slot only when its group's wait list is empty and a slot
    is free. Otherwise the request joins the tail of the group's wait list and
    keeps its entry and store row.
@@ -178,7 +219,8 @@ Ready queues and groups:
    joins the wait list in that cycle is left waiting beside a free slot.
 #. A waiter is ready when it holds a slot and its predecessor has answered. If
    R2 releases an entry in the cycle in which it gets its slot, the slot logic
-   pushes it, so it is pushed exactly once.
+   pushes it, so it is pushed exactly once. The slot logic takes the queue from
+   the entry's own atomic bit.
 
 Atomic unit and links:
 
@@ -214,6 +256,13 @@ clears the live bit. B is never released.
 that has no chain". B with key K is in S2 in the cycle in which R2 frees A,
 the tail. B becomes ready and becomes the tail, but R2 clears the live bit, so
 a later C with key K misses and can be sent beside B.
+
+``crf_pipeline_release_class_of_self`` fails with "ready entry on the queue
+of the other credit class". Ordinary request A with key K is sent. Atomic B
+with key K is in S2 while A's response is in R1, so B is appended behind A. R2
+then takes the class from A instead of the bit beside A's next pointer and
+pushes B into the second queue, from which it would leave with a request
+credit.
 
 The slot hand-over at retirement failed in an earlier version of the model
 with "a group waits only while its slots are taken": the request in S2 joined
@@ -252,6 +301,13 @@ test                         scenario at the pins
                              17th request keyed like a held request, whose response is
                              released in the same window. Every request retires once, in order
                              within group 2, and other groups keep full rate.
+``mixed_class_release``      On cluster 0, send ordinary request A with key K and hold A on its
+                             coprocessor. Send atomic B with key K, and answer A in a cycle
+                             swept from 8 cycles before to 4 cycles after B is valid on
+                             ``cl0_req_valid``. B must reach a port only after A's response is
+                             accepted, and ``ATOMIC_COUNT`` must read 1. Repeat with A atomic
+                             and B ordinary, where ``ATOMIC_COUNT`` reads 1 again. Each request
+                             retires once.
 ``atomic_intake_release``    Cluster 0 sends atomic X to address A and cluster 1 atomics Y and
                              Z to A. Answer X in a cycle swept over 8 cycles around Y's arrival
                              on ``cl1_req_valid``. No two of X, Y and Z are at the coprocessors
@@ -271,18 +327,35 @@ test                         scenario at the pins
 What the models leave out
 -------------------------
 
-* Sizes. The main pipeline run has three entries, because four entries give
-  more than 7.7 million states and do not finish within ten minutes. The
-  full-set run has four entries but one thread group. The messages model has
-  one key and one address, because two of either do not finish within five
-  minutes. Collisions between the hashes of different keys or addresses, and
+* Sizes. The main pipeline run has three entries and one slot per group. With
+  two slots per group it reaches 1,540,741 states, which take 391 s to
+  explore on one thread, and the liveness proof had not finished after ten
+  minutes. Four entries gave more than 7.7 million states even before the
+  atomic queue was added. The one-group run has two slots but one group, so
+  the slot hand-over between groups is checked only with one slot each. The
+  full-set run has four entries but one group and no atomics. With atomics it
+  had explored 1.36 million states after 195 s, with 310,000 still queued, and
+  was stopped. The messages model has one key and one address, because two of
+  either do not finish within five minutes. Collisions between the hashes of different keys or addresses, and
   the choice between two chains in one set, are therefore checked only in the
   pipeline model. With one key a slice never has two atomics at the atomic
   unit, so the wait for a slice's share of indices is not reached.
 * Pure delays. R0 only delays a response, so a response enters R1 directly. S1
   holds a request only while it stalls, so a request arrives in S1 in the
-  cycle in which it moves on. S4 and the top-link output register are the send
-  itself. These change the latency, not the order.
+  cycle in which it moves on. A head leaves its queue only with a credit of its
+  class, so S3, S4 and the top-link output register are the send itself. These
+  change the latency, not the order.
+* Issue order. The priority of the first queue, the turns, the wait counts
+  with their limit of 256, the hold of the cluster's request credits and the
+  top-link credit counters are not modelled. The free choice of a head, or of
+  none, covers every order that they allow, but it also allows orders that they
+  forbid, so the bounds on latency and on the wait are not checked here.
+* Late slots. The slot logic decides and grants in one cycle, one cycle after
+  the retirement, and pushes a released waiter in the same cycle. The
+  specification spreads the decision, the grant and the push over three
+  cycles. R2 reads whether the successor holds a slot from the successor
+  itself, not from the bit that the specification keeps beside the next
+  pointer.
 * Hashing and the pins. Keys are compared whole, which is what equal CRC-32
   values do. The input buffer, the CRC, the store's data path, the crossbar's
   round-robin and the AHB-Lite slave are not modelled.
