@@ -142,13 +142,14 @@ Results
 ========================================== ============ ========== =========== =========
 run                                        result       states     rules       time (s)
 ========================================== ============ ========== =========== =========
-``crf_pipeline``                           no error     121,706    543,050     81
-``crf_pipeline_one_group``                 no error     88,750     294,054     23
-``crf_pipeline_full_set``                  no error     196,594    710,974     81
+``crf_pipeline``                           no error     121,706    543,050     75
+``crf_pipeline_one_group``                 no error     88,750     294,054     24
+``crf_pipeline_full_set``                  no error     196,594    710,974     84
 ``crf_messages``                           no error     1,397,274  6,828,321   83
 ``crf_pipeline_next_read_in_r1``           error        2,407      5,621       1
-``crf_pipeline_clear_live_on_append``      error        2,287      5,517       0
-``crf_pipeline_release_class_of_self``     error        2,424      5,684       0
+``crf_pipeline_clear_live_on_append``      error        2,287      5,517       1
+``crf_pipeline_release_class_of_self``     error        2,424      5,684       1
+``crf_pipeline_late_slot_to_second``       error        8,011      17,026      1
 ``crf_messages_credit_before_cycle_4``     error        5          5           0
 ``crf_messages_coprocessor_keeps_work``    error        345        658         0
 ``crf_messages_release_clears_on_intake``  error        11,487     31,565      1
@@ -263,6 +264,12 @@ with key K is in S2 while A's response is in R1, so B is appended behind A. R2
 then takes the class from A instead of the bit beside A's next pointer and
 pushes B into the second queue, from which it would leave with a request
 credit.
+
+``crf_pipeline_late_slot_to_second`` fails with the same error when the slot
+logic pushes every released waiter into the second queue. Atomic B of group G
+arrives while the only slot of G is still held by the answered request A, so
+B waits on the list of G with its key free. A retires, and a cycle later the
+slot logic gives B the slot and pushes it into the second queue.
 
 The slot hand-over at retirement failed in an earlier version of the model
 with "a group waits only while its slots are taken": the request in S2 joined

@@ -6,7 +6,7 @@ MODEL_SECONDS := 300
 MODEL_CC := cc -O2 -mcx16
 MODEL_RUMUR := rumur --pack-state off --set-capacity 536870912
 MODEL_FAILING := crf_pipeline_next_read_in_r1 crf_pipeline_clear_live_on_append \
-	crf_pipeline_release_class_of_self \
+	crf_pipeline_release_class_of_self crf_pipeline_late_slot_to_second \
 	crf_messages_credit_before_cycle_4 crf_messages_coprocessor_keeps_work \
 	crf_messages_release_clears_on_intake
 

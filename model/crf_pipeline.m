@@ -15,6 +15,7 @@ const
   NEXT_READ_IN_R1: false;
   CLEAR_LIVE_ON_APPEND: false;
   RELEASE_CLASS_OF_SELF: false;
+  LATE_SLOT_TO_SECOND: false;
 
 type
   Entry: 0..ENTRIES-1;
@@ -588,7 +589,7 @@ begin
       update.entry[y].slot := s;
       if update.entry[y].released then
         update.entry[y].phase := Queued;
-        if update.entry[y].atomic then
+        if update.entry[y].atomic & !LATE_SLOT_TO_SECOND then
           Push(update.ready_atomic, y);
         else
           Push(update.ready_second, y);
