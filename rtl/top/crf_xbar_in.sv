@@ -31,8 +31,19 @@ module crf_xbar_in #(
   assign atomic_write = tl_req_valid & tl_req_data[79];
   assign ordinary_write = tl_req_valid & ~tl_req_data[79];
 
+  // Copy the port map beside the lookup
+  // The copy is a cycle behind PORT_MAP, which is safe because PORT_MAP changes only
+  // while every slice is quiesced and idle. Keep stops synthesis from merging the four
+  // stages' copies into one bank, which would pull every lookup back to the register slave.
+  logic [31:0] port_map_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_map_copy <= port_map;
+  end
+
   // Look up the port of the opcode
-  assign port = port_map[2 * tl_req_data[75:72] +: 2];
+  assign port = port_map_copy[2 * tl_req_data[75:72] +: 2];
 
   // Request buffer control
   logic [3:0][DEPTH-1:0] member;
