@@ -14,6 +14,15 @@ foreach inst $slices {
   incr slice_index
 }
 
+# Keep cells out of the slices and their halos
+foreach inst $slices {
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu $slice_halo]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 # Find the atomic unit's three register files by their place in the RTL hierarchy
 foreach role {address_table store_low store_high} {
   set found {}
@@ -37,48 +46,6 @@ foreach role {store_high store_low address_table} {
   place_macro -macro_name [$macro($role) getName] -location [list $x $core_bottom] -orientation R0
   $macro($role) setPlacementStatus FIRM
   incr position
-}
-
-# Guide the request lookups and the allocator into the strip
-# Each input stage's copy of PORT_MAP is held above its slice's opcode pins, so that the lookup stays at the slice, and the allocator's registers are held at the middle of the strip. Left free, the copies stand beside the register slave and pull the lookups west. Nothing else is fenced, because fences around whole stages did not route.
-# The slices' halos are kept by the rows that tapcell cuts around them, not by placement blockages, because the global placer subtracts every blockage from each fence's area and then diverges (GPL-0304).
-set strip_bottom [expr {$slice_y + $slice_height + $slice_halo}]
-set strip_centre [expr {[lindex $slice_x 1] + $slice_width + $slice_gap / 2}]
-set guides {}
-for {set index 0} {$index < 4} {incr index} {
-  set left [lindex $slice_x $index]
-  lappend guides u_xbar_in$index u_xbar_in$index.port_map_copy* \
-    [expr {$left + 62.0}] [expr {$strip_bottom + 1.0}] [expr {$left + 88.0}] [expr {$strip_bottom + 5.0}]
-}
-lappend guides u_xbar_alloc u_xbar_alloc.* \
-  [expr {$strip_centre - 8.0}] [expr {$strip_bottom + 20.0}] [expr {$strip_centre + 8.0}] [expr {$strip_bottom + 30.0}]
-
-# Fence each guide's registers, found by name
-foreach {name pattern x_min y_min x_max y_max} $guides {
-  set x_min [expr {$site_width * round($x_min / $site_width)}]
-  set x_max [expr {$site_width * round($x_max / $site_width)}]
-  set y_min [expr {$row_height * round(($y_min - $core_bottom) / $row_height) + $core_bottom}]
-  set y_max [expr {$row_height * round(($y_max - $core_bottom) / $row_height) + $core_bottom}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $x_min] [ord::microns_to_dbu $y_min] \
-    [ord::microns_to_dbu $x_max] [ord::microns_to_dbu $y_max]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
-      incr count
-      set master [$inst getMaster]
-      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-  }
-  if {$count == 0} {
-    error "no cells match the guide $name"
-  }
-  puts [format "Guide %-12s %4d cells, %5.1f um2 in (%.2f, %.2f) to (%.2f, %.2f), %.0f%% full" $name $count $area \
-    $x_min $y_min $x_max $y_max [expr {100.0 * $area / (($x_max - $x_min) * ($y_max - $y_min))}]]
 }
 
 # Report the placement
