@@ -442,12 +442,12 @@ returns 8 request credits and 2 atomic credits after reset, takes the port from
 ``PORT_MAP`` and forms the coprocessor tag.
 
 Each input stage looks the port up in its own copy of ``PORT_MAP``, 32 flops
-that load the value of ``crf_regs`` in every cycle. The lookup is then fed by
-the slice's opcode pins and by flops beside it, and not by a bus from the
-register slave in the west area. A write to ``PORT_MAP`` reaches the copies one
-cycle later. This is safe because ``PORT_MAP`` may change only while every
-slice is quiesced and idle, so no request takes a port in that cycle. The
-copies have no reset. They load the reset value from ``crf_regs``, which
+that load the value of ``crf_regs`` in every cycle. The lookup's inputs are
+then the slice's opcode pins and the stage's own flops, and the bus from the
+register slave reaches only the copies. A write to ``PORT_MAP`` reaches the
+copies one cycle later. This is safe because ``PORT_MAP`` may change only
+while every slice is quiesced and idle, so no request takes a port in that
+cycle. The copies have no reset. They load the reset value from ``crf_regs``, which
 leaves reset at E0, and hold it by E0 at the latest, three edges before the
 crossbar leaves reset.
 

@@ -31,10 +31,10 @@ module crf_xbar_in #(
   assign atomic_write = tl_req_valid & tl_req_data[79];
   assign ordinary_write = tl_req_valid & ~tl_req_data[79];
 
-  // Copy the port map beside the lookup
+  // Keep a copy of the port map
   // The copy is a cycle behind PORT_MAP, which is safe because PORT_MAP changes only
   // while every slice is quiesced and idle. Keep stops synthesis from merging the four
-  // stages' copies into one bank, which would pull every lookup back to the register slave.
+  // stages' copies back into one bank.
   logic [31:0] port_map_copy;
 
   (* keep *)
