@@ -22,6 +22,9 @@ r09   a4541ac   top          global rte -92.8        -9,189     not run    0    
 r10   60301c7   slice        placement  +77.2        0          not run    not run  not run  6,255      three ready queues, 90.8 x 145.5 um core
 r12   8079efb   top          placement  +71.0        0          not run    not run  not run  8,366      allocator order from the registered match
 r12   8079efb   top          global rte -176.7       -11,739    not run    0        not run  8,366      crossbar still crowds to the west
+r13   1c25d35   top          placement  +73.2        0          not run    not run  not run  see r13    PORT_MAP copies in the input stages
+r13   1c25d35   top          global rte -164.5       -7,636     not run    0        not run  see r13    copies placed beside the register slave
+r13   89572f7   top          global rte -200.8       -2,375     not run    0        not run  see r13    trial: allocator and copies fenced
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -40,3 +43,4 @@ decided something:
 * :doc:`r10_waiting_requests`
 * :doc:`r11_directed_tests`
 * :doc:`r12_top_allocator`
+* :doc:`r13_port_map_copies`
