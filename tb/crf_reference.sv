@@ -38,6 +38,13 @@ module crf_reference #(
   localparam int CAPACITY = 1 << 16;
   localparam int ERROR_LIMIT = 20;
 
+  // Latency verdicts
+  localparam int LATENCY_OPEN = 0;
+  localparam int LATENCY_ON_TIME = 1;
+  localparam int LATENCY_EXCUSED = 2;
+  localparam int LATENCY_UNCOVERED = 3;
+  localparam int LATENCY_MISSED = 4;
+
   // Register offsets
   localparam logic [11:0] ID_OFFSET = 12'h000;
   localparam logic [11:0] CONTROL_OFFSET = 12'h004;
@@ -116,6 +123,10 @@ module crf_reference #(
   longint       dependent_issue_last [4];
   int           latency_checks;
   int           latency_checks_after_release;
+  int           latency_verdict [CAPACITY];
+  bit           atomic_excuse_spent [CAPACITY];
+  int           latency_pending [4][$];
+  int           latency_excuses;
 
   // Statistics
   int           outstanding_count;
@@ -224,6 +235,7 @@ module crf_reference #(
       end
       unissued[c].delete();
       issued_now[c].delete();
+      latency_pending[c].delete();
       live_references[c].delete();
       live_in_overflow[c].delete();
       overflow_used[c] = 0;
@@ -270,6 +282,7 @@ module crf_reference #(
     bad_atomic_responses = 0;
     latency_checks = 0;
     latency_checks_after_release = 0;
+    latency_excuses = 0;
     register_reads_checked = 0;
     reset_model();
   end
@@ -337,6 +350,8 @@ module crf_reference #(
     retire_cycle[id] = -1;
     issue_entry[id] = -1;
     issue_atomic_index[id] = -1;
+    latency_verdict[id] = LATENCY_OPEN;
+    atomic_excuse_spent[id] = 0;
     key_index = {c[1:0], request_hash[id]};
     request_predecessor[id] = last_of_key.exists(key_index) ? last_of_key[key_index] : -1;
     last_of_key[key_index] = id;
@@ -538,79 +553,133 @@ module crf_reference #(
   // Latency of a request whose way is clear (five slice stages and two top stages). The interface promises n + 7
   // only under its listed conditions, so a request is checked only when the pins rule out everything else that
   // may hold it: an answer of its key less than 6 cycles old, a slice near its entry, slot or overflow limits, an
-  // earlier request of its cluster still on its way or sent in the same cycle, a port without credit or taken by
-  // another request, and atomics.
-  function automatic void check_latency(input int c, input logic [3:0] port_busy);
+  // earlier request of its cluster late or sent in the same cycle, a port without credit or taken by another
+  // cluster or the atomic unit, and an atomic of its own cluster leaving the input stage.
+  function automatic void check_latency(input int c);
     int id;
-    int predecessor;
-    longint n;
-    longint credits;
-    bit eligible;
+    int waiting [$];
+
+    // Requests that an atomic of the cluster excused for one cycle
+    waiting = latency_pending[c];
+    latency_pending[c].delete();
+    foreach (waiting[i]) begin
+      if (issue_cycle[waiting[i]] != cycle) begin
+        judge_latency(waiting[i]);
+      end
+    end
+
+    // The request that arrived seven cycles ago
     id = accepted_in[c][(cycle - 7) % 16];
     if (id < epoch_start || id < 0 || accept_cycle[id] != cycle - 7) begin
       return;
     end
-    n = accept_cycle[id];
     if (issue_cycle[id] >= 0) begin
       if (issue_cycle[id] == cycle) begin
+        latency_verdict[id] = LATENCY_ON_TIME;
         latency_checks++;
-        if (dependent_issue_last[c] >= 0 && n > dependent_issue_last[c]) begin
+        if (dependent_issue_last[c] >= 0 && accept_cycle[id] > dependent_issue_last[c]) begin
           latency_checks_after_release++;
         end
       end
       return;
     end
-    eligible = !request_atomic[id];
+    judge_latency(id);
+  endfunction
+
+  // A request that is not on its port in its due cycle. An atomic of the cluster that leaves the input stage for
+  // the atomic unit takes the cycle in which the request would win its port, and the pins do not show that cycle.
+  // Such an atomic leaves the input stage once, so every atomic of the cluster that was accepted before the
+  // request and has not yet reached a port excuses one cycle, once.
+  function automatic void judge_latency(input int id);
+    int c;
+    int atomic;
+    c = request_cluster[id];
+    if (!latency_covered(id)) begin
+      latency_verdict[id] = LATENCY_UNCOVERED;
+      return;
+    end
+
+    // Spend the excuse of the oldest atomic still on its way
+    atomic = -1;
+    foreach (atomic_ids[i]) begin
+      int other;
+      other = atomic_ids[i];
+      if (atomic < 0 && other >= epoch_start && request_cluster[other] == c[1:0] &&
+          accept_cycle[other] < accept_cycle[id] && !atomic_excuse_spent[other] &&
+          (issue_cycle[other] < 0 || issue_cycle[other] >= cycle)) begin
+        atomic = other;
+      end
+    end
+    if (atomic >= 0) begin
+      atomic_excuse_spent[atomic] = 1;
+      latency_excuses++;
+      latency_verdict[id] = LATENCY_EXCUSED;
+      latency_pending[c].push_back(id);
+      return;
+    end
+    latency_verdict[id] = LATENCY_MISSED;
+    fail($sformatf("latency: %s found its way clear but was not on port %0d in cycle %0d (n + %0d), %s",
+                   describe(id), request_port[id], cycle, cycle - accept_cycle[id],
+                   "with no atomic of its cluster left to excuse the cycle"));
+    if (errors <= ERROR_LIMIT) begin
+      explain_latency(id);
+    end
+  endfunction
+
+  // Conditions of the latency bound that the pins show in this cycle
+  function automatic bit latency_covered(input int id);
+    int c;
+    int predecessor;
+    longint n;
+    c = request_cluster[id];
+    n = accept_cycle[id];
+    if (request_atomic[id]) begin
+      return 0;
+    end
     predecessor = request_predecessor[id];
     if (predecessor >= epoch_start && predecessor >= 0) begin
       if (response_cycle[predecessor] < 0 || response_cycle[predecessor] > n - 6) begin
-        eligible = 0;
+        return 0;
       end
     end
     if (inflight_at_accept[id] >= ENTRIES - 2 || stall_risk_at_accept[id]) begin
-      eligible = 0;
+      return 0;
     end
     if (group_use_at_accept[id] >= GROUP_SLOTS - 2) begin
-      eligible = 0;
+      return 0;
     end
     if (overflow_at_accept[id] >= OVERFLOW_ENTRIES - 4) begin
-      eligible = 0;
+      return 0;
     end
-    credits = port_credit_history[request_port[id]][(cycle - 4) % 16] -
-              port_issue_history[request_port[id]][(cycle - 1) % 16];
-    if (credits < 1) begin
-      eligible = 0;
-    end
-    if (port_busy[request_port[id]]) begin
-      eligible = 0;
+
+    // Port credit, and another cluster or the atomic unit on the port
+    if (!port_has_credit(request_port[id]) || cp_req_valid[request_port[id]]) begin
+      return 0;
     end
 
     // An earlier request sent in this cycle held the crossbar input of the cluster
     foreach (issued_now[c][i]) begin
       if (issued_now[c][i] < n) begin
-        eligible = 0;
+        return 0;
       end
     end
 
-    // An earlier ordinary request of the cluster that found its key free. A request that found its key in flight
-    // waits for a free cycle even after its release, and so does an atomic, and neither may hold this one back.
+    // An earlier ordinary request of the cluster that found its key free and is late. A request that found its key
+    // in flight waits for a free cycle even after its release, and so does an atomic, and neither may hold this one
+    // back.
     foreach (unissued[c][i]) begin
       int other;
-      if (unissued[c][i] == id || accept_cycle[unissued[c][i]] >= n) begin
-        continue;
-      end
       other = unissued[c][i];
-      if (!request_atomic[other] && !parked_at_accept(other)) begin
-        eligible = 0;
+      if (other != id && accept_cycle[other] < n && !request_atomic[other] && !parked_at_accept(other)) begin
+        return 0;
       end
     end
-    if (eligible) begin
-      fail($sformatf("latency: %s found its way clear but was not on port %0d in cycle %0d (n + 7)",
-                     describe(id), request_port[id], cycle));
-      if (errors <= ERROR_LIMIT) begin
-        explain_latency(id);
-      end
-    end
+    return 1;
+  endfunction
+
+  // Credits of a port that a request winning it in this cycle could use, counted with the lag of the top
+  function automatic bit port_has_credit(input int p);
+    return port_credit_history[p][(cycle - 4) % 16] - port_issue_history[p][(cycle - 1) % 16] >= 1;
   endfunction
 
   // The request's predecessor on its key had not answered when it arrived, so it certainly parked in S2
@@ -1001,7 +1070,7 @@ module crf_reference #(
           end
         end
         for (int c = 0; c < 4; c++) begin
-          check_latency(c, port_busy_other(c));
+          check_latency(c);
         end
       end
 
@@ -1016,23 +1085,6 @@ module crf_reference #(
       end
     end
   end
-
-  // Ports that another request holds in this cycle
-  function automatic logic [3:0] port_busy_other(input int c);
-    logic [3:0] busy;
-    int id;
-    busy = 4'h0;
-    id = accepted_in[c][(cycle - 7) % 16];
-    for (int p = 0; p < 4; p++) begin
-      if (cp_req_valid[p]) begin
-        busy[p] = 1'b1;
-        if (id >= epoch_start && id >= 0 && issue_cycle[id] == cycle && request_port[id] == p) begin
-          busy[p] = 1'b0;
-        end
-      end
-    end
-    return busy;
-  endfunction
 
   // Queries of the bench
   function automatic longint issue_cycle_of(input logic [31:0] serial);
@@ -1054,6 +1106,13 @@ module crf_reference #(
     hash = key_hash(key);
     return live_in_overflow[c].exists(hash) && live_in_overflow[c][hash] &&
            live_references[c].exists(hash) && live_references[c][hash] > 0;
+  endfunction
+
+  function automatic int latency_verdict_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
+      return LATENCY_OPEN;
+    end
+    return latency_verdict[id_of_serial[serial]];
   endfunction
 
   function automatic longint accept_cycle_of(input logic [31:0] serial);

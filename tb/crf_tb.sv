@@ -487,8 +487,9 @@ module crf_tb;
     reference.final_check(injected, injected_atomic);
     $display("requests: %0d accepted, %0d sent to coprocessors, %0d retired", reference.accepted_total,
              reference.issued_total, reference.retired_total);
-    $display("checks: %0d released dependents, %0d requests at n + 7, %0d register reads", reference.parked_seen,
-             reference.latency_checks, reference.register_reads_checked);
+    $display("checks: %0d released dependents, %0d requests at n + 7, %0d cycles excused by atomics, %s",
+             reference.parked_seen, reference.latency_checks, reference.latency_excuses,
+             $sformatf("%0d register reads", reference.register_reads_checked));
     $display("FIGURE cycles %0d", cycle);
     @(negedge clk);
     if (total_errors() > 0) begin
@@ -1377,18 +1378,36 @@ module crf_tb;
     end
   endtask
 
+  // Credits of ports 2 and 3, as the latency check counts them, in every cycle of the atomics case
+  bit credit_watch;
+  logic [1:0] credit_open [longint];
+
+  always @(negedge clk) begin
+    if (credit_watch) begin
+      credit_open[cycle] = {reference.port_has_credit(3), reference.port_has_credit(2)};
+    end
+  end
+
   task automatic blocked_atomics();
+    logic [31:0] atomics [$];
     logic [31:0] ordinary [$];
+    bit spent [$];
     longint start;
     int late;
-    int first_late;
-    longint delay;
+    int verdicts [5];
+    int by_atomic;
+    int by_credit;
+    int unexplained;
+    int first_unexplained;
+    longint first_cycle;
     $display("waiting: 24 atomics to one address on cluster 0, then two bursts of 40 ordinary requests");
     set_coprocessors(coprocessor0.LATENCY_MIN, 30);
     set_coprocessors(coprocessor0.LATENCY_MAX, 30);
     start = cycle + 4;
     for (int i = 0; i < 24; i++) begin
-      void'(send(0, 48'h0A70A7000000 + 48'(i) * 48'h10001, opcode_to(1, 1), 3'(i), 32'h00A70A70, start + i));
+      atomics.push_back(send(0, 48'h0A70A7000000 + 48'(i) * 48'h10001, opcode_to(1, 1), 3'(i), 32'h00A70A70,
+                             start + i));
+      spent.push_back(0);
     end
     for (int i = 0; i < 40; i++) begin
       ordinary.push_back(send(0, 48'h0D1A7E000000 + 48'(i) * 48'h10001, opcode_to(2 + i % 2, 0), 3'(i), $urandom,
@@ -1398,22 +1417,102 @@ module crf_tb;
       ordinary.push_back(send(0, 48'h0D1A7F000000 + 48'(i) * 48'h10001, opcode_to(2 + i % 2, 0), 3'(i), $urandom,
                               start + 300 + i));
     end
+    credit_open.delete();
+    credit_watch = 1;
     drain(4000);
+    credit_watch = 0;
+
+    // Sort the requests by the verdict of the reference's latency check
     late = 0;
-    first_late = -1;
+    verdicts = '{default: 0};
     foreach (ordinary[i]) begin
+      verdicts[reference.latency_verdict_of(ordinary[i])]++;
       if (reference.issue_cycle_of(ordinary[i]) - reference.accept_cycle_of(ordinary[i]) != 7) begin
         late++;
-        if (first_late < 0) begin
-          first_late = i;
-        end
       end
     end
     $display("waiting: %0d of %0d ordinary requests beside waiting atomics missed n + 7", late, ordinary.size());
-    if (late > 0) begin
-      delay = reference.issue_cycle_of(ordinary[first_late]) - reference.accept_cycle_of(ordinary[first_late]);
-      fail($sformatf("%0d of %0d ordinary requests missed n + 7 behind atomics without an atomic credit, %s", late,
-                     ordinary.size(), $sformatf("the first of them request %0d after %0d cycles", first_late, delay)));
+    $display("waiting: reference verdicts %0d on time, %0d excused, %0d not covered, %0d missed",
+             verdicts[reference.LATENCY_ON_TIME], verdicts[reference.LATENCY_EXCUSED],
+             verdicts[reference.LATENCY_UNCOVERED], verdicts[reference.LATENCY_MISSED]);
+    if (verdicts[reference.LATENCY_OPEN] > 0) begin
+      fail($sformatf("%0d ordinary requests beside waiting atomics were never judged at n + 7",
+                     verdicts[reference.LATENCY_OPEN]));
+    end
+
+    // Each burst leaves cluster 0 in order, one request per cycle, on ports that no one else uses. A request can
+    // be as late as the request before it. Every further cycle must be a cycle without a port credit or the
+    // cycle of an atomic of cluster 0 leaving the input stage, and each atomic leaves it once.
+    by_atomic = 0;
+    by_credit = 0;
+    unexplained = 0;
+    first_unexplained = -1;
+    first_cycle = -1;
+    for (int burst = 0; burst < 2; burst++) begin
+      longint previous_late;
+      longint previous_issue;
+      previous_late = 0;
+      previous_issue = -1;
+      for (int i = 40 * burst; i < 40 * burst + 40; i++) begin
+        longint accepted;
+        longint issued;
+        int port;
+        accepted = reference.accept_cycle_of(ordinary[i]);
+        issued = reference.issue_cycle_of(ordinary[i]);
+        port = 2 + i % 2;
+        if (issued <= previous_issue) begin
+          fail($sformatf("request %0d of the atomics case reached its port in cycle %0d, not after request %0d",
+                         i, issued, i - 1));
+        end
+        for (longint due = accepted + 7 + previous_late; due < issued; due++) begin
+          int atomic;
+          longint atomic_leaves;
+          if (!credit_open.exists(due)) begin
+            fail($sformatf("no credit record of port %0d in cycle %0d", port, due));
+            continue;
+          end
+          if (!credit_open[due][port - 2]) begin
+            by_credit++;
+            continue;
+          end
+
+          // Spend the atomic that reaches its port first
+          atomic = -1;
+          atomic_leaves = 0;
+          foreach (atomics[a]) begin
+            longint atomic_issue;
+            atomic_issue = reference.issue_cycle_of(atomics[a]);
+            if (atomic_issue < 0) begin
+              atomic_issue = cycle + 1;
+            end
+            if (!spent[a] && reference.accept_cycle_of(atomics[a]) < accepted && atomic_issue >= due &&
+                (atomic < 0 || atomic_issue < atomic_leaves)) begin
+              atomic = a;
+              atomic_leaves = atomic_issue;
+            end
+          end
+          if (atomic >= 0) begin
+            spent[atomic] = 1;
+            by_atomic++;
+          end else begin
+            unexplained++;
+            if (first_unexplained < 0) begin
+              first_unexplained = i;
+              first_cycle = due;
+            end
+            $display("waiting: request %0d (%08h), accepted in cycle %0d, was not on port %0d in cycle %0d %s",
+                     i, ordinary[i], accepted, port, due, "and no atomic of cluster 0 was left to excuse it");
+          end
+        end
+        previous_late = issued - accepted - 7 > previous_late ? issued - accepted - 7 : previous_late;
+        previous_issue = issued;
+      end
+    end
+    $display("waiting: cycles behind n + 7 beyond the request before, %0d excused by atomics, %0d without credit, %s",
+             by_atomic, by_credit, $sformatf("%0d unexplained", unexplained));
+    if (unexplained > 0) begin
+      fail($sformatf("%0d cycles of delay behind atomics without an atomic credit are not explained, %s", unexplained,
+                     $sformatf("the first of them request %0d in cycle %0d", first_unexplained, first_cycle)));
     end
   endtask
 
