@@ -1400,10 +1400,13 @@ module crf_tb;
     int unexplained;
     int first_unexplained;
     longint first_cycle;
+    longint window [4];
+    logic [31:0] taken [4];
     $display("waiting: 24 atomics to one address on cluster 0, then two bursts of 40 ordinary requests");
     set_coprocessors(coprocessor0.LATENCY_MIN, 30);
     set_coprocessors(coprocessor0.LATENCY_MAX, 30);
     start = cycle + 4;
+    window = '{start + 55, start + 125, start + 295, start + 365};
     for (int i = 0; i < 24; i++) begin
       atomics.push_back(send(0, 48'h0A70A7000000 + 48'(i) * 48'h10001, opcode_to(1, 1), 3'(i), 32'h00A70A70,
                              start + i));
@@ -1419,6 +1422,16 @@ module crf_tb;
     end
     credit_open.delete();
     credit_watch = 1;
+
+    // Read ATOMIC_COUNT around each burst
+    foreach (window[i]) begin
+      while (cycle < window[i]) begin
+        step(1);
+      end
+      bus.read(ATOMIC_COUNT_OFFSET, taken[i]);
+    end
+    $display("waiting: ATOMIC_COUNT rose by %0d in cycles %0d to %0d and by %0d in cycles %0d to %0d",
+             taken[1] - taken[0], window[0], window[1], taken[3] - taken[2], window[2], window[3]);
     drain(4000);
     credit_watch = 0;
 
