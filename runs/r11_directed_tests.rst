@@ -28,10 +28,15 @@ run               added
                   atomics, and the wait of each cluster counted in grants
 ================= ==================================================================
 
-The reference model now lets neither an atomic nor a request that found its
-key in flight excuse a later request from the n + 7 latency, as the Latency
-section of the interface states. It also names a request or response from
-before a reset when one comes out after it.
+The reference model lets no request that found its key in flight excuse a
+later request from the n + 7 latency. An atomic of another cluster or of the
+atomic unit that takes the port in the due cycle is seen on the port and
+excuses that cycle. An atomic of the same cluster that leaves the input stage
+for the atomic unit is not seen at the pins, so the check allows one cycle for
+each atomic of the cluster that was accepted earlier and has not yet reached a
+port, and spends each such atomic once. This follows the Latency section of the
+interface. The model also names a request or response from before a reset when
+one comes out after it.
 
 For finding 4 the existing checks were already in place, and the run now
 drives traffic into the reset. The cluster and coprocessor models check that
@@ -41,8 +46,8 @@ cycle 4 and eight follow one per cycle, and that the fabric never sends
 without a credit of theirs or returns more credits than its buffers. The
 reference model reports any request or response from before the reset.
 
-Bench
------
+Bench before the fix
+--------------------
 
 ``signoff run signoff/crf_top.toml --only design,bench`` at commit 4013201. The
 twelve runs take 11.9 s together::
@@ -155,13 +160,99 @@ Three survive:
 The ready queue's RTL will change with the fix of finding 3, so mutant 106 and
 its test may move apart.
 
-Not checked: the bench on the fixed RTL, because the fix is not in. The
-waiting run's credit-pause checks (the pause starts no earlier than 256 cycles
-after A's response, ends within a few cycles of B reaching its port, and is
-followed by eight credits one per cycle) have therefore never seen a passing
-design. The atomic test of the waiting run counts every late ordinary request,
-including one delayed because an atomic of the same slice took the top's input
-stage in that cycle. The interface counts that as a miss as well.
+Bench on the fixed RTL
+----------------------
 
-While ``test=waiting`` and ``test=atomic`` fail, the landing checks cannot run
-the mutant check, since it needs every run to pass with no mutant on.
+The fixed slice has three ready queues and bounds the wait of their heads. The
+bench was run with ``signoff run signoff/crf_top.toml --only design,bench -j 2``
+at commit 126dfd7. The twelve runs take 15.0 s together::
+
+   PASS  design       14 of 14 items passed, 15 s
+   FAIL  bench        14 of 15 items passed, 155 s
+           fail run/test=waiting: BENCH FAIL: 1 errors, after: BENCH ERROR cycle 1447: 2 cycles of delay behind atomics without an atomic credit are not explained, the first of them request 77 in cycle 833
+
+================= ======== ==========================================================
+run               result   note
+================= ======== ==========================================================
+test=workload     pass     3.6004 requests/ns, 3.5812 retired/ns, 13224 at n + 7
+test=random       pass     seeds 1 and 2, 0.8443 and 0.9818 requests/ns
+test=key_table    pass     STALL_COUNT 126 on every slice with a full overflow table
+test=entry_life   pass     3.6004 at latency 85, 3.2607 at 95
+test=release      pass     1778 requests at n + 7 after a released dependent
+test=group        pass     508 released dependents
+test=atomic       pass     1449 requests at n + 7, no cycle excused by an atomic
+test=reset        pass     three-cycle reset with 694 requests outstanding
+test=registers    pass     slice 1 returned 8 owed credits after quiesce
+test=waiting      fail     released dependent passes, atomics case fails
+test=arbitration  pass     at most 3 other grants without atomics, 4 with them
+================= ======== ==========================================================
+
+The ``test=atomic`` failure of the first bench is gone, and no request of
+that run needed an excuse by an atomic.
+
+The released dependent of ``test=waiting`` now passes every check that had
+never seen a passing design::
+
+   waiting: A answered in cycle 79, B must reach its port by cycle 387
+   waiting: cl0_req_credit paused in cycles 341 to 346, 258 cycles after B's release
+   waiting: B reached its port in cycle 349, 270 cycles after A's response
+   waiting: 284 new requests checked at n + 7 meanwhile, longest gap in cl0_req_credit 6 cycles
+
+The atomics case fails. Cluster 0 sends 24 atomics to one address in cycles
+480 to 503 and then two bursts of 40 ordinary requests, one per cycle, in
+cycles 540 to 579 and 780 to 819, to ports 2 and 3. The atomics go to port 1,
+and no other cluster sends. Requests 0 and 1 of the first burst are on time,
+request 2 appears one cycle late, and from there on the delay grows by one cycle
+every third request, up to n + 20 for request 39. The second burst starts on
+time with ten requests and ends at n + 18. The order of the requests is kept.
+
+The first version of the case demanded n + 7 of all 80 requests. It now
+allows each request to be as late as the request before it, since it cannot
+pass it, and needs an explanation for every further cycle. Such a cycle is
+explained when the port has no credit in it, or by one atomic of cluster 0
+that was accepted earlier and has not yet reached a port, and each atomic is
+spent once. The reference model does the same for the requests that its own
+check covers. It excuses requests 2 and 50 by one cycle each and counts the 66
+behind them as not covered, because an earlier request was late.
+
+============================================== ============ ============
+atomics case                                   first check  this check
+============================================== ============ ============
+requests later than n + 7                      68 of 80     68 of 80
+late cycles beyond the request before          not counted  24
+explained by an atomic still on its way        none         22
+explained by a port without credit             none         0
+unexplained                                    68 requests  2 cycles
+============================================== ============ ============
+
+The two unexplained cycles::
+
+   waiting: request 77 (20000067), accepted in cycle 817, was not on port 3 in cycle 833 and no atomic of cluster 0 was left to excuse it
+   waiting: request 79 (20000069), accepted in cycle 819, was not on port 3 in cycle 836 and no atomic of cluster 0 was left to excuse it
+
+The count of 22 is generous, because the pins do not show when an atomic
+leaves the input stage, and every atomic from 2 to 23 is charged to one cycle.
+``ATOMIC_COUNT``, which counts the atomics that the atomic unit takes, rose by
+only one around each burst::
+
+   waiting: ATOMIC_COUNT rose by 1 in cycles 535 to 605 and by 1 in cycles 775 to 845
+
+So at most two of the 24 late cycles can come from an atomic leaving the input
+stage. The other cycles are real misses of the bound. The steady step of one
+cycle in three suggests that the slice still gives a cycle to its waiting
+requests while the atomics among them have no atomic credit, but this has not
+been traced in the RTL. The run stays failing until the slice is fixed.
+
+Mutants on the fixed RTL
+------------------------
+
+The mutant check was not run on the fixed RTL, since it needs every run to pass
+with no mutant on and ``test=waiting`` fails. The draw of run r11 above was made
+on the ready queue before the fix, so the survivors on the fixed RTL, and
+whether mutant 106 is still caught, are not known.
+
+Not checked: the mutant check on the fixed RTL. The latency check of the
+reference model treats an earlier ordinary request of the cluster as late only
+while it is still on its way or is sent in the same cycle. A request behind one
+that was late and has already left is still checked, which is stricter than the
+interface, and no run has failed on it.
