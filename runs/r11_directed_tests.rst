@@ -187,6 +187,10 @@ test=waiting      fail     released dependent passes, atomics case fails
 test=arbitration  pass     at most 3 other grants without atomics, 4 with them
 ================= ======== ==========================================================
 
+The slice's own bench (``signoff/crf_slice.toml``, the ten runs without
+``waiting`` and ``arbitration``) passes at the same commit, with 13 of 13
+items in 144 s.
+
 The ``test=atomic`` failure of the first bench is gone, and no request of
 that run needed an excuse by an atomic.
 
@@ -211,7 +215,10 @@ allows each request to be as late as the request before it, since it cannot
 pass it, and needs an explanation for every further cycle. Such a cycle is
 explained when the port has no credit in it, or by one atomic of cluster 0
 that was accepted earlier and has not yet reached a port, and each atomic is
-spent once. The reference model does the same for the requests that its own
+spent once. The Latency section of the interface covers no request behind a
+late one, so this count rests on the Waiting requests section instead, by
+which an atomic that waits for an atomic credit never holds back an ordinary
+request. The reference model applies the excuse to the requests that its own
 check covers. It excuses requests 2 and 50 by one cycle each and counts the 66
 behind them as not covered, because an earlier request was late.
 
