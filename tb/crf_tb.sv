@@ -1379,7 +1379,7 @@ module crf_tb;
   endtask
 
   // Credits of ports 2 and 3, as the latency check counts them, in every cycle of the atomics case
-  bit credit_watch;
+  bit credit_watch = 1'b0;
   logic [1:0] credit_open [longint];
 
   always @(negedge clk) begin
