@@ -253,12 +253,46 @@ been traced in the RTL. The run stays failing until the slice is fixed.
 Mutants on the fixed RTL
 ------------------------
 
-The mutant check was not run on the fixed RTL, since it needs every run to pass
-with no mutant on and ``test=waiting`` fails. The draw of run r11 above was made
-on the ready queue before the fix, so the survivors on the fixed RTL, and
-whether mutant 106 is still caught, are not known.
+The top's mutant check was not run on the fixed RTL, since it needs every run
+to pass with no mutant on and ``test=waiting`` fails. The draw of run r11 above
+was made on the ready queue before the fix, so the top's survivors on the fixed
+RTL, and whether mutant 106 is still caught, are not known.
 
-Not checked: the mutant check on the fixed RTL. The latency check of the
+The slice's own mutant check could run, because its ten runs pass
+(``signoff run signoff/crf_slice.toml --only mutants -j 2``, 684 s). Its bench
+lacks ``waiting`` and ``arbitration``::
+
+   FAIL  mutants      1 of 2 items passed, 684 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+========================= ========== ==========
+slice draw                bar        caught
+========================= ========== ==========
+all modules               26 of 30   25
+control logic             14 of 20   14
+========================= ========== ==========
+
+========= ============================================ =============================================
+mutant    place                                        change
+========= ============================================ =============================================
+1         ``crf_order_table.sv:249``, set 52           set claim stuck at 1
+4         ``crf_entry_pool.sv:259``, entry 38          held release stuck at 0
+7         ``crf_issue.sv:96``                          bit 2 of the wait counter's increment stuck at 0
+9         ``crf_crc32.sv:40``                          CRC bit 20 stuck at 0
+28        ``crf_entry_pool.sv:256``, entry 58          ``s2_wins`` stuck at 0 in the next pointer hold
+91        ``crf_ready_queue.sv:289``, link 27          ``staged_valid`` stuck at 1 in the staged hit
+92, 104   ``crf_issue.sv:100``                         ``!atomic_wait[8]`` stuck at 0
+108       ``crf_slice.sv:395``                         ``!s1_valid`` stuck at 1 in ``evt_idle``
+109       ``crf_order_table.sv:204``                   ``s2_valid`` stuck at 1 in the tail select
+110       ``crf_issue.sv:110``                         ``atomic_turn`` stuck at 1
+========= ============================================ =============================================
+
+Mutants 7, 92, 104 and 110 sit in the wait counter and the atomic turn of the
+issue stage. ``test=waiting`` aims at that logic and the slice's bench does not
+run it, so the top's check may catch them. The others are not yet answered by a
+test.
+
+Not checked: the top's mutant check on the fixed RTL. The latency check of the
 reference model treats an earlier ordinary request of the cluster as late only
 while it is still on its way or is sent in the same cycle. A request behind one
 that was late and has already left is still checked, which is stricter than the
