@@ -165,10 +165,10 @@ Bench on the fixed RTL
 
 The fixed slice has three ready queues and bounds the wait of their heads. The
 bench was run with ``signoff run signoff/crf_top.toml --only design,bench -j 2``
-at commit 126dfd7. The twelve runs take 15.0 s together::
+at commit d8d8ae9. The twelve runs take 14.6 s together::
 
-   PASS  design       14 of 14 items passed, 15 s
-   FAIL  bench        14 of 15 items passed, 155 s
+   PASS  design       14 of 14 items passed, 13 s
+   FAIL  bench        14 of 15 items passed, 137 s
            fail run/test=waiting: BENCH FAIL: 1 errors, after: BENCH ERROR cycle 1447: 2 cycles of delay behind atomics without an atomic credit are not explained, the first of them request 77 in cycle 833
 
 ================= ======== ==========================================================
