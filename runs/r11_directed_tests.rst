@@ -188,7 +188,7 @@ test=arbitration  pass     at most 3 other grants without atomics, 4 with them
 ================= ======== ==========================================================
 
 The slice's own bench (``signoff/crf_slice.toml``, the ten runs without
-``waiting`` and ``arbitration``) passes at the same commit, with 13 of 13
+``waiting`` and ``arbitration``) passes at commit c970b80, with 13 of 13
 items in 144 s.
 
 The ``test=atomic`` failure of the first bench is gone, and no request of
