@@ -44,3 +44,4 @@ decided something:
 * :doc:`r11_directed_tests`
 * :doc:`r12_top_allocator`
 * :doc:`r13_port_map_copies`
+* :doc:`r14_atomic_share`

@@ -9,7 +9,8 @@ module crf_atomic (
   input  logic [1:0]   take_port,
   input  logic [127:0] take_data,
   output logic         take_ready,
-  output logic [3:0]   share_free,
+  output logic [3:0]   share_one,
+  output logic [3:0]   share_many,
   output logic         issue_valid,
   output logic [1:0]   issue_port,
   output logic [15:0]  issue_tag,
@@ -192,10 +193,10 @@ module crf_atomic (
     end
   end
 
-  // Count each share's indices that no take has claimed yet.
-  // A take is counted one cycle late from its register, and share_free assumes
-  // that every offered slice takes in the current cycle, so the last free index
-  // of a share is offered every other cycle.
+  // Count each share's indices that no take has claimed yet, takes of this cycle included.
+  // The allocator matches a take one cycle ahead, so it needs the count as it will stand
+  // after the takes of the current cycle. It gets that from the flags of this count and the
+  // one take that it grants in the current cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_valid <= 1'b0;
@@ -208,16 +209,22 @@ module crf_atomic (
     taken_slice <= take_slice;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      share_count <= {4{5'd16}};
-      share_free  <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        share_count[s] <= share_count[s]
-                          - 5'(taken_valid && taken_slice == 2'(s))
-                          + 5'(release_act && returned_index[5:4] == 2'(s));
-        share_free[s]  <= share_count[s] > 5'(taken_valid && taken_slice == 2'(s)) + 5'(share_free[s]);
+  logic [3:0][4:0] share_count_next;
+
+  for (genvar s = 0; s < 4; s++) begin : g_share
+    assign share_count_next[s] = share_count[s]
+                                 - 5'(take_valid && take_slice == 2'(s))
+                                 + 5'(release_act && returned_index[5:4] == 2'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        share_count[s] <= 5'd16;
+        share_one[s]   <= 1'b0;
+        share_many[s]  <= 1'b0;
+      end else begin
+        share_count[s] <= share_count_next[s];
+        share_one[s]   <= share_count_next[s] == 5'd1;
+        share_many[s]  <= share_count_next[s] > 5'd1;
       end
     end
   end

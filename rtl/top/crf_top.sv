@@ -344,7 +344,8 @@ module crf_top (
   logic [1:0]        take_port;
   logic [127:0]      take_data;
   logic              take_ready;
-  logic [3:0]        share_free;
+  logic [3:0]        share_one;
+  logic [3:0]        share_many;
   logic              issue_valid;
   logic [1:0]        issue_port;
   logic [15:0]       issue_tag;
@@ -365,7 +366,8 @@ module crf_top (
     .source_port         (source_port),
     .source_data         (source_data),
     .take_ready          (take_ready),
-    .share_free          (share_free),
+    .share_one           (share_one),
+    .share_many          (share_many),
     .take_valid          (take_valid),
     .take_slice          (take_slice),
     .take_entry          (take_entry),
@@ -468,7 +470,8 @@ module crf_top (
     .take_port     (take_port),
     .take_data     (take_data),
     .take_ready    (take_ready),
-    .share_free    (share_free),
+    .share_one     (share_one),
+    .share_many    (share_many),
     .issue_valid   (issue_valid),
     .issue_port    (issue_port),
     .issue_tag     (issue_tag),

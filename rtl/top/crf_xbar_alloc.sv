@@ -10,7 +10,8 @@ module crf_xbar_alloc (
   input  logic [3:0][1:0]   source_port,
   input  logic [3:0][127:0] source_data,
   input  logic              take_ready,
-  input  logic [3:0]        share_free,
+  input  logic [3:0]        share_one,
+  input  logic [3:0]        share_many,
   output logic              take_valid,
   output logic [1:0]        take_slice,
   output logic [6:0]        take_entry,
@@ -35,13 +36,20 @@ module crf_xbar_alloc (
   logic [4:0][4:0] match_next;
   logic [4:0][4:0] served;
 
-  // Confirm a take against the atomic unit's readiness in this cycle. An issue needs
-  // no check, because the atomic unit holds it, port and all, until it is granted.
+  // Confirm a take against the atomic unit's readiness in this cycle. Its share was
+  // checked when the match was made. An issue needs no check, because the atomic unit
+  // holds it, port and all, until it is granted.
   for (genvar d = 0; d < 4; d++) begin : g_served_port
     assign served[d] = match[d];
   end
 
-  assign served[ATOMIC] = match[ATOMIC] & {1'b0, share_free & {4{take_ready}}};
+  assign served[ATOMIC] = match[ATOMIC] & {1'b0, {4{take_ready}}};
+
+  // A slice's share keeps a free index for the next cycle when more than one is free
+  // now, or one that the take of this cycle does not claim
+  logic [3:0] share_free_next;
+
+  assign share_free_next = share_many | (share_one & ~served[ATOMIC][3:0]);
 
   // Grants to the input stages, the port stages and the atomic unit
   for (genvar s = 0; s < 4; s++) begin : g_grant
@@ -119,7 +127,7 @@ module crf_xbar_alloc (
     assign request[d][ATOMIC] = issue_valid & ~issue_grant & (issue_port == 2'(d)) & port_has_credit_next[d];
   end
 
-  assign request[ATOMIC] = {1'b0, atomic_pending_next & share_free & {4{take_ready}}};
+  assign request[ATOMIC] = {1'b0, atomic_pending_next & share_free_next & {4{take_ready}}};
 
   // Least-recently-served arbiters, 0 to 4 for each source's choice among the
   // destinations it wants and 5 to 9 for each destination's grant among the
