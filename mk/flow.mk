@@ -17,6 +17,10 @@ stamp = $(shell mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(sort $(2)) 2>
 # The stage margins that one stage reads
 stage_margins = $(shell grep -h "_margin($(1))" flow/tech/stage_margins.tcl)
 
+# A level's global route settings, which only the route stages read, and a checksum of its other settings
+route_settings = $(shell grep -E "^set route_" flow/$(1)/config.tcl)
+level_settings = $(shell grep -vE "^set route_" flow/$(1)/config.tcl | sha256sum)
+
 .PHONY: tech slice-synth slice-floorplan slice-global-place slice-place slice-image slice-check slice-route-estimate \
   slice-cts slice-guides slice-route slice-final adopt-build
 
@@ -48,8 +52,8 @@ $(TECH_DIR)/make_tech.log: $(call stamp,$(TECH_DIR)/stamps/tech,$(wildcard flow/
 $(TECH_DIR)/tech.tcl $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/layout_files.tcl: $(TECH_DIR)/make_tech.log ;
 
 # Slice synthesis
-$(SLICE_DIR)/synth.v: $(TECH_DIR)/tech.tcl $(call stamp,$(SLICE_DIR)/stamps/synth,flow/scripts/synth.tcl flow/crf_slice/config.tcl designs/crf_slice.json \
-    $(wildcard rtl/lib/*.sv rtl/slice/*.sv) $(SLICE_RTL_FILES),$(call stage_margins,synthesis))
+$(SLICE_DIR)/synth.v: $(TECH_DIR)/tech.tcl $(call stamp,$(SLICE_DIR)/stamps/synth,flow/scripts/synth.tcl designs/crf_slice.json \
+    $(wildcard rtl/lib/*.sv rtl/slice/*.sv) $(SLICE_RTL_FILES),$(call stage_margins,synthesis) $(call level_settings,crf_slice))
 	mkdir -p $(SLICE_DIR)/logs
 	$(SLICE_ENV) yosys -c flow/scripts/synth.tcl > $(SLICE_DIR)/logs/synth.log 2>&1 || (tail -20 $(SLICE_DIR)/logs/synth.log; exit 1)
 	grep -E "cells$$|Chip area" $(SLICE_DIR)/reports/synth_stat.txt
@@ -58,8 +62,8 @@ $(SLICE_DIR)/synth.v: $(TECH_DIR)/tech.tcl $(call stamp,$(SLICE_DIR)/stamps/synt
 # Arguments: level, its build folder, and the variable that holds its environment.
 define level_stages
 $(2)/floorplan.odb: $(2)/synth.v $(TECH_DIR)/tech.tcl $(TECH_DIR)/layer_rc.tcl $$(call stamp,$(2)/stamps/floorplan,flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
-    flow/scripts/pins.tcl flow/scripts/load.tcl flow/scripts/checks.tcl flow/$(1)/config.tcl flow/$(1)/outline.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
-    constraints/$(1)/func.sdc /opt/signoff/sdc.tcl)
+    flow/scripts/pins.tcl flow/scripts/load.tcl flow/scripts/checks.tcl flow/$(1)/outline.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
+    constraints/$(1)/func.sdc /opt/signoff/sdc.tcl,$$(call level_settings,$(1)))
 	$$($(3)) $$(OPENROAD) flow/scripts/floorplan.tcl > $(2)/logs/floorplan.log 2>&1 || (tail -20 $(2)/logs/floorplan.log; exit 1)
 	grep -E "^Outline|^Scan|^Slice|^Macro|^Check" $(2)/logs/floorplan.log
 
@@ -88,7 +92,7 @@ $(2)/placed.png: $(2)/placed.odb $$(call stamp,$(2)/stamps/image,flow/scripts/im
 	grep -E "^Wrote" $(2)/logs/image.log
 
 # A global route that has not ended in 15 minutes is stopped, and the target fails
-$(2)/global_route.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/global_route,flow/scripts/global_route.tcl)
+$(2)/global_route.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/global_route,flow/scripts/global_route.tcl,$$(call route_settings,$(1)))
 	$$($(3)) QT_QPA_PLATFORM=offscreen timeout 900 $$(OPENROAD_GUI) flow/scripts/global_route.tcl > $(2)/logs/global_route.log 2>&1 || (tail -20 $(2)/logs/global_route.log; exit 1)
 	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/global_route.log
 	grep -E "^global_route:|^Wrote" $(2)/logs/global_route.log
@@ -97,7 +101,7 @@ $(2)/cts.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/cts,flow/scripts/cts.tcl
 	$$($(3)) $$(OPENROAD) flow/scripts/cts.tcl > $(2)/logs/cts.log 2>&1 || (tail -20 $(2)/logs/cts.log; exit 1)
 	grep -E "^Clock|^cts|^SLVT" $(2)/logs/cts.log
 
-$(2)/guides.odb: $(2)/cts.odb $$(call stamp,$(2)/stamps/guides,flow/scripts/route_guides.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,global_route))
+$(2)/guides.odb: $(2)/cts.odb $$(call stamp,$(2)/stamps/guides,flow/scripts/route_guides.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,global_route) $$(call route_settings,$(1)))
 	$$($(3)) $$(OPENROAD) flow/scripts/route_guides.tcl > $(2)/logs/route_guides.log 2>&1 || (tail -20 $(2)/logs/route_guides.log; exit 1)
 	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/route_guides.log | tail -14
 	grep -E "^Clock|^guides|^Antennas|^SLVT" $(2)/logs/route_guides.log

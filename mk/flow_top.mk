@@ -22,8 +22,8 @@ top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 # Synthesis of the top's own logic, the slices as black boxes
-$(TOP_DIR)/synth.v $(TOP_DIR)/crf_slice_ports.v &: $(TECH_DIR)/tech.tcl $(call stamp,$(TOP_DIR)/stamps/synth,flow/scripts/synth.tcl flow/crf_top/config.tcl designs/crf_top.json \
-    $(wildcard rtl/lib/*.sv rtl/slice/crf_slice.sv rtl/top/*.sv),$(call stage_margins,synthesis))
+$(TOP_DIR)/synth.v $(TOP_DIR)/crf_slice_ports.v &: $(TECH_DIR)/tech.tcl $(call stamp,$(TOP_DIR)/stamps/synth,flow/scripts/synth.tcl designs/crf_top.json \
+    $(wildcard rtl/lib/*.sv rtl/slice/crf_slice.sv rtl/top/*.sv),$(call stage_margins,synthesis) $(call level_settings,crf_top))
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) yosys -c flow/scripts/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1 || (tail -20 $(TOP_DIR)/logs/synth.log; exit 1)
 	grep -E "cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt
