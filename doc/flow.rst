@@ -446,11 +446,12 @@ constraints are read without the driving cell on ``clk``, which the timing
 model would otherwise count into every arc. The Liberty view gives the slice's
 insertion delay on its clock pin, which the top's tree balances.
 
-With ``SLICE_VIEW_STAGE=placed``, the views are taken from the placed slice
-instead, and its budgeted insertion delay of 220 ps is charged as clock latency
-(``SLICE_INSERTION_PS``). That is quicker and serves an early look at the top.
-The top's floorplan depends on the views, so any change to them reruns the top
-from its floorplan.
+``SLICE_VIEW_STAGE`` names another checkpoint of the slice to take the views
+from, for an early look at the top. With ``guides`` they carry the slice's
+built tree, timed on the placement estimate. With ``placed`` the slice has no
+tree yet, and its budgeted insertion delay of 220 ps (``SLICE_INSERTION_PS``)
+is charged as clock latency. The top's floorplan depends on the views, so any
+change to them reruns the top from its floorplan.
 
 Checks built into the flow
 --------------------------
