@@ -3,7 +3,9 @@
 # Collect the late arrival at every flop and macro clock pin
 set flop_latencies {}
 set macro_latencies {}
+set worst_slew 0.0
 foreach pin [all_registers -clock_pins] {
+  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $master]} {
     continue
@@ -26,7 +28,8 @@ if {[llength $macro_latencies] > 0} {
   append clock_summary [format ", %d macro clock pins at %.1f to %.1f ps" [llength $macro_latencies] \
     [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
 }
-append clock_summary [format ", insertion at most %.1f ps, spread %.1f ps (slow corner, late)" $highest [expr {$highest - $lowest}]]
+append clock_summary [format ", insertion at most %.1f ps, spread %.1f ps, clock pin slew at most %.1f ps (slow corner, late)" \
+  $highest [expr {$highest - $lowest}] $worst_slew]
 puts $clock_summary
 
 set file [open $build_dir/reports/clock.txt w]
