@@ -390,8 +390,10 @@ delay cells freed for that step alone. Detailed placement legalizes the new
 cells.
 
 ``reports/clock.txt`` gives the late insertion delay at the slow corner to every
-flop and to every macro clock pin, and its spread, with OpenSTA's latency and
-skew reports below it. The targets are 595 ps of insertion across both levels,
+flop and to every macro clock pin, its spread, and the worst clock pin slew,
+with OpenSTA's latency and skew reports below it. Note that OpenSTA's latency
+report takes its minimum from the fast corner and its maximum from the slow
+one, so the skew that it prints mixes the two corners. The targets are 595 ps of insertion across both levels,
 of which 220 ps are budgeted inside the slice, and 100 ps of skew. The clock
 tree is reported in the same way at every later stage.
 

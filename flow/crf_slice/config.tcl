@@ -63,6 +63,6 @@ set scan_enable_tile 0
 
 # Global route
 # M2 loses about half of its tracks to pin access beside the M1 rails.
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_adjustments {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15}
 set route_skip_fanout 1000
 set route_iterations 30
