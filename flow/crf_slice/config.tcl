@@ -62,7 +62,7 @@ set scan_chain_first 0
 set scan_enable_tile 0
 
 # Global route
-# M2 and M3 are kept for pin access. With 0.5 and 0.3 they carried 60% of the wire and M6 1%, and the detailed router's first pass took an hour with most of its violations on M2.
+# M2 and M3 are kept for pin access. With 0.5 and 0.3 they carried 61% of the routed demand and M6 under 1%, and the detailed router's first pass took an hour with most of its violations on M2.
 set route_adjustments {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15}
 set route_skip_fanout 1000
 set route_iterations 30
