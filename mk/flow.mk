@@ -17,9 +17,9 @@ stamp = $(shell mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(sort $(2)) 2>
 # The stage margins that one stage reads
 stage_margins = $(shell grep -h "_margin($(1))" flow/tech/stage_margins.tcl)
 
-# A level's global route settings, which only the route stages read, and a checksum of its other settings
+# A level's global route settings, which only the route stages read, and a checksum of its other settings without comments
 route_settings = $(shell grep -E "^set route_" flow/$(1)/config.tcl)
-level_settings = $(shell grep -vE "^set route_" flow/$(1)/config.tcl | sha256sum)
+level_settings = $(shell grep -vE "^set route_|^ *\#|^ *$$" flow/$(1)/config.tcl | sha256sum)
 
 .PHONY: tech slice-synth slice-floorplan slice-global-place slice-place slice-image slice-check slice-route-estimate \
   slice-cts slice-guides slice-route slice-final adopt-build
