@@ -508,6 +508,11 @@ What is not built yet
 The following results do not exist yet, and no figure in the documents rests
 on them.
 
+* A completed detailed route at either level, and with it the final
+  databases, GDS, SPEF and the slice views from ``final.odb``. The stages
+  exist, but the slice's first routing pass took an hour at 6 threads with the
+  earlier layer adjustments, and no route has been carried to the end. Until
+  one is, build the top on ``SLICE_VIEW_STAGE=guides``.
 * The RC table correlated against OpenRCX on the routed database, and the two
   correlation results of the specification. The layer RC is still the
   platform's table with the project's additions.
