@@ -390,8 +390,10 @@ delay cells freed for that step alone. Detailed placement legalizes the new
 cells.
 
 ``reports/clock.txt`` gives the late insertion delay at the slow corner to every
-flop and to every macro clock pin, and its spread, with OpenSTA's latency and
-skew reports below it. The targets are 595 ps of insertion across both levels,
+flop and to every macro clock pin, its spread, and the worst clock pin slew,
+with OpenSTA's latency and skew reports below it. Note that OpenSTA's latency
+report takes its minimum from the fast corner and its maximum from the slow
+one, so the skew that it prints mixes the two corners. The targets are 595 ps of insertion across both levels,
 of which 220 ps are budgeted inside the slice, and 100 ps of skew. The clock
 tree is reported in the same way at every later stage.
 
@@ -446,11 +448,12 @@ constraints are read without the driving cell on ``clk``, which the timing
 model would otherwise count into every arc. The Liberty view gives the slice's
 insertion delay on its clock pin, which the top's tree balances.
 
-With ``SLICE_VIEW_STAGE=placed``, the views are taken from the placed slice
-instead, and its budgeted insertion delay of 220 ps is charged as clock latency
-(``SLICE_INSERTION_PS``). That is quicker and serves an early look at the top.
-The top's floorplan depends on the views, so any change to them reruns the top
-from its floorplan.
+``SLICE_VIEW_STAGE`` names another checkpoint of the slice to take the views
+from, for an early look at the top. With ``guides`` they carry the slice's
+built tree, timed on the placement estimate. With ``placed`` the slice has no
+tree yet, and its budgeted insertion delay of 220 ps (``SLICE_INSERTION_PS``)
+is charged as clock latency. The top's floorplan depends on the views, so any
+change to them reruns the top from its floorplan.
 
 Checks built into the flow
 --------------------------
@@ -505,6 +508,11 @@ What is not built yet
 The following results do not exist yet, and no figure in the documents rests
 on them.
 
+* A completed detailed route at either level, and with it the final
+  databases, GDS, SPEF and the slice views from ``final.odb``. The stages
+  exist, but the slice's first routing pass took an hour at 6 threads with the
+  earlier layer adjustments, and no route has been carried to the end. Until
+  one is, build the top on ``SLICE_VIEW_STAGE=guides``.
 * The RC table correlated against OpenRCX on the routed database, and the two
   correlation results of the specification. The layer RC is still the
   platform's table with the project's additions.
