@@ -62,7 +62,7 @@ set scan_chain_first 0
 set scan_enable_tile 0
 
 # Global route
-# M2 and M3 are kept for pin access. With 0.5 and 0.3 they carried 61% of the routed demand and M6 under 1%, and the detailed router's first pass took an hour with most of its violations on M2.
-set route_adjustments {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15}
+# M2 loses about half of its tracks to pin access beside the M1 rails. Keeping more of M2 and M3 (0.65 and 0.5) moved demand up to M4 to M6 but did not speed the detailed router's first pass, so these stay.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set route_skip_fanout 1000
 set route_iterations 30
