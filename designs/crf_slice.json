@@ -13,7 +13,7 @@
     "instance": "dut.u_slice0",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=key_table",
                  "+test=entry_life", "+test=release", "+test=group", "+test=atomic", "+test=reset",
-                 "+test=registers"]
+                 "+test=registers", "+test=waiting", "+test=arbitration"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/crf_reference.sv",
