@@ -34,15 +34,15 @@ signoff_check() {
 mkdir -p build/checks
 
 check top_function signoff_check build/checks/top_function.log \
-  signoff/crf_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/crf_top.function
+  signoff/crf_top.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/crf_top.function
 check slice_function signoff_check build/checks/slice_function.log \
-  signoff/crf_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/crf_slice.function
+  signoff/crf_slice.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/crf_slice.function
 check slice_placement make slice-place THREADS="$threads"
 check slice_floorplan make slice-check
 check slice_early signoff_check build/checks/slice_early.log \
   signoff/crf_slice.toml --early build/crf_slice/global_place.odb -j "$threads"
 check top_synthesis make top-synth
-check slice_views make top-views
+check slice_views make top-views SLICE_VIEW_STAGE=placed
 check top_early signoff_check build/checks/top_early.log \
   signoff/crf_top.toml --early build/crf_top/synth.v -j "$threads"
 
