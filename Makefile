@@ -19,3 +19,12 @@ bench:
 # Landing checks, as CI runs them
 test:
 	THREADS=$(THREADS) tests/run_checks.sh
+
+# Sign-off of both levels from their final databases, then the project's own checks
+# Every step runs even when an earlier one fails, and the target fails if any did.
+signoff: slice-final slice-views top-final
+	status=0; \
+	signoff run signoff/crf_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/crf_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks-slice checks-top || status=1; \
+	exit $$status
