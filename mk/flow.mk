@@ -18,7 +18,8 @@ stamp = $(shell mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(sort $(2)) 2>
 stage_margins = $(shell grep -h "_margin($(1))" flow/tech/stage_margins.tcl)
 
 # A level's global route settings, which only the route stages read, and a checksum of its other settings without comments
-route_settings = $(shell grep -E "^set route_" flow/$(1)/config.tcl)
+route_settings = $(shell grep -E "^set route_" flow/$(1)/config.tcl | grep -v "^set route_end_")
+detail_route_settings = $(shell grep -E "^set route_end_" flow/$(1)/config.tcl)
 level_settings = $(shell grep -vE "^set route_|^ *\#|^ *$$" flow/$(1)/config.tcl | sha256sum)
 
 .PHONY: tech slice-synth slice-floorplan slice-global-place slice-place slice-image slice-check slice-route-estimate \
@@ -106,7 +107,7 @@ $(2)/guides.odb: $(2)/cts.odb $$(call stamp,$(2)/stamps/guides,flow/scripts/rout
 	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/route_guides.log | tail -14
 	grep -E "^Clock|^guides|^Antennas|^SLVT" $(2)/logs/route_guides.log
 
-$(2)/routed.odb: $(2)/guides.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/routed,flow/scripts/detail_route.tcl)
+$(2)/routed.odb: $(2)/guides.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/routed,flow/scripts/detail_route.tcl,$$(call detail_route_settings,$(1)))
 	$$($(3)) $$(OPENROAD) flow/scripts/detail_route.tcl > $(2)/logs/detail_route.log 2>&1 || (tail -20 $(2)/logs/detail_route.log; exit 1)
 	grep -E "^Route" $(2)/logs/detail_route.log
 

@@ -14,10 +14,17 @@ global_connect
 check_placement -verbose
 
 # Route on the level's signal layers, which the settings pass to the router, with M1 for pin access
+# A level can bound the router's passes, and the violations that remain are then reported and left.
+set route_passes {}
+if {[info exists route_end_iteration] && $route_end_iteration ne ""} {
+  set route_passes [list -droute_end_iter $route_end_iteration]
+  puts "Route: at most $route_end_iteration passes"
+}
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -drc_report_iter_step 10 \
-  -verbose 1
+  -verbose 1 \
+  {*}$route_passes
 
 # Count what the router left
 set violations 0
