@@ -78,9 +78,9 @@ cover each finding.
      - serious
      - The atomic store is shared out as 16 indices per slice, and atomics
        use a separate 2-entry queue with separate credits on the top link.
-       Known limitation: S3 looks only at the head of its ready queue, so an
-       atomic that waits there for an atomic credit still holds back the
-       ordinary requests of its own slice. Other slices keep full rate.
+       Ready atomics wait in a queue of their own in the slice, so an atomic
+       without an atomic credit holds back no ordinary request (second review,
+       case 3).
      - ``+test=atomic``, with one hot address on cluster 0 and ordinary
        traffic at full rate on the others, the message model. The run first
        failed on the response side's matching (run r06) and passes since
@@ -217,16 +217,9 @@ failing case. The directed tests that cover them are described in run r11.
 Known limitations
 -----------------
 
-Two weaknesses remain after the fixes, and :doc:`spec` lists them as known
-limitations. Neither loses order or data.
-
-========================================= ========== ====================================
-weakness                                  finding    covered by
-========================================= ========== ====================================
-An atomic at the head of a slice's ready  6          ``+test=atomic``, which checks
-queue that has no atomic credit blocks                that the other slices keep full
-that slice's ordinary requests.                       rate
-The bound on the wait of a released       9          no test, because no run can show
-dependent holds only at the latency                   an unbounded wait; the bound is
-limit.                                                derived in the specification
-========================================= ========== ====================================
+The two weaknesses that remained after the first fixes, an atomic without
+credit at the head of a slice's ready queue and the unbounded wait of a
+released dependent, were removed by the fixes of the second review (cases 1
+and 3). The specification lists what those fixes leave: a short pause of a
+cluster's request credits under steady passing, and the wait of an atomic
+while its slice holds no atomic credit.

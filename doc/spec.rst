@@ -561,9 +561,10 @@ same rules:
 Each counterexample that a model found is a directed test of the top-level
 testbench, listed in :doc:`model`.
 
-The pipeline model still has two ready queues, with atomics in them, and S3
-holding its entry while it lacks a credit. The atomic queue, the turns between
-the waiting queues and the wait counts came later and are not in the model.
+The pipeline model holds the three ready queues, the staged atomic and the
+class bit kept beside each next pointer. It chooses the queue that issues
+freely in every cycle, so the priority, the turns and the wait counts are not
+in the model, and only the safety of any order between the queues is proved.
 
 Known limitations
 -----------------
