@@ -292,44 +292,52 @@ buffers add up to the depth on every link". A coprocessor that keeps its
 requests over a reset holds more than its depth once the fresh credits arrive,
 and its stale responses name entries that are not in flight.
 
-============================ ====================================================================
-test                         scenario at the pins
-============================ ====================================================================
-``key_release_race``         On cluster 0, send A with key K and hold A on its coprocessor.
-                             Send B with key K, then C with key K two cycles later. Answer A
-                             in a cycle swept from 8 cycles before to 4 cycles after B is valid
-                             on ``cl0_req_valid``. B must reach a port only after A's response
-                             is accepted (at least 3 cycles later), C only after B's, and A, B
-                             and C retire once each. Covers findings 3 and 4.
-``full_group_slot``          On cluster 0, fill thread group 2 with 16 requests of distinct
-                             keys and hold their responses. Release the oldest response so
-                             that its retirement on ``cl0_rsp_valid`` is swept over 6 cycles
-                             around the arrival of a 17th request of group 2. Repeat with the
-                             17th request keyed like a held request, whose response is
-                             released in the same window. Every request retires once, in order
-                             within group 2, and other groups keep full rate.
-``mixed_class_release``      On cluster 0, send ordinary request A with key K and hold A on its
-                             coprocessor. Send atomic B with key K, and answer A in a cycle
-                             swept from 8 cycles before to 4 cycles after B is valid on
-                             ``cl0_req_valid``. B must reach a port only after A's response is
-                             accepted, and ``ATOMIC_COUNT`` must read 1. Repeat with A atomic
-                             and B ordinary, where ``ATOMIC_COUNT`` reads 1 again. Each request
-                             retires once.
-``atomic_intake_release``    Cluster 0 sends atomic X to address A and cluster 1 atomics Y and
-                             Z to A. Answer X in a cycle swept over 8 cycles around Y's arrival
-                             on ``cl1_req_valid``. No two of X, Y and Z are at the coprocessors
-                             at once, and each retires once.
-``reset_credits``            Reset in mid-traffic with the neighbour models reset too. The
-                             fabric drives no valid and no credit in cycles 1 to 3, returns
-                             exactly 8 request credits per cluster and 8 response credits per
-                             port from cycle 4, one per cycle, and accepts a transfer in the
-                             first cycle that its credit allows.
-``stale_response``           After a reset, drive a coprocessor response whose tag names a free
-                             entry of slice 1. It is dropped and sets ``ERROR`` bit 1. Then
-                             drive an atomic response whose index is not in flight. It sets
-                             bit 4 and, since its entry is not in flight either, bit 1 again
-                             after a clearing write. No extra response reaches a cluster.
-============================ ====================================================================
+============================ ================== ====================================================================
+test                         bench run          scenario at the pins
+============================ ================== ====================================================================
+``key_release_race``         ``test=release``   On cluster 0, send A with key K and hold A on its coprocessor.
+                                                Send B with key K, then C with key K two cycles later. Answer A
+                                                in a cycle swept from 8 cycles before to 4 cycles after B is valid
+                                                on ``cl0_req_valid``. B must reach a port only after A's response
+                                                is accepted (at least 3 cycles later), C only after B's, and A, B
+                                                and C retire once each. Covers findings 3 and 4.
+``full_group_slot``          ``test=group``     On cluster 0, fill thread group 2 with 16 requests of distinct
+                                                keys and hold their responses. Release the oldest response so
+                                                that its retirement on ``cl0_rsp_valid`` is swept over 6 cycles
+                                                around the arrival of a 17th request of group 2. Repeat with the
+                                                17th request keyed like a held request, whose response is
+                                                released in the same window. Every request retires once, in order
+                                                within group 2, and other groups keep full rate.
+``mixed_class_release``      ``test=atomic``    On cluster 0, send ordinary request A with key K and hold A on its
+                                                coprocessor. Send atomic B with key K, and answer A in a cycle
+                                                swept from 8 cycles before to 4 cycles after B is valid on
+                                                ``cl0_req_valid``. B must reach a port only after A's response is
+                                                accepted, and ``ATOMIC_COUNT`` must read 1. Repeat with A atomic
+                                                and B ordinary, where ``ATOMIC_COUNT`` reads 1 again. Each request
+                                                retires once.
+``atomic_intake_release``    ``test=atomic``    Cluster 0 sends atomic X to address A and cluster 1 atomics Y and
+                                                Z to A. Answer X in a cycle swept over 8 cycles around Y's arrival
+                                                on ``cl1_req_valid``. No two of X, Y and Z are at the coprocessors
+                                                at once, and each retires once.
+``reset_credits``            ``test=reset``     Reset in mid-traffic with the neighbour models reset too. The
+                                                fabric drives no valid and no credit in cycles 1 to 3, returns
+                                                exactly 8 request credits per cluster and 8 response credits per
+                                                port from cycle 4, one per cycle, and accepts a transfer in the
+                                                first cycle that its credit allows.
+``stale_response``           ``test=reset``     After a reset, drive a coprocessor response whose tag names a free
+                                                entry of slice 1. It is dropped and sets ``ERROR`` bit 1. Then
+                                                drive an atomic response whose index is not in flight. It sets
+                                                bit 4 and, since its entry is not in flight either, bit 1 again
+                                                after a clearing write. No extra response reaches a cluster.
+============================ ================== ====================================================================
+
+Some runs reach a scenario with other numbers than the table gives.
+``test=group`` fills thread group 3 by withholding its responses at full rate,
+and fills group 1 for late slots beside released dependents, instead of
+sweeping a 17th request of group 2. ``test=reset`` drives both stray
+responses in one cycle, to slices 1 and 2, and expects ``ERROR`` bits 1, 2
+and 4 together. ``test=atomic`` sweeps the answer to X from 4 cycles before
+to 3 cycles after Y's arrival.
 
 What the models leave out
 -------------------------

@@ -1101,6 +1101,13 @@ module crf_reference #(
     return response_cycle[id_of_serial[serial]];
   endfunction
 
+  function automatic longint retire_cycle_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
+      return -1;
+    end
+    return retire_cycle[id_of_serial[serial]];
+  endfunction
+
   function automatic bit overflowed(input int c, input logic [47:0] key);
     logic [31:0] hash;
     hash = key_hash(key);

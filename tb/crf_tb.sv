@@ -693,8 +693,44 @@ module crf_tb;
     end
     set_coprocessors(coprocessor0.SLOW_SLICE, -1);
     same_hash_pairs();
+    one_bit_apart();
     freed_way();
+    every_set_again();
     overflow_full();
+  endtask
+
+  // One key in every set, then each key again after every chain has ended, so that each set's row still holds
+  // the old tag while its live bits are clear
+  task automatic every_set_again();
+    logic [47:0] keys [$];
+    logic [47:0] set_key [128];
+    logic [31:0] again [128];
+    longint start;
+    $display("key_table: one key in each of the 128 sets of slice 0, then each key again once its chain has ended");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    for (int s = 0; s < 128; s++) begin
+      keys_in_set(s, 1, 48'h5E75E7000000 + 48'(s) * 48'h1000, keys);
+      set_key[s] = keys[0];
+    end
+    start = cycle + 4;
+    for (int s = 0; s < 128; s++) begin
+      void'(send(0, set_key[s], opcode_to(s % 4, 0), 3'(s), $urandom, start + s));
+    end
+    drain(2000);
+    start = cycle + 4;
+    for (int s = 0; s < 128; s++) begin
+      again[s] = send(0, set_key[(s * 37) % 128], opcode_to(s % 4, 0), 3'(s), $urandom, start + s);
+    end
+    drain(2000);
+    for (int s = 0; s < 128; s++) begin
+      longint delay;
+      delay = reference.issue_cycle_of(again[s]) - reference.accept_cycle_of(again[s]);
+      if (delay != 7) begin
+        fail($sformatf("the key of set %0d took %0d cycles to its port after its chain ended, expected 7",
+                       (s * 37) % 128, delay));
+      end
+    end
   endtask
 
   // Both ways and all overflow entries live on every slice, then six more keys of the set, each repeated at once
@@ -761,6 +797,88 @@ module crf_tb;
           fail($sformatf("key %012h went out on cluster %0d in cycle %0d, before the answer to key %012h %s",
                          SAME_HASH_SECOND[i], c, reference.issue_cycle_of(second[c][i]), SAME_HASH_FIRST[i],
                          "with the same CRC-32"));
+        end
+      end
+    end
+  endtask
+
+  // Key differences whose CRC-32 differs in exactly one bit. The CRC of keys of one length is linear in the key
+  // apart from a constant, so the difference is solved over GF(2) from the CRCs of the single key bits.
+  function automatic void single_bit_differences(output logic [47:0] differences [32]);
+    logic [31:0] pivot_value [32];
+    logic [47:0] pivot_key [32];
+    bit pivot_used [32];
+    logic [31:0] base;
+    base = reference.key_hash(48'h0);
+    pivot_used = '{default: 0};
+    for (int i = 0; i < 48; i++) begin
+      logic [31:0] value;
+      logic [47:0] key;
+      value = reference.key_hash(48'h1 << i) ^ base;
+      key = 48'h1 << i;
+      for (int b = 31; b >= 0; b--) begin
+        if (value[b] && pivot_used[b]) begin
+          value = value ^ pivot_value[b];
+          key = key ^ pivot_key[b];
+        end else if (value[b]) begin
+          pivot_used[b] = 1;
+          pivot_value[b] = value;
+          pivot_key[b] = key;
+          break;
+        end
+      end
+    end
+    for (int target = 0; target < 32; target++) begin
+      logic [31:0] value;
+      logic [47:0] key;
+      value = 32'h1 << target;
+      key = '0;
+      for (int b = 31; b >= 0; b--) begin
+        if (value[b] && pivot_used[b]) begin
+          value = value ^ pivot_value[b];
+          key = key ^ pivot_key[b];
+        end
+      end
+      differences[target] = key;
+      if (value != 0) begin
+        fail($sformatf("no key difference changes only bit %0d of the CRC-32", target));
+      end
+    end
+  endfunction
+
+  // Keys whose CRC-32 differ in one bit are two keys, whichever bit it is
+  task automatic one_bit_apart();
+    logic [47:0] differences [32];
+    logic [47:0] keys [4][32];
+    logic [31:0] second [4][32];
+    longint start;
+    $display("key_table: 32 pairs of keys on every cluster whose CRC-32 differ in one bit, %s",
+             "each second key sent just behind the first");
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    single_bit_differences(differences);
+    start = cycle + 4;
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 32; b++) begin
+        keys[c][b] = 48'hB17000000000 + 48'(c) * 48'h1000000 + 48'(b) * 48'h10101;
+        if ((reference.key_hash(keys[c][b]) ^ reference.key_hash(keys[c][b] ^ differences[b])) != 32'h1 << b) begin
+          fail($sformatf("keys %012h and %012h do not differ in CRC-32 bit %0d alone", keys[c][b],
+                         keys[c][b] ^ differences[b], b));
+        end
+        void'(send(c, keys[c][b], opcode_to((b + c) % 4, 0), 3'(b), $urandom, start + 2 * b));
+        second[c][b] = send(c, keys[c][b] ^ differences[b], opcode_to((b + c + 2) % 4, 0), 3'(b + 1), $urandom,
+                            start + 2 * b + 1);
+      end
+    end
+    drain(2000);
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 32; b++) begin
+        longint delay;
+        delay = reference.issue_cycle_of(second[c][b]) - reference.accept_cycle_of(second[c][b]);
+        if (delay != 7) begin
+          fail($sformatf("a key one CRC-32 bit (%0d) from a key in flight took %0d cycles to its port on %s", b,
+                         delay, $sformatf("cluster %0d, expected 7", c)));
         end
       end
     end
@@ -1254,6 +1372,83 @@ module crf_tb;
     if (value < 24) begin
       fail($sformatf("ATOMIC_WAIT reads %0d after 48 atomics to one address", value));
     end
+    mixed_class_release();
+    atomic_intake_release();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Ordinary and atomic requests on one key, the second arriving around the answer to the first
+  task automatic mixed_class_release();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] value;
+    logic [47:0] key;
+    longint issued;
+    $display("atomic: mixed_class_release, ordinary then atomic on one key and the reverse, %s",
+             "the second arriving 8 cycles before to 4 cycles after the first's answer");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 12);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 12);
+    drain(2000);
+    for (int atomic_first = 0; atomic_first < 2; atomic_first++) begin
+      for (int offset = -8; offset <= 4; offset++) begin
+        key = 48'h3C1A55000000 + 48'(atomic_first) * 48'h1000000 + 48'(offset + 8) * 48'h10001;
+        bus.write(ATOMIC_COUNT_OFFSET, 32'h0);
+
+        // A is answered 12 cycles after it reaches its port, and B arrives offset cycles from that answer
+        first = send(0, key, opcode_to(1, atomic_first), 3'd0, 32'h3C1A5500 + 32'(offset + 8), cycle + 1);
+        issued = -1;
+        while (issued < 0) begin
+          step(1);
+          issued = reference.issue_cycle_of(first);
+        end
+        second = send(0, key, opcode_to(2, !atomic_first), 3'd1, 32'h3C1A5580 + 32'(offset + 8),
+                      issued + 12 - offset);
+        drain(500);
+        if (reference.issue_cycle_of(second) < reference.response_cycle_of(first) + 3) begin
+          fail($sformatf("%s B reached its port in cycle %0d, A was answered in cycle %0d (offset %0d)",
+                         atomic_first ? "ordinary" : "atomic", reference.issue_cycle_of(second),
+                         reference.response_cycle_of(first), offset));
+        end
+        bus.read(ATOMIC_COUNT_OFFSET, value);
+        if (value != 1) begin
+          fail($sformatf("ATOMIC_COUNT reads %0d after one atomic and one ordinary request on one key (offset %0d)",
+                         value, offset));
+        end
+      end
+    end
+  endtask
+
+  // Atomics of two clusters to one address, the second arriving around the answer to the first
+  task automatic atomic_intake_release();
+    logic [31:0] serials [3];
+    logic [31:0] address;
+    longint issued;
+    $display("atomic: atomic_intake_release, X of cluster 0 answered 4 cycles before to 3 cycles after %s",
+             "Y of cluster 1 arrives, Z just behind Y, all to one address");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 12);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 12);
+    for (int offset = -4; offset <= 3; offset++) begin
+      address = 32'h1A7A0000 + 32'(offset + 4) * 32'h100;
+      serials[0] = send(0, 48'h1A7A00000000 + 48'(offset + 4), opcode_to(1, 1), 3'd0, address, cycle + 1);
+      issued = -1;
+      while (issued < 0) begin
+        step(1);
+        issued = reference.issue_cycle_of(serials[0]);
+      end
+      serials[1] = send(1, 48'h1A7A01000000 + 48'(offset + 4), opcode_to(2, 1), 3'd0, address, issued + 12 - offset);
+      serials[2] = send(1, 48'h1A7A02000000 + 48'(offset + 4), opcode_to(3, 1), 3'd1, address,
+                        issued + 13 - offset);
+      drain(500);
+      for (int a = 0; a < 3; a++) begin
+        for (int b = 0; b < 3; b++) begin
+          if (a != b && reference.issue_cycle_of(serials[b]) >= reference.issue_cycle_of(serials[a]) &&
+              reference.issue_cycle_of(serials[b]) < reference.response_cycle_of(serials[a])) begin
+            fail($sformatf("atomics %s and %s to one address were at the coprocessors together (offset %0d)",
+                           a == 0 ? "X" : a == 1 ? "Y" : "Z", b == 0 ? "X" : b == 1 ? "Y" : "Z", offset));
+          end
+        end
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1529,12 +1724,126 @@ module crf_tb;
     end
   endtask
 
+  // An atomic at the head of its queue, with its atomic credit, while new ordinary requests go in every cycle
+  task automatic passed_atomic();
+    logic [31:0] atomic;
+    longint accepted;
+    longint issued;
+    longint stop;
+    longint last_credit;
+    longint pause_start;
+    $display("waiting: one atomic on cluster 0, new keys in every cycle behind it");
+
+    // Keep every port's credit, since a cycle without a request credit lets the atomic go
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    atomic = send(0, 48'h0A7A17000000, opcode_to(1, 1), 3'd0, 32'h0A7A1700, cycle + 2);
+    set_cluster(0, cluster0.PORT_MODE, 0);
+    set_cluster(0, cluster0.GROUP_MODE, 0);
+    set_cluster(0, cluster0.IDLE_PERCENT, 0);
+    set_cluster(0, cluster0.ATOMIC_PERCENT, 0);
+    set_cluster(0, cluster0.GENERATE_START, cycle + 3);
+    set_cluster(0, cluster0.GENERATE_STOP, cycle + 3 + 800);
+    set_cluster(0, cluster0.GENERATE_ON, 1);
+    stop = cycle + 3 + 800;
+    accepted = -1;
+    while (accepted < 0) begin
+      step(1);
+      accepted = reference.accept_cycle_of(atomic);
+    end
+    last_credit = cycle;
+    pause_start = -1;
+    issued = -1;
+    while (cycle < stop && (issued < 0 || pause_start < 0 || cycle < issued + 20)) begin
+      step(1);
+      if (issued < 0) begin
+        issued = reference.issue_cycle_of(atomic);
+      end
+      if (cl_req_credit[0]) begin
+        if (cycle - last_credit > 2 && pause_start < 0) begin
+          pause_start = last_credit + 1;
+          $display("waiting: cl0_req_credit paused in cycles %0d to %0d, %0d cycles after the atomic was accepted",
+                   pause_start, cycle - 1, pause_start - accepted);
+        end
+        last_credit = cycle;
+      end
+    end
+
+    // The atomic unit adds its own pipeline and the allocator to the 300 cycles in the slice
+    if (issued < 0) begin
+      fail($sformatf("the atomic never left while cluster 0 kept sending, %0d cycles after it was accepted",
+                     cycle - accepted));
+    end else begin
+      $display("waiting: the atomic reached its port %0d cycles after it was accepted", issued - accepted);
+      if (issued - accepted > WAIT_BOUND + 20) begin
+        fail($sformatf("the atomic reached its port %0d cycles after it was accepted, beyond the waiting bound %s",
+                       issued - accepted, $sformatf("of %0d cycles", WAIT_BOUND)));
+      end
+    end
+    if (pause_start < 0) begin
+      fail("cl0_req_credit never paused while the atomic waited behind new requests");
+    end else if (pause_start < accepted + HOLD_AFTER) begin
+      fail($sformatf("cl0_req_credit paused in cycle %0d, before the atomic had waited %0d passed cycles",
+                     pause_start, HOLD_AFTER));
+    end
+    stop_traffic();
+    drain(2000);
+  endtask
+
+  // A released dependent and released atomics wait together behind a burst of new requests. Once the burst has
+  // left, the two kinds take turns, so the dependent waits for one atomic at most.
+  task automatic waiting_turns();
+    logic [31:0] predecessor;
+    logic [31:0] dependent;
+    logic [31:0] burst [$];
+    longint start;
+    longint last_burst;
+    longint issued;
+    $display("waiting: a released dependent and three released atomics behind a burst of 60 new requests");
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    start = cycle + 4;
+    predecessor = send(0, 48'h07C4A0000000, opcode_to(2, 0), 3'd0, $urandom, start);
+    for (int i = 1; i < 4; i++) begin
+      void'(send(0, 48'h07C4A0000000 + 48'(i) * 48'h10001, opcode_to(2, 0), 3'(i), $urandom, start + i));
+    end
+    dependent = send(0, 48'h07C4A0000000, opcode_to(2, 0), 3'd4, $urandom, start + 4);
+    for (int i = 1; i < 4; i++) begin
+      void'(send(0, 48'h07C4A0000000 + 48'(i) * 48'h10001, opcode_to(1, 1), 3'(4 + i), 32'h07C4A000 + 32'(i),
+                 start + 4 + i));
+    end
+    for (int i = 0; i < 60; i++) begin
+      burst.push_back(send(0, 48'h0B0B57000000 + 48'(i) * 48'h10001, opcode_to(i % 2 == 0 ? 0 : 3, 0), 3'(i),
+                           $urandom, start + 8 + i));
+    end
+    drain(2000);
+    last_burst = -1;
+    foreach (burst[i]) begin
+      if (reference.issue_cycle_of(burst[i]) > last_burst) begin
+        last_burst = reference.issue_cycle_of(burst[i]);
+      end
+    end
+    issued = reference.issue_cycle_of(dependent);
+    $display("waiting: the burst's last request reached its port in cycle %0d, the dependent in cycle %0d",
+             last_burst, issued);
+    if (reference.response_cycle_of(predecessor) >= last_burst - 20) begin
+      fail("the dependent's predecessor was not answered well before the end of the burst");
+    end
+    if (issued > last_burst + 2) begin
+      fail($sformatf("the released dependent reached its port %0d cycles after the burst, %s", issued - last_burst,
+                     "more than one atomic went before it"));
+    end
+  endtask
+
   task automatic test_waiting();
     $display("waiting: waiting requests pass new requests for a bounded time and never hold them back");
     defaults();
     apply_reset(6);
     released_dependent();
     blocked_atomics();
+    passed_atomic();
+    waiting_turns();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1871,6 +2180,64 @@ module crf_tb;
     bus.read(STATUS_OFFSET, value);
     if (value[0] != 1'b0) begin
       fail($sformatf("STATUS reads %08h with a request of slice 0 at its coprocessor", value));
+    end
+
+    // STATUS while B enters the slice in the cycle that A's response leaves it, or earlier
+    status_across_handover();
+  endtask
+
+  task automatic status_across_handover();
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] first;
+    logic [31:0] second;
+    longint life;
+    longint start;
+    int busy_reads;
+    $display("registers: STATUS read in every cycle while B arrives up to A's retirement");
+    drain(2000);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    first = send(0, 48'h00005747C000, opcode_to(0, 0), 3'd0, $urandom, cycle + 2);
+    while (reference.retire_cycle_of(first) < 0) begin
+      step(1);
+    end
+    life = reference.retire_cycle_of(first) - reference.accept_cycle_of(first);
+    $display("registers: a lone request of cluster 0 retired %0d cycles after it was accepted", life);
+    for (int offset = 0; offset < 4; offset++) begin
+      start = cycle + 4;
+      first = send(0, 48'h00005747C100 + 48'(offset), opcode_to(0, 0), 3'd0, $urandom, start);
+      second = send(0, 48'h00005747C200 + 48'(offset), opcode_to(1, 0), 3'd1, $urandom, start + life - offset);
+      while (cycle < start + 20) begin
+        step(1);
+      end
+
+      // A cluster request is in the slice from the cycle after it was accepted, and a response until the cycle in
+      // which it is valid on the cluster link, so the slice is never empty from A's acceptance to B's retirement
+      addresses.delete();
+      repeat (life + 10 - offset) begin
+        addresses.push_back(STATUS_OFFSET);
+      end
+      bus.read_pipelined(addresses, values);
+      while (reference.retire_cycle_of(second) < 0) begin
+        step(1);
+      end
+      drain(500);
+      if (reference.accept_cycle_of(second) > reference.retire_cycle_of(first)) begin
+        fail($sformatf("B was accepted in cycle %0d, after A retired in cycle %0d", reference.accept_cycle_of(second),
+                       reference.retire_cycle_of(first)));
+      end
+      busy_reads = 0;
+      foreach (values[i]) begin
+        if (values[i][0] != 1'b0) begin
+          busy_reads++;
+        end
+      end
+      if (busy_reads > 0) begin
+        fail($sformatf("STATUS bit 0 read 1 in %0d of %0d reads while A or B was in slice 0 (B %0d cycles %s)",
+                       busy_reads, values.size(), reference.retire_cycle_of(first) - reference.accept_cycle_of(second),
+                       "before A retired"));
+      end
     end
   endtask
 
