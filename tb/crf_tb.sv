@@ -631,6 +631,9 @@ module crf_tb;
     set_coprocessors(coprocessor0.LATENCY_MIN, 60);
     set_coprocessors(coprocessor0.LATENCY_MAX, 60);
     apply_reset(6);
+    every_set_again();
+    set_coprocessors(coprocessor0.LATENCY_MIN, 60);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 60);
     start = cycle + 6;
     for (int c = 0; c < 4; c++) begin
       keys_in_set(17 + 30 * c, 5, 48'h5E7000000000 + 48'(c) * 48'h1000000, keys);
@@ -695,12 +698,11 @@ module crf_tb;
     same_hash_pairs();
     one_bit_apart();
     freed_way();
-    every_set_again();
     overflow_full();
   endtask
 
-  // One key in every set, then each key again after every chain has ended, so that each set's row still holds
-  // the old tag while its live bits are clear
+  // One key in every set right after reset, so that no set has used way 1 yet. Then one set takes way 1 while
+  // every row still holds its old key, and each key comes again and must find its set free.
   task automatic every_set_again();
     logic [47:0] keys [$];
     logic [47:0] set_key [128];
@@ -717,6 +719,10 @@ module crf_tb;
     for (int s = 0; s < 128; s++) begin
       void'(send(0, set_key[s], opcode_to(s % 4, 0), 3'(s), $urandom, start + s));
     end
+    drain(2000);
+    keys_in_set(3, 2, 48'h5E75E8000000, keys);
+    void'(send(0, keys[0], opcode_to(0, 0), 3'd0, $urandom, cycle + 2));
+    void'(send(0, keys[1], opcode_to(1, 0), 3'd1, $urandom, cycle + 3));
     drain(2000);
     start = cycle + 4;
     for (int s = 0; s < 128; s++) begin
@@ -1739,8 +1745,11 @@ module crf_tb;
     set_coprocessors(coprocessor0.LATENCY_MIN, 20);
     set_coprocessors(coprocessor0.LATENCY_MAX, 20);
     atomic = send(0, 48'h0A7A17000000, opcode_to(1, 1), 3'd0, 32'h0A7A1700, cycle + 2);
+
+    // Keep the new requests out of the atomic's group, whose slots would fill behind it and stall the slice
     set_cluster(0, cluster0.PORT_MODE, 0);
-    set_cluster(0, cluster0.GROUP_MODE, 0);
+    set_cluster(0, cluster0.GROUP_MODE, 3);
+    set_cluster(0, cluster0.FIXED_GROUP, 0);
     set_cluster(0, cluster0.IDLE_PERCENT, 0);
     set_cluster(0, cluster0.ATOMIC_PERCENT, 0);
     set_cluster(0, cluster0.GENERATE_START, cycle + 3);
