@@ -297,3 +297,83 @@ reference model treats an earlier ordinary request of the cluster as late only
 while it is still on its way or is sent in the same cycle. A request behind one
 that was late and has already left is still checked, which is stricter than the
 interface, and no run has failed on it.
+
+Tests for the slice's survivors
+-------------------------------
+
+The slice's mutant check was run again once ``waiting`` and ``arbitration``
+were part of its bench (``signoff run signoff/crf_slice.toml --only mutants -j
+3``, 515 s). It passed the bar for all modules but not for control logic::
+
+   fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+Mutants 4 and 7 were caught by then, 7 by ``test=waiting`` and 4 only by
+``test=random +seed=2``. Mutant 97 (``crf_rob.sv:152``) was proved to change
+no output and was replaced by mutant 99. New tests were then added to the
+existing runs, so the bench keeps its twelve runs.
+
+======================= ===============================================================
+run                     added
+======================= ===============================================================
+``key_table``           right after reset, one key in each of the 128 sets of slice 0,
+                        one set then takes way 1, and every key comes again and must
+                        reach its port at n + 7; 32 pairs of keys per cluster whose
+                        CRC-32 differ in one bit, each second key at n + 7
+``waiting``             one atomic with its atomic credit behind a new request in
+                        every cycle, which must reach its port within the waiting bound
+                        after a pause on ``cl0_req_credit``; a released dependent and
+                        three released atomics behind a burst of 60 new requests, where
+                        the dependent may wait for one atomic at most
+``atomic``              ``mixed_class_release`` and ``atomic_intake_release`` of the
+                        protocol models guide, with ``ATOMIC_COUNT`` read after each
+                        offset
+``registers``           ``STATUS`` read in every cycle while B arrives 0 to 3 cycles
+                        before A retires, where bit 0 must stay 0
+======================= ===============================================================
+
+The passed atomic first left after 135 cycles without any pause. The new
+requests went to all eight thread groups, so group 0 filled up behind the
+atomic and the slice stalled, which gave the atomic a free cycle. The new
+requests now avoid the atomic's group, as they do for the released dependent.
+
+With all of them in, the check passes (442 s):
+
+========================= ========== ========== ==========
+slice draw                bar        before     after
+========================= ========== ========== ==========
+all modules               26 of 30   27         29
+control logic             14 of 20   13         17
+========================= ========== ========== ==========
+
+========= ============================================ ================
+mutant    place                                        caught by
+========= ============================================ ================
+1         ``crf_order_table.sv:249``, set 52           ``key_table``
+9         ``crf_crc32.sv:40``, CRC bit 20              ``key_table``
+92, 104   ``crf_issue.sv:100``, atomic wait count      ``waiting``
+108       ``crf_slice.sv:395``, ``evt_idle``           ``registers``
+110       ``crf_issue.sv:110``, ``atomic_turn``        ``waiting``
+========= ============================================ ================
+
+Four mutants survive:
+
+* Mutant 28 (``crf_entry_pool.sv:256``, entry 58) sets the next-valid bit of
+  an entry that R2 frees in the cycle in which S2 wins against it. The bit is
+  cleared when the entry is next taken in S2 and is read only when R2 acts on
+  an entry in flight. By the RTL, no input can show it at the pins, but the
+  proof did not finish within its minute.
+* Mutant 91 (``crf_ready_queue.sv:289``, link 27) rewrites the link of entry
+  27 in every cycle while the last staged atomic was entry 27. It shows only
+  when entry 27 is reused before the next atomic and pops from a queue with a
+  request behind it, which needs 27 entries held and a backlog in the queue.
+  No run builds that case yet.
+* Mutant 99 (``crf_ready_queue.sv:288``, link 14) loses the link of entry 14
+  when it gets a late slot in the cycle in which a dependent is released into
+  the same queue. ``test=group`` builds this case on entries 80 to 95 only.
+* Mutant 109 (``crf_order_table.sv:204``) selects a tail while S2 is empty,
+  from the hit of the last request in S2. Right after a hit this links the
+  same request to the same tail again. Whether a later cycle can link a
+  stale entry to a live tail has not been traced, so it stays open.
+
+Mutant 4 is caught by a random run alone, so a change of seed may let it
+survive again.
