@@ -336,7 +336,16 @@ requests went to all eight thread groups, so group 0 filled up behind the
 atomic and the slice stalled, which gave the atomic a free cycle. The new
 requests now avoid the atomic's group, as they do for the released dependent.
 
-With all of them in, the check passes (442 s):
+The top's bench passes all twelve runs with the new tests
+(``signoff run signoff/crf_top.toml --only design,bench -j 3``). The runs
+take 15.6 s together, against 15.4 s before, and the new waiting tests
+report::
+
+   waiting: cl0_req_credit paused in cycles 1710 to 1720, 261 cycles after the atomic was accepted
+   waiting: the atomic reached its port 281 cycles after it was accepted
+   waiting: the burst's last request reached its port in cycle 1895, the dependent in cycle 1896
+
+With all of them in, the slice's mutant check passes (442 s):
 
 ========================= ========== ========== ==========
 slice draw                bar        before     after
