@@ -36,7 +36,7 @@ mkdir -p build/checks
 check top_function signoff_check build/checks/top_function.log \
   signoff/crf_top.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/crf_top.function
 check slice_function signoff_check build/checks/slice_function.log \
-  signoff/crf_slice.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/crf_slice.function
+  signoff/crf_slice.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/crf_slice.function
 check slice_placement make slice-place THREADS="$threads"
 check slice_floorplan make slice-check
 check slice_early signoff_check build/checks/slice_early.log \
