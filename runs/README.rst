@@ -25,6 +25,11 @@ r12   8079efb   top          global rte -176.7       -11,739    not run    0    
 r13   1c25d35   top          placement  +73.2        0          not run    not run  not run  see r13    PORT_MAP copies in the input stages
 r13   1c25d35   top          global rte -164.5       -7,636     not run    0        not run  see r13    copies placed beside the register slave
 r13   89572f7   top          global rte -200.8       -2,375     not run    0        not run  see r13    trial: allocator and copies fenced
+r15   5f7c3c8   slice        placement  +77.2        0          not run    not run  not run  6,255      three ready queues, 90.8 x 145.5 um core
+r15   5f7c3c8   slice        clock tree +0.1         0          +13.2      not run  not run  6,255      insertion 308 to 382 ps, spread 74 ps
+r15   5f7c3c8   slice        global rte -0.6         -0.6       -2.0       0        not run  6,255      insertion 319 to 391 ps
+r15   3b0d96c   slice        det. route not timed    not timed  not timed  0        14,249   6,255      router's first pass, second under way
+r15   798a5a5   top          placement  +70.6        0          not run    not run  not run  8,410      slices from their global-routed views
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -45,3 +50,4 @@ decided something:
 * :doc:`r12_top_allocator`
 * :doc:`r13_port_map_copies`
 * :doc:`r14_atomic_share`
+* :doc:`r15_first_pass`
