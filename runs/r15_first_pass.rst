@@ -33,7 +33,7 @@ overflow                                    not run          0
 
 Global route leaves M2 at 48% and M3 at 59% of their resources after the
 adjustments, M4 and M5 near 30% and M6 under 2%. The clock tree holds 2,630
-cells, most of them a BUFx12 below each of the 463 clock gates.
+cells, most of them BUFx12 buffers below the 463 clock gates.
 
 The detailed router's first pass took 52 minutes at 9 threads and left 14,249
 violations, most of them on M2 and M3:

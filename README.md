@@ -59,7 +59,7 @@ Open, with the reason:
   for now (run r15). GDS, final databases, the slice's views from its routed
   database and both whole sign-off runs follow it.
 * The slice's clock tree has 319 to 391 ps of insertion delay against its
-  budget of 220 ps, mostly one buffer below each of its 463 clock gates, so
+  budget of 220 ps, mostly in the buffers below its 463 clock gates, so
   the top's tree comes out over 595 ps.
 * The top's request allocator misses setup by 164.5 ps at global route (runs
   r12, r13). Placement guides close it but break other paths.
