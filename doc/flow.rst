@@ -416,6 +416,13 @@ flavour. The router then routes on the level's signal layers (up to M6 in the
 slice and M7 at the top, M1 for pin access) and writes its remaining violations
 to ``reports/route_drc.rpt``. M8 and M9 carry only the supply.
 
+A level's settings can bound the router's passes with ``route_end_iteration``,
+which the router takes as ``-droute_end_iter``. A bound of 1 runs the first
+pass and one more. The slice sets it for now, because its passes take about
+45 minutes each at 9 threads and the first leaves some 14,000 violations (run
+r15). With the bound set, the stage writes ``routed.odb`` with the violations
+that remain, and sign-off reports them.
+
 Final database and GDS
 ----------------------
 
@@ -510,9 +517,9 @@ on them.
 
 * A completed detailed route at either level, and with it the final
   databases, GDS, SPEF and the slice views from ``final.odb``. The stages
-  exist, but the slice's first routing pass took an hour at 6 threads with the
-  earlier layer adjustments, and no route has been carried to the end. Until
-  one is, build the top on ``SLICE_VIEW_STAGE=guides``.
+  exist, but the slice's first routing pass takes 45 minutes to an hour and
+  leaves some 14,000 violations, and no route has been carried to the end.
+  Until one is, build the top on ``SLICE_VIEW_STAGE=guides``.
 * The RC table correlated against OpenRCX on the routed database, and the two
   correlation results of the specification. The layer RC is still the
   platform's table with the project's additions.
