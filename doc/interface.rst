@@ -343,5 +343,7 @@ rule 1 holds whatever port each request takes.
 
 ``STATUS`` bit N is 1 when slice N holds no request and no response: its
 input buffer, entries, ready queues, reorder buffers and both output registers
-are empty, so every request that it accepted has been retired. Bit 4 is 1 when
-the atomic unit holds no atomic.
+are empty, so every request that it accepted has been retired. Seen at the
+pins, a request is held from the cycle after it was valid on ``clN_req_valid``
+until the cycle in which its response is valid on ``clN_rsp_valid``, and bit N
+reads 0 throughout. Bit 4 is 1 when the atomic unit holds no atomic.
