@@ -177,8 +177,10 @@ failing case. The directed tests that cover them are described in run r11.
        S1 in the cycle in which A's response clears the entry. The registered
        hit then appends B to an entry that has gone, and B is never released.
      - serious
-     - S2 qualifies the registered overflow hit with the current valid bit of
-       the entry.
+     - None was needed. S1 drops a match on an overflow entry that R2 frees
+       at the same edge, and S2 wins against a free in its own cycle, so S2
+       always acts on the entry's current valid bit. The specification and
+       the pipeline model state it.
      - ``+test=release`` (overflow keys repeated at every offset from -8 to
        +8 cycles around their only request's response, on all four clusters)
    * - 3
@@ -190,7 +192,9 @@ failing case. The directed tests that cover them are described in run r11.
      - serious
      - Atomics wait in a queue of their own and leave only in a cycle that no
        new request takes, while the slice holds an atomic credit, so they
-       never hold back an ordinary request.
+       never hold back an ordinary request. They have the same bounded wait.
+       The test then found the allocator refusing a slice's last free atomic
+       index (run r14), which is fixed too.
      - ``+test=waiting`` (ordinary requests at n + 7 behind the waiting
        atomics, every atomic answered with exclusion per address), and the
        latency check of every run
@@ -205,13 +209,14 @@ failing case. The directed tests that cover them are described in run r11.
        outputs from the first low edge through cycle 3, nothing from before
        the reset afterwards, the neighbours' credits)
    * - 5
-     - The top's IR drop analysis counted only the current of the top's own
-       cells. The four slices draw most of the power through the top's grid,
+     - The top's IR drop analysis would count only the current of the top's
+       own cells. The four slices draw most of the power through the top's grid,
        so a drop within the limit at the top could hide one beyond it at the
        slice pins.
      - serious
-     - The top's sign-off run applies each slice's load, taken from the
-       slice's own run.
+     - None in the design. The top's sign-off run counts each slice copy
+       with the power of the slice's own run, and needs that run to have
+       passed.
      - the top's whole sign-off run
 
 Known limitations
