@@ -39,7 +39,7 @@ if {$scan_enable_tile > 0} {
     set count [llength $pins]
     set location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
-      -buffer_name scan_enable_tile_$index -net_name scan_enable_tile_$index
+      -buffer_name scan_enable_buffer_$index -net_name scan_enable_tile_$index
     incr index
   }
   puts "Scan enable: [llength [$root_net getITerms]] pins on the root, $index tile buffers"
