@@ -386,3 +386,23 @@ Four mutants survive:
 
 Mutant 4 is caught by a random run alone, so a change of seed may let it
 survive again.
+
+Landing checks at commit 9c8c29f
+--------------------------------
+
+``make test THREADS=4`` in a fresh clone passed all eight checks in 26
+minutes. Its function checks give the figures below.
+
+======================= ==================================== ==========================
+level                   mutants caught (all, control)         coverage (lines, branches)
+======================= ==================================== ==========================
+top                     26 of 30, 19 of 20                    97.5%, 98.2%
+slice                   29 of 30, 17 of 20                    100%, 100%
+======================= ==================================== ==========================
+
+Survivors of the top's draw: 6 (bit 1 of slice 0's atomic wait count), 14
+(port 2's response arbiter order), 18 (one CRC bit inverted for every key,
+which only renumbers the sets), 27 (the successor's atomic bit of slice 3,
+entry 45) and 93 (the link clock enable of a staged atomic, slice 1, entry
+35). Survivors of the slice's draw: 28, 91, 99 and 109, as above. The top's
+draw passes its bar of 26 with no margin.

@@ -28,8 +28,8 @@ off.** The RTL is not frozen.
 | throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r14, d90818b |
 | bench runs | all pass | 12 of 12 | r14, d90818b |
 | mutants, top | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20; 5 survivors listed | CI run of 9c8c29f |
-| mutants, slice | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | r11, wip commit e7763f4 |
-| coverage, top | 90% of lines and branches | 97.5% of lines, 98.2% of branches | CI run of 9c8c29f |
+| mutants, slice | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20; 4 survivors listed | CI run of 9c8c29f |
+| coverage | 90% of lines and branches | top 97.5% and 98.2%, slice 100% and 100% | CI run of 9c8c29f |
 | slice setup slack at SS | met at sign-off | +77.2 ps placed (ideal clocks), +0.1 ps after the tree, -0.6 ps at global route | r15, 5f7c3c8 |
 | slice hold slack at FF | met at sign-off | +13.2 ps after the tree, -2.0 ps at global route | r15, 5f7c3c8 |
 | top setup slack at SS | met at sign-off | +70.6 ps placed (ideal clocks); -164.5 ps at global route in the request allocator | r15, 798a5a5; r13, 1c25d35 |
