@@ -98,7 +98,7 @@ $(2)/global_route.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/global_route,fl
 	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/global_route.log
 	grep -E "^global_route:|^Wrote" $(2)/logs/global_route.log
 
-$(2)/cts.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,cts))
+$(2)/cts.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/cts,flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,cts))
 	$$($(3)) $$(OPENROAD) flow/scripts/cts.tcl > $(2)/logs/cts.log 2>&1 || (tail -20 $(2)/logs/cts.log; exit 1)
 	grep -E "^Clock|^cts|^SLVT" $(2)/logs/cts.log
 

@@ -104,6 +104,16 @@ set gate_cluster_size 16
 set gate_cluster_diameter 30
 set clock_root_at_pin 1
 
+# Clock regions (um) for the tree builder: the strip in four and the west area in two. A trunk of repeaters at most this far apart joins each to the clock pin, as it does the slices' clock pins.
+set clock_regions {
+  {0 152 127 205} {127 152 254 205} {254 152 381 205} {381 152 509 205}
+  {0 76 103 152} {0 0 103 76}
+}
+set clock_trunk_spacing 60.0
+
+# Clock the AHB read data registers three buffers late. Their data comes from the address inputs through the whole register decode, and their outputs only drive ports with about 300 ps to spare.
+set clock_delayed_sinks {u_regs.ahb_hrdata*/CLK 3}
+
 # Global route
 # M2 loses about half of its tracks to pin access beside the M1 rails. The clock net is left out until it has a tree.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

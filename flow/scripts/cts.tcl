@@ -143,6 +143,23 @@ if {[info exists gate_flop_limit]} {
   estimate_parasitics -placement
 }
 
+# Split the sinks into the level's clock regions, and take the hardened blocks' clock pins off for the trunk
+set clock_net_options {}
+if {[info exists clock_regions]} {
+  source flow/scripts/clock_trunk.tcl
+  set block_clock_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      lappend block_clock_pins $iterm
+    }
+  }
+  foreach iterm $block_clock_pins {
+    $iterm disconnect
+  }
+  set region_buffers [split_clock_regions $clock_net $clock_regions]
+  lappend clock_net_options -clk_nets [join [lmap buffer $region_buffers {[output_net $buffer] getName}] " "]
+}
+
 # Build the tree from the written clock cells. The builder takes its dummy loads from any usable inverter, so every other cell is barred while it runs.
 # Leaves and clusters follow the level's settings where it gives them, and the builder's own choice elsewhere.
 set tree_cells [concat $clock_buffers $clock_inverters $clock_root_buffer]
@@ -174,6 +191,7 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   {*}$cluster_options \
+  {*}$clock_net_options \
   -repair_clock_nets
 unset_dont_use *
 apply_settings
@@ -204,6 +222,19 @@ dict for {inst pins} $macro_pins {
   puts [format "Clock tree: %s on %s beside %s, %.1f um from %s" [$inst getName] clkbuf_macro_$macro_index \
     [$leaf_driver getName] [ord::dbu_to_microns $nearest_distance] [[$nearest getInst] getName]]
   incr macro_index
+}
+
+# Join the regions and the blocks to the clock pin
+if {[info exists clock_regions]} {
+  set_dont_use *
+  unset_dont_use $tree_cells
+  build_clock_trunk $clock_net $region_buffers $block_clock_pins $clock_trunk_spacing
+  foreach {pattern count} [expr {[info exists clock_delayed_sinks] ? $clock_delayed_sinks : {}}] {
+    delay_clock_sinks $pattern $count
+  }
+  unset_dont_use *
+  apply_settings
+  detailed_placement
 }
 
 # Place the buffers on the clk port's net beside the pin where the level asks for it. The port's weak driver then sees a short wire, and a BUFx12 drives the run to the middle of the tree.
