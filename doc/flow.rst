@@ -399,9 +399,9 @@ Clock tree
 ``cts.tcl`` reads the placed database at the slow and the fast corner. It first
 takes the register files' clock pins (``rclk`` and ``wclk``) off the clock net,
 because the tree builder would otherwise put them on a macro tree of their own
-and clock them well apart from their flops. At the top the slices stay on the
-net, and the builder balances them by the insertion delay in their Liberty
-view.
+and clock them well apart from their flops. Where a level sets
+``clock_regions`` (the top), the slices' clock pins come off as well, for the
+trunk described below.
 
 The clock gates are then given the flavour of the clock cells. The wrapper
 ``crf_clock_gate`` instantiates ``ICGx5`` in RVT, for which the kit ships a
@@ -447,6 +447,40 @@ nearest ungated flop. A ``BUFx12`` of its own drives both clock pins from the
 net that feeds that flop's leaf buffer, so the register file is clocked with its
 neighbours. Its clock pins take 25 fF each, and on a shared leaf they would
 break the clock slew limit.
+
+At the top, one tree over the whole core does not work. The slices fill the
+core between the crossbar strip and the port band, the builder's branch points
+fall on them, and the legalizer moves those buffers to the rows above or below.
+In a trial on the placed top of r16, one branch ran about 450 um, and 2,652
+flops were clocked 450 to 545 ps after the clock pin while the rest came at 285
+to 405 ps. The top therefore sets ``clock_regions``: the strip in four and the
+west area in two, each a box in microns. Before the tree is built, every clock
+sink goes to the region that holds it (or the nearest), and each region's sinks
+move to a net of their own, driven by a ``BUFx12`` at their centre. The builder
+then builds one tree for each region net (``-clk_nets``), with the same gate and
+register trees inside it as in the slice.
+
+``clock_trunk.tcl`` then joins the regions and the slices to the clock pin. A
+``BUFx12`` beside the pin drives one branch for each region, and one for the
+slices. Each branch runs along the rows below the pin and then down to its
+region buffer, with a ``BUFx12`` every ``clock_trunk_spacing`` (60 um). The
+slices' branch ends in a binary tree with a buffer beside each slice's clock
+pin, so the four slices get the same arrival. The trunk then counts, for each
+branch, the middle of its flops' late arrival at the slow corner. For the
+slices, that is the pin arrival plus the middle of the clock tree path that
+their slow Liberty view gives (``min_clock_tree_path`` and
+``max_clock_tree_path``). Every branch that is earlier than the latest gets
+``BUFx4`` delay buffers at its start, as many as its lag needs, rounded, and a
+second count corrects the delay per buffer.
+
+``clock_delayed_sinks`` names clock pins that the level clocks late on purpose,
+each with a number of ``BUFx4`` stages that ``insert_buffer`` puts in front of
+them on their leaf net. The top delays the AHB read data registers
+(``u_regs.ahb_hrdata``) by two buffers, because their data comes from the
+address inputs through the whole register decode, while their outputs drive
+only ports with about 300 ps to spare. They are port registers, which sign-off
+holds to within 5% of the period (55 ps) of the mean clock arrival, so three
+buffers (about 65 ps) would be too many.
 
 Where ``clock_root_at_pin`` is set, the buffers that the ``clk`` port drives are
 then placed beside its pin. The port's driving cell in the constraints is a
