@@ -23,7 +23,7 @@ detail_route_settings = $(shell grep -E "^set route_end_" flow/$(1)/config.tcl)
 level_settings = $(shell grep -vE "^set route_|^ *\#|^ *$$" flow/$(1)/config.tcl | sha256sum)
 
 .PHONY: tech slice-synth slice-floorplan slice-global-place slice-place slice-image slice-check slice-route-estimate \
-  slice-cts slice-guides slice-route slice-final adopt-build
+  slice-cts slice-guides slice-route slice-repair slice-final adopt-build
 
 tech: $(TECH_DIR)/tech.tcl
 slice-synth: $(SLICE_DIR)/synth.v
@@ -37,6 +37,7 @@ slice-route-estimate: $(SLICE_DIR)/global_route.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-guides: $(SLICE_DIR)/guides.odb
 slice-route: $(SLICE_DIR)/routed.odb
+slice-repair: $(SLICE_DIR)/repaired.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 
 # Technology set-up from the installed kit
@@ -111,7 +112,11 @@ $(2)/routed.odb: $(2)/guides.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)
 	$$($(3)) $$(OPENROAD) flow/scripts/detail_route.tcl > $(2)/logs/detail_route.log 2>&1 || (tail -20 $(2)/logs/detail_route.log; exit 1)
 	grep -E "^Route" $(2)/logs/detail_route.log
 
-$(2)/final.odb $(2)/final.def: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,route))
+$(2)/repaired.odb: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/repaired,flow/scripts/route_repair.tcl,$$(call stage_margins,route))
+	$$($(3)) $$(OPENROAD) flow/scripts/route_repair.tcl > $(2)/logs/route_repair.log 2>&1 || (tail -20 $(2)/logs/route_repair.log; exit 1)
+	grep -E "^repair_before|^Repair|^Route" $(2)/logs/route_repair.log
+
+$(2)/final.odb $(2)/final.def: $(2)/repaired.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/clock_report.tcl)
 	$$($(3)) $$(OPENROAD) flow/scripts/final.tcl > $(2)/logs/final.log 2>&1 || (tail -20 $(2)/logs/final.log; exit 1)
 	grep -E "^Clock|^final|^Wrote" $(2)/logs/final.log
 

@@ -62,6 +62,10 @@ set scan_chain_first 0
 # Buffer the scan enable by tiles of about this size (um) before placement, as at the top. Left to the resizer, one 89-pin net on a BUFx24 kept five clock gate SE pins over their slew limit.
 set scan_enable_tile 20.0
 
+# At global route, split every scan enable net with more than this many pins into groups of neighbours, each on a buffer of its own
+set route_scan_enable_limit 24
+set route_scan_enable_buffer BUFx4_ASAP7_75t_L
+
 # Clock tree
 # Each gate drives its own flops, and a gate with more than 16 is split into clones over groups of neighbours. Leaves are BUFx12, with clusters of up to 20 flops within 30 um and up to 16 gates within 30 um.
 # The smaller register clusters give the register tree a third level in place of a delay buffer, which keeps its routed wires short.

@@ -51,3 +51,9 @@ if {[file exists $build_dir/reports/route_drc.rpt]} {
 puts "Route: $violations violations left by the router"
 
 write_checkpoint routed
+
+# Extract the routed wires for the repair stage, after the checkpoint, because extraction drops the router's patches
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/routed.spef
+puts "Wrote $build_dir/routed.spef"

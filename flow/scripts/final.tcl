@@ -3,7 +3,7 @@ source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
 source $tech_dir/layout_files.tcl
 set clock_tree_built 1
-read_checkpoint routed {slow fast}
+read_checkpoint repaired {slow fast}
 
 # Write the database and the DEF before extraction, which drops the router's patches
 global_connect

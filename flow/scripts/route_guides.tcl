@@ -21,6 +21,68 @@ global_route \
 estimate_parasitics -global_routing
 report_stage guides_before_repair
 
+# Split a set of load pins into groups of neighbours, halving along the longer side of their box
+proc split_loads {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $pin]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+# Give each group of neighbouring scan enable pins a buffer of its own where a net drives more than the level's limit. Extraction put the far pins of 80 to 100 pin nets, each driven by a BUFx24 over about 18 um, up to 18% over the slew limit where the global route estimate had met it. The wire's resistance sets that slew, so a stronger driver does not help.
+# The resizer places each new buffer legally with the detailed placer, whose grid exists only once it has run in the session, so it runs first on the legal placement.
+set block [ord::get_db_block]
+detailed_placement
+global_route -start_incremental
+set leaf_count 0
+set split_count 0
+foreach net [$block getNets] {
+  set enable_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend enable_pins $iterm
+    }
+  }
+  if {[llength $enable_pins] <= $route_scan_enable_limit} {
+    continue
+  }
+  incr split_count
+  foreach group [split_loads $enable_pins $route_scan_enable_limit] {
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/SE"]
+    }
+    set count [llength $group]
+    set location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]]
+    insert_buffer -buffer_cell $route_scan_enable_buffer -load_pins $pins -location $location \
+      -buffer_name scan_enable_leaf_$leaf_count -net_name scan_enable_leaf_$leaf_count
+    incr leaf_count
+  }
+}
+global_route -end_incremental
+puts "Scan enable: $split_count nets over $route_scan_enable_limit pins split over $leaf_count leaf buffers"
+
 # Repair on the routed wires, then legalize and route the changed nets again. The scan enable is released from its case analysis while slew and capacitance are repaired, because the resizer leaves such a net unbuffered.
 # Slew and capacitance are repaired to 20% inside their limits, because extraction after detailed routing put scan enable pins up to 11% over a limit that the global route estimate met.
 unset_case_analysis [get_ports scan_en]
