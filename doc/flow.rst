@@ -32,6 +32,8 @@ target                   what it builds
 ``slice-cts``            the clock tree with setup and hold repair, ``cts.odb``
 ``slice-route``          global route with repair, ``guides.odb``, and detailed route,
                          ``routed.odb``
+``slice-repair``         hold repair on the extracted wires of the routed slice, with the
+                         changed nets routed again, ``repaired.odb``
 ``slice-final``          the final database, netlist, DEF, SDC and SPEF (``final.*``)
                          and the GDS, ``final.gds``
 ``slice-views``          the slice's LEF and Liberty views for the top, in
@@ -180,16 +182,18 @@ route          0            6           the block's hold seen flat at the top, 4
                                         worse than alone
 ============== ============ =========== ===================================================
 
-The route margin of zero is not used by a repair, because the flow repairs
-nothing after detailed routing. The hold margins stay small on purpose. A
+The route hold margin is applied after detailed routing, on the extracted
+wires (see Routing). Setup is not repaired there, so the route setup margin of
+zero is not used by a repair. The hold margins stay small on purpose. A
 direct scan link between two flops on one clock leaf has only 10 to 20 ps of
 hold slack at FF, and a margin of 15 ps put a delay cell on 4,469 of the
 slice's 7,229 links (run r18).
 
 Slew and capacitance are repaired at global route to 20% inside their limits,
 because extraction after detailed routing put scan enable pins up to 11% over
-a limit that the estimate had met. It has not been enough: the scan enable pins
-still come out up to 18% over after extraction (run r18).
+a limit that the estimate had met. That margin did not keep them under the
+limit (run r18), and the scan enable nets are now also split at global route
+into groups of at most 24 pins (run r20).
 
 Synthesis
 ---------
@@ -481,7 +485,17 @@ are repaired, as in the placement repair, because the scan enable reaches every
 clock gate and clone. Antennas
 are checked by the technology's rules, and repaired where any are found (ASAP7
 has none). Read the congestion report and the stage report of ``guides.odb``
-before you route in detail. Route in detail only with no overflow and with setup
+before you route in detail.
+
+Before that repair, every net that drives more than ``route_scan_enable_limit``
+scan enable pins (``SE`` of the flops and clock gates) is split. Its pins are
+halved along the longer side of their box until each group holds at most that
+many, and each group gets a ``route_scan_enable_buffer`` at its centre. The
+placement repair had hung 80 to 100 scan enable pins on one ``BUFx24`` over
+about 18 um, and on such a net the wire's resistance, not the driver, sets the
+slew at the far pins. The estimate at global route read at most 278 ps there,
+and extraction 377 ps, against the limit of 320 ps. The slice sets the limit to
+24 pins and the buffer to ``BUFx4``. Route in detail only with no overflow and with setup
 and hold nearly met.
 
 The top routes with ``-resistance_aware`` (``route_options``), which gives the
@@ -504,15 +518,37 @@ back and the nets routed again, three rounds at most (ASAP7 has no rules, so
 none run). A level's settings can bound the router's passes with
 ``route_end_iteration`` (the router's ``-droute_end_iter``), and the stage then
 writes ``routed.odb`` with the violations that remain. Neither level sets it.
-The slice routes clean in 25 to 30 minutes at 7 or 8 threads (run r18). With
+The slice routes clean in 25 to 30 minutes at 7 or 8 threads (run r18), and
+in 36 minutes at 6 threads (run r20). With
 the old clock tree of 2,630 cells, the router's first pass alone took 35
 minutes and left 14,249 violations, so a slow first pass is worth a look at
 the clock tree and the delay cells before the router's settings.
 
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+``detail_route.tcl`` extracts the routed wires after it writes ``routed.odb``
+and writes them to ``routed.spef``. ``route_repair.tcl`` then reads the routed
+database with that SPEF at both corners, takes the fillers out, and repairs hold
+to the route hold margin with the ``HB`` delay cells. The new cells are
+legalized, the fillers put back, and the router runs again on the routed
+database. It starts from the existing wires, but its first pass still covers
+the whole slice, which took 16.7 minutes at 6 threads (run r20). The stage
+writes ``repaired.odb`` and its remaining violations to
+``reports/repair_drc.rpt``. It fails on any antenna violation, because it runs
+no antenna rounds.
+
+Without this stage the last hold repair was the one at global route, and the
+route hold margin was never applied. The route estimate had hold at 5.4 ps, and
+the extracted slice missed it by 0.1 ps on a scan link between two leaves (run
+r18). With the stage, hold is 5.5 ps at FF in sign-off (run r20). Slew is not
+repaired here, because ``repair_design`` on the extracted wires found 2 of the
+94 scan enable pins over the limit and changed nothing.
+
 Final database and GDS
 ----------------------
 
-``final.tcl`` connects the supplies, checks the grid, and writes
+``final.tcl`` reads ``repaired.odb``, connects the supplies, checks the grid, and writes
 ``final.odb``, ``final.v``, ``final.def`` and ``final.sdc`` before it extracts,
 because extraction drops the router's patches. It then extracts the wires once
 with the kit's OpenRCX rules, since ASAP7 has one set, writes ``final.spef``,
@@ -574,7 +610,9 @@ top cell area                                top floorplan                     c
                                                                                free area
 the tree holds only the written clock cells  clock tree                        the builder placed another
                                                                                cell
-the database holds a global route            detailed route                    ``guides.odb`` has none
+the database holds a global route            detailed route, repair after      ``guides.odb`` or
+                                             routing                           ``routed.odb`` has none
+no antenna violation after the repair        repair after routing              the checker finds one
 every cell of the GDS has a layout           GDS                               a cell other than a register
                                                                                file is empty, or a cell is
                                                                                an orphan

@@ -50,6 +50,8 @@ r18   868dfc7   slice        final      +35.8        0          -1.0       0    
 r18   3931481   slice        final      +39.1        0          -0.1       0        0        6,282      sign-off: IR 0.39%, 94 slew misses
 r18   6b828d8   top          placement  +14.7        0          not run    not run  not run  8,422      slices from the views of bb73299
 r18   6b828d8   top          clock tree -20.3        -366.6     -111.5     not run  not run  8,422      top flops at 285 to 545 ps
+r20   7f66f4b   slice        global rte +34.5        0          +6.0       0        not run  6,282      126 scan enable nets split, 445 buffers
+r20   7f66f4b   slice        final      +26.3        0          +5.5       0        0        6,282      sign-off: 1 slew miss at SS, hold met
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -75,3 +77,4 @@ decided something:
 * :doc:`r17_slice_clock_tree`
 * :doc:`r18_slice_route_signoff`
 * :doc:`r19_mutant_survivors`
+* :doc:`r20_slice_scan_enable`
