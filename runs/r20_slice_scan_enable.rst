@@ -117,8 +117,10 @@ path that the flow puts at 6.0 ps.
 What was not checked
 --------------------
 
-* No whole sign-off run was made with the updated ``signoff/pending``. The
-  slack check then passes, and the electrical check stays open on the one pin.
+* No whole sign-off run was made with the updated ``signoff/pending``. A run of
+  the two checks alone (``signoff run signoff/crf_slice.toml --only
+  slack,electrical -j 6``) gives slack 36 of 36 items passed, and electrical
+  open on the one pin.
 * The one pin over the slew limit was not repaired. A repair of slew and
   capacitance in the repair stage on the extracted wires is the next thing to
   try. ``repair_design`` found 2 violations there on r18's database and changed
