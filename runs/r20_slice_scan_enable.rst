@@ -63,8 +63,8 @@ Results
 
 The slice routed clean in 36.4 minutes at 6 threads. The repair stage found
 24 endpoints under the hold margin on the routed database's extraction, with
-the worst at -1.6 ps, and put in 24 delay cells. The router's second run took 16.7 minutes and left no
-violations. The stage lines::
+the worst at -1.6 ps, and put in 24 delay cells. The router's second run took
+16.7 minutes and left no violations. The stage lines::
 
    Scan enable: 126 nets over 24 pins split over 445 leaf buffers
    guides: WNS 34.5 ps, TNS 0.0 ps, hold WNS 6.0 ps, TNS 0.0 ps (corners slow and fast, propagated clocks), 0 slew and 0 capacitance violations
