@@ -32,14 +32,14 @@ proc insert_delay {iterm master name} {
   return $delay
 }
 
-# Run a chain of repeaters from a point to another, across then down, and return the last
+# Run a chain of repeaters from a point towards another, across then down, and return the first and the last. The first stands at the start, so that a driver with several branches sees short wires, and each repeater drives one segment of at most the spacing.
 proc trunk_branch {name from_x from_y to_x to_y spacing} {
   set points {}
   set across [expr {abs($to_x - $from_x)}]
   set down [expr {abs($to_y - $from_y)}]
   set length [expr {$across + $down}]
   set count [expr {max(1, int(ceil($length / $spacing)))}]
-  for {set index 1} {$index <= $count} {incr index} {
+  for {set index 0} {$index < $count} {incr index} {
     set distance [expr {$length * $index / $count}]
     if {$distance <= $across} {
       set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $distance}]
@@ -65,8 +65,8 @@ proc trunk_branch {name from_x from_y to_x to_y spacing} {
   return [list $first $previous]
 }
 
-# Build a binary tree over block clock pins, with a buffer beside each pin
-proc block_tree {pins level index} {
+# Build a binary tree over block clock pins, with a buffer beside each pin and repeaters between the levels
+proc block_tree {pins level index spacing} {
   set offset [ord::microns_to_dbu 2.0]
   set xs {}
   set ys {}
@@ -85,7 +85,11 @@ proc block_tree {pins level index} {
   set sorted [lmap item [lsort -integer -index 0 [lmap pin $pins x $xs {list $x $pin}]] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
   foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] child [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
-    drive_from [block_tree $part [expr {$level + 1}] $child] [output_net $inst]
+    set child_inst [block_tree $part [expr {$level + 1}] $child $spacing]
+    lassign [$child_inst getLocation] child_x child_y
+    lassign [trunk_branch "clkbuf_blocks_${level}_${index}_to_$child" $x $y $child_x $child_y $spacing] first last
+    drive_from $first [output_net $inst]
+    drive_from $child_inst [output_net $last]
   }
   return $inst
 }
@@ -210,7 +214,7 @@ proc build_clock_trunk {clock_net region_buffers block_pins spacing} {
     lappend taps [list region $first [output_net $buffer]]
   }
   if {[llength $block_pins] > 0} {
-    set root [block_tree $block_pins 0 0]
+    set root [block_tree $block_pins 0 0 $step]
     lassign [$root getLocation] x y
     lassign [trunk_branch clkbuf_trunk_blocks $entry_x $run_y $x [expr {$y + [ord::microns_to_dbu 4.0]}] $step] first last
     drive_from $first [output_net $entry]
