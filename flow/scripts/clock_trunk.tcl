@@ -82,7 +82,7 @@ proc block_tree {pins level index spacing} {
     [lindex $pins 0] connect [output_net $inst]
     return $inst
   }
-  set sorted [lmap item [lsort -integer -index 0 [lmap pin $pins x $xs {list $x $pin}]] {lindex $item 1}]
+  set sorted [lmap item [lsort -integer -index 0 [lmap pin $pins pin_x $xs {list $pin_x $pin}]] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
   foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] child [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
     set child_inst [block_tree $part [expr {$level + 1}] $child $spacing]
