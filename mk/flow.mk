@@ -20,6 +20,8 @@ stage_margins = $(shell grep -h "_margin($(1))" flow/tech/stage_margins.tcl)
 # A level's global route settings, which only the route stages read, and a checksum of its other settings without comments
 route_settings = $(shell grep -E "^set route_" flow/$(1)/config.tcl | grep -v "^set route_end_")
 detail_route_settings = $(shell grep -E "^set route_end_" flow/$(1)/config.tcl)
+# The clock trunk script, for a level that sets clock regions
+clock_trunk = $(if $(shell grep -l "^set clock_regions" flow/$(1)/config.tcl),flow/scripts/clock_trunk.tcl)
 level_settings = $(shell grep -vE "^set route_|^ *\#|^ *$$" flow/$(1)/config.tcl | sha256sum)
 
 .PHONY: tech slice-synth slice-floorplan slice-global-place slice-place slice-image slice-check slice-route-estimate \
@@ -99,7 +101,7 @@ $(2)/global_route.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/global_route,fl
 	sed -n '/Final congestion report/,/^Total/p' $(2)/logs/global_route.log
 	grep -E "^global_route:|^Wrote" $(2)/logs/global_route.log
 
-$(2)/cts.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/cts,flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_report.tcl,$$(call stage_margins,cts))
+$(2)/cts.odb: $(2)/placed.odb $$(call stamp,$(2)/stamps/cts,flow/scripts/cts.tcl $$(call clock_trunk,$(1)) flow/scripts/clock_report.tcl,$$(call stage_margins,cts))
 	$$($(3)) $$(OPENROAD) flow/scripts/cts.tcl > $(2)/logs/cts.log 2>&1 || (tail -20 $(2)/logs/cts.log; exit 1)
 	grep -E "^Clock|^cts|^SLVT" $(2)/logs/cts.log
 
