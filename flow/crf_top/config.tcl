@@ -120,5 +120,9 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_skip_fanout 1000
 set route_iterations 30
 
+# Split every scan enable net with more than this many pins into groups of neighbours, each on a buffer of its own, as in the slice
+set route_scan_enable_limit 24
+set route_scan_enable_buffer BUFx4_ASAP7_75t_L
+
 # Choose each net's layers by its resistance and its slack. Without it the router sent some long critical nets of the strip two to six times their length across M2 and M3.
 set route_options {-resistance_aware}
