@@ -46,10 +46,10 @@ proc split_loads {pins limit} {
 }
 
 # Give each group of neighbouring scan enable pins a buffer of its own where a net drives more than the level's limit. Extraction put the far pins of 80 to 100 pin nets, each driven by a BUFx24 over about 18 um, up to 18% over the slew limit where the global route estimate had met it. The wire's resistance sets that slew, so a stronger driver does not help.
-# The resizer places each new buffer legally with the detailed placer, whose grid exists only once it has run in the session, so it runs first on the legal placement.
+# The resizer places each new buffer legally with the detailed placer, whose grid exists only once it has run in the session, so it runs first. It runs inside the incremental route, because at the top it moved cells whose nets then lost their routes (RSZ-0074 in the repair below).
 set block [ord::get_db_block]
-detailed_placement
 global_route -start_incremental
+detailed_placement
 set leaf_count 0
 set split_count 0
 foreach net [$block getNets] {
