@@ -9,18 +9,6 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route every net, the clock tree included, with the level's timing options
-if {![info exists route_options]} {
-  set route_options {}
-}
-global_route \
-  -congestion_report_file $build_dir/reports/congestion_guides.rpt \
-  -congestion_iterations $route_iterations \
-  -verbose \
-  {*}$route_options
-estimate_parasitics -global_routing
-report_stage guides_before_repair
-
 # Split a set of load pins into groups of neighbours, halving along the longer side of their box
 proc split_loads {pins limit} {
   if {[llength $pins] <= $limit} {
@@ -46,9 +34,8 @@ proc split_loads {pins limit} {
 }
 
 # Give each group of neighbouring scan enable pins a buffer of its own where a net drives more than the level's limit. Extraction put the far pins of 80 to 100 pin nets, each driven by a BUFx24 over about 18 um, up to 18% over the slew limit where the global route estimate had met it. The wire's resistance sets that slew, so a stronger driver does not help.
-# The resizer places each new buffer legally with the detailed placer, whose grid exists only once it has run in the session, so it runs first. It runs inside the incremental route, because at the top it moved cells whose nets then lost their routes (RSZ-0074 in the repair below).
+# The split runs ahead of the global route, because at the top the incremental route after it left nets whose routes missed pins, and the repair stopped with RSZ-0074. The resizer places each new buffer legally with the detailed placer, whose grid exists only once it has run in the session, so it runs first.
 set block [ord::get_db_block]
-global_route -start_incremental
 detailed_placement
 set leaf_count 0
 set split_count 0
@@ -80,8 +67,20 @@ foreach net [$block getNets] {
     incr leaf_count
   }
 }
-global_route -end_incremental
 puts "Scan enable: $split_count nets over $route_scan_enable_limit pins split over $leaf_count leaf buffers"
+
+# Route every net, the clock tree included, with the level's timing options
+if {![info exists route_options]} {
+  set route_options {}
+}
+global_route \
+  -congestion_report_file $build_dir/reports/congestion_guides.rpt \
+  -congestion_iterations $route_iterations \
+  -verbose \
+  {*}$route_options
+estimate_parasitics -global_routing
+report_stage guides_before_repair
+
 
 # Repair on the routed wires, then legalize and route the changed nets again. The scan enable is released from its case analysis while slew and capacitance are repaired, because the resizer leaves such a net unbuffered.
 # Slew and capacitance are repaired to 20% inside their limits, because extraction after detailed routing put scan enable pins up to 11% over a limit that the global route estimate met.
