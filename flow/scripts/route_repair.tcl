@@ -14,16 +14,27 @@ foreach corner $checkpoint_corners {
 }
 report_stage repair_before
 
-# Repair hold on the extracted wires, in the gaps that the fillers leave. The last repair before this one, at global route, reached its 6 ps on the route estimate, and extraction took up to 6 ps off scan links between leaves.
-# Slew is not repaired here, because repair_design on the extracted wires found 2 of the 94 scan enable pins over the limit and changed nothing.
+# Take the fillers out for the new cells
 set block [ord::get_db_block]
 remove_fillers
-set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires to 10% inside their limits, with the scan enable released from its case analysis as at global route.
+# Coupling to neighbours on both sides of a long run can add a third to a net's capacitance over the estimate. The estimate put r1_data[46] at 236 ps, inside the global route margin, and extraction at 323 ps.
+# The new buffers' own wires are not extracted until the final stage, which the margin covers.
+set cells_before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Repair hold to the route margin. The last repair before this one, at global route, reached its 6 ps on the route estimate, and extraction took up to 6 ps off scan links between leaves.
+set cells_before [llength [$block getInsts]]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin(route) -repair_tns 100
 set_dont_use $hold_cells
-puts "Repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added on the extracted wires"
+set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "Repair: $design_cells buffers for slew and capacitance and $hold_cells_added delay cells for hold added on the extracted wires"
 
 # Legalize, fill the rows again and route the changed nets
 global_connect
