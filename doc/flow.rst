@@ -32,8 +32,8 @@ target                   what it builds
 ``slice-cts``            the clock tree with setup and hold repair, ``cts.odb``
 ``slice-route``          global route with repair, ``guides.odb``, and detailed route,
                          ``routed.odb``
-``slice-repair``         hold repair on the extracted wires of the routed slice, with the
-                         changed nets routed again, ``repaired.odb``
+``slice-repair``         slew, capacitance and hold repair on the extracted wires of the
+                         routed slice, with the changed nets routed again, ``repaired.odb``
 ``slice-final``          the final database, netlist, DEF, SDC and SPEF (``final.*``)
                          and the GDS, ``final.gds``
 ``slice-views``          the slice's LEF and Liberty views for the top, in
@@ -193,7 +193,8 @@ Slew and capacitance are repaired at global route to 20% inside their limits,
 because extraction after detailed routing put scan enable pins up to 11% over
 a limit that the estimate had met. That margin did not keep them under the
 limit (run r18), and the scan enable nets are now also split at global route
-into groups of at most 24 pins (run r20).
+into groups of at most 24 pins (run r20). They are repaired once more after
+detailed routing, on the extracted wires, to 10% inside their limits (run r22).
 
 Synthesis
 ---------
@@ -563,21 +564,33 @@ Repair after routing
 
 ``detail_route.tcl`` extracts the routed wires after it writes ``routed.odb``
 and writes them to ``routed.spef``. ``route_repair.tcl`` then reads the routed
-database with that SPEF at both corners, takes the fillers out, and repairs hold
-to the route hold margin with the ``HB`` delay cells. The new cells are
-legalized, the fillers put back, and the router runs again on the routed
-database. It starts from the existing wires, but its first pass still covers
-the whole slice, which took 16.7 minutes at 6 threads (run r20). The stage
-writes ``repaired.odb`` and its remaining violations to
-``reports/repair_drc.rpt``. It fails on any antenna violation, because it runs
-no antenna rounds.
+database with that SPEF at both corners and takes the fillers out. It repairs
+slew and capacitance to 10% inside their limits, with the case analysis on
+``scan_en`` lifted as at global route, and then repairs hold to the route hold
+margin with the ``HB`` delay cells. The new cells are legalized, the fillers
+put back, and the router runs again on the routed database. It starts from the
+existing wires, but its first pass still covers the whole slice, which took 14
+to 17 minutes at 6 threads (runs r20 and r22). The stage writes
+``repaired.odb`` and its remaining violations to ``reports/repair_drc.rpt``. It
+fails on any antenna violation, because it runs no antenna rounds.
 
 Without this stage the last hold repair was the one at global route, and the
 route hold margin was never applied. The route estimate had hold at 5.4 ps, and
 the extracted slice missed it by 0.1 ps on a scan link between two leaves (run
-r18). With the stage, hold is 5.5 ps at FF in sign-off (run r20). Slew is not
-repaired here, because ``repair_design`` on the extracted wires found 2 of the
-94 scan enable pins over the limit and changed nothing.
+r18). With the stage, hold is 5.0 ps at FF in sign-off (run r22).
+
+The slew repair catches nets that extraction reads well above the estimate. The
+estimate takes an average capacitance per micron for each layer, while a long
+wire between two neighbours on the adjacent tracks couples to both over its
+whole run. The data net ``r1_data[46]`` runs 84 um on M5 from an ``INVx1`` with
+such neighbours on both sides. The estimate gave it 14.6 fF of wire and 236 ps
+at the flop, inside the global route margin, and extraction gave 19.1 fF and
+323 ps against the limit of 320 ps (run r22). The repair buffers such a net on
+the extracted wires. The wires of the new buffers carry no parasitics until the
+final stage extracts them, and the 10% margin leaves room for them. On the scan
+enable nets of run r18 the same repair changed nothing, because there the
+wire's resistance, not the driver, set the slew. Those nets are split at global
+route (see Routing).
 
 Final database and GDS
 ----------------------

@@ -52,6 +52,7 @@ r18   6b828d8   top          placement  +14.7        0          not run    not r
 r18   6b828d8   top          clock tree -20.3        -366.6     -111.5     not run  not run  8,422      top flops at 285 to 545 ps
 r20   7f66f4b   slice        global rte +34.5        0          +6.0       0        not run  6,282      126 scan enable nets split, 445 buffers
 r20   7f66f4b   slice        final      +26.3        0          +5.5       0        0        6,282      sign-off: 1 slew miss at SS, hold met
+r22   9179040   slice        final      +26.5        0          +5.0       0        0        6,282      slew repaired on the extracted wires
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -78,3 +79,4 @@ decided something:
 * :doc:`r18_slice_route_signoff`
 * :doc:`r19_mutant_survivors`
 * :doc:`r20_slice_scan_enable`
+* :doc:`r22_slice_slew`
