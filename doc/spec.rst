@@ -26,6 +26,10 @@ credit return, after the credit-based flow control of the thesis on
 radiation-hardened gigabit Ethernet switching (chapter 3, credit-based flow
 control).
 
+The RTL is frozen at commit 4dea614. Any later change to a file under
+``rtl/`` must give the report line, review finding or failing test that calls
+for it, both in its commit message and in a run record under ``runs/``.
+
 Clock, reset and modes
 ----------------------
 

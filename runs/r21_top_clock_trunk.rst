@@ -1,0 +1,120 @@
+r21: the top's clock trunk and its first route
+==============================================
+
+The stock tree of the exploratory top run of r18 clocked the top's own flops
+at 285 to 545 ps, and after repair hold missed by 111.5 ps. This run replaces
+it with clock regions and a trunk of the flow's own, and takes the top through
+global and detailed routing for the first time.
+
+Cause
+-----
+
+The tree builder spans one H-tree over the whole core. At the top the slices
+fill the core between the crossbar strip and the port band, so most of the
+H-tree's branch points fell on them, and the legalizer moved those buffers to
+the rows above and below. One branch of the gate tree of r18 went like this
+(placed ``cts.odb``, locations in um)::
+
+   clkbuf_2_0_0_clk   at 196.6 153.4  (strip)
+   clkbuf_3_0_0_clk   at 196.6   3.0  (port band, below slice 1)
+   clkbuf_3_0_1_clk   at 196.8 153.6  (strip again)
+   wire20597          at 101.6  82.1  fanout 14, loads x 55-94, y 8-89
+
+About 450 um of wire fed 14 leaf buffers of the west area through one
+repeater, and their 1,400 gated flops came at 450 to 545 ps. The register
+tree's leaves hung 40 to 115 ps apart for the same reason. The builder took
+the slices' clock tree path from their views, but put their pins at 245 to
+297 ps, so their flops would have come about 100 ps after the top's.
+
+Fix
+---
+
+``clock_regions`` in the top's settings names six boxes: the strip in four
+and the west area in two. Each region's sinks move to a net behind a ``BUFx12``
+at their centre, and the builder builds one tree for each region net. The new
+script ``clock_trunk.tcl`` then runs a branch of ``BUFx12`` repeaters, at most
+60 um apart, from a buffer beside the ``clk`` pin along the rows to each region
+buffer, and one to a binary tree over the four slices' clock pins. It counts
+the middle of each branch's late flop arrivals at SS (for the slices, the pin
+arrival plus the middle of their view's clock tree path) and gives every
+earlier branch ``BUFx4`` delay buffers at its start. The AHB read data
+registers get two more ``BUFx4`` of their own (``clock_delayed_sinks``). The
+flow guide describes the settings.
+
+Trials
+------
+
+The trials read the placed top of r16 (4 threads, the tree stage alone). Two
+trials of the stock builder with a second clustering level, and with clusters
+of 16 flops and 8 gates, were stopped when the script was edited under them.
+The logs of both showed the same 3 and 4 H-tree levels over the whole core.
+
+======================================== ================= ========== ==========
+trial                                    top flops (ps)    hold (ps)  setup (ps)
+======================================== ================= ========== ==========
+stock tree, r18                          284.7 to 544.6    -111.5     -20.3
+stock tree, slices on a trunk            291.1 to 544.3    not run    not run
+regions and trunk, before repair         365 to 439        -58.4      -57.5
+regions and trunk, after repair          363.4 to 440.6    +3.0       -54.2
+======================================== ================= ========== ==========
+
+All four rows come from the clock tree stage at SS, late arrival, before and
+after its repair. In the third and fourth rows only the AHB read data missed
+setup. Its inputs count from the registers' mean clock arrival, and the read
+data registers sat about 15 ps before the mean. With three delay buffers on
+those registers, setup after the tree was +12.1 ps. Three buffers put them
+about 65 ps after the mean, however, and sign-off holds port registers to 5%
+of the period (55 ps) of it, so the run uses two.
+
+Three faults of the trunk showed on the way and are fixed:
+
+* The first balancing added one delay buffer to every lagging branch in each
+  round against the latest branch of that round. A buffer (21.4 ps) overshoots
+  the 6 ps tolerance, so the latest branch changed every round, and 286 buffers
+  later every flop came at 1,160 to 1,235 ps. Each branch now gets its rounded
+  count against the target of the first count.
+* At global route the slices' branch point drove two 104 um wires alone, whose
+  slew went from 72 ps at the tree to 334 ps on the route estimate, and the
+  slices' pins came 54 ps later than at the tree. Repair then met -176.3 ps of
+  setup and -86.3 ps of hold. Every branch now starts with a repeater beside
+  its driver, and the slices' tree has repeaters between its levels.
+* The sort of the slices' pins by position reused the branch point's x, so the
+  trunk started at the last slice's pin and clocked the four slices 150 ps
+  apart (commit 4e6c42f fixes it).
+
+The top's scan enable nets are split at global route as the slice's are
+(r20). At the top the incremental route after the split left nets whose
+routes missed pins, and the repair stopped with ``RSZ-0074``. The split now
+runs ahead of the global route (commit 75cfbe2).
+
+Run
+---
+
+``make top-final THREADS=8`` from commit 75cfbe2, on the placed top of this
+session's rebuild (commit 2474eb4, with the register files' grid halo at the
+row gap) and the slice of r20. The slice's views were written again from that
+slice, and the top's stages up to the tree were marked as built
+(``make -t``), because the views' pins and outline did not change.
+
+========================= ========== ========== ========== ======== ====================
+stage                     WNS (ps)   TNS (ps)   hold (ps)  slew     clock (top flops)
+========================= ========== ========== ========== ======== ====================
+placed (ideal clocks)     +17.1      0          not run    7        not built
+tree, before repair       -19.5      -70.9      -68.8      6        not counted
+tree                      -11.2      -37.9      +5.2       6        367.7 to 443.5 ps
+========================= ========== ========== ========== ======== ====================
+
+The trunk's branches after balancing, late arrival at SS (``cts.log``)::
+
+   Clock trunk: count 1, arrivals by branch (ps): clkbuf_trunk_clkbuf_region_0_0 381-433,
+   clkbuf_trunk_clkbuf_region_1_0 388-440, clkbuf_trunk_clkbuf_region_2_0 371-430,
+   clkbuf_trunk_clkbuf_region_3_0 397-419, clkbuf_trunk_clkbuf_region_4_0 380-422,
+   clkbuf_trunk_clkbuf_region_5_0 369-417, clkbuf_trunk_blocks_0 354-425
+   Clock trunk: 30 delay buffers of 21.5 ps, target 392.9 ps
+
+Not checked in this run
+-----------------------
+
+The figures above are the flow's own, on the placement estimate. Flat timing
+across both levels, which judges insertion and skew, runs on the final
+databases.
