@@ -38,9 +38,9 @@ proc trunk_branch {name from_x from_y to_x to_y spacing} {
   set across [expr {abs($to_x - $from_x)}]
   set down [expr {abs($to_y - $from_y)}]
   set length [expr {$across + $down}]
-  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
   for {set index 0} {$index < $count} {incr index} {
-    set distance [expr {$length * $index / $count}]
+    set distance [expr {double($length) * $index / $count}]
     if {$distance <= $across} {
       set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $distance}]
       set y $from_y
@@ -66,8 +66,9 @@ proc trunk_branch {name from_x from_y to_x to_y spacing} {
 }
 
 # Build a binary tree over block clock pins, with a buffer beside each pin and repeaters between the levels
+# The tree runs 8 um inside the rows, because along the blocks' edge their pins crowd the global route, which sent a 104 um branch of the first route about three times as far.
 proc block_tree {pins level index spacing} {
-  set offset [ord::microns_to_dbu 2.0]
+  set offset [ord::microns_to_dbu 8.0]
   set xs {}
   set ys {}
   foreach pin $pins {
