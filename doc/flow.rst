@@ -522,15 +522,18 @@ are checked by the technology's rules, and repaired where any are found (ASAP7
 has none). Read the congestion report and the stage report of ``guides.odb``
 before you route in detail.
 
-Before that repair, every net that drives more than ``route_scan_enable_limit``
-scan enable pins (``SE`` of the flops and clock gates) is split. Its pins are
+Before the global route, every net that drives more than
+``route_scan_enable_limit`` scan enable pins (``SE`` of the flops and clock
+gates) is split. The split ran after the route at first, but at the top the
+incremental route that followed it left nets whose routes missed pins, and the
+repair stopped with ``RSZ-0074`` (run r21). Its pins are
 halved along the longer side of their box until each group holds at most that
 many, and each group gets a ``route_scan_enable_buffer`` at its centre. The
 placement repair had hung 80 to 100 scan enable pins on one ``BUFx24`` over
 about 18 um, and on such a net the wire's resistance, not the driver, sets the
 slew at the far pins. The estimate at global route read at most 278 ps there,
-and extraction 377 ps, against the limit of 320 ps. The slice sets the limit to
-24 pins and the buffer to ``BUFx4``. Route in detail only with no overflow and with setup
+and extraction 377 ps, against the limit of 320 ps. Both levels set the limit
+to 24 pins and the buffer to ``BUFx4``. Route in detail only with no overflow and with setup
 and hold nearly met.
 
 The top routes with ``-resistance_aware`` (``route_options``), which gives the
