@@ -53,6 +53,8 @@ r18   6b828d8   top          clock tree -20.3        -366.6     -111.5     not r
 r20   7f66f4b   slice        global rte +34.5        0          +6.0       0        not run  6,282      126 scan enable nets split, 445 buffers
 r20   7f66f4b   slice        final      +26.3        0          +5.5       0        0        6,282      sign-off: 1 slew miss at SS, hold met
 r22   9179040   slice        final      +26.5        0          +5.0       0        0        6,282      slew repaired on the extracted wires
+r21   2474eb4   top          placement  +17.1        0          not run    not run  not run  see r21    register file grid halo at the row gap
+r21   afbab78   top          clock tree -16.6        -75.4      +5.2       not run  not run  see r21    regions and trunk, top flops 397 to 472 ps
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -79,4 +81,5 @@ decided something:
 * :doc:`r18_slice_route_signoff`
 * :doc:`r19_mutant_survivors`
 * :doc:`r20_slice_scan_enable`
+* :doc:`r21_top_clock_trunk`
 * :doc:`r22_slice_slew`
