@@ -55,6 +55,7 @@ r20   7f66f4b   slice        final      +26.3        0          +5.5       0    
 r22   9179040   slice        final      +26.5        0          +5.0       0        0        6,282      slew repaired on the extracted wires
 r21   2474eb4   top          placement  +17.1        0          not run    not run  not run  see r21    register file grid halo at the row gap
 r21   afbab78   top          clock tree -16.6        -75.4      +5.2       not run  not run  see r21    regions and trunk, top flops 397 to 472 ps
+r21   afbab78   top          global rte -234.9       -814.6     -5.2       0        not run  see r21    -3.4 ps before the hold repair and legalization
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's

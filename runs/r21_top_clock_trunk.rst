@@ -90,31 +90,95 @@ runs ahead of the global route (commit 75cfbe2).
 Run
 ---
 
-``make top-final THREADS=8`` from commit 75cfbe2, on the placed top of this
+``make top-final THREADS=10`` from commit afbab78, on the placed top of this
 session's rebuild (commit 2474eb4, with the register files' grid halo at the
-row gap) and the slice of r20. The slice's views were written again from that
-slice, and the top's stages up to the tree were marked as built
-(``make -t``), because the views' pins and outline did not change.
+row gap). The slice's views were written again from the slice of r20, and the
+top's stages up to the tree were marked as built (``make -t``), because the
+views' pins and outline did not change. The slice's own stages were held back
+with ``-o`` on its final files, since the scan enable split moved ahead of the
+global route after that slice was built.
 
 ========================= ========== ========== ========== ======== ====================
 stage                     WNS (ps)   TNS (ps)   hold (ps)  slew     clock (top flops)
 ========================= ========== ========== ========== ======== ====================
 placed (ideal clocks)     +17.1      0          not run    7        not built
-tree, before repair       -19.5      -70.9      -68.8      6        not counted
-tree                      -11.2      -37.9      +5.2       6        367.7 to 443.5 ps
+tree, before repair       -21.5      -105.2     -58.3      6        not counted
+tree                      -16.6      -75.4      +5.2       6        396.6 to 471.5 ps
+global route, before      -5.6       -30.6      -34.0      144      not counted
+global route              -234.9     -814.6     -5.2       26       391.5 to 491.7 ps
 ========================= ========== ========== ========== ======== ====================
 
 The trunk's branches after balancing, late arrival at SS (``cts.log``)::
 
-   Clock trunk: count 1, arrivals by branch (ps): clkbuf_trunk_clkbuf_region_0_0 381-433,
-   clkbuf_trunk_clkbuf_region_1_0 388-440, clkbuf_trunk_clkbuf_region_2_0 371-430,
-   clkbuf_trunk_clkbuf_region_3_0 397-419, clkbuf_trunk_clkbuf_region_4_0 380-422,
-   clkbuf_trunk_clkbuf_region_5_0 369-417, clkbuf_trunk_blocks_0 354-425
-   Clock trunk: 30 delay buffers of 21.5 ps, target 392.9 ps
+   Clock trunk: count 1, arrivals by branch (ps): clkbuf_trunk_clkbuf_region_0_0 397-449,
+   clkbuf_trunk_clkbuf_region_1_0 404-455, clkbuf_trunk_clkbuf_region_2_0 407-466,
+   clkbuf_trunk_clkbuf_region_3_0 411-434, clkbuf_trunk_clkbuf_region_4_0 395-437,
+   clkbuf_trunk_clkbuf_region_5_0 406-453, clkbuf_trunk_blocks_0 380-451
+   Clock trunk: 32 delay buffers of 21.5 ps, target 419.1 ps
+
+The global route had no overflow (10.5 minutes). Its repair met setup to
+-3.4 ps, but after hold repair, legalization and the incremental route the
+worst paths were these (``report_checks`` on ``guides.odb``)::
+
+   scan_out[148] (output)                                -234.92 (VIOLATED)
+   u_atomic.head_data[35]$_DFF_P_/D                      -158.20 (VIOLATED)
+   scan_out[132] (output)                                -152.73 (VIOLATED)
+   u_xbar_out0.cp_req_data[35]$_DFF_P_/D                 -127.47 (VIOLATED)
+
+The first runs from slice 3's ``scan_out[28]``, on its west edge at
+(414.8, 100.6), up the 10 um channel to the strip, along the strip and down to
+the port at the west edge (0, 100.6). One ``BUFx3`` on it (``place19075``)
+drives 64.1 fF, and the next stage takes 625 ps. The repair added 1,543 cells:
+the 900 scan enable buffers, 364 hold buffers (most of them at the strip's top
+edge beside ``input989``, around x = 333 um), and buffers that legalization
+moved up to 54.8 um. The existing cells moved 3.2 um at most. Which step put
+64 fF on that net (the hold buffers' crowding, the incremental route, or the
+moved buffers) was not found in this run.
+
+The clock at global route still balances the branches, but the AHB read data
+registers, two buffers late, now set the top's latest flop (491.7 ps), and the
+top's flops spread over 100 ps on the route estimate.
 
 Not checked in this run
 -----------------------
 
-The figures above are the flow's own, on the placement estimate. Flat timing
-across both levels, which judges insertion and skew, runs on the final
-databases.
+The figures above are the flow's own. Detailed routing of this global route
+was started to learn its run time, but its timing is not fit for sign-off.
+Flat timing across both levels, which judges insertion and skew, was run once
+on the route estimate (below); on final databases it is still to be run.
+
+Flat timing on the route estimate
+---------------------------------
+
+``checks/flat_timing.py`` was run once on the top's ``guides.v`` with a SPEF
+that ``checks/estimated_spef.tcl`` wrote from the global route of
+``guides.odb``, and on the slice's ``final.v`` and ``final.spef`` of r22. It
+fails, as it must on this input::
+
+   func   slow    setup       26.5        0.0  0
+   func   fast    hold       -16.6     -139.4  44
+   shift  fast    hold        -6.3      -25.0  8
+   slow corner: 43663 clock pins, insertion 290.6 to 411.7 ps, skew 121.1 ps
+   fast corner: 43663 clock pins, insertion 187.1 to 272.9 ps, skew 85.8 ps
+
+The estimate left 267 drivers unannotated (the scan enable buffers, whose
+nets the written SPEF does not match), and 24,449 partly so, which the check
+counts as failures too. The latest clock pins are slice 3's overflow table
+(411.7 ps at SS) and the earliest the atomic unit's ``overflow_valid``
+registers (290.6 ps). The trunk brings the middles of the branches together,
+but the slices' own spread (about 70 ps) and the regions' spreads (25 to 60 ps)
+add up at the ends. Balancing the ends of the branches in place of their
+middles, and a smaller step than one ``BUFx4`` (21.5 ps), are the next changes
+to try. The figure of 121.1 ps is on the route estimate and the AHB read data
+registers' two delay buffers are in it.
+
+What is open
+------------
+
+* The hold and legalization step at the top's global route, which turned
+  -3.4 ps of setup into -234.9 ps (above).
+* Skew across both levels: 121.1 ps at SS on the route estimate, against
+  100 ps.
+* The top's detailed route, repair after routing, final database, GDS and
+  whole sign-off run.
+

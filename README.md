@@ -20,8 +20,8 @@ against the long edges, the cluster link enters at the south.*
 This is the first full pass, under way. **The slice is signed off:** its whole
 sign-off run on the layout of r22 ends `SIGNOFF PASS crf_slice: 27 passed`
 (run on commit 705d89d and recorded in `runs/signoff.csv`). The top has a clock
-tree of its own design (clock regions and a trunk, r21) and is being routed for
-the first time; it has no GDS and no whole sign-off run yet. **The design is
+tree of its own design (clock regions and a trunk, r21) and a global route,
+but no detailed route, GDS or whole sign-off run yet. **The design is
 not signed off.** The RTL is frozen at commit 4dea614, as the specification
 states.
 
@@ -37,9 +37,9 @@ states.
 | slice slew | within the Liberty limits | met, worst 0.2825 ns at SS against 0.32 ns | r22, 705d89d |
 | slice static IR drop | 1% per rail | 0.40% on VDD, 0.44% on VSS | r22, 705d89d |
 | slice DRC, LVS | clean | clean; the DRC deck ran on 36 of the die's 150 windows, as sign-off draws them | r22, 705d89d |
-| top setup slack at SS | met at sign-off | -16.6 ps after the clock tree, in the AHB read data; not routed | r21, afbab78 |
-| insertion delay | at most 595 ps over both levels | slice alone 216 ps at most; top's flops 396.6 to 471.5 ps and slices' flops 380 to 451 ps after the top's tree (flow estimate, not flat timing) | r21, afbab78 |
-| skew | within 100 ps | slice alone about 66 ps; both levels about 91 ps after the top's tree (flow estimate, not flat timing) | r21, afbab78 |
+| top setup slack at SS | met at sign-off | -234.9 ps at global route on four paths (scan out and two crossbar buses); -3.4 ps before the route stage's hold repair and legalization | r21, afbab78 |
+| insertion delay | at most 595 ps over both levels | 290.6 to 411.7 ps at SS, flat timing on the top's route estimate and the slice's extraction; slice alone 216 ps at most | r21, afbab78 |
+| skew | within 100 ps | 121.1 ps at SS and 85.8 ps at FF, flat timing on the top's route estimate; slice alone about 66 ps | r21, afbab78 |
 | slice cells, synthesized | estimate 21,000, ceiling 42,000 | 38,588 (ENTRIES = 96) | r18, 868dfc7 |
 | top's own cells, synthesized | estimate 17,000, ceiling 34,000 | 50,481 | r17, 9b71a76 |
 | slice outline | about 1.6:1 at 54% | 90.99 x 145.80 um core, 1.60:1, 54.3% | r18, 868dfc7 |
@@ -59,9 +59,14 @@ correlation checks on the slice's routed data.
 
 Open, with the reason:
 
-* The top: its first route is under way (r21). Its GDS, whole sign-off run,
-  flat timing across both levels and its own checks follow. After the clock
-  tree only the AHB read data misses setup, by 16.6 ps.
+* The top: after its new clock tree only the AHB read data misses setup, by
+  16.6 ps, and hold is met. At global route, the route stage's hold repair and
+  legalization turned -3.4 ps of setup into -234.9 ps on four paths, whose
+  cause is still to be found (r21). Its detailed route, GDS, whole sign-off
+  run and its own checks follow.
+* Skew across both levels: 121.1 ps at SS on the top's route estimate, flat
+  timing (r21), against 100 ps. The trunk balances the middles of its
+  branches; balancing their ends is the next change.
 * Slice correlation: 85.3% of long nets within 20% of their extracted
   capacitance, against 90%. A layer RC table fitted on the slice alone reached
   89.8%; the table is to be fitted on both levels' routed databases and then
