@@ -180,5 +180,8 @@ What is open
 * Skew across both levels: 121.1 ps at SS on the route estimate, against
   100 ps.
 * The top's detailed route, repair after routing, final database, GDS and
-  whole sign-off run.
+  whole sign-off run. The detailed route of this global route was started at
+  10 threads to learn its pace. Its first pass took 17.7 minutes and left
+  29,122 violations, the second 22.3 minutes and 5,513, with a peak of 32 GB.
+  The session ended before it converged.
 
