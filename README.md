@@ -53,8 +53,9 @@ budget (r17), a detailed route of the slice that converges in half an hour
 (r18), the slice's scan enable slew and hold (r20) and its last slew pin
 (r22), the slice's whole sign-off run, the top's request side at global route
 (r16), tests for every mutant survivor that a pin can show (r19), a clock
-tree for the top that balances its own flops with the slices' (r21), RTL
-freeze, and the project's own scan shift, reset X, SLVT share, outline and
+tree for the top from clock regions and a trunk, which brings its hold after
+repair from -111.5 ps to +5.2 ps (r21; skew across both levels is still
+open), RTL freeze, and the project's own scan shift, reset X, SLVT share, outline and
 correlation checks on the slice's routed data.
 
 Open, with the reason:
