@@ -131,9 +131,14 @@ the port at the west edge (0, 100.6). One ``BUFx3`` on it (``place19075``)
 drives 64.1 fF, and the next stage takes 625 ps. The repair added 1,543 cells:
 the 900 scan enable buffers, 364 hold buffers (most of them at the strip's top
 edge beside ``input989``, around x = 333 um), and buffers that legalization
-moved up to 54.8 um. The existing cells moved 3.2 um at most. Which step put
-64 fF on that net (the hold buffers' crowding, the incremental route, or the
-moved buffers) was not found in this run.
+moved up to 54.8 um. The existing cells moved 3.2 um at most. The net itself
+(``net19075``) has two pins, from (304.8, 154.0) to (164.4, 153.8), about
+140 um apart along the strip, but its route guides in ``guides.odb`` hold 665
+boxes on M1 to M7, spread over y = 153.3 to 180.1 um. The incremental route
+after the repair therefore wound it back and forth through the strip, where a
+fresh route would run it nearly straight. Why the incremental route did so,
+and whether a full route after the repair avoids it, is the first thing to try
+next.
 
 The clock at global route still balances the branches, but the AHB read data
 registers, two buffers late, now set the top's latest flop (491.7 ps), and the
@@ -176,7 +181,8 @@ What is open
 ------------
 
 * The hold and legalization step at the top's global route, which turned
-  -3.4 ps of setup into -234.9 ps (above).
+  -3.4 ps of setup into -234.9 ps (above), with at least one net wound through
+  the strip by the incremental route.
 * Skew across both levels: 121.1 ps at SS on the route estimate, against
   100 ps.
 * The top's detailed route, repair after routing, final database, GDS and

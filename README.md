@@ -62,8 +62,9 @@ Open, with the reason:
 
 * The top: after its new clock tree only the AHB read data misses setup, by
   16.6 ps, and hold is met. At global route, the route stage's hold repair and
-  legalization turned -3.4 ps of setup into -234.9 ps, whose
-  cause is still to be found (r21). Its detailed route, GDS, whole sign-off
+  legalization turned -3.4 ps of setup into -234.9 ps. On the worst path
+  the incremental route after the repair wound a 140 um two-pin net through
+  the strip (665 guide boxes); why is still to be found (r21). Its detailed route, GDS, whole sign-off
   run and its own checks follow.
 * Skew across both levels: 121.1 ps at SS on the top's route estimate, flat
   timing (r21), against 100 ps. The trunk balances the middles of its
