@@ -136,9 +136,17 @@ moved up to 54.8 um. The existing cells moved 3.2 um at most. The net itself
 140 um apart along the strip, but its route guides in ``guides.odb`` hold 665
 boxes on M1 to M7, spread over y = 153.3 to 180.1 um. The incremental route
 after the repair therefore wound it back and forth through the strip, where a
-fresh route would run it nearly straight. Why the incremental route did so,
-and whether a full route after the repair avoids it, is the first thing to try
-next.
+fresh route would run it nearly straight. A trial of the same stage with a
+full global route after the repair in place of the incremental one (12
+threads, on the same ``cts.odb``) ended at::
+
+   guides: WNS -5.0 ps, TNS -21.1 ps, hold WNS -9.3 ps, TNS -72.4 ps (corners slow and fast, propagated clocks), 21 slew and 0 capacitance violations
+   Clock: 14690 flops at 390.9 to 469.2 ps, 7 macro clock pins at 251.7 to 423.5 ps
+
+so ``route_guides.tcl`` now routes every net again after the repair (commit
+after 3914c79), at about 10 minutes more a run. The 9.3 ps of hold on the
+route estimate are left to the repair after detailed routing. The trial's
+database was not routed in detail.
 
 The clock at global route still balances the branches, but the AHB read data
 registers, two buffers late, now set the top's latest flop (491.7 ps), and the
@@ -180,9 +188,9 @@ registers' two delay buffers are in it.
 What is open
 ------------
 
-* The hold and legalization step at the top's global route, which turned
-  -3.4 ps of setup into -234.9 ps (above), with at least one net wound through
-  the strip by the incremental route.
+* The top's global route with the full route after the repair (-5.0 ps of
+  setup, -9.3 ps of hold in the trial) is still to be taken through detailed
+  routing.
 * Skew across both levels: 121.1 ps at SS on the route estimate, against
   100 ps.
 * The top's detailed route, repair after routing, final database, GDS and

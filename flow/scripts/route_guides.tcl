@@ -92,9 +92,12 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin(global_route) -repair_tns 100
 set_dont_use $hold_cells
 global_connect
-global_route -start_incremental
+# Route every net again after the repair, not incrementally. At the top the incremental route wound a 140 um two-pin net through the strip in 665 guide boxes, and setup fell from -3.4 to -234.9 ps (r21).
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_guides_repaired.rpt
+global_route \
+  -congestion_report_file $build_dir/reports/congestion_guides_repaired.rpt \
+  -congestion_iterations $route_iterations \
+  {*}$route_options
 check_placement -verbose
 
 # Repair antennas where the technology's rules find any

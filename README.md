@@ -37,7 +37,7 @@ states.
 | slice slew | within the Liberty limits | met, worst 0.2825 ns at SS against 0.32 ns | r22, 705d89d |
 | slice static IR drop | 1% per rail | 0.40% on VDD, 0.44% on VSS | r22, 705d89d |
 | slice DRC, LVS | clean | clean; the DRC deck ran on 36 of the die's 150 windows, as sign-off draws them | r22, 705d89d |
-| top setup slack at SS | met at sign-off | -234.9 ps at global route (scan outputs, the atomic unit's head data, the request bus to coprocessor 0); -3.4 ps before the route stage's hold repair and legalization | r21, afbab78 |
+| top setup slack at SS | met at sign-off | -5.0 ps at global route, in a trial with a full route after the repair (-234.9 ps with the incremental route of afbab78) | r21, 3914c79 trial |
 | insertion delay | at most 595 ps over both levels | 290.6 to 411.7 ps at SS, flat timing on the top's route estimate and the slice's extraction; slice alone 216 ps at most | r21, afbab78 |
 | skew | within 100 ps | 121.1 ps at SS and 85.8 ps at FF, flat timing on the top's route estimate; slice alone about 66 ps | r21, afbab78 |
 | slice cells, synthesized | estimate 21,000, ceiling 42,000 | 38,588 (ENTRIES = 96) | r18, 868dfc7 |
@@ -62,10 +62,11 @@ Open, with the reason:
 
 * The top: after its new clock tree only the AHB read data misses setup, by
   16.6 ps, and hold is met. At global route, the route stage's hold repair and
-  legalization turned -3.4 ps of setup into -234.9 ps. On the worst path
-  the incremental route after the repair wound a 140 um two-pin net through
-  the strip (665 guide boxes); why is still to be found (r21). Its detailed route, GDS, whole sign-off
-  run and its own checks follow.
+  legalization turned -3.4 ps of setup into -234.9 ps, because the
+  incremental route after the repair wound a 140 um two-pin net through the
+  strip (665 guide boxes). A full route after the repair gave -5.0 ps of setup
+  and -9.3 ps of hold in a trial, and the stage now does that (r21). Its
+  detailed route, GDS, whole sign-off run and own checks follow.
 * Skew across both levels: 121.1 ps at SS on the top's route estimate, flat
   timing (r21), against 100 ps. The trunk balances the middles of its
   branches; balancing their ends is the next change.
