@@ -514,8 +514,9 @@ Routing
 ``route_guides.tcl`` routes every net globally, the clock tree included, with
 the layer adjustments and route options of the level. It then repairs slew and
 capacitance, setup to the global route margin and hold to its hold margin on
-the routed wire estimates, legalizes the new cells and routes the changed nets
-again. The case analysis on ``scan_en`` is lifted while slew and capacitance
+the routed wire estimates, legalizes the new cells and routes every net
+again. An incremental route of the changed nets wound one of the top's nets
+through the strip (run r21). The case analysis on ``scan_en`` is lifted while slew and capacitance
 are repaired, as in the placement repair, because the scan enable reaches every
 clock gate and clone. Antennas
 are checked by the technology's rules, and repaired where any are found (ASAP7

@@ -144,7 +144,7 @@ threads, on the same ``cts.odb``) ended at::
    Clock: 14690 flops at 390.9 to 469.2 ps, 7 macro clock pins at 251.7 to 423.5 ps
 
 so ``route_guides.tcl`` now routes every net again after the repair (commit
-after 3914c79), at about 10 minutes more a run. The 9.3 ps of hold on the
+2e1a8f9), at about 10 minutes more a run. The 9.3 ps of hold on the
 route estimate are left to the repair after detailed routing. The trial's
 database was not routed in detail.
 

@@ -37,7 +37,7 @@ states.
 | slice slew | within the Liberty limits | met, worst 0.2825 ns at SS against 0.32 ns | r22, 705d89d |
 | slice static IR drop | 1% per rail | 0.40% on VDD, 0.44% on VSS | r22, 705d89d |
 | slice DRC, LVS | clean | clean; the DRC deck ran on 36 of the die's 150 windows, as sign-off draws them | r22, 705d89d |
-| top setup slack at SS | met at sign-off | -5.0 ps at global route, in a trial with a full route after the repair (-234.9 ps with the incremental route of afbab78) | r21, 3914c79 trial |
+| top setup slack at SS | met at sign-off | -5.0 ps at global route, in a trial with a full route after the repair (-234.9 ps with the incremental route of afbab78) | r21, trial for 2e1a8f9 |
 | insertion delay | at most 595 ps over both levels | 290.6 to 411.7 ps at SS, flat timing on the top's route estimate and the slice's extraction; slice alone 216 ps at most | r21, afbab78 |
 | skew | within 100 ps | 121.1 ps at SS and 85.8 ps at FF, flat timing on the top's route estimate; slice alone about 66 ps | r21, afbab78 |
 | slice cells, synthesized | estimate 21,000, ceiling 42,000 | 38,588 (ENTRIES = 96) | r18, 868dfc7 |
