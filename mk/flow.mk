@@ -118,7 +118,7 @@ $(2)/repaired.odb: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(
 	$$($(3)) $$(OPENROAD) flow/scripts/route_repair.tcl > $(2)/logs/route_repair.log 2>&1 || (tail -20 $(2)/logs/route_repair.log; exit 1)
 	grep -E "^repair_before|^Repair|^Route" $(2)/logs/route_repair.log
 
-$(2)/final.odb $(2)/final.def: $(2)/repaired.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/clock_report.tcl)
+$(2)/final.odb $(2)/final.def &: $(2)/repaired.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/clock_report.tcl)
 	$$($(3)) $$(OPENROAD) flow/scripts/final.tcl > $(2)/logs/final.log 2>&1 || (tail -20 $(2)/logs/final.log; exit 1)
 	grep -E "^Clock|^final|^Wrote" $(2)/logs/final.log
 
