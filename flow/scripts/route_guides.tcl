@@ -63,7 +63,7 @@ foreach net [$block getNets] {
     set count [llength $group]
     set location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]]
     insert_buffer -buffer_cell $route_scan_enable_buffer -load_pins $pins -location $location \
-      -buffer_name scan_enable_leaf_$leaf_count -net_name scan_enable_leaf_$leaf_count
+      -buffer_name scan_enable_leaf_$leaf_count -net_name scan_enable_leaf_net_$leaf_count
     incr leaf_count
   }
 }

@@ -19,6 +19,11 @@ set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
 
+# Note each routed cell's master, so that the legalization below can leave the cells that the repair kept as they were in place
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
 # Repair slew and capacitance on the extracted wires to 10% inside their limits, with the scan enable released from its case analysis as at global route.
 # Coupling to neighbours on both sides of a long run can add a third to a net's capacitance over the estimate. The estimate put r1_data[46] at 236 ps, inside the global route margin, and extraction at 323 ps.
 # The new buffers' own wires are not extracted until the final stage, which the margin covers.
@@ -36,13 +41,37 @@ set_dont_use $hold_cells
 set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "Repair: $design_cells buffers for slew and capacitance and $hold_cells_added delay cells for hold added on the extracted wires"
 
-# Legalize, fill the rows again and route the changed nets
+# Legalize the new and resized cells around the routed ones, then fill the rows again
+# The routed cells stay where they are, so that the timing that the repair saw on their extracted wires still holds; only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 global_connect
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set legalized [llength [lsearch -all -exact [lmap inst [$block getInsts] {$inst getPlacementStatus}] PLACED]]
+puts "Repair: [llength $held] routed cells held in place, [expr {$legalized - [llength $held]}] new or resized cells legalized around them"
 global_route -end_incremental
 filler_placement $row_fill_cells
 global_connect
 check_placement -verbose
+
+# Route every net again from the global route, not from the routed wires. At the top the router's repair of the routed wires stopped with DRT-1231 on a scan flop that neither moved nor changed nets, and had routed cleanly in the first detailed route (r23).
+set wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "Repair: routes of $wires nets taken out to route again"
 detailed_route \
   -output_drc $build_dir/reports/repair_drc.rpt \
   -drc_report_iter_step 1 \
