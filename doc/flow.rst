@@ -33,7 +33,7 @@ target                   what it builds
 ``slice-route``          global route with repair, ``guides.odb``, and detailed route,
                          ``routed.odb``
 ``slice-repair``         slew, capacitance and hold repair on the extracted wires of the
-                         routed slice, with the changed nets routed again, ``repaired.odb``
+                         routed slice, with every net routed again, ``repaired.odb``
 ``slice-final``          the final database, netlist, DEF, SDC and SPEF (``final.*``)
                          and the GDS, ``final.gds``
 ``slice-views``          the slice's LEF and Liberty views for the top, in
@@ -571,10 +571,17 @@ and writes them to ``routed.spef``. ``route_repair.tcl`` then reads the routed
 database with that SPEF at both corners and takes the fillers out. It repairs
 slew and capacitance to 10% inside their limits, with the case analysis on
 ``scan_en`` lifted as at global route, and then repairs hold to the route hold
-margin with the ``HB`` delay cells. The new cells are legalized, the fillers
-put back, and the router runs again on the routed database. It starts from the
-existing wires, but its first pass still covers the whole slice, which took 14
-to 17 minutes at 6 threads (runs r20 and r22). The stage writes
+margin with the ``HB`` delay cells. The routed cells are then held in place
+(``FIRM``) while the new and resized cells are legalized around them, so that
+the timing that the repair saw on their extracted wires still holds, and the
+fillers are put back. The routes of every signal net are then taken out and
+the router routes the whole level again from the global route. It ran on the
+routed wires at first, which took 14 to 17 minutes at 6 threads in the slice
+(runs r20 and r22), but at the top that run stopped twice with ``DRT-1231`` on
+the scan enable pin of a flop that had neither moved nor changed nets, and
+which the first detailed route had reached without trouble (run r23). A route
+from the global route costs as much as the first detailed route, about an
+hour at the top at 10 threads. The stage writes
 ``repaired.odb`` and its remaining violations to ``reports/repair_drc.rpt``. It
 fails on any antenna violation, because it runs no antenna rounds.
 
@@ -599,8 +606,13 @@ route (see Routing).
 Final database and GDS
 ----------------------
 
-``final.tcl`` reads ``repaired.odb``, connects the supplies, checks the grid, and writes
-``final.odb``, ``final.v``, ``final.def`` and ``final.sdc`` before it extracts,
+``final.tcl`` reads ``repaired.odb`` and first renames every signal net that
+shares its name with an instance, adding ``_net``. A SPEF file names a net's
+inner nodes ``NET:N``, and OpenSTA takes such a name for a pin of the instance
+of that name, so the net's parasitics do not load. The top's 900 scan enable
+leaf buffers once shared their names with their nets (run r23); the split now
+names the nets apart, and the rename is a guard. The stage then connects the
+supplies, checks the grid, and writes ``final.odb``, ``final.v``, ``final.def`` and ``final.sdc`` before it extracts,
 because extraction drops the router's patches. It then extracts the wires once
 with the kit's OpenRCX rules, since ASAP7 has one set, writes ``final.spef``,
 and reads it at both corners for the final report.
