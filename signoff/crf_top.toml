@@ -22,6 +22,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# An AHB-Lite slave tells a transfer (NONSEQ, SEQ) from IDLE and BUSY by HTRANS[1] alone
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: HTRANS[1] alone separates NONSEQ and SEQ from IDLE and BUSY, which the slave answers alike"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
