@@ -56,6 +56,9 @@ r22   9179040   slice        final      +26.5        0          +5.0       0    
 r21   2474eb4   top          placement  +17.1        0          not run    not run  not run  see r21    register file grid halo at the row gap
 r21   afbab78   top          clock tree -16.6        -75.4      +5.2       not run  not run  see r21    regions and trunk, top flops 397 to 472 ps
 r21   afbab78   top          global rte -234.9       -814.6     -5.2       0        not run  see r21    -3.4 ps before the hold repair and legalization
+r23   2e1a8f9   top          global rte -5.0         -21.1      -9.3       0        not run  see r21    full route after the repair, trial of r21
+r23   f4f5a25   top          det. route -60.1        -2,312.5   -12.6      0        0        see r21    54 passes, 59.9 minutes at 10 threads
+r23   d9a0950   top          final      -64.5        -2,252.5   +4.4       0        1        see r21    sign-off: 22 passed, 7 failed
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -84,3 +87,4 @@ decided something:
 * :doc:`r20_slice_scan_enable`
 * :doc:`r21_top_clock_trunk`
 * :doc:`r22_slice_slew`
+* :doc:`r23_top_first_route`

@@ -17,66 +17,81 @@ against the long edges, the cluster link enters at the south.*
 
 ## Status
 
-This is the first full pass, under way. **The slice is signed off:** its whole
+This is the first full pass. **The slice is signed off:** its whole
 sign-off run on the layout of r22 ends `SIGNOFF PASS crf_slice: 27 passed`
-(run on commit 705d89d and recorded in `runs/signoff.csv`). The top has a clock
-tree of its own design (clock regions and a trunk, r21) and a global route,
-but no detailed route, GDS or whole sign-off run yet. **The design is
-not signed off.** The RTL is frozen at commit 4dea614, as the specification
-states.
+(run on commit 705d89d and recorded in `runs/signoff.csv`). **The top has
+been taken to GDS and through a whole sign-off run** (r23, commit d9a0950, on
+the slice of r22). It ends `SIGNOFF FAIL` with 22 checks passed and seven
+failed, every one listed in `signoff/pending`. **The design is not signed
+off.** The RTL is frozen at commit 4dea614, as the specification states.
+
+<img src="runs/top_final_r23.png" width="600" alt="crf_top after the final stage, run r23">
+
+*`crf_top` after the final stage (run r23): the four slices in a row, the
+crossbar strip above them and the atomic unit and register slave to the west.*
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r18, ca356c2 |
-| bench runs | all pass | 12 of 12, and 24 of 24 gate-level items of the slice | slice sign-off, 705d89d |
-| mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors argued | r19, 8b63080 |
+| throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r23 sign-off, d9a0950 |
+| bench runs | all pass | 12 of 12; gate level 24 of 24 items at the slice, 23 of 24 at the top (`final/test=arbitration` fails) | r22, 705d89d; r23, d9a0950 |
+| mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors argued | r19, 8b63080; again in r23 |
 | mutants, slice | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; 1 survivor argued | r19, 8b63080 |
 | coverage | 90% of lines and branches | top 97.9% and 98.4%, slice 100% and 100% | r19, 8b63080 |
-| slice setup slack at SS | met at sign-off | +26.5 ps, sign-off's run | r22, 705d89d |
-| slice hold slack at FF | met at sign-off | +5.0 ps, sign-off's run | r22, 705d89d |
-| slice slew | within the Liberty limits | met, worst 0.2825 ns at SS against 0.32 ns | r22, 705d89d |
-| slice static IR drop | 1% per rail | 0.40% on VDD, 0.44% on VSS | r22, 705d89d |
-| slice DRC, LVS | clean | clean; the DRC deck ran on 36 of the die's 150 windows, as sign-off draws them | r22, 705d89d |
-| top setup slack at SS | met at sign-off | -5.0 ps at global route, in a trial with a full route after the repair (-234.9 ps with the incremental route of afbab78) | r21, trial for 2e1a8f9 |
-| insertion delay | at most 595 ps over both levels | 290.6 to 411.7 ps at SS, flat timing on the top's route estimate and the slice's extraction; slice alone 216 ps at most | r21, afbab78 |
-| skew | within 100 ps | 121.1 ps at SS and 85.8 ps at FF, flat timing on the top's route estimate; slice alone about 66 ps | r21, afbab78 |
+| slice setup and hold | met at sign-off | +26.5 ps at SS, +5.0 ps at FF | r22, 705d89d |
+| top setup slack at SS | met at sign-off | -64.5 ps, 124 endpoints in the atomic unit's head data and the crossbar allocator | r23, d9a0950 |
+| top hold slack at FF | met at sign-off | +4.4 ps | r23, d9a0950 |
+| slew | within the Liberty limits | slice met; top 20 pins over at SS, worst 0.521 ns against 0.32 ns; top clock pins 60.5 ps against 60 ps at TT on 7 pins | r22; r23 |
+| static IR drop | 1% per rail in the slice, 2% at the top | slice 0.40% and 0.44%; top 2.401% on VDD and 2.222% on VSS, at the slices | r22; r23 |
+| DRC, LVS | clean | slice clean; top DRC and LVS pass, with one M6 short left by the router at slice 1's edge | r22; r23 |
+| insertion delay | at most 595 ps over both levels | 386.8 to 481.8 ps at SS, flat timing on both levels' extraction | r23, d9a0950 |
+| skew | within 100 ps | 95.0 ps at SS and 72.3 ps at FF, flat | r23, d9a0950 |
+| flat setup at SS | met | -302.7 ps on 131 endpoints, scan inputs to slice 3 over an 82 fF net | r23, d9a0950 |
 | slice cells, synthesized | estimate 21,000, ceiling 42,000 | 38,588 (ENTRIES = 96) | r18, 868dfc7 |
-| top's own cells, synthesized | estimate 17,000, ceiling 34,000 | 50,481 | r17, 9b71a76 |
+| top's own cells, synthesized | estimate 17,000, ceiling 34,000 | 50,474 | r23 sign-off, d9a0950 |
 | slice outline | about 1.6:1 at 54% | 90.99 x 145.80 um core, 1.60:1, 54.3% | r18, 868dfc7 |
-| top outline | about 2.5:1, channels at most 12 um | 506.8 x 202.5 um core, channels 10.0 um | r18, 6b828d8 |
-| scan chains | at most 300 flops | slice 40 of at most 181, top 56 of at most 263; the slice's 40 chains shift through its routed netlist | r22 layout, 705d89d |
-| SLVT share | at most 35% | slice 2.6% after routing | r22 layout, 705d89d |
-| correlation, slice | total within 5%; 90% of long nets within 20%; no endpoint 10 ps worse | -0.3%; 85.3%; none | r22 layout, 705d89d |
+| top outline | about 2.5:1, channels at most 12 um | 506.79 x 202.50 um core, 2.50:1, channels 10.53 um | r23, d9a0950 |
+| scan chains | at most 300 flops | slice 40 chains of at most 181 flops, top 216 chains of 180 to 263; every chain of both routed netlists shifts | r22; r23 |
+| SLVT share | at most 35% | slice 2.6%, top 9.5% | r22; r23 |
+| correlation, total | within 5% | slice -0.3%, top -1.5% | r22; r23 |
+| correlation, long nets | 90% within 20% | slice 85.3%, top 76.7%; a table fitted on both levels held 86.9% | r22; r23 |
+| correlation, endpoints | none 10 ps worse than its margin | slice none; top 78, by up to 64.5 ps | r22; r23 |
 
 Closed in this pass: a clock tree in each slice that meets its insertion
 budget (r17), a detailed route of the slice that converges in half an hour
 (r18), the slice's scan enable slew and hold (r20) and its last slew pin
 (r22), the slice's whole sign-off run, the top's request side at global route
 (r16), tests for every mutant survivor that a pin can show (r19), a clock
-tree for the top from clock regions and a trunk, which brings its hold after
-repair from -111.5 ps to +5.2 ps (r21; skew across both levels is still
-open), RTL freeze, and the project's own scan shift, reset X, SLVT share, outline and
-correlation checks on the slice's routed data.
+tree for the top from clock regions and a trunk (r21) that meets insertion
+and skew across both levels in flat timing (r23), the top's first detailed
+route, GDS and whole sign-off run (r23), RTL freeze, and the project's own
+scan shift, reset X, SLVT share, outline and channel checks on both levels'
+routed data.
 
-Open, with the reason:
+Open, with the reason (details in run r23):
 
-* The top: after its new clock tree only the AHB read data misses setup, by
-  16.6 ps, and hold is met. At global route, the route stage's hold repair and
-  legalization turned -3.4 ps of setup into -234.9 ps, because the
-  incremental route after the repair wound a 140 um two-pin net through the
-  strip (665 guide boxes). A full route after the repair gave -5.0 ps of setup
-  and -9.3 ps of hold in a trial, and the stage now does that (r21). Its
-  detailed route, GDS, whole sign-off run and own checks follow.
-* Skew across both levels: 121.1 ps at SS on the top's route estimate, flat
-  timing (r21), against 100 ps. The trunk balances the middles of its
-  branches; balancing their ends is the next change.
-* Slice correlation: 85.3% of long nets within 20% of their extracted
-  capacitance, against 90%. A layer RC table fitted on the slice alone reached
-  89.8%; the table is to be fitted on both levels' routed databases and then
-  read by the flow.
-* The top's own 50,481 cells exceed the 34,000 that the specification's
+* Top setup, -64.5 ps at SS: no stage after the global route repairs setup,
+  and paths into the atomic unit's head data that met the tree stage's margin
+  miss by up to 64.5 ps after extraction. A setup repair on the extracted
+  wires is next.
+* Top slew: 20 pins at SS. The worst is a BUFx16f that the repair after
+  routing drives from a new BUFx2, sized before its wires existed. Clock pin slew misses by
+  0.5 ps at TT on 7 pins.
+* Two dangling clock buffers (undriven inputs, no loads) left by the trunk at
+  the tree stage; one M6 short at slice 1's edge after the repair's route.
+* Top IR drop, 2.4% against 2%, at the slices: the top's grid needs more
+  straps over them.
+* The top's final netlist fails the arbitration test in zero-delay gate-level
+  simulation, where the synthesized netlist passes and equivalence passes.
+  The cause is not found yet.
+* Flat setup across the levels: scan inputs routed from the west edge to
+  slice 3 over one buffer, into the slice's input hold cell.
+* Correlation at both levels, and the layer RC table (86.9% against 90%).
+* The top's own 50,474 cells exceed the 34,000 that the specification's
   limits name, and lie within the 1.5 times (51,000) that sign-off's size
   check allows; that margin is thin.
+* Build state: the scan enable nets' new names (d9a0950) change the global
+  route stage of both levels, and the slice has not been rebuilt with the
+  scripts since 705d89d, so `make` will route both levels again.
 
 Every failing item stands in `signoff/pending`.
 
