@@ -42,6 +42,7 @@ The stage netlists were those of the flow build of Dec 20 and 21. Every run used
 
 | Netlist | Clock gate model | Options | `+test=arbitration` |
 |---|---|---|---|
+| RTL top | sensitivity list, blocking | `-O1` | 5472 cycles, PASS |
 | synth.v | sensitivity list, blocking | `-O1` | 5472 cycles, PASS |
 | final.v | sensitivity list, blocking | `-O1` | 5472 cycles, PASS |
 | final.v | `always_latch`, blocking | `-O0` | 5472 cycles, PASS |
