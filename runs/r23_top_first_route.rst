@@ -130,7 +130,18 @@ waits for five grants of port 0 in a row, against four, and the run ends at
 5,429 cycles against 5,472 on the synthesized netlist. A trace of every
 flop's and clock gate's clock back through buffers found the same gating cell
 in both netlists (clones counted as their original), and the clones' enables
-trace back to the same nets. Its cause is not found yet.
+trace back to the same nets. The probe in ``tests/gatesim_probe`` then ran the
+same bench in Verilator 5.046 on ``synth.v`` and ``final.v``, with cell models
+from the typical Liberty files, the slices and register files as RTL, and
+clock gates as a latch open while ``CLK`` is low. Both netlists passed
+``+test=arbitration`` in 5,472 cycles under every clock gate model tried, and
+a trace of all 14,690 top flops at every falling edge (5,473 edges) was the
+same for both. The probe's comparison was seen to fail on a trace with one bit
+flipped. So the logic and clocking of ``final.v`` agree with ``synth.v`` in
+that simulation, and the sign-off run's setup differs from the probe's in a
+detail not found yet. One candidate is that the register files' clocks now
+come through their own buffers (``clknet_macro_*``), where ``synth.v`` ties
+them to ``clk``.
 
 The project's own checks
 ------------------------

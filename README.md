@@ -80,9 +80,11 @@ Open, with the reason (details in run r23):
   the tree stage; one M6 short at slice 1's edge after the repair's route.
 * Top IR drop, 2.4% against 2%, at the slices: the top's grid needs more
   straps over them.
-* The top's final netlist fails the arbitration test in zero-delay gate-level
-  simulation, where the synthesized netlist passes and equivalence passes.
-  The cause is not found yet.
+* The top's final netlist fails the arbitration test in sign-off's zero-delay
+  gate-level simulation, where the synthesized netlist passes and equivalence
+  passes. The project's own Verilator probe (`tests/gatesim_probe`) gives the
+  same top flop values for both netlists in every cycle of that test, so the
+  cause lies in a difference of simulation setup, not found yet.
 * Flat setup across the levels: scan inputs routed from the west edge to
   slice 3 over one buffer, into the slice's input hold cell.
 * Correlation at both levels, and the layer RC table (86.9% against 90%).
