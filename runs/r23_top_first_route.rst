@@ -116,6 +116,12 @@ PASS of r22. The bench, coverage (7 points not counted, as the check notes),
 equivalence, mutants (the two survivors of r19, argued there), power
 (228.2 mW) and the constraint checks passed.
 
+After the misses were listed in ``signoff/pending`` (commit d42f1cd), a
+second whole run on the same data, ``signoff run signoff/crf_top.toml -j 9``
+into a folder of its own, ended::
+
+   SIGNOFF OPEN crf_top (not signed off): 23 passed; open: gatesim, structure, routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 The unread ``ahb_htrans[0]`` is intended: an AHB-Lite slave separates NONSEQ
 and SEQ from IDLE and BUSY by ``HTRANS[1]`` alone. The top's configuration
 lists it under ``[[allow]]`` with that reason, and a run of the structure check

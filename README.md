@@ -22,7 +22,10 @@ sign-off run on the layout of r22 ends `SIGNOFF PASS crf_slice: 27 passed`
 (run on commit 705d89d and recorded in `runs/signoff.csv`). **The top has
 been taken to GDS and through a whole sign-off run** (r23, commit d9a0950, on
 the slice of r22). It ends `SIGNOFF FAIL` with 22 checks passed and seven
-failed, every one listed in `signoff/pending`. **The design is not signed
+failed. With every miss listed in `signoff/pending` and the unread
+`ahb_htrans[0]` allowed, a second whole run on the same data ends
+`SIGNOFF OPEN crf_top: 23 passed; open: gatesim, structure, routing, ir,
+slack, clocks, electrical`. **The design is not signed
 off.** The RTL is frozen at commit 4dea614, as the specification states.
 
 <img src="runs/top_final_r23.png" width="600" alt="crf_top after the final stage, run r23">
