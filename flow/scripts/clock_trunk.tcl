@@ -187,6 +187,52 @@ proc region_arrivals {net} {
   return $arrivals
 }
 
+# Take out buffers and inverters whose input has no driver, with the nets that they drove, until none is left
+# The tree builder repairs the long wire of the clk port's net with repeaters, and the trunk then takes that net's sinks, which left the repeaters' chains dangling (r23).
+proc remove_undriven_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL" || ![net_has_driver $net]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach inst $found {
+      set output [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getBTerms]] == 0 && ![net_has_driver $output]} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+  puts "Clock trunk: $removed buffers without a driver taken out"
+}
+
+proc net_has_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Connect the regions and the blocks to the clock pin through the trunk, then balance its branches
 proc build_clock_trunk {clock_net region_buffers block_pins spacing} {
   set block [ord::get_db_block]
@@ -201,6 +247,7 @@ proc build_clock_trunk {clock_net region_buffers block_pins spacing} {
     }
   }
   drive_from $entry $clock_net
+  remove_undriven_buffers
   set run_y [expr {$entry_y - [ord::microns_to_dbu 6.0]}]
   set step [ord::microns_to_dbu $spacing]
 
