@@ -470,7 +470,11 @@ register trees inside it as in the slice.
 slices. Each branch runs along the rows below the pin and then down to its
 region buffer, with a ``BUFx12`` every ``clock_trunk_spacing`` (60 um). The
 slices' branch ends in a binary tree with a buffer beside each slice's clock
-pin, so the four slices get the same arrival. The trunk then counts, for each
+pin, so the four slices get the same arrival. The tree builder's repair of
+long clock wires puts repeaters on the ``clk`` port's net, and once the trunk
+has taken that net's sinks those repeaters have no driver, so the trunk takes
+out every buffer and inverter whose input is undriven (run r23, where two such
+chains failed sign-off's structure check). The trunk then counts, for each
 branch, the middle of its flops' late arrival at the slow corner. For the
 slices, that is the pin arrival plus the middle of the clock tree path that
 their slow Liberty view gives (``min_clock_tree_path`` and
