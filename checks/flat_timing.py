@@ -93,10 +93,32 @@ for mode, corner in sessions:
         spef_warnings = [line.strip() for line in handle if ".spef line" in line]
     if spef_warnings:
         print(f"note: {len(spef_warnings)} SPEF warnings in {mode} {corner}, first: {spef_warnings[0]}")
+    listed = None
     with open(os.path.join(folder, "annotation.txt")) as handle:
         for line in handle:
-            if line.startswith("Found") and "unannotated" in line and int(line.split()[1]) > 0:
-                failures.append(f"{line.strip().rstrip('.')} ({mode} {corner})")
+            if not line.startswith("Found"):
+                continue
+            if "partially unannotated" in line:
+                if int(line.split()[1]) > 0:
+                    failures.append(f"{line.strip().rstrip('.')} ({mode} {corner})")
+            elif "unannotated" in line:
+                listed = int(line.split()[1])
+    if listed is None:
+        stop(f"no count of unannotated drivers in {handle.name}")
+    # An unannotated driver fails unless it has no load at all
+    loaded, unloaded = [], []
+    with open(os.path.join(folder, "annotation_loads.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2:
+                stop(f"unparsed line in {handle.name}: {line.strip()}")
+            (unloaded if fields[1] == "0" else loaded).append(fields[0])
+    if len(loaded) + len(unloaded) != listed:
+        stop(f"{listed} unannotated drivers counted but {len(loaded) + len(unloaded)} listed ({mode} {corner})")
+    if unloaded:
+        print(f"note: {len(unloaded)} unannotated drivers have no load in {mode} {corner}, first: {', '.join(unloaded[:3])}")
+    if loaded:
+        failures.append(f"Found {len(loaded)} unannotated drivers with loads ({mode} {corner}), first: {', '.join(loaded[:3])}")
 
 # Judge setup at the slow corner and hold at the fast one
 print("mode   corner  check  WNS (ps)   TNS (ps)   failing endpoints")

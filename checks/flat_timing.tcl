@@ -40,8 +40,46 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Count drivers whose nets the SPEF files left unannotated
+# Count drivers whose nets the SPEF files left unannotated, and the loads of each
+# A driver with no load has no wire to annotate, such as the tree builder's dummy loads and an unread input port.
 report_parasitic_annotation > $out/annotation.txt
+report_parasitic_annotation -report_unannotated > $out/annotation_list.txt
+set list_file [open $out/annotation_list.txt]
+set loads_file [open $out/annotation_loads.txt w]
+set section none
+foreach line [split [read $list_file] "\n"] {
+  set name [string trim $line]
+  if {[string match "Found * partially unannotated*" $name]} {
+    set section partial
+    continue
+  } elseif {[string match "Found * unannotated*" $name]} {
+    set section unannotated
+    continue
+  }
+  if {$name eq "" || $section ne "unannotated"} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net {}
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set pin [get_ports -quiet $name]
+    set net [get_nets -quiet $name]
+  }
+  set loads 0
+  if {[llength $pin] == 1} {
+    if {[llength $net] == 1} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    }
+  } else {
+    set loads unknown
+  }
+  puts $loads_file "$name $loads"
+}
+close $list_file
+close $loads_file
 
 # Report setup and hold
 foreach {check side} {setup max hold min} {

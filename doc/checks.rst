@@ -142,9 +142,16 @@ the clock edge at ``clk`` with the port's driving cell and the 5% derate, as
 in the timing plan of the specification. Skew is the latest arrival less the
 earliest, over all pins of both levels.
 
+The check fails on any driver whose net the SPEF files annotate only in part,
+and on any unannotated driver that has a load. An unannotated driver with no
+load at all (the tree builder's dummy loads, an unread input port, a buffer
+whose output drives nothing) is counted in a note, because it has no wire to
+annotate. In run r23 that left 267 such drivers on the top.
+
 Each session writes ``setup_endpoints.txt``, ``setup_paths.txt``,
-``hold_endpoints.txt``, ``hold_paths.txt`` and, in functional mode,
-``insertion.txt`` with the arrival at every pin.
+``hold_endpoints.txt``, ``hold_paths.txt``, ``annotation_loads.txt`` with the
+loads of each unannotated driver and, in functional mode, ``insertion.txt``
+with the arrival at every pin.
 
 SLVT share, outline and channels
 --------------------------------
@@ -210,6 +217,8 @@ check             bad input                               script
 ``reset_x``       ``rst_n`` of ``u_slice0`` left open     ``tests/cases/reset_x_open_reset.py``
 ``flat_timing``   the capacitance of the slice's ``clk``  ``tests/cases/flat_timing_scaled_net.py``
                   net multiplied by 500
+``flat_timing``   the parasitics of the top's             ``tests/cases/flat_timing_dropped_net.py``
+                  ``cp0_req_valid`` net left out
 ``slvt_share``    every slice cell swapped to its SLVT    ``tests/cases/slvt_share_all_slvt.tcl``
                   twin
 ``outline``       the slice core cut to its lower half    ``tests/cases/outline_short_core.tcl``

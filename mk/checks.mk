@@ -110,7 +110,7 @@ expect_fail = mkdir -p $(CASE_DIR) && ($(2)) 2>&1 | tee $(CASE_DIR)/$(1).log || 
   if grep -qE "^CHECK $(1) FAIL: .*($(3))" $(CASE_DIR)/$(1).log; then echo "CASE $(1) PASS: the check failed as it must"; \
   else echo "CASE $(1) FAIL: the check did not fail on the fault"; exit 1; fi
 
-CASES = case-scan-shift case-reset-x case-flat-timing case-slvt-share case-outline case-channel-width case-correlation case-rc-table
+CASES = case-scan-shift case-reset-x case-flat-timing case-flat-timing-annotation case-slvt-share case-outline case-channel-width case-correlation case-rc-table
 
 .PHONY: $(CASES)
 
@@ -142,6 +142,15 @@ case-flat-timing:
 	  --top-spef-slow $(TOP_SPEF_SLOW) --top-spef-fast $(TOP_SPEF_FAST) \
 	  --slice-spef-slow $(CASE_DIR)/flat_timing_slow.spef --slice-spef-fast $(CASE_DIR)/flat_timing_fast.spef \
 	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CASE_DIR)/flat_timing,insertion|skew)
+
+case-flat-timing-annotation:
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/flat_timing_dropped_net.py $(TOP_SPEF_SLOW) $(CASE_DIR)/flat_timing_dropped.spef cp0_req_valid
+	$(call expect_fail,flat_timing,python3 checks/flat_timing.py --modes func \
+	  --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --top-spef-slow $(CASE_DIR)/flat_timing_dropped.spef --top-spef-fast $(CASE_DIR)/flat_timing_dropped.spef \
+	  --slice-spef-slow $(SLICE_SPEF_SLOW) --slice-spef-fast $(SLICE_SPEF_FAST) \
+	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CASE_DIR)/flat_timing_annotation,unannotated drivers with loads)
 
 case-slvt-share:
 	mkdir -p $(CASE_DIR)

@@ -176,8 +176,14 @@ pins are slice 1's overflow table and the earliest the atomic unit's order
 list. The worst setup path runs from ``scan_in[129]`` on the west edge to
 slice 3, over one 82 fF net from a ``BUFx5`` and through the slice's input
 hold cell ``hold8154`` (``HB4xp67``), which with that slew takes 967 ps. The
-top's own timing, which reads the slice's Liberty view, does not see this,
-and the check also fails on the 267 drivers with no load above.
+top's own timing, which reads the slice's Liberty view, does not see this.
+The check first also failed on the 267 drivers with no load above. It now
+fails on an unannotated driver only where it has a load, and counts the others
+in a note; with that change it was run again on the same data and fails on
+setup alone. Its new bad input, the top's SPEF with the parasitics of
+``cp0_req_valid`` left out, fails it as it must::
+
+   CHECK flat_timing FAIL: Found 1 unannotated drivers with loads (func slow), first: output1698/Y; ...
 
 Correlation of the top: the estimate at global route is 1.5% under the
 extracted total (within 5%), but only 76.7% of 9,153 nets over 20 um are within

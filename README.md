@@ -80,7 +80,8 @@ Open, with the reason (details in run r23):
   routing drives from a new BUFx2, sized before its wires existed. Clock pin slew misses by
   0.5 ps at TT on 7 pins.
 * Two dangling clock buffers (undriven inputs, no loads) left by the trunk at
-  the tree stage; one M6 short at slice 1's edge after the repair's route.
+  the tree stage, which the trunk now takes out (3336161, not yet run in the
+  flow); one M6 short at slice 1's edge after the repair's route.
 * Top IR drop, 2.4% against 2%, at the slices: the top's grid needs more
   straps over them.
 * The top's final netlist fails the arbitration test in sign-off's zero-delay
