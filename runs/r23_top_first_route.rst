@@ -191,6 +191,21 @@ extracted total (within 5%), but only 76.7% of 9,153 nets over 20 um are within
 allocator, met the placement and tree margins and miss by up to 64.5 ps after
 extraction.
 
+Stage margins
+-------------
+
+The setup margins of the flow are 80 ps at placement, 50 ps after the clock
+tree, 30 ps at global route and none after routing. In the slice (r22) no
+endpoint that met the placement or tree margin missed setup by more than 10 ps
+after extraction, so there the margins hold. At the top they do not hold for
+the atomic unit's head data and the crossbar allocator. ``head_data[126]`` had
+79.6 ps at the tree stage and -64.5 ps after extraction, and the worst slack
+went from -5.0 ps on the route estimate to -60.1 ps on the extracted wires, a
+loss about 30 ps beyond the global route margin. Wider margins would buffer
+every path of the top for a few long ones, so the next run repairs setup on
+the extracted wires instead, and the margins stay as they are until it shows
+what is left.
+
 ``make rc-table`` fitted a layer RC table on both levels' final databases
 (30,684 nets on M2 to M7). It holds 86.9% of 13,878 long nets within 20%, and
 was rejected against 90%.
