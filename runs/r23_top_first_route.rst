@@ -201,7 +201,7 @@ after extraction, so there the margins hold. At the top they do not hold for
 the atomic unit's head data and the crossbar allocator. ``head_data[126]`` had
 79.6 ps at the tree stage and -64.5 ps after extraction, and the worst slack
 went from -5.0 ps on the route estimate to -60.1 ps on the extracted wires, a
-loss about 30 ps beyond the global route margin. Wider margins would buffer
+loss of 55 ps against the 30 ps that the global route margin allows for. Wider margins would buffer
 every path of the top for a few long ones, so the next run repairs setup on
 the extracted wires instead, and the margins stay as they are until it shows
 what is left.
