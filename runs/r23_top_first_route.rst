@@ -204,7 +204,17 @@ went from -5.0 ps on the route estimate to -60.1 ps on the extracted wires, a
 loss of 55 ps against the 30 ps that the global route margin allows for. Wider margins would buffer
 every path of the top for a few long ones, so the next run repairs setup on
 the extracted wires instead, and the margins stay as they are until it shows
-what is left.
+what is left. A first try of that repair (``repair_timing -setup`` on
+``routed.odb`` with its extraction, after ``global_route -start_incremental``
+as in the repair stage, one thread, outside the flow) stopped at its first
+move::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place17061/Y' and net 'net17061' at grid (314925, 156465): found route to 1 pins, expected 15
+
+The same try on ``final.odb`` stopped with the same error on another net. The
+global route kept in the routed database no longer matches every routed net,
+so the setup repair will need another source of wire estimates for the nets
+that it changes.
 
 ``make rc-table`` fitted a layer RC table on both levels' final databases
 (30,684 nets on M2 to M7). It holds 86.9% of 13,878 long nets within 20%, and
