@@ -227,7 +227,15 @@ Every item above stands in ``signoff/pending``. The next changes are a setup
 repair on the extracted wires in the repair stage, a clean-up of dangling
 buffers after the clock trunk, buffering for the long scan input nets to the
 slices, more supply straps over the slices, and a look at the arbitration
-test on the final netlist. The slice was not rebuilt with this session's
-scripts: a rebuild from its global route in a folder of its own was stopped
-twice during its detailed route, because with the top's router at 32 GB the
-two would not fit in memory.
+test on the final netlist. The slice was not rebuilt to GDS with the current scripts. A rebuild from its
+tree in a folder of its own was stopped twice during its detailed route,
+because with the top's router at 32 GB the two did not fit in memory. A third
+try (4 threads, route stages of d9a0950) reached::
+
+   guides: WNS 30.1 ps, TNS 0.0 ps, hold WNS 5.5 ps, TNS 0.0 ps (corners slow and fast, propagated clocks), 0 slew and 0 capacitance violations
+   Route: 0 violations left by the router
+   repair_before: WNS 35.3 ps, TNS 0.0 ps, hold WNS -2.4 ps, TNS -6.0 ps (corners slow and fast, propagated clocks), 0 slew and 0 capacitance violations
+   Repair: 2 buffers for slew and capacitance and 44 delay cells for hold added on the extracted wires
+
+with the detailed route in 5 passes and 49.6 minutes (15.3 GB), and was
+stopped in the repair stage's full route by the end of the session.
