@@ -237,5 +237,14 @@ try (4 threads, route stages of d9a0950) reached::
    repair_before: WNS 35.3 ps, TNS 0.0 ps, hold WNS -2.4 ps, TNS -6.0 ps (corners slow and fast, propagated clocks), 0 slew and 0 capacitance violations
    Repair: 2 buffers for slew and capacitance and 44 delay cells for hold added on the extracted wires
 
-with the detailed route in 5 passes and 49.6 minutes (15.3 GB), and was
-stopped in the repair stage's full route by the end of the session.
+with the detailed route in 5 passes and 49.6 minutes (15.3 GB). The repair
+stage's full route left no violation, and the final stage (no net renamed in
+the slice) ended at::
+
+   Clock: 7229 flops at 146.4 to 212.6 ps, 4 macro clock pins at 192.2 to 201.5 ps, insertion at most 212.6 ps, spread 66.1 ps, clock pin slew at most 64.2 ps (slow corner, late)
+   final: WNS 29.6 ps, TNS 0.0 ps, hold WNS -1.2 ps, TNS -1.2 ps (corners slow and fast, propagated clocks), 0 slew and 0 capacitance violations
+
+One endpoint misses hold by 1.2 ps: the full route after the repair moves
+wires that the hold repair counted on, where the route on the routed wires of
+r22 kept them. That layout (``/var/cache/crf/sliceB``) has not been through
+sign-off, and the signed-off slice remains the one of r22.

@@ -96,8 +96,11 @@ Open, with the reason (details in run r23):
   limits name, and lie within the 1.5 times (51,000) that sign-off's size
   check allows; that margin is thin.
 * Build state: the scan enable nets' new names (d9a0950) change the global
-  route stage of both levels, and the slice has not been rebuilt with the
-  scripts since 705d89d, so `make` will route both levels again.
+  route stage of both levels, so `make` will route both levels again. A
+  rebuild of the slice with the current route stages ended with setup
+  +29.6 ps and hold -1.2 ps on one endpoint, because the repair stage's full
+  route moves wires that its hold repair counted on (r23); it has not been
+  through sign-off.
 
 Every failing item stands in `signoff/pending`.
 
