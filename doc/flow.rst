@@ -74,6 +74,8 @@ file                                what it holds
                                     blocks it holds (top)
 ``flow/LEVEL/floorplan.tcl``        macro and block placement, found by query, and any fences
 ``flow/LEVEL/pins.tcl``             the side and span of every group of pins
+``flow/LEVEL/final_eco.tcl``        optional: the level's own ECO on the final database (see
+                                    Final database and GDS)
 ``signoff/LEVEL.toml``              the sign-off configuration: the files to judge, the modes, the
                                     macros, the port budgets, and the limits file that it includes
 ``mk/flow.mk``, ``mk/flow_top.mk``  the level's make targets (see below)
@@ -1011,6 +1013,38 @@ supplies, checks the grid, and writes ``final.odb``, ``final.v``, ``final.def`` 
 because extraction drops the router's patches. It then extracts the wires once
 with the kit's OpenRCX rules, since ASAP7 has one set, writes ``final.spef``,
 and reads it at both corners for the final report.
+
+Level ECO on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A level can end the final stage with an ECO of its own in
+``flow/LEVEL/final_eco.tcl``, which make runs after ``final.tcl`` when the
+file exists and counts in the stage's stamp. The slice has none. The top's
+reads ``final.odb`` with its extraction and changes it in four steps, then
+writes every final file again and extracts them once more:
+
+#. It slows the top's register subtrees that arrive before a floor of 378 ps
+   at SS, by a smaller clock buffer at the highest subtree root that can move
+   by the whole shortfall without passing the top's latest register. The
+   slices' latest flops arrive at 472.8 ps in flat timing, and the atomic
+   unit's order table (clock region 5) at 369.8 ps, 103.0 ps of skew
+   (run r30). The top's own timing gives its registers the same arrivals as
+   flat timing, so the floor holds the flat skew within 95 ps. No register's
+   clock edge may become slower than the worst one already in the tree.
+#. It repairs slew and capacitance on the extracted wires as the repair after
+   routing does, with the scan enable released, and then splits every net
+   that still misses its limit by a buffer halfway between its driver and the
+   centre of its loads. The repair after routing of r30 had split long nets on
+   an estimate with the average layer's resistance and capacitance, the router
+   laid them about 1.24 times their Steiner length with 45% on M2 and M3, and
+   58 pins reached up to 0.496 ns against 0.32 ns. The resizer left those nets
+   as they were, because its estimate found their drivers strong enough, so
+   the split is made here. The estimate of the nets that the ECO changes takes
+   1.3 times the usual resistance and capacitance per micron for that reason.
+#. It repairs hold to the route margin and swaps cells on paths below the
+   route's setup margin to their SLVT flavour, as the setup ECO does.
+#. It legalizes the new and resized cells around the routed ones and routes
+   the nets that changed on the routed wires.
 
 ``gds.tcl`` streams ``final.def`` with KLayout. The DEF is read with the kit's
 technology file and layer map, and with every LEF named by its full path, since

@@ -1,0 +1,368 @@
+# Clock and slew ECO on the final top
+source flow/scripts/load.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/net_names.tcl
+source $tech_dir/layout_files.tcl
+set clock_tree_built 1
+read_checkpoint final {slow fast}
+foreach corner $checkpoint_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage final_eco_before
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+remove_fillers
+global_route -start_incremental
+
+# Note each routed cell's master and place, and each routed net's pins, to find what the ECO changes
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set place_before([$inst getName]) [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Clock arrival floor for the top's own registers
+# The slices' latest flops arrive at 472.8 ps at SS in flat timing, and the top's register tree of region 5 (the atomic unit's order table) at 369.8 ps, 103.0 ps of skew against 100 (r30). The top's own timing on the slice's model gives its registers the same arrivals as flat timing, so a floor of 378 ps there keeps the flat skew within 95 ps.
+set clock_arrival_floor 378.0
+
+# Walk a clock subtree through its buffers and gates: the earliest and latest arrival and the worst edge at its registers and macros, and whether it reaches a slice
+# The tree builder's dummy loads (clkload) sit on branch nets and count as no register.
+proc subtree_arrivals {inst} {
+  set earliest 1e9
+  set latest -1e9
+  set slew 0.0
+  set slice 0
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if {[$master isBlock] && [$master getName] eq $::slice_master} {
+      set slice 1
+      continue
+    }
+    if {[string match clkbuf* [$sink getName]] || [string match ICG* [$master getName]]} {
+      lassign [subtree_arrivals $sink] low high edge below
+      set slice [expr {$slice || $below}]
+    } elseif {![$iterm isClocked] && ![$master isBlock]} {
+      continue
+    } else {
+      set pin [sta::find_pin "[$sink getName]/[[$iterm getMTerm] getName]"]
+      set low [get_property $pin arrival_max_rise]
+      set high $low
+      set edge [get_property $pin slew_max]
+    }
+    set earliest [expr {min($earliest, $low)}]
+    set latest [expr {max($latest, $high)}]
+    set slew [expr {max($slew, $edge)}]
+  }
+  return [list $earliest $latest $slew $slice]
+}
+
+# Find the top's latest register and its worst register clock edge
+set latest_top -1e9
+set slew_ceiling 0.0
+set subtrees {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set arrivals [subtree_arrivals $inst]
+    dict set subtrees [$inst getName] $arrivals
+    lassign $arrivals earliest latest slew
+    set latest_top [expr {max($latest_top, $latest)}]
+    set slew_ceiling [expr {max($slew_ceiling, $slew)}]
+  }
+}
+
+# Find the largest subtrees that start before the floor and can be made later by the whole shortfall without passing the latest register
+# Such a subtree is slowed at its root, so that its registers keep their skew to each other. A subtree that reaches a slice is left alone, because the slice's own tree follows its pin.
+set early {}
+dict for {name arrivals} $subtrees {
+  lassign $arrivals earliest latest slew slice
+  if {!$slice && $earliest < $clock_arrival_floor && $latest + $clock_arrival_floor - $earliest <= $latest_top} {
+    dict set early $name $earliest
+  }
+}
+set queue {}
+foreach name [dict keys $early] {
+  set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $early [[$driver getInst] getName]]} {
+    lappend queue $name
+  }
+}
+
+# Slow each such subtree by a smaller clock buffer at its root, the largest that reaches the floor
+# Where the smallest is not enough, the root's early branches are slowed below it in turn. No register's clock edge may become slower than the worst one already in the tree.
+set clock_sizes [lreverse $clock_buffers]
+set resized 0
+set roots $queue
+while {[llength $queue] > 0} {
+  set queue [lassign $queue name]
+  set inst [$block findInst $name]
+  set original [[$inst getMaster] getName]
+  set start [lsearch -exact $clock_sizes $original]
+  lassign [subtree_arrivals $inst] before
+  if {$start < 0 || $before >= $clock_arrival_floor} {
+    continue
+  }
+  set after $before
+  foreach size [lrange $clock_sizes [expr {$start + 1}] end] {
+    set kept [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster $size]
+    lassign [subtree_arrivals $inst] earliest latest slew
+    if {$slew > $slew_ceiling} {
+      $inst swapMaster [$db findMaster $kept]
+      break
+    }
+    set after $earliest
+    if {$after >= $clock_arrival_floor} {
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $original} {
+    incr resized
+    puts [format "Clock ECO: %s %s to %s, earliest register from %.1f to %.1f ps" $name $original [[$inst getMaster] getName] $before $after]
+  }
+  if {$after < $clock_arrival_floor} {
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkbuf* [$sink getName]]} {
+        lappend queue [$sink getName]
+      }
+    }
+  }
+}
+set earliest 1e9
+set latest -1e9
+foreach name $roots {
+  lassign [subtree_arrivals [$block findInst $name]] low high
+  set earliest [expr {min($earliest, $low)}]
+  set latest [expr {max($latest, $high)}]
+}
+puts [format "Clock ECO: %d tree buffers resized under %d subtree roots (%s), their registers at %.1f to %.1f ps (floor %.1f ps, latest register %.1f ps, clock edges at most %.1f ps)" \
+  $resized [llength $roots] [join $roots] $earliest $latest $clock_arrival_floor $latest_top $slew_ceiling]
+
+# Repair slew and capacitance on the extracted wires to 10% inside their limits, with the scan enable released
+# The repair after routing split long nets for an estimate with the average layer's resistance and capacitance along their Steiner tree. The router then laid them about 1.24 times as long, 45% on M2 and M3, and 58 pins reached up to 0.496 ns of slew against 0.32 ns (r30). The estimate for the nets that this ECO changes takes 1.3 times the resistance and capacitance per micron, so that the buffers it sizes and spaces see about 1.7 times the wire delay.
+est::set_parasitics_src placement
+set scene [sta::cmd_scene]
+set wire_resistance [expr {1.3e-6 * [sta::resistance_sta_ui [est::wire_signal_resistance $scene]]}]
+set wire_capacitance [expr {1.3e-6 * [sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]]}]
+set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+set cells_before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+
+# Split each net that still misses its slew limit halfway between its driver and the centre of its loads
+# The repair leaves a net as it is where its estimate says that the driver is strong enough, though extraction reads the long wire over the limit. A buffer halfway quarters each half's wire delay.
+set split_nets 0
+for {set round 1} {$round <= 3} {incr round} {
+  set report $build_dir/reports/final_eco_slew.txt
+  report_check_types -max_slew -violators -digits 3 > $report
+  set file [open $report]
+  set nets {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> inst_name pin_name]} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        flow_fail "slew report names $inst_name, which is no instance"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $file
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set load_x 0
+    set load_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0}]
+    set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0}]
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $cell] || [string match *_SL $cell]} {
+      set cell BUFx12f_ASAP7_75t_R
+    }
+    incr split_nets
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_$split_nets -net_name eco_slew_net_$split_nets
+  }
+  puts "ECO: round $round split [llength $nets] nets over their slew limit"
+}
+set_case_analysis 0 [get_ports scan_en]
+set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Repair hold to the route margin, for the registers that the clock ECO made later
+set cells_before [llength [$block getInsts]]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin(route) -repair_tns 100
+set_dont_use $hold_cells
+set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "ECO: $design_cells buffers for slew and capacitance and $hold_cells_added delay cells for hold added on the extracted wires"
+
+# Swap cells on paths that the clock ECO or the new buffers took below the route's setup margin to their SLVT flavour, as the setup ECO does
+# A swap keeps the cell's size and pins, so nothing moves, and it is made only where the output keeps 20 ps of hold slack.
+set swapped 0
+for {set round 0} {$round < 10 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin(route)} {incr round} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB|BUFx12|BUFx16|BUFx24)} $master] || [string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
+    set setup_slack [get_property $pin slack_max]
+    set hold_slack [get_property $pin slack_min]
+    set faster ${stem}SL
+    if {[$db findMaster $faster] eq "NULL" || [lsearch -exact $dont_use_cells $faster] >= 0} {
+      continue
+    }
+    if {$setup_slack ne "INF" && $setup_slack < $setup_margin(route) && $hold_slack ne "INF" && $hold_slack >= 20.0} {
+      lappend candidates $inst $faster
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  foreach {inst faster} $candidates {
+    $inst swapMaster [$db findMaster $faster]
+    incr swapped
+  }
+}
+puts [format "ECO: %d cells swapped to SLVT for setup, WNS %.1f ps, hold WNS %.1f ps before the route" $swapped \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Legalize the new and resized cells around the routed ones, which stay in place
+# A cell swapped to another flavour keeps its size and pins, so it counts as unchanged here and below.
+proc cell_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && [cell_base $master_before($name)] eq [cell_base [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $held] routed cells held in place, [expr {[llength [$block getInsts]] - [llength $held]}] new or resized cells legalized around them"
+
+# Take out the wires of every net whose pins changed or whose cells moved or changed size, and route them again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && ([cell_base $master_before($name)] ne [cell_base [[$inst getMaster] getName]] || $place_before($name) ne [$inst getLocation])} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[info exists pins_before($name)] && $pins_before($name) ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+set wires 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "ECO: wires of $wires changed nets taken out to route again"
+global_route -end_incremental
+filler_placement $row_fill_cells
+global_connect
+check_placement -verbose
+
+file delete -force {*}[glob -nocomplain $build_dir/reports/final_eco_drc.rpt*]
+set routed [catch {
+  detailed_route \
+    -output_drc $build_dir/reports/final_eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1
+} message]
+if {$routed != 0} {
+  flow_fail "the router stopped: $message"
+}
+set violations 0
+if {[file exists $build_dir/reports/final_eco_drc.rpt]} {
+  set file [open $build_dir/reports/final_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "Route: $violations violations left by the router after the ECO"
+set antenna_nets [check_antennas -report_file $build_dir/reports/antennas_final_eco.txt]
+if {$antenna_nets > 0} {
+  flow_fail "$antenna_nets nets break the antenna rules after the ECO"
+}
+
+# Write the final database and hand-off files again, then extract and time them
+puts "final: [rename_nets_apart] nets renamed apart from the instances of the same name"
+global_connect
+check_supplies 1
+write_db $build_dir/final.odb
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
+write_sdc -no_timestamp $build_dir/final.sdc
+puts "Wrote $build_dir/final.odb, final.v, final.def and final.sdc"
+
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+foreach corner $checkpoint_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+puts "Wrote $build_dir/final.spef"
+
+source flow/scripts/clock_report.tcl
+report_stage final
