@@ -7,6 +7,9 @@ BUILD := build
 
 .PHONY: all test bench early model signoff clean-signoff
 
+# A stage that fails leaves no checkpoint that make could take for built
+.DELETE_ON_ERROR:
+
 all: test
 
 include $(wildcard mk/*.mk)

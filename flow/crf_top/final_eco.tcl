@@ -208,8 +208,8 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
-    set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0}]
-    set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0}]
+    set x [expr {int(($driver_x + $load_x / [llength $loads]) / 2)}]
+    set y [expr {int(($driver_y + $load_y / [llength $loads]) / 2)}]
     set cell [[[$driver getInst] getMaster] getName]
     if {![string match BUF* $cell] || [string match *_SL $cell]} {
       set cell BUFx12f_ASAP7_75t_R
