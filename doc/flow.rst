@@ -162,7 +162,8 @@ the wires across the crossbar strip. ``LEVEL-check`` runs the floorplan and
 scan check.
 
 When a stage ends, make prints its summary lines, and when it fails, the end of
-its log. The first line of every stage report gives the worst and total
+its log. A stage that fails has its checkpoint deleted, so that the next make
+runs it again. The first line of every stage report gives the worst and total
 negative setup slack at the slow corner and the number of slew and capacitance
 violations, for example::
 
