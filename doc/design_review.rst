@@ -294,12 +294,17 @@ cluster's request credits under steady passing, and the wait of an atomic
 while its slice holds no atomic credit.
 
 Change 2 after the freeze leaves two weaknesses, both found in run r29 and not
-yet explained or fixed. A port request of an input stage that also holds
-requests for a second port can still wait for more than four grants to others
-at one port while the stage sends to the other (11 grants were seen under the
-allocator's own random check, before the change as after it). Rule 5 does not
-say whether the stage's own sends to another port count. And over seeds 1 to
-300 of ``+test=random``, the latency check fails on 6 seeds with the change
-(21, 41, 165, 232, 281 and 290) against 2 without it (161 and 162), each within
-cycles 31 to 45 after reset, while the arbiters' orders still hold their reset
-state. The bench's own seeds, 1 and 2, pass with both.
+yet fixed. A port request of an input stage that also holds requests for a
+second port can still wait for more than four grants to others at one port
+while the stage sends to the other (11 grants were seen under the allocator's
+own random check, before the change as after it). Rule 5 does not say whether
+the stage's own sends to another port count. And over seeds 1 to 300 of
+``+test=random``, the latency check fails on 6 seeds with the change (21, 41,
+165, 232, 281 and 290) against 2 without it (161 and 162), each within bench
+cycles 31 to 45. Run r31 traces them to the input stage, which chooses among
+its ports by least recently served, so a request that loses its n + 7 cycle to
+an atomic of its cluster is passed by the stage's later requests for other
+ports, and the reference's n + 8 check rests on no stated rule. In seeds 41 and
+161 the lost cycle is an atomic pick that another stage wins at the atomic
+unit, which breaks the n + 7 rule itself. The bench's own seeds, 1 and 2, pass
+with both.

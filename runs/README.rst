@@ -115,3 +115,4 @@ decided something:
 * :doc:`r29_arbitration`
 * :doc:`r29_mutant_survivors`
 * :doc:`r30_release_candidate`
+* :doc:`r31_random_latency`

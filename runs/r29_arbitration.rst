@@ -156,12 +156,15 @@ Open
 
      BENCH ERROR cycle 34 reference: latency: request 8000000e of cluster 2 (key hash ff1aa347, group 0, accepted in cycle 26) found its way clear but was not on port 0 in cycle 34 (n + 8), with no atomic of its cluster left to excuse the cycle
 
-  The bench runs seeds 1 and 2, which pass. The cause is not found. The misses
-  come while the orders still hold their reset state, in which no stage is
-  last at any port, so the first atomics wait for their stage's first port
-  grants. A trial that let only the first stage in the atomic unit's order ask
-  for it, so that a stage that picks the atomic unit always gets it, failed on
-  the same five seeds of 25 to 300 and on seed 21, and was dropped. A trace
+  The bench runs seeds 1 and 2, which pass. Run r31 finds the cause. A request
+  that loses its n + 7 cycle at its input stage to an atomic of its cluster is
+  then passed by the stage's later requests for other ports, so the
+  reference's n + 8 expectation rests on no rule of the interface, and in
+  seeds 41 and 161 the lost cycle is an atomic pick that another stage wins,
+  which breaks the n + 7 rule itself (:doc:`r31_random_latency`). A trial that
+  let only the first stage in the atomic unit's order ask for it, so that a
+  stage that picks the atomic unit always gets it, failed on the same five
+  seeds of 25 to 300 and on seed 21, and was dropped. A trace
   module could not be used to find the cause, because adding one changes the
   bench's traffic (r24), and seed 41 then passed.
 * The bound holds for a stage with requests for one port. With requests for
