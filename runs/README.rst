@@ -77,6 +77,10 @@ r30   625c492   slice        sign-off   +35.2        0          +4.7       0    
 r30   12b47e5   top          placement  +81.4        0          not run    not run  not run  8,449      balanced read mux, allocator bound
 r30   12b47e5   top          clock tree +40.6        0          +2.1       not run  not run  8,449      trunk balanced on region means
 r30   12b47e5   top          global rte -2.8         -2.8       +0.8       0        not run  8,449      54 slew pins before routing
+r30   12b47e5   top          det. route -60.8        -1,201.3   -14.0      0        0        8,449      extracted, 114 minutes at 11 threads
+r30   689ad4c   top          final      +1.3         0          +5.3       0        0        8,449      594 SLVT swaps, 58 slew pins
+r30   953f7d9   top          sign-off   +1.3         0          +5.3       0        0        8,449      SIGNOFF FAIL, 27 passed, stale setup row
+r31   05ac93d   top          final      +1.4         0          +6.0       0        0        8,449      clock and slew ECO, 0 slew pins
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -116,3 +120,4 @@ decided something:
 * :doc:`r29_mutant_survivors`
 * :doc:`r30_release_candidate`
 * :doc:`r31_random_latency`
+* :doc:`r31_top_eco`
