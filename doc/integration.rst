@@ -387,24 +387,22 @@ not. The model is read from ``build/crf_top/views``, or from the folder that
 ``SLICE_MODEL_DIR`` names.
 
 The tables are written by ``checks/model_distance.py``. They were measured on
-the slice of run r22 and the top of run r23, with the model that
-``abstract.tcl`` writes from ``final.odb`` of the r22 slice. The slice views
-that the top of r23 was built with differ from this model by up to 25.6 ps at
-SS on some scan and cluster pins, and timed with them the figures move by up
-to 24.7 ps (the worst scan output at setup).
+the slice of run r30 and the top of run r31, with the model that
+``abstract.tcl`` writes from ``final.odb`` of the r30 slice, which is the model
+that the top of r30 and r31 was built with.
 
 ========================= ========= ===== ========= ========= ========= =========
 ports                     direction pins  SS setup  SS setup  FF hold   FF hold
                                           median    worst     median    worst
 ========================= ========= ===== ========= ========= ========= =========
-cluster link              input       520     +17.7     +22.7      +8.6     +12.0
-reset and configuration   input         8     +63.7    +103.9      -4.0      +8.4
-scan                      input       160     +68.9    +442.8     -24.7      -3.6
-top link                  input       296     +27.0    +144.7      +4.5     +31.0
-cluster link              output      276      -2.9      -1.8     +12.9     +14.0
-events                    output       24      +5.5     +28.1      +2.3      +3.8
-scan                      output      160      -1.4      +2.1     +11.3     +14.7
-top link                  output      544      +4.2     +15.1      +6.4     +14.3
+cluster link              input       520     +22.0     +27.0      +3.5      +8.2
+reset and configuration   input         8     +44.5     +67.0      +0.1     +11.6
+scan                      input       160     +52.7    +116.6     -19.0      -7.9
+top link                  input       296     +26.9    +137.3      +3.3     +25.8
+cluster link              output      276      -7.2      -6.3     +17.8     +18.8
+events                    output       24      +5.0     +30.5      +2.6      +4.0
+scan                      output      160      -5.4      -3.2     +16.3     +20.0
+top link                  output      544      +4.1     +12.9      +6.3      +9.1
 ========================= ========= ===== ========= ========= ========= =========
 
 The sample below gives the slack through single pins (ps) and the slew that
@@ -413,45 +411,50 @@ the top delivers to the pin at SS.
 ========================== ========= ======== ======== ======== ======== ======== ======== ========
 pin                        direction SS model SS flat  SS diff. FF model FF flat  FF diff. SS slew
 ========================== ========= ======== ======== ======== ======== ======== ======== ========
-u_slice0/cl_req_valid      input        233.9    224.4     +9.5     19.3      9.8     +9.5     31.6
-u_slice0/cl_req_data[0]    input        266.4    252.1    +14.3     54.2     42.8    +11.4     24.8
-u_slice0/cl_rsp_credit     input        373.1    355.4    +17.7     39.5     33.8     +5.8     13.5
-u_slice0/tl_rsp_valid      input        661.4    635.2    +26.2    108.7    105.3     +3.4     90.8
-u_slice0/tl_rsp_data[41]   input        494.7    350.1   +144.7    213.6    259.6    -46.0    446.5
-u_slice0/tl_req_credit     input        739.8    741.3     -1.5     79.3     77.6     +1.7    117.5
-u_slice0/rst_n             input        845.7    837.5     +8.2     31.3     22.9     +8.4    121.4
-u_slice2/cfg_quiesce       input        318.5    214.6   +103.9    288.9    302.7    -13.8    676.0
-u_slice0/scan_in[0]        input        717.0    677.3    +39.8     75.3     84.9     -9.6    111.2
-u_slice3/scan_in[9]        input        140.2   -302.7   +442.8    501.8    663.5   -161.7   1398.6
-u_slice0/cl_rsp_valid      output       271.6    274.4     -2.8    153.3    141.8    +11.5     16.0
-u_slice0/cl_rsp_data[0]    output       468.8    471.8     -3.0     87.8     74.6    +13.2     13.5
-u_slice0/tl_req_valid      output         9.8      5.2     +4.6     84.7     81.9     +2.7     61.4
-u_slice0/tl_req_data[0]    output       720.6    716.6     +4.0    100.9     93.7     +7.2     64.5
-u_slice2/evt_retire        output       625.7    597.7    +28.1    157.2    179.3    -22.1    131.0
-u_slice0/scan_out[0]       output       623.1    624.7     -1.6    182.8    168.6    +14.1     54.7
+u_slice0/cl_req_valid      input        238.1    224.7    +13.3     15.6     10.8     +4.8     32.1
+u_slice0/cl_req_data[0]    input        280.7    261.5    +19.2     47.8     42.0     +5.8     24.0
+u_slice0/cl_rsp_credit     input        379.2    357.2    +22.0     34.9     34.0     +0.9     13.5
+u_slice0/tl_rsp_valid      input        683.7    661.6    +22.2    105.4    104.1     +1.3     69.0
+u_slice0/tl_rsp_data[41]   input        654.8    577.9    +76.9    114.1    129.4    -15.3    206.8
+u_slice0/tl_req_credit     input        710.8    678.0    +32.9     91.7    101.1     -9.5    194.4
+u_slice0/rst_n             input        843.3    843.3     -0.0     39.5     27.9    +11.6     73.4
+u_slice2/cfg_quiesce       input        425.7    381.1    +44.6    178.3    178.7     -0.4     83.3
+u_slice0/scan_in[0]        input        752.6    711.6    +41.1     46.6     61.0    -14.4    103.5
+u_slice3/scan_in[9]        input        447.3    381.3    +65.9    234.4    252.7    -18.3    251.4
+u_slice0/cl_rsp_valid      output       267.7    274.7     -7.0    158.9    142.3    +16.5     16.1
+u_slice0/cl_rsp_data[0]    output       467.5    474.5     -7.0     89.3     71.6    +17.7     13.4
+u_slice0/tl_req_valid      output        54.0     49.8     +4.2     93.8     91.2     +2.6     42.9
+u_slice0/tl_req_data[0]    output       720.9    716.9     +3.9     98.9     91.7     +7.1     62.3
+u_slice2/evt_retire        output       633.1    616.4    +16.6    143.8    155.0    -11.2     88.6
+u_slice0/scan_out[0]       output       627.2    633.2     -6.0    180.7    161.5    +19.2     50.9
 ========================== ========= ======== ======== ======== ======== ======== ======== ========
 
 ============ ============ ============ ============ ============
 insertion    model early  flat early   model late   flat late
 ============ ============ ============ ============ ============
-SS (ps)      125.3        121.6        195.3        208.2
-FF (ps)      85.3         82.4         136.1        144.4
+SS (ps)      125.8        122.1        191.4        204.1
+FF (ps)      85.7         82.7         133.7        141.9
 ============ ============ ============ ============ ============
 
 The last table gives the insertion delay from the slice clock pin to its
 registers, flat the extremes over the four slices.
 
 Where the top drives a slice input about as fast as the ``BUFx4`` of the
-slice constraints (the cluster link, 14 to 32 ps at the pin), the model is
-optimistic by up to 23 ps at setup and 12 ps at hold. The model carries no
+slice constraints (the cluster link, 13 to 32 ps at the pin), the model is
+optimistic by up to 27 ps at setup and 8 ps at hold. The model carries no
 derate, and the top's derate does not reach its setup and hold values, so at
 these pins it misses about 5% of the delay and insertion inside the slice.
-The same derate makes most of the 12.9 ps by which the model's late insertion
-falls short of flat at SS. With slower edges the error grows, to 145 ps at
-``tl_rsp_data[41]`` with 447 ps at the pin and to 443 ps at ``scan_in[9]`` of
-``u_slice3`` with 1.4 ns. At the outputs the model is within 3 ps of flat for
-setup on the cluster link and optimistic by up to 28 ps elsewhere, and by up
-to 15 ps for hold.
+The same derate makes most of the 12.7 ps by which the model's late insertion
+falls short of flat at SS. With slower edges the error grows, to 137 ps on a
+top link input and 117 ps at a scan input, and the sampled pins of those
+ports see up to 251 ps of slew. At the scan inputs the model is pessimistic at hold, by 8 to
+19 ps. At the outputs the model is pessimistic by 3 to 7 ps for setup on the
+cluster link and scan and optimistic by up to 31 ps elsewhere, and it is
+optimistic by up to 20 ps for hold.
+
+On the layouts of runs r22 and r23, before the top buffered its nets over
+200 um, the same measurement gave up to 443 ps at ``scan_in[9]`` of
+``u_slice3``, which the top drove with 1.4 ns of slew.
 
 What you must time flat
 ~~~~~~~~~~~~~~~~~~~~~~~
