@@ -481,35 +481,34 @@ timing -302.7 ps.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The slice passes its whole sign-off run (run r30,
-on a build from an empty folder). The top was built again in run r30 with the
-fixes of run r29, and its sign-off run has not yet run on that layout. On the
-top's layout of run r28 these items were open, each in ``signoff/pending``
-with its figure, and r29 fixed the cause of the first, third and fifth before
-routing:
+Both levels pass their sign-off runs, from one ``make signoff`` on a clean
+checkout of commit f934e2a (run r31): the slice of run r30 and the top of run
+r30 with the clock and slew ECO of run r31. The block is still not signed off,
+because the project's own correlation check fails at both levels. These items
+are open, each in ``signoff/pending`` with its figure where a check fails:
 
-* Setup at SS missed by 19.7 ps on 14 AHB read data registers, from the AHB
-  address inputs. Flat timing across both levels missed setup by 24.1 ps on
-  18 endpoints and hold by 0.3 ps on one. The register slave's read mux is
-  now balanced, which gave these paths about 190 ps on the synthesized top.
-* Skew across both levels was 111.7 ps at SS against 100 ps, and the port
-  registers of the atomic unit's order table arrived 62 ps before the port
-  registers' mean against 55.6 ps. The trunk now balances each clock region
-  on its mean flop arrival, and the top's flops spread over 77 ps at global
-  route in r30, against 112 ps in r28's final database.
-* Slew was over the limit on 11 pins at SS, worst 0.523 ns against 0.32 ns.
-* The top's drop on ``VSS`` was 2.26% against its share of 2%, in the strip's
-  lowest rows above slice 0, and the chip's own drop above M9 is not counted
-  in any figure (see Power).
-* The arbitration test failed at gate level: a cluster's port request could
-  wait for five grants to other sources where the interface's rule 5 allows
-  four (run r24). The allocator now bounds that wait (run r29), except for an
-  input stage that sends to two ports at once, whose request at one port can
-  still be passed while it sends to the other.
-* Over 300 seeds of the random test, the latency check fails on 6 seeds with
-  the allocator of r29 and on 2 without it, each soon after reset. The
-  bench's own seeds pass. The cause is not found.
-* The port budgets count from the fabric's mean clock arrival, 181 ps before
+* Correlation of long nets. The estimate of wire capacitance before detailed
+  routing is within 20% of extraction for CORRELATION_FIGURES of the nets over
+  20 um, against 90%. Most misses are coupling that follows how crowded a
+  net's wires are, which no per-layer table holds, and three different
+  attempts (run r25) held at most 86.9% in the slice and 83.6% at the top. The
+  total and the endpoint result of the same check pass.
+* The crossbar allocator bounds a port request's wait to four grants to other
+  sources (run r29), except for an input stage that sends to two ports at
+  once, whose request at one port can still be passed while it sends to the
+  other. The interface's rule 5 does not say whether the stage's own sends
+  count.
+* Over 300 seeds of the random test, the latency check fails on 6 seeds (2
+  without the allocator change of r29). Run r31 traced them. A request that
+  loses its n + 7 cycle to an atomic of its own cluster is then passed by the
+  input stage's later requests for other ports, and the bench's n + 8
+  expectation rests on no rule of the interface. In 2 of the seeds the lost
+  cycle is an atomic pick that another stage wins, which breaks the n + 7 rule
+  itself. The bench's own seeds pass.
+* The top's clock ECO slows a subtree that starts before 378 ps at SS, a floor
+  that rests on the slices' latest flop of run r30 (472.8 ps in flat timing).
+  A slice with a later tree needs a higher floor.
+* The port budgets count from the fabric's mean clock arrival, 194 ps before
   the neighbours' balance point at SS (see Clock).
 * The register files' timing and power are estimates from typical-only
   models.
