@@ -9,18 +9,19 @@ ordering rules and registers are specified in :doc:`interface`. These notes
 give what the chip must provide around the block and what it can rely on.
 
 Every figure below names the run that measured it. The slice's figures come
-from run r22, whose layout is signed off, and the top's from run r23, which
-took the top to GDS without sign-off. The open items are listed at the end.
+from run r30 and the top's from run r31, and both layouts pass their sign-off
+runs. The open items are listed at the end.
 
 Outline and pins
 ----------------
 
 The block's die is 508.95 x 204.66 um, with a core of 506.79 x 202.50 um
-(run r23). Its signals use M1 to M7, and M8 and M9 carry only the supply. The
+(run r31). Its signals use M1 to M7, and M8 and M9 carry only the supply. The
 four slices stand in a row along the south edge, and the crossbar strip runs
 above them along the north edge. The signal pins lie on M5 on the north and
 south edges and on M4 on the west edge, and the east edge has none. The spans
-below are those of the pin centres, in um from the die's lower left corner.
+below are those of the pin centres, in um from the die's lower left corner
+(run r31).
 
 ================================ ======= ======= ======= =======================================
 pins                             count   edge    layer   span
@@ -31,20 +32,20 @@ pins                             count   edge    layer   span
 ``cl3_*``                        199     south   M5      x = 427.2 to 495.4
 ``cp0_*``                        228     north   M5      x = 103.7 to 196.8
 ``cp1_*``                        228     north   M5      x = 207.4 to 300.5
-``cp2_*``                        228     north   M5      x = 311.1 to 332.8
+``cp2_*``                        228     north   M5      x = 311.1 to 337.0
 ``cp3_*``                        228     north   M5      x = 414.7 to 436.5
 ``clk``                          1       north   M5      x = 254.5
-``ahb_*``, ``rst_n``             87      west    M4      y = 176.9 to 202.6
-``scan_en``                      1       west    M4      y = 192.8
+``ahb_*``, ``rst_n``             87      west    M4      y = 176.2 to 202.6
+``scan_en``                      1       west    M4      y = 184.2
 ``scan_in``                      216     west    M4      y = 145.1 to 202.5
 ``scan_out``                     216     west    M4      y = 2.1 to 106.6
-``VDD``, ``VSS``                 24 each top     M9      straps over the whole core, see Power
+``VDD``, ``VSS``                 47 each top     M9      straps over the whole core, see Power
 ================================ ======= ======= ======= =======================================
 
 Each cluster's pins lie directly under the slice that serves it, and each
 coprocessor port's pins above that slice. The slice pins, which the top
 routes to and which you see only inside the block, are the following (run
-r22, slice die 93.15 x 147.96 um).
+r30, slice die 93.15 x 147.96 um).
 
 ================================================= ======= ======= ======= ========================
 slice pins                                        count   edge    layer   span
@@ -85,16 +86,16 @@ read). Sign-off holds every port register within 5% of the period (55.6 ps)
 of that mean, so that one reference serves every port.
 
 ===================================== ============ ============ ============
-figure, run r23                       SS           TT           FF
+figure, run r31                       SS           TT           FF
 ===================================== ============ ============ ============
-mean clock arrival, top's registers   413.9 ps     320.7 ps     269.6 ps
-port registers from the mean, worst   48.6 ps      34.7 ps      27.0 ps
+mean clock arrival, top's registers   401.0 ps     310.3 ps     260.6 ps
+port registers from the mean, worst   43.7 ps      32.5 ps      26.7 ps
 ===================================== ============ ============ ============
 
-At these budgets the top's worst output path has +19.3 ps of setup at SS
-(``cp3_req_tag[6]``) and +83.5 ps of hold (``cp0_req_tag[10]``) in run r23.
-The slices have budgets of their own, derived from these in :doc:`spec` and
-held by the slice's sign-off.
+At these budgets the top's worst output path has +35.5 ps of setup at SS
+(``cp3_req_data[53]``) and +29.7 ps of hold at FF (``cp2_rsp_credit``) in run
+r31. The slices have budgets of their own, derived from these in :doc:`spec`
+and held by the slice's sign-off.
 
 Clock
 -----
@@ -107,34 +108,34 @@ slice has its own tree (see the clock section of :doc:`spec`).
 
 Insertion delay and skew were measured flat across both levels by the
 project's check ``flat_timing`` on the final netlists and extracted
-parasitics of both levels (run r23). Insertion counts from the clock edge at
+parasitics of both levels (run r31). Insertion counts from the clock edge at
 ``clk``, with the port's ``BUFx4`` driving cell and the 5% late derate, to
 every flop and register file clock pin (43,663 pins).
 
 =============================================== ==================== ====================
 clock pins                                      SS                   FF
 =============================================== ==================== ====================
-top's own flops (14,690)                        386.8 to 481.0 ps    254.9 to 314.9 ps
-top's register files                            415.1 to 416.7 ps    275.3 to 276.9 ps
-slices 0 and 1, flops and register files        411.8 to 481.8 ps    276.2 to 327.2 ps
-slices 2 and 3, flops and register files        394.7 to 464.7 ps    264.4 to 315.7 ps
-all                                             386.8 to 481.8 ps    254.9 to 327.2 ps
-skew over all pins                              95.0 ps              72.3 ps
+top's own flops (14,690)                        379.3 to 461.3 ps    247.8 to 299.0 ps
+top's register files                            412.0 to 414.7 ps    269.3 to 271.9 ps
+slices 0 and 1, flops and register files        406.8 to 472.6 ps    272.5 to 320.8 ps
+slices 2 and 3, flops and register files        396.7 to 464.9 ps    265.7 to 316.0 ps
+all                                             379.3 to 472.6 ps    247.8 to 320.8 ps
+skew over all pins                              93.3 ps              73.0 ps
 =============================================== ==================== ====================
 
 The limits are 595 ps of insertion at every pin and 100 ps of skew, so the
-latest pin is 113 ps inside the limit at SS. The neighbours share ``clk`` and
+latest pin is 122 ps inside the limit at SS. The neighbours share ``clk`` and
 balance their own trees to 595 ps.
 
-Note that the port budgets count from the fabric's mean arrival, 413.9 ps at
-SS, and not from that balance point. If the neighbours' link registers are
-clocked at 595 ps while the fabric's pin gets the clock at the same time as
-theirs, the 181 ps between the two falls on the links. Each input then has
-181 ps less than its budget, each output 181 ps more, and the hold of each
-output at the neighbour is 181 ps tighter. To remove the offset, the chip's
-tree delivers ``clk`` to the fabric's pin 181 ps (at SS) after the neighbours'
-tree roots, so that the fabric's registers land on the balance point. The
-offset at FF depends on the chip's tree and is not given here.
+Note that the port budgets count from the fabric's mean arrival, 401.0 ps at
+SS (run r31), and not from that balance point. If the neighbours' link
+registers are clocked at 595 ps while the fabric's pin gets the clock at the
+same time as theirs, the 194 ps between the two falls on the links. Each input
+then has 194 ps less than its budget, each output 194 ps more, and the hold of
+each output at the neighbour is 194 ps tighter. To remove the offset, the
+chip's tree delivers ``clk`` to the fabric's pin 194 ps (at SS) after the
+neighbours' tree roots, so that the fabric's registers land on the balance
+point. The offset at FF depends on the chip's tree and is not given here.
 
 Reset
 -----
@@ -234,16 +235,16 @@ every clock gate is open and ``clk`` runs at 100 MHz (10 ns).
 ================ ============================== ======== ===================== =========
 scan bits        chains                         count    flops per chain       run
 ================ ============================== ======== ===================== =========
-40N to 40N+39    slice behind cluster N         40       180 or 181            r22
-160 to 215       the top's own flops            56       262 or 263            r23
+40N to 40N+39    slice behind cluster N         40       180 or 181            r30
+160 to 215       the top's own flops            56       262 or 263            r31
 ================ ============================== ======== ===================== =========
 
 The slices' chains run from the top's ports straight to the slices, with one
 buffer at each port. At the top, chain i below 160 is chain i mod 40 of slice
 i / 40. In shift mode the scan ports have 5000 ps of the 10 ns cycle outside
-the block, and flat timing across both levels met setup with 4,118 ps to spare
-and hold with 3.1 ps (run r23). The project's scan check shifted random data
-through all 216 chains of the final netlists (run r23).
+the block, and flat timing across both levels met setup with 4,065 ps to spare
+and hold with 5.7 ps (run r31). The project's scan check shifted random data
+through all 216 chains of the final netlists (run r31).
 
 Chains are stitched by location after global placement. The flops of a level
 are sorted along a serpentine of horizontal bands, one band for every two
@@ -269,9 +270,9 @@ are typical-only models, so every figure here is an estimate.
 ================================ ================= =================== ==============
 level                            cells             register files      total
 ================================ ================= =================== ==============
-slice, each copy (run r22)       11.2 mW           34.0 mW             45.2 mW
-top's own logic (run r23)        24.9 mW           22.4 mW             47.3 mW
-block, with four slices (r23)                                          228.2 mW
+slice, each copy (run r30)       11.2 mW           34.0 mW             45.2 mW
+top's own logic (run r31)        25.2 mW           22.4 mW             47.7 mW
+block, with four slices (r31)                                          228.5 mW
 ================================ ================= =================== ==============
 
 Static IR drop is limited to 3% on each rail. The limit is shared out between
@@ -280,30 +281,30 @@ cells, and 2% from the top's M9 pins to the top's cells and the slices' pins.
 Sign-off measures each level with ideal supplies on its own pins, the slices
 at the top with the current of their own run.
 
-=========== ============== ============== ========== =======================
+=========== ============== ============== ========== ===============================
 level       ``VDD``        ``VSS``        limit      run
-=========== ============== ============== ========== =======================
-slice       0.40%          0.44%          1%         r22
-top         2.40%          2.22%          2%         r23, highest at slices
-                                                     0 and 3
-sum         2.80%          2.66%          3%
-=========== ============== ============== ========== =======================
+=========== ============== ============== ========== ===============================
+slice       0.39%          0.44%          1%         r30
+top         1.06%          1.03%          2%         r31, highest at slice 2
+                                                     (``VDD``) and slice 1 (``VSS``)
+sum         1.45%          1.47%          3%
+=========== ============== ============== ========== ===============================
 
-The sum adds each level's worst point and so is an upper bound. It is inside
-3%, but the top misses its own share, and the sum leaves 0.20% on ``VDD`` for
-the chip's grid from the bumps down to the block's M9 pins, which no analysis
-of the block includes.
+The sum adds each level's worst point and so is an upper bound. Each level is
+inside its own share, and the sum leaves 1.53% on ``VSS`` for the chip's grid
+from the bumps down to the block's M9 pins, which no analysis of the block
+includes.
 
-The grid at the block's boundary (run r23):
+The grid at the block's boundary (runs r30 and r31):
 
 ======================== ============================================================================
 level                    supply pins
 ======================== ============================================================================
-top, for the chip        M9 straps, 1.6 um wide at a pitch of 21.6 um per net, ``VDD`` and ``VSS``
-                         3.2 um apart, 24 of each, running north to south over the whole core
-top, inside              M8 straps of the same width and pitch under them, M7 straps 0.544 um wide
-                         at a pitch of 10.8 um that also cross the slices, and M5 and M6 straps at
-                         5.4 um beside the slices
+top, for the chip        M9 straps, 1.6 um wide at a pitch of 10.8 um per net, ``VDD`` and ``VSS``
+                         3.2 um apart, 47 of each, running north to south over the whole core
+top, inside              M8 straps of the same width and pitch running east to west, M7 straps
+                         0.544 um wide at a pitch of 5.4 um that also cross the slices, and M5 and
+                         M6 straps at 5.4 um beside the slices
 slice, for the top       M6 straps, 0.288 um wide at a pitch of 5.4 um per net, 27 of each, running
                          east to west across the core, which the top's M7 straps join
 ======================== ============================================================================

@@ -747,19 +747,19 @@ Insertion delay is limited to 595 ps at each flop and macro clock pin, because
 the neighbours share this clock and balance to it. Skew is limited to 100 ps
 across both levels. The budget was split between the levels and counted with
 the late derate and the driving cell of the ``clk`` port. The as-built column
-is the flat timing of both levels' final data at SS (run r23). The trees
+is the flat timing of both levels' final data at SS (run r31). The trees
 that produce it are described under Clock trees below.
 
 ============================================= ======== ==========================
 insertion (ps)                                budget   as built, SS
 ============================================= ======== ==========================
-top, ``clk`` port to the slice clock pin      280      256 to 273, derated
-slice, clock pin to flops and macros          220      138 to 208 inside the top
+top, ``clk`` port to the slice clock pin      280      258 to 269, derated
+slice, clock pin to flops and macros          220      139 to 204 inside the top
 5% late derate                                25       in the figures above
 driving cell of the ``clk`` port              25       in the figures above
-total                                         550      386.8 to 481.8
+total                                         550      379.3 to 472.6
 limit                                         595      595
-margin                                        45       113.2
+margin                                        45       122.4
 ============================================= ======== ==========================
 
 The top's tree feeds the clock pins of the four slices on their north edges as
@@ -770,12 +770,13 @@ their flops and costs hold buffers. Clock gates count within these budgets.
 The 128-bit crossbar buses cross the top to ports on the far edge, and the
 insertion limit leaves little room for useful skew there. Those paths are
 planned to close without it. The only registers clocked late on purpose are
-the AHB read data registers (see the clock trees below).
+those of the top's clock region 5, which the clock ECO of run r31 delays by
+15.7 ps (see Clock trees below).
 
 Floorplan
 ---------
 
-This section gives the floorplan as built, in runs r22 (slice) and r23 (top),
+This section gives the floorplan as built, in runs r30 (slice) and r31 (top),
 and derives its sizes. The flow computes every size below from the netlist and
 the settings, so the figures move with the design. Coordinates are in um from
 the lower left corner of the level's die.
@@ -790,7 +791,7 @@ stage counts the cell area of the synthesized netlist after the scan swap, adds
 1.6:1 core for 54% utilization, with the macros counted as cells.
 
 ====================================================== ================================
-item                                                   as built (run r22)
+item                                                   as built (run r30)
 ====================================================== ================================
 cells after the scan swap                              5,492 um2
 growth of 10%                                          549 um2
@@ -858,7 +859,7 @@ buffer band, the slices and the strip. The width keeps the aspect ratio, and
 what the row of slices leaves of it is the west area.
 
 ================================================================ ===================
-height                                                           um (run r23)
+height                                                           um (run r31)
 ================================================================ ===================
 core margin and cluster port buffer band, 1.08 + 3.24            4.32 to the slices
 slice                                                            147.96
@@ -868,7 +869,7 @@ core height, rounded up to 750 rows of 0.27 um                   202.50
 ================================================================ ===================
 
 ================================================================ ===================
-width                                                            um (run r23)
+width                                                            um (run r31)
 ================================================================ ===================
 slice pitch, slice width and 10, rounded up to 1.728             103.68
 channel between slices                                           10.53 (limit 12)
@@ -900,7 +901,7 @@ pins                  count    layer    edge and span
 ``cp0_`` to ``cp3_``  912      M5       north, 228 above each slice, x = 103.7 to
                                         436.5
 ``clk``               1        M5       north, x = 254.5
-AHB-Lite, ``rst_n``   87       M4       west, y = 176.9 to 202.6
+AHB-Lite, ``rst_n``   87       M4       west, y = 176.2 to 202.6
 scan                  433      M4       west, ``scan_in`` at y = 145.1 to 202.5,
                                         ``scan_out`` at 2.1 to 106.6
 ===================== ======== ======== ==========================================
@@ -932,13 +933,13 @@ allocator reads in the next cycle. The fences stand at the foot of the strip,
 14 um high, each sized so that its cells fill about 45% of it.
 
 ===================== ======================== ========== ===========
-fence                 x (um, run r23)          cells      cell area
+fence                 x (um, run r31)          cells      cell area
 ===================== ======================== ========== ===========
-request control 0     172.37 to 187.87         616        98.1 um2
-request control 1     276.05 to 291.55         614        98.1 um2
-request control 2     379.67 to 395.28         619        98.5 um2
-request control 3     483.35 to 498.91         620        98.4 um2
-request allocator     325.19 to 346.09         913        132.1 um2
+request control 0     172.37 to 187.87         612        98.0 um2
+request control 1     275.99 to 291.60         626        98.4 um2
+request control 2     379.67 to 395.28         619        98.4 um2
+request control 3     483.30 to 498.96         623        98.9 um2
+request allocator     324.49 to 346.79         1,016      140.8 um2
 ===================== ======================== ========== ===========
 
 The data entries, the output stages, the response side and the atomic unit's
@@ -969,7 +970,8 @@ of 10 x 145 bits, four response buffers of 8 x 82 bits and the port registers),
 about 3,400 um2 as SDFHx1, a fifth of the strip. The global route of the
 placed top counted 1,540 wires across the centre of the 51.30 um from the
 slices' edge to the core's, on 3,201 horizontal tracks (48%), with no
-overflow (run r16). The global route of run r23 had no overflow either.
+overflow (run r16). The global route of run r30, whose top r31 keeps, had no
+overflow either.
 
 Clock trees
 ~~~~~~~~~~~
@@ -995,12 +997,13 @@ The slice is one tree from its clock pin, with its two root buffers placed
 beside the pin. It gives these figures at SS on its own extracted wires, from
 its clock pin with the ``BUFx4`` driving cell of its constraints::
 
-   Clock: 7229 flops at 145.8 to 215.6 ps, 4 macro clock pins at 191.5 to 201.9 ps, insertion at most 215.6 ps, spread 69.8 ps, clock pin slew at most 63.2 ps (slow corner, late)
+   Clock: 7229 flops at 146.4 to 211.5 ps, 4 macro clock pins at 192.8 to 201.4 ps, insertion at most 211.5 ps, spread 65.1 ps, clock pin slew at most 64.1 ps (slow corner, late)
 
-That is within the slice's budget of 220 ps by 4.4 ps. Inside the top, where a
-``BUFx12`` of the trunk drives the slice's pin, the same tree takes 138 to
-208 ps after its pin, which the trunk reaches at 256.4 ps (slices 2 and 3) and
-273.4 ps (slices 0 and 1) at SS.
+That is within the slice's budget of 220 ps by 8.5 ps (run r30). Inside the
+top, where a ``BUFx12`` of the trunk drives the slice's pin, the same tree
+takes 139 to 204 ps after its pin. The trunk reaches the pins of slices 3 and
+2 at 258.1 and 261.0 ps and those of slices 0 and 1 at 267.9 and 268.5 ps at
+SS (flat timing of run r31).
 
 At the top one tree over the whole core does not work, because the slices fill
 the core between the strip and the port band and the builder's branch points
@@ -1008,16 +1011,16 @@ fall on them (run r21). The top's sinks are therefore split into six clock
 regions, each with a tree of its own, and a trunk of repeaters joins the
 regions and the slices to the clock pin.
 
-================ ========================== =================== ==============
-region           box (x, y in um)           part                sinks
-================ ========================== =================== ==============
-0                0 to 127, 152 to 205       strip, west         177
-1                127 to 254, 152 to 205     strip               866
-2                254 to 381, 152 to 205     strip               1,052
-3                381 to 509, 152 to 205     strip, east         404
+================ ========================== =================== ==================
+region           box (x, y in um)           part                sinks (run r31)
+================ ========================== =================== ==================
+0                0 to 127, 152 to 205       strip, west         174
+1                127 to 254, 152 to 205     strip               821
+2                254 to 381, 152 to 205     strip               1,093
+3                381 to 509, 152 to 205     strip, east         408
 4                0 to 103, 76 to 152        west area, north    527
-5                0 to 103, 0 to 76          west area, south    265
-================ ========================== =================== ==============
+5                0 to 103, 0 to 76          west area, south    268
+================ ========================== =================== ==================
 
 The sinks are clock gates and ungated flops, each taken by the region that
 holds it, and each region's sinks hang on a ``BUFx12`` at their centre. The
@@ -1027,40 +1030,49 @@ along the rows below the pin, with a ``BUFx12`` repeater every 60 um at most.
 The slices' branch ends in a binary tree with a buffer beside each slice's
 clock pin.
 
-The trunk then balances the branches at SS by the middle of each branch's
-late flop arrivals, counting a slice as its pin arrival plus the middle of the
-clock tree path of its Liberty view. Before balancing, the branches' arrivals
-ran from 232 to 455 ps. The trunk gave every earlier branch ``BUFx4`` delay buffers at
-its start, 32 of them in all at 21.5 ps each, against a target of 419.1 ps,
-which left the branches at 380 to 466 ps from end to end (the tree stage of
-run r23). The 32 AHB read data registers get two more ``BUFx4`` of their own,
-because their data comes from the address inputs through the whole register
-decode while their outputs have about 300 ps to spare. Sign-off holds port
-registers within 5% of the period (55.6 ps) of the mean arrival, so three
-buffers (about 65 ps) would be too many.
+The trunk then balances the branches at SS on the mean late arrival of each
+branch's flops, counting a slice as its pin arrival plus the middle of the
+clock tree path of its Liberty view. The mean is balanced rather than the
+middle of the range, because a region's gated flops come a gate's delay after
+its ungated ones and outnumber them four to one or more. Before balancing, the
+branches' means ran from 267 to 417 ps. The trunk gave every earlier branch
+``BUFx4`` delay buffers at its start, 28 of them in all at 22.2 ps each,
+against a target of 417.1 ps, with 6.1 ps of error at most. That left the
+regions' flops at 371 to 440 ps, with their means within 12 ps of each other
+(the tree stage of run r30, which r31 keeps).
+
+No register is clocked late on purpose by the tree stage. The top's region 5,
+however, is clocked later by the clock ECO on the routed top (run r31). Its
+registers, the atomic unit's order table among them, were the top's earliest
+at 369.8 ps at SS in run r30, and against the slices' latest flops at 472.8 ps
+they left 103.0 ps of skew across both levels. The ECO resizes the region's first trunk
+repeater from ``BUFx12`` to ``BUFx4``, which moves the whole region by
+15.7 ps, its three register files included, and keeps the skew among its
+registers. The region's earliest register then arrives at 385.5 ps.
 
 After routing, flat timing of both levels' final data gave the following
 insertion, counted from the ``clk`` port with its ``BUFx4`` driving cell and
-the 5% late derate (run r23).
+the 5% late derate (run r31).
 
 =============================== ==================== ==================== ==================
 clock pins                      SS                   FF                   count
 =============================== ==================== ==================== ==================
-top's flops                     386.8 to 481.0 ps    254.9 to 314.9 ps    14,690
-top's register files            415.1 to 416.7 ps    275.3 to 276.9 ps    9
-slices 0 and 1                  411.8 to 481.8 ps    276.2 to 327.2 ps    14,482
-slices 2 and 3                  394.7 to 464.7 ps    264.4 to 315.7 ps    14,482
-all                             386.8 to 481.8 ps    254.9 to 327.2 ps    43,663
-skew                            95.0 ps              72.3 ps
+top's flops                     379.3 to 461.3 ps    247.8 to 299.0 ps    14,690
+top's register files            412.0 to 414.7 ps    269.3 to 271.9 ps    9
+slices 0 and 1                  406.8 to 472.6 ps    272.5 to 320.8 ps    14,482
+slices 2 and 3                  396.7 to 464.9 ps    265.7 to 316.0 ps    14,482
+all                             379.3 to 472.6 ps    247.8 to 320.8 ps    43,663
+skew                            93.3 ps              73.0 ps
 =============================== ==================== ==================== ==================
 
-Insertion is 113.2 ps inside its limit at SS, and skew 5.0 ps inside its limit.
-The slices span 394.7 to 481.8 ps, which is the slice's own spread of about
-70 ps and the 17 ps by which the trunk clocks slices 0 and 1 after slices 2
-and 3. The top's earliest flops, the atomic unit's address order registers,
-come 7.9 ps before the earliest slice flops, and the latest pins are slice 1's
-overflow table. The mean arrival at the top's own registers, from which the port budgets
-count, is 413.9 ps at SS and 269.6 ps at FF in sign-off.
+Insertion is 122.4 ps inside its limit at SS, and skew 6.7 ps inside its limit.
+The slices span 396.7 to 472.6 ps, which is the slice's own spread of about
+65 ps and about 10 ps by which the trunk clocks slices 0 and 1 after slice 3.
+Since the clock ECO moved region 5, the top's earliest flops are the register
+slave's ``PORT_MAP`` registers at 379.3 ps, 17.4 ps before the earliest slice
+flops, and the latest pins are still slice 1's overflow table. The mean
+arrival at the top's own registers, from which the port budgets count, is
+401.0 ps at SS and 260.6 ps at FF in sign-off (run r31).
 
 Scan, clock gating and power
 ----------------------------
@@ -1079,8 +1091,8 @@ level equal in length to within one flop. The chains as built are as follows.
 ======= ========= ================== ================= =================== ========
 level   chains    flops              flops per chain   flops at 300 each   run
 ======= ========= ================== ================= =================== ========
-slice   40        7,229              180 or 181        12,000              r22
-top     56        14,690             262 or 263        16,800              r23
+slice   40        7,229              180 or 181        12,000              r30
+top     56        14,690             262 or 263        16,800              r31
 ======= ========= ================== ================= =================== ========
 
 The top's chains leave room for about 2,100 more flops. The flow stops before
@@ -1101,13 +1113,13 @@ levels.
 =========== ========== ============================================== =====================
 level       IR drop    measured                                       as built, worst rail
 =========== ========== ============================================== =====================
-slice       1%         from the M6 straps of the slice to its cells   0.44% (run r22)
-top         2%         from the top's M9 pins to the cells of the     2.40% (run r23)
+slice       1%         from the M6 straps of the slice to its cells   0.44% (run r30)
+top         2%         from the top's M9 pins to the cells of the     1.06% (run r31)
                        top and the slice straps
 =========== ========== ============================================== =====================
 
-The top misses its share at slices 0 and 3. The drop from the bumps to the
-top's M9 pins belongs to the chip's grid and is not in either figure.
+Both levels are within their shares. The drop from the bumps to the top's M9
+pins belongs to the chip's grid and is not in either figure.
 
 Each 128x64 macro is taken at 3.5 mW and each 64x64 at 2.5 mW, 14 mW per slice
 and 7.5 mW at the top. The cells' power comes from the activity of the
