@@ -104,7 +104,9 @@ The block has the one clock ``clk``, at 1111 ps in functional mode and 10 ns
 in scan shift mode, and no other clock or crossing. The clock enters on the
 north edge. A trunk of ``BUFx12`` repeaters takes it from the pin to six
 regions of the top's own logic and to the four slices' clock pins, and each
-slice has its own tree (see the clock section of :doc:`spec`).
+slice has its own tree (see the clock section of :doc:`spec`). The first
+repeater of region 5 (the atomic unit's order table) is a ``BUFx4``, which
+the top's ECO put there to clock the region 15.7 ps later (run r31).
 
 Insertion delay and skew were measured flat across both levels by the
 project's check ``flat_timing`` on the final netlists and extracted
