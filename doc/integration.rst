@@ -491,7 +491,7 @@ because the project's own correlation check fails at both levels. These items
 are open, each in ``signoff/pending`` with its figure where a check fails:
 
 * Correlation of long nets. The estimate of wire capacitance before detailed
-  routing is within 20% of extraction for CORRELATION_FIGURES of the nets over
+  routing is within 20% of extraction for 86.0% (slice) and 78.1% (top) of the nets over
   20 um, against 90%. Most misses are coupling that follows how crowded a
   net's wires are, which no per-layer table holds, and three different
   attempts (run r25) held at most 86.9% in the slice and 83.6% at the top. The

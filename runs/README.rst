@@ -81,6 +81,8 @@ r30   12b47e5   top          det. route -60.8        -1,201.3   -14.0      0    
 r30   689ad4c   top          final      +1.3         0          +5.3       0        0        8,449      594 SLVT swaps, 58 slew pins
 r30   953f7d9   top          sign-off   +1.3         0          +5.3       0        0        8,449      SIGNOFF FAIL, 27 passed, stale setup row
 r31   05ac93d   top          final      +1.4         0          +6.0       0        0        8,449      clock and slew ECO, 0 slew pins
+r31   f934e2a   slice        sign-off   +35.2        0          +4.7       0        0        6,132      SIGNOFF PASS, 28 passed, make signoff
+r31   f934e2a   top          sign-off   +2.2         0          +6.0       0        0        8,449      SIGNOFF PASS, 29 passed, make signoff
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's

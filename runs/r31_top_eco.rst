@@ -77,6 +77,40 @@ router violations               0                     0
 GDS cells                       224                   224
 =============================== ===================== =====================
 
+Sign-off
+--------
+
+``make signoff RECORD=1 THREADS=8`` then ran as one command on a clean clone of
+commit f934e2a, with the build folder of r30 and this ECO, whose stages' inputs
+were unchanged by content, so no stage ran again. It took 2 hours 5 minutes::
+
+   SIGNOFF PASS crf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS crf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   crf_slice: 4 of 5 checks passed
+   crf_top: 6 of 7 checks passed
+
+The top's slew check reads at most 0.304 ns (``place18524/A``) at SS, and the
+flat timing check passes in both modes at both corners::
+
+   slow corner: 43663 clock pins, insertion 379.3 to 472.6 ps, skew 93.3 ps
+   fast corner: 43663 clock pins, insertion 247.8 to 320.8 ps, skew 73.0 ps
+
+The two checks that fail are the correlation of long nets, 86.0% in the slice
+and 78.1% at the top against 90%, which stays in ``signoff/pending`` after the
+three attempts of r25. The release runs (``--release``) used their own output
+folders on the same commit.
+
+=============================== ===================== =====================
+sign-off figure                 r30 (953f7d9)         r31 (f934e2a)
+=============================== ===================== =====================
+top verdict                     FAIL, 27 passed       PASS, 29 passed
+top setup at SS                 +1.3 ps               +2.2 ps
+top hold at FF                  +5.3 ps               +6.0 ps
+top slew pins over              58                    0
+flat skew at SS                 103.0 ps              93.3 ps
+top IR drop, VDD and VSS        met                   1.06% and 1.03%
+=============================== ===================== =====================
+
 Notes
 -----
 

@@ -17,25 +17,18 @@ crossbar strip above them, and the atomic unit and register slave to the west.*
 
 ## Status
 
-This is the closure milestone, under way. **The design is not signed off.**
-The build machine was replaced, and both levels were built again from
-synthesis by `make` from an empty build folder, with the fixes of run r29
-(run r30, the release candidate). **The slice signs off again** on that build:
-`SIGNOFF PASS crf_slice: 28 passed` on commit 625c492. **The top's** sign-off
-run of r30 on commit 953f7d9 had passed every check that had ended when this
-was written, among them setup and hold, IR drop, gate-level simulation (24 of
-24, the arbitration test included), LVS, routing and the slice LEF, except
-slew (58 pins, open in `signoff/pending`) and a stale pending row for setup,
-which the run found met and which is now removed. Its clock checks (port
-register skew included), constraints, exceptions, mutants and DRC pass too,
-and the run ends `SIGNOFF FAIL crf_top: 27 passed; failed: slack; open:
-electrical`, where slack fails only on the stale setup row (recorded in
-`runs/signoff.csv`). The
-project's checks on the top pass scan shift, reset X, SLVT share, outline and
-channels, and fail flat skew (103.0 ps against 100 ps, with flat setup and
-hold met in both modes) and long-net correlation (78.1%).
+This is the closure milestone. **Both levels pass sign-off from one
+`make signoff` on a clean checkout of commit f934e2a (run r31):
+`SIGNOFF PASS crf_slice: 28 passed` and `SIGNOFF PASS crf_top: 29 passed`**,
+recorded in `runs/signoff.csv`. The slice is the layout of run r30, built by
+make from an empty build folder. The top is the layout of r30 with the clock
+and slew ECO of r31 (`flow/crf_top/final_eco.tcl`), which make runs at the
+end of the top's final stage: it took the top's 58 slew pins to none and the
+flat skew from 103.0 ps under 100 ps. **The design is not signed off**,
+because the project's correlation check of long nets fails at both levels
+(below), after three different attempts.
 
-The fixes of r29, each judged before the top was built again:
+The fixes of r29, each judged before the top was built again in r30:
 
 * The register slave's read mux indexes the readable words instead of testing
   them in turn. The AHB read data paths, the top's worst in r28, gain about
@@ -49,8 +42,7 @@ The fixes of r29, each judged before the top was built again:
   strip's lowest `VSS` rails keep their vias (trial drop 2.53% to 0.58%).
 * The repair after routing lays every net that it changed again on the routed
   wires, and on `DRT-1231` routes again in a new session before it routes the
-  whole level. The top's repair route of r30 has passed the point where that
-  error struck in r23 and r28.
+  whole level.
 * The bench's `key_table` test catches the two new mutant survivors.
 
 The RTL was frozen at commit 4dea614; the two changes after it are listed in
@@ -58,29 +50,30 @@ The RTL was frozen at commit 4dea614; the two changes after it are listed in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r30 sign-off, 625c492 (both levels' bench) |
-| bench runs | all pass | 15 of 15 at both levels; gate level 24 of 24 items at both levels | r30 sign-off, 625c492 and 953f7d9 |
-| mutants, top | 26 of 30 and 14 of 20 caught | passed; survivors 14 and 18, argued in r19 | r30 sign-off, 953f7d9 |
-| mutants, slice | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; survivor 28 argued (r19) | r30 sign-off, 625c492 |
-| coverage | 90% of lines and branches | top 97.9% and 98.4%, slice 100% and 100% | r19, 8b63080 |
-| slice setup and hold | met at sign-off | +35.2 ps at SS, +4.7 ps at FF | r30 sign-off, 625c492 |
-| top setup slack at SS | met at sign-off | met (the flow and flat timing give +1.3 ps) | r30 sign-off, 953f7d9 |
-| top hold slack at FF | met at sign-off | met (+5.3 ps in the flow and flat timing) | r30 sign-off, 953f7d9 |
-| slew | within the Liberty limits | slice met; top 58 pins over at SS, worst 0.496 ns against 0.32 ns, most on scan enable pins laid again by the repair's route | r30 |
-| static IR drop | 1% per rail in the slice, 2% at the top | both levels met | r30 sign-off, 625c492 and 953f7d9 |
-| DRC, LVS | clean | both levels pass; no routing violation at either level | r30 sign-off, 625c492 and 953f7d9 |
-| insertion delay | at most 595 ps over both levels | 369.8 to 472.8 ps at SS, flat timing on both levels' extraction | r30, 953f7d9 |
-| skew | within 100 ps | 103.0 ps at SS and 75.7 ps at FF, flat | r30, 953f7d9 |
-| flat setup at SS | met | +1.3 ps at SS and hold +5.3 ps at FF, in both modes | r30, 953f7d9 |
+| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS crf_slice: 28 passed`, `SIGNOFF PASS crf_top: 29 passed`, one `make signoff` | r31, f934e2a |
+| release bars (`--release`) | SIGNOFF PASS at both levels | slice `SIGNOFF PASS crf_slice: 29 passed`; top TOP_RELEASE | r31, f934e2a |
+| throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r31 sign-off, f934e2a (both levels' bench) |
+| bench runs | all pass | 15 of 15 at both levels; gate level 24 of 24 items at both levels | r31 sign-off, f934e2a |
+| mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; survivors 14 and 18, argued in r19 | r31 sign-off, f934e2a |
+| mutants, slice | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; survivor 28 argued (r19) | r31 sign-off, f934e2a |
+| coverage | 90% of lines and branches | top 97.9% and 98.4%, slice 100% and 100% | r31 sign-off, f934e2a |
+| slice setup and hold | met at sign-off | +35.2 ps at SS, +4.7 ps at FF | r31 sign-off, f934e2a (layout of r30) |
+| top setup and hold | met at sign-off | +2.2 ps at SS, +6.0 ps at FF | r31 sign-off, f934e2a |
+| slew | within the Liberty limits | both levels met; top's worst 0.304 ns at SS against 0.32 ns (58 pins over in r30) | r31 sign-off, f934e2a |
+| static IR drop | 1% per rail in the slice, 2% at the top, 3% in sum | slice 0.39% VDD and 0.44% VSS, top 1.06% and 1.03%, sum 1.45% and 1.47% | r31 sign-off, f934e2a |
+| DRC, LVS | clean | both levels pass; no routing violation at either level | r31 sign-off, f934e2a |
+| insertion delay | at most 595 ps over both levels | 379.3 to 472.6 ps at SS, flat timing on both levels' extraction | r31, f934e2a |
+| skew | within 100 ps | 93.3 ps at SS and 73.0 ps at FF, flat (103.0 ps in r30) | r31, f934e2a |
+| flat setup and hold | met in both modes | setup +2.2 ps at SS, hold +6.0 ps at FF (functional) and +5.7 ps (shift) | r31, f934e2a |
 | slice cells, synthesized | estimate 21,000, ceiling 42,000 | 38,588 (ENTRIES = 96) | r18, 868dfc7 |
 | top's own cells, synthesized | estimate 42,000 (corrected at RTL freeze), ceiling 84,000 | 50,786 in the flow's synthesis | r30, 12b47e5 |
-| slice outline | about 1.6:1 at 54% | 90.99 x 145.80 um core, 1.60:1, 54.3% | r18, 868dfc7 |
-| top outline | about 2.5:1, channels at most 12 um | 506.79 x 202.50 um core, 2.50:1, channels 10.53 um | r23, d9a0950 |
-| scan chains | at most 300 flops | slice 40 chains of at most 181 flops, top 216 chains of 180 to 263; every chain of both routed netlists shifts | r22; r23 |
-| SLVT share | at most 35% | slice 2.6%, top 11.0% | r28 |
-| correlation, total | within 5% | slice +2.3%, top -1.2% | r28 |
-| correlation, long nets | 90% within 20% | slice 86.0%, top 77.9%; the best layer table holds 86.1% and 83.6% | r28; r25 |
-| correlation, endpoints | none 10 ps worse than its margin | slice none; top one, by 14.7 ps | r28 |
+| slice outline | about 1.6:1 at 54% | 90.99 x 145.80 um core, 1.60:1, 55.1% | r31 check, f934e2a (layout of r30) |
+| top outline | about 2.5:1, channels at most 12 um | 506.79 x 202.50 um core, 2.50:1, channels 10.53 um | r31 check, f934e2a |
+| scan chains | at most 300 flops | slice 40 chains of at most 181 flops, top 216 chains of 180 to 263; every chain of both routed netlists shifts | r31 check, f934e2a |
+| SLVT share | at most 35% | slice 2.6%, top 9.3% | r31 check, f934e2a |
+| correlation, total | within 5% | slice +2.3%, top -0.6% | r31 check, f934e2a |
+| correlation, long nets | 90% within 20% | slice 86.0%, top 78.1%; the best layer table holds 86.9% and 83.6% (r23, r25) | r31 check, f934e2a |
+| correlation, endpoints | none 10 ps worse than its margin | slice none; top none | r31 check, f934e2a |
 
 Closed in the first full pass: a clock tree in each slice that meets its
 insertion budget (r17), a detailed route of the slice that converges in half an
@@ -102,31 +95,35 @@ model's distance from flat timing. In r30 the landing checks passed 9 of 9
 from a fresh clone in 31.7 minutes at 4 threads, beside the slice's and the
 top's flow on the same machine.
 
-Closed in r29 and r30: the slice's sign-off from an empty build folder
-(`SIGNOFF PASS crf_slice: 28 passed`, 625c492), and the cause of each of these
-top misses of r28, judged before routing: the AHB read data setup (the read
+Closed in r29 and r30: the slice's sign-off from an empty build folder, and
+the cause of each of these top misses of r28, judged before routing and
+confirmed by the top's sign-off of r31: the AHB read data setup (the read
 mux), the `VSS` drop (the grid's cut on the slice halo), the arbitration rule
-(the allocator) and the new mutant survivors (the bench). Whether the top's
-sign-off confirms them is open until its run.
+(the allocator) and the new mutant survivors (the bench).
 
-Open, with the reason (details in runs r25, r28, r29 and r30):
+Closed in r31: the top's slew (58 pins to none) and flat skew (103.0 ps to
+93.3 ps), by the clock and slew ECO on the final top; one `make signoff` from
+a clean checkout of one commit, with both levels signed off by the command and
+every project check passing except correlation; the top's hand-off views
+(`make views`) and the slice model's distance from flat timing on the current
+layouts (`doc/integration.rst`); and the cause of the random test's latency
+misses (`runs/r31_random_latency.rst`).
 
-* Top slew, 58 pins over 0.32 ns at SS (worst 0.496 ns), most on scan enable
-  pins of `u_xbar_in1`: the repair after routing buffers changed nets on
-  placement estimates, and its route then lays those nets again, here with
-  detours through the crowded strip. A slew repair after that route is next.
-* Flat skew, 103.0 ps at SS against 100 ps (111.7 ps in r28), between a
-  slice's flop and the atomic unit's order table.
+Open, with the reason (details in runs r25, r29 and r31):
+
+* Correlation of long nets at both levels (slice 86.0%, top 78.1%, against
+  90%): most misses are coupling that follows how crowded a net's wires are,
+  which no per-layer table holds, after three different attempts (r25). This
+  check is why the design is not signed off.
 * The allocator change leaves two weaknesses, both listed in the design
-  review: a stage that sends to two ports can wait longer than rule 5 allows
-  at one of them, and over 300 seeds of the random test the latency check
-  fails on 6 seeds against 2 before, soon after reset. The bench's own seeds
-  pass. The cause is not found.
-* Correlation of long nets at both levels (slice 86.0% in r30): most misses
-  are coupling that follows how crowded a net's wires are, which no per-layer
-  table holds, after three different attempts (r25).
-* One `make signoff` as a single command from a clean checkout, and the
-  release. The slice's sign-off run of r30 was started by hand.
+  review. A stage that sends to two ports can wait longer than rule 5 allows
+  at one of them. Over 300 seeds of the random test the latency check fails
+  on 6 seeds against 2 before: a request that loses its n + 7 cycle to an
+  atomic of its cluster is passed by its stage's later requests for other
+  ports, which the interface does not forbid, and in 2 seeds the lost cycle
+  is an atomic pick lost to another stage, which breaks the n + 7 rule. The
+  bench's own seeds pass.
+* The release 1.0 is not cut, because the design is not signed off.
 
 Every failing item stands in `signoff/pending`.
 
