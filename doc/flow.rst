@@ -149,7 +149,8 @@ with ``top-``.
 11 detailed route       ``slice-route``        ``detail_route.tcl`` ``routed.odb``, ``routed.spef``
 12 repair after routing ``slice-repair``       ``route_repair.sh``  ``repaired.odb``
 13 setup ECO            ``slice-setup-eco``    ``setup_eco.tcl``    ``setup_eco_swaps.tcl``, ``setup_eco.spef``
-14 final database       ``slice-final``        ``final.tcl``        ``final.odb``, ``.v``, ``.def``, ``.sdc``, ``.spef``
+14 final database       ``slice-final``        ``final.tcl``,       ``final.odb``, ``.v``, ``.def``, ``.sdc``, ``.spef``
+                                               level ECO
 15 GDS                  ``slice-final``        ``gds.tcl``          ``final.gds``
 16 slice views          ``slice-views``        ``abstract.tcl``     ``build/crf_top/views``
 == ==================== ====================== ==================== ====================================================
@@ -1046,6 +1047,12 @@ writes every final file again and extracts them once more:
    route's setup margin to their SLVT flavour, as the setup ECO does.
 #. It legalizes the new and resized cells around the routed ones and routes
    the nets that changed on the routed wires.
+
+On the top of run r31 the ECO resized one trunk repeater, added 35 buffers and
+4 delay cells and routed 41 nets again. The route took 58 minutes at 11
+threads and 35.7 GB, about as long as the repair's route of 326 nets, because
+the router's first pass covers the whole die. The whole final stage took 80
+minutes.
 
 ``gds.tcl`` streams ``final.def`` with KLayout. The DEF is read with the kit's
 technology file and layer map, and with every LEF named by its full path, since
