@@ -97,8 +97,11 @@ flat timing check passes in both modes at both corners::
 
 The two checks that fail are the correlation of long nets, 86.0% in the slice
 and 78.1% at the top against 90%, which stays in ``signoff/pending`` after the
-three attempts of r25. The release runs (``--release``) used their own output
-folders on the same commit.
+three attempts of r25. The release runs (``--release``) on the same commit and
+build, each with its own output folder, passed too::
+
+   SIGNOFF PASS crf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 =============================== ===================== =====================
 sign-off figure                 r30 (953f7d9)         r31 (f934e2a)
