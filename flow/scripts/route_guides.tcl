@@ -4,6 +4,62 @@ source flow/scripts/checks.tcl
 set clock_tree_built 1
 read_checkpoint cts {slow fast}
 
+# Estimate every net at its own crowding and time on that
+# The estimator has one capacitance for each layer, while coupling follows how many wires share a net's gcells. The route is estimated with every fitted layer at a low and at a high crowding of the block's table, each net is blended between the two at its own crowding, and the result is read back for each corner. The plain table estimate is kept beside it. The resizer keeps the read values on nets that it leaves alone and estimates the nets that it changes with the plain table.
+proc estimate_crowded {name} {
+  source $::tech_dir/layer_rc.tcl
+  set prefix $::build_dir/$name
+  write_global_route_segments $prefix.segments
+  foreach {label crowding} [list low $rc_low_crowding high $rc_high_crowding] {
+    foreach layer $rc_fitted_layers {
+      set capacitance [expr {[dict get $rc_base_capacitance $layer] + [dict get $rc_crowding_capacitance $layer] * $crowding}]
+      set_layer_rc -layer $layer -resistance [dict get $rc_layer_resistance $layer] -capacitance $capacitance
+    }
+    estimate_parasitics -global_routing -spef_file ${prefix}_$label.spef
+  }
+  source $::tech_dir/layer_rc.tcl
+  estimate_parasitics -global_routing -spef_file ${prefix}_plain.spef
+
+  # The estimator writes a file for each corner when several are loaded
+  set corners $::checkpoint_corners
+  set suffixes [expr {[llength $corners] > 1 ? [lmap corner $corners {string cat _ $corner}] : {{}}}]
+  set example ""
+  foreach corner $corners suffix $suffixes {
+    set summary [exec python3 flow/scripts/crowding.py --segments $prefix.segments \
+      --low ${prefix}_low$suffix.spef --high ${prefix}_high$suffix.spef \
+      --low-crowding $rc_low_crowding --high-crowding $rc_high_crowding --default-crowding $rc_default_crowding \
+      --out $prefix$suffix.spef --crowding $prefix.crowding]
+    puts $summary
+    file delete ${prefix}_low$suffix.spef ${prefix}_high$suffix.spef
+    if {$example eq ""} {
+      regexp {example (\S+) at} $summary -> example
+      set before [wire_capacitance $example]
+    }
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $prefix$suffix.spef
+    } else {
+      read_spef $prefix$suffix.spef
+    }
+  }
+  file delete $prefix.segments
+
+  # Show one net's wire capacitance as the timer reads it, before and after
+  puts "Crowding: $example wire capacitance $before fF in the table estimate, [wire_capacitance $example] fF as read back"
+}
+
+proc wire_capacitance {name} {
+  set report $::build_dir/reports/net.txt
+  report_net -digits 3 $name > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> capacitance]} {
+    puts "FLOW FAIL: no wire capacitance for net $name"
+    exit 1
+  }
+  return $capacitance
+}
+
 # Keep a share of each layer's tracks for pin access and detailed routing
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -78,7 +134,7 @@ global_route \
   -congestion_iterations $route_iterations \
   -verbose \
   {*}$route_options
-estimate_parasitics -global_routing
+estimate_crowded guides_before_repair
 report_stage guides_before_repair
 
 
@@ -107,7 +163,7 @@ if {$antenna_nets > 0} {
   repair_antennas -iterations 5
   check_placement -verbose
 }
-estimate_parasitics -global_routing
+estimate_crowded guides
 
 source flow/scripts/clock_report.tcl
 report_stage guides

@@ -230,16 +230,15 @@ puts $file "set tap_cell [full_name $tap_cell RVT]"
 puts $file "set fill_cells [list [lmap base $fill_cells {full_name $base RVT}]]"
 close $file
 
-# Write the layer RC, the platform's values and then the project's
+# Write the layer RC, the platform's values, then this block's fitted table and the project's additions
 set file [open $output_dir/layer_rc.tcl w]
-set platform_rc [open $platform_dir/setRC.tcl]
 puts $file "# Layer RC, written by flow/tech/make_tech.tcl"
 puts $file ""
-puts $file [read $platform_rc]
-close $platform_rc
-set project_rc [open $flow_tech_dir/layer_rc.tcl]
-puts $file [read $project_rc]
-close $project_rc
+foreach source [list $platform_dir/setRC.tcl $flow_tech_dir/rc_table.tcl $flow_tech_dir/layer_rc.tcl] {
+  set input [open $source]
+  puts $file [read $input]
+  close $input
+}
 close $file
 
 # Check that every layer and via named there is in the technology
