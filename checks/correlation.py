@@ -21,7 +21,7 @@ parser = argparse.ArgumentParser(description="Hold a level's estimates before ro
 parser.add_argument("--level", required=True, choices=["crf_slice", "crf_top"])
 parser.add_argument("--placed", required=True)
 parser.add_argument("--cts", required=True)
-parser.add_argument("--global-route", required=True)
+parser.add_argument("--estimate-spef", required=True, help="the estimate that the global-route stage timed with last")
 parser.add_argument("--final", required=True)
 parser.add_argument("--block-liberty", default="", help="the slice's slow view, for the top")
 parser.add_argument("--extracted-spef", default="", help="reuse this extraction of the final database")
@@ -30,7 +30,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
 
-netlist.need_files(CHECK, [args.placed, args.cts, args.global_route, args.final])
+netlist.need_files(CHECK, [args.placed, args.cts, args.estimate_spef, args.final])
 os.makedirs(args.out, exist_ok=True)
 out = os.path.abspath(args.out)
 tech = os.path.abspath(args.tech)
@@ -62,10 +62,9 @@ netlist.run(CHECK, ["openroad", "-python", "-no_init", "-no_splash", "-threads",
                     os.path.join("checks", "wire_lengths.py"), os.path.abspath(args.final), lengths_file],
             os.path.join(out, "wire_lengths.log"), args.timeout)
 
-# Estimate the global-route database's wires as the flow does
-estimated = os.path.join(out, "global_route_estimate.spef")
-openroad("estimated_spef.tcl", "estimate.log", database=os.path.abspath(args.global_route), stage="global_routing",
-         spef=estimated, tech=tech, block_liberty=args.block_liberty)
+# Read the estimate that the global-route stage wrote and timed with
+estimated = args.estimate_spef
+print(f"global-route estimate: {estimated}", flush=True)
 
 # Compare wire capacitance, in total and on long nets
 print("comparing wire capacitance", flush=True)

@@ -15,6 +15,7 @@ SLICE_FINAL_DB ?= $(SLICE_DIR)/final.odb
 SLICE_PLACED_DB ?= $(SLICE_DIR)/placed.odb
 SLICE_CTS_DB ?= $(SLICE_DIR)/cts.odb
 SLICE_GLOBAL_ROUTE_DB ?= $(SLICE_DIR)/guides.odb
+SLICE_GUIDES_SPEF ?= $(SLICE_DIR)/guides_slow.spef
 SLICE_SPEF_SLOW ?= $(SLICE_DIR)/final.spef
 SLICE_SPEF_FAST ?= $(SLICE_DIR)/final.spef
 
@@ -25,6 +26,7 @@ TOP_FINAL_DB ?= $(TOP_DIR)/final.odb
 TOP_PLACED_DB ?= $(TOP_DIR)/placed.odb
 TOP_CTS_DB ?= $(TOP_DIR)/cts.odb
 TOP_GLOBAL_ROUTE_DB ?= $(TOP_DIR)/guides.odb
+TOP_GUIDES_SPEF ?= $(TOP_DIR)/guides_slow.spef
 TOP_SPEF_SLOW ?= $(TOP_DIR)/final.spef
 TOP_SPEF_FAST ?= $(TOP_DIR)/final.spef
 TOP_SLICE_LIBERTY ?= $(TOP_DIR)/views/crf_slice_slow.lib
@@ -90,18 +92,23 @@ check-top-channel-width:
 # Correlation of estimates with extraction
 check-slice-correlation:
 	$(call run_check,$(CHECK_DIR)/crf_slice/correlation.log,python3 checks/correlation.py --level crf_slice \
-	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --global-route $(SLICE_GLOBAL_ROUTE_DB) --final $(SLICE_FINAL_DB) \
+	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --estimate-spef $(SLICE_GUIDES_SPEF) --final $(SLICE_FINAL_DB) \
 	  --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_slice/correlation)
 
 check-top-correlation:
 	$(call run_check,$(CHECK_DIR)/crf_top/correlation.log,python3 checks/correlation.py --level crf_top \
-	  --placed $(TOP_PLACED_DB) --cts $(TOP_CTS_DB) --global-route $(TOP_GLOBAL_ROUTE_DB) --final $(TOP_FINAL_DB) \
+	  --placed $(TOP_PLACED_DB) --cts $(TOP_CTS_DB) --estimate-spef $(TOP_GUIDES_SPEF) --final $(TOP_FINAL_DB) \
 	  --block-liberty $(TOP_SLICE_LIBERTY) --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_top/correlation)
 
-# Layer RC table fitted to both levels' extraction
+# Layer RC table fitted to both levels' extraction, written over the committed one
+# Name the runs that built the layouts, for the table's header: make rc-table SLICE_RUN=r32 TOP_RUN=r32
+RC_TABLE ?= flow/tech/rc_table.tcl
 rc-table:
-	$(call run_check,$(CHECK_DIR)/rc_table.log,python3 checks/rc_table.py --final $(SLICE_FINAL_DB) $(TOP_FINAL_DB) \
-	  --out $(CHECK_DIR)/rc_table --table $(CHECK_DIR)/rc_table.tcl)
+	test -n "$(SLICE_RUN)" -a -n "$(TOP_RUN)" || (echo "rc-table: set SLICE_RUN and TOP_RUN"; exit 1)
+	$(call run_check,$(CHECK_DIR)/rc_table.log,python3 checks/rc_table.py \
+	  --level crf_slice,$(SLICE_RUN),$(SLICE_FINAL_DB),$(SLICE_GLOBAL_ROUTE_DB) \
+	  --level crf_top,$(TOP_RUN),$(TOP_FINAL_DB),$(TOP_GLOBAL_ROUTE_DB),$(TOP_SLICE_LIBERTY) \
+	  --tech $(CHECK_TECH) --out $(CHECK_DIR)/rc_table --table $(RC_TABLE))
 
 # Correlation misses by cause, from the correlation checks' folders
 correlation-breakdown:
@@ -121,7 +128,7 @@ expect_fail = mkdir -p $(CASE_DIR) && ($(2)) 2>&1 | tee $(CASE_DIR)/$(1).log || 
   if grep -qE "^CHECK $(1) FAIL: .*($(3))" $(CASE_DIR)/$(1).log; then echo "CASE $(1) PASS: the check failed as it must"; \
   else echo "CASE $(1) FAIL: the check did not fail on the fault"; exit 1; fi
 
-CASES = case-scan-shift case-reset-x case-flat-timing case-flat-timing-annotation case-slvt-share case-outline case-outline-utilization case-channel-width case-correlation case-rc-table
+CASES = case-scan-shift case-reset-x case-flat-timing case-flat-timing-annotation case-slvt-share case-outline case-outline-utilization case-channel-width case-correlation case-correlation-plain case-rc-table
 
 .PHONY: $(CASES)
 
@@ -189,15 +196,21 @@ case-correlation:
 	  > $(CASE_DIR)/correlation_extract.log 2>&1
 	python3 tests/cases/correlation_scaled_spef.py $(CASE_DIR)/correlation_extracted.spef $(CASE_DIR)/correlation_scaled.spef 1.25
 	$(call expect_fail,correlation,python3 checks/correlation.py --level crf_slice \
-	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --global-route $(SLICE_GLOBAL_ROUTE_DB) --final $(SLICE_FINAL_DB) \
+	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --estimate-spef $(SLICE_GUIDES_SPEF) --final $(SLICE_FINAL_DB) \
 	  --extracted-spef $(CASE_DIR)/correlation_scaled.spef --tech $(CHECK_TECH) --out $(CASE_DIR)/correlation,total wire capacitance)
+
+# The stage's estimate without its crowding term, on the layouts where the crowded one passes
+case-correlation-plain:
+	$(call expect_fail,correlation,python3 checks/correlation.py --level crf_slice \
+	  --placed $(SLICE_PLACED_DB) --cts $(SLICE_CTS_DB) --estimate-spef $(SLICE_DIR)/guides_plain_slow.spef --final $(SLICE_FINAL_DB) \
+	  --tech $(CHECK_TECH) --out $(CASE_DIR)/correlation_plain,of long nets within)
 
 case-rc-table:
 	mkdir -p $(CASE_DIR)
 	CHECK_DATABASE=$(SLICE_FINAL_DB) CHECK_SPEF=$(CASE_DIR)/rc_table_extracted.spef $(CHECK_OPENROAD) checks/extract.tcl \
 	  > $(CASE_DIR)/rc_table_extract.log 2>&1
-	openroad -python -no_init -no_splash -threads 1 -exit checks/wire_lengths.py $(SLICE_FINAL_DB) $(CASE_DIR)/rc_table_lengths.txt
-	python3 tests/cases/rc_table_shuffled_lengths.py $(CASE_DIR)/rc_table_lengths.txt $(CASE_DIR)/rc_table_shuffled.txt
-	$(call expect_fail,rc_table,python3 checks/rc_table.py --final $(SLICE_FINAL_DB) \
-	  --extracted-spef $(CASE_DIR)/rc_table_extracted.spef --wire-lengths $(CASE_DIR)/rc_table_shuffled.txt \
-	  --out $(CASE_DIR)/rc_table --table $(CASE_DIR)/rc_table.tcl,holds only|misses the extracted)
+	python3 tests/cases/rc_table_shuffled_spef.py $(CASE_DIR)/rc_table_extracted.spef $(CASE_DIR)/rc_table_shuffled.spef
+	$(call expect_fail,rc_table,python3 checks/rc_table.py \
+	  --level crf_slice,shuffled,$(SLICE_FINAL_DB),$(SLICE_GLOBAL_ROUTE_DB) \
+	  --extracted-spef crf_slice,$(CASE_DIR)/rc_table_shuffled.spef --tech $(CHECK_TECH) \
+	  --out $(CASE_DIR)/rc_table --table $(CASE_DIR)/rc_table.tcl,holds .* of long nets)
