@@ -6,7 +6,8 @@ SLICE_DIR ?= $(BUILD)/crf_slice
 SLICE_RTL_FILES ?=
 OPENROAD ?= openroad -no_init -no_splash -exit
 OPENROAD_GUI ?= openroad -no_init -no_splash -gui -exit
-FLOW_THREADS ?= $(or $(THREADS),8)
+# Each level routes with its own committed thread count, since a route differs with the count. FLOW_THREADS overrides it for trials.
+FLOW_THREADS ?=
 SLICE_ENV = FLOW_LEVEL=crf_slice FLOW_BUILD=$(SLICE_DIR) TECH_DIR=$(TECH_DIR) FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(SLICE_RTL_FILES)"
 
 # Content stamps

@@ -6,7 +6,7 @@ set sdc_func constraints/crf_top/func.sdc
 set sdc_shift constraints/crf_top/shift.sdc
 set clock_port clk
 set clock_period 1111
-set thread_count 8
+set thread_count 11
 
 # Slice views
 # The slice is read as a hardened block. Its views come from its placed database, or from the provisional outline and budgets until that exists.

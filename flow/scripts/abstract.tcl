@@ -1,6 +1,6 @@
 # Block views for the level above
 source flow/scripts/load.tcl
-if {[info exists ::env(FLOW_THREADS)]} {
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
   set_thread_count $::env(FLOW_THREADS)
 }
 set corner $::env(VIEW_CORNER)

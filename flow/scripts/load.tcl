@@ -9,7 +9,7 @@ source flow/$level/config.tcl
 file mkdir $build_dir/reports
 
 # Pin the threads, from the environment or else the level's setting
-if {[info exists ::env(FLOW_THREADS)]} {
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
   set thread_count $::env(FLOW_THREADS)
 }
 set_thread_count $thread_count

@@ -5,7 +5,7 @@ set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 set block_dirs [expr {[info exists ::env(VIEW_BLOCKS)] ? $::env(VIEW_BLOCKS) : ""}]
 source $::env(TECH_DIR)/tech.tcl
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 1}]
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne "" ? $::env(FLOW_THREADS) : 1}]
 
 proc fail {reason} {
   puts "Views FAIL: $reason"
