@@ -28,6 +28,8 @@ parser.add_argument("--level", choices=["crf_slice", "crf_top"])
 parser.add_argument("--global-route", help="the database that the correlation check estimated")
 parser.add_argument("--correlation", help="the correlation check's output folder")
 parser.add_argument("--extracted-spef", default="", help="the extraction, if the check was given one")
+parser.add_argument("--estimate-spef", help="the global-route stage's estimate at the table's mean crowding "
+                                            "(guides_plain_slow.spef), which this breakdown splits by layer")
 parser.add_argument("--block-liberty", default="")
 parser.add_argument("--partition", default="crf_slice", help="master of the hardened blocks that set the top's regions")
 parser.add_argument("--tech", default="build/tech")
@@ -187,11 +189,11 @@ if args.search:
                 f"{share(level['design'] @ coefficients, level['extracted'], tested):.1f}% of long nets within 20%")
     sys.exit(0)
 
-for name in ("level", "global_route", "correlation", "out"):
+for name in ("level", "global_route", "correlation", "out", "estimate_spef"):
     if getattr(args, name) is None:
         parser.error(f"--{name.replace('_', '-')} is needed unless --search is given")
 extracted_file = args.extracted_spef or os.path.join(args.correlation, "extracted.spef")
-estimate_file = os.path.join(args.correlation, "global_route_estimate.spef")
+estimate_file = args.estimate_spef
 lengths_file = os.path.join(args.correlation, "wire_lengths.txt")
 netlist.need_files(CHECK, [args.global_route, extracted_file, estimate_file, lengths_file])
 os.makedirs(args.out, exist_ok=True)
@@ -217,7 +219,7 @@ if not names:
     netlist.fail(CHECK, "no net is in both the estimate and the extraction")
 mismatch = sum(1 for name in names if abs(replayed.get(name, [0.0])[0] - estimate[name][0]) > 1e-3 + 1e-4 * estimate[name][0])
 if mismatch:
-    netlist.fail(CHECK, f"the estimate made here differs from the check's on {mismatch} nets")
+    netlist.fail(CHECK, f"the estimate made here differs from the stage's plain estimate on {mismatch} nets")
 
 # Read the route segments and count the wires through each gcell and layer
 segments = defaultdict(list)

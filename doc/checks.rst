@@ -36,10 +36,9 @@ check                   levels   what it does                               fail
                                                                             other way
 ``channel_width``       top      measures the gaps between adjacent         a gap is wider than 12 um
                                  slices
-``correlation``         both     compares the wire estimate of the          see below
-                                 global-route database with OpenRCX
-                                 extraction, and stage slacks with
-                                 extracted slack
+``correlation``         both     compares the global-route stage's wire     see below
+                                 estimate with OpenRCX extraction, and
+                                 stage slacks with extracted slack
 ``rc_table``            both     fits the layer RC table to OpenRCX         the table misses the
                                  extraction                                 extraction (see below)
 ======================= ======== ========================================== ==========================
@@ -55,7 +54,7 @@ target                    what it runs
 ``checks-slice``          every slice check, also after one has failed, and a summary line
 ``checks-top``            every top check, likewise
 ``check-LEVEL-NAME``      one check, for example ``check-top-flat-timing``
-``rc-table``              the RC table from both levels' routed databases
+``rc-table``              the block's RC table from both levels' routed databases
 ``correlation-breakdown`` the misses of both levels' correlation checks by cause
 ``checks-cases``          every check on its bad input, each of which must fail
 ========================= =========================================================================
@@ -166,18 +165,21 @@ four slice instances from west to east.
 Correlation
 -----------
 
-``correlation`` needs four databases of one run: ``placed.odb``, ``cts.odb``,
-``global_route.odb`` and ``final.odb``. It measures the two results that the
-specification asks of the flow.
+``correlation`` needs three databases of one run, ``placed.odb``, ``cts.odb``
+and ``final.odb``, and the estimate that the global-route stage timed with
+last, ``guides_slow.spef``. It measures the two results that the specification
+asks of the flow.
 
-For the wire estimate, it loads the route guides stored in the global-route
-database (a database read from disk gives the router no routes), estimates the
-parasitics with ``estimate_parasitics -global_routing`` and the flow's layer RC
-table, and extracts ``final.odb`` with OpenRCX and the kit's rules. Wire
-capacitance is the sum of the ground and coupling capacitance of a net in each
-SPEF, pin capacitance left out. The check fails when the total over the nets
-found in both differs by more than 5%, or when fewer than 90% of the nets with
-more than 20 um of routed wire lie within 20%.
+For the wire estimate, it reads the stage's own estimate, made with the
+block's RC table and each net's crowding (see the flow guide, Layer RC), and
+does not estimate the route a second way. It extracts ``final.odb`` with
+OpenRCX and the kit's rules. Wire capacitance is the sum of the ground and
+coupling capacitance of a net in each SPEF, pin capacitance left out. The check
+fails when the total over the nets found in both differs by more than 5%, or
+when fewer than 90% of the nets with more than 20 um of routed wire lie within
+20%. A net that the flow changed after the global route, such as one that the
+repair after routing split, counts with the estimate of the whole net, since
+that is what the stage timed.
 
 For the stage slacks, it times every endpoint at the slow corner in functional
 mode three times: ``placed.odb`` with ideal clocks and wires estimated from
@@ -189,28 +191,26 @@ has less than -10 ps after extraction.
 RC table
 --------
 
-``make rc-table`` extracts both levels' routed databases with OpenRCX, sums
-each net's routed wire by layer and its vias by cut layer, and fits the
-capacitance and resistance per micrometre of every layer (and the resistance
-of every via) to all nets of 5 um or more by least squares, with every value
-kept positive. It also averages resistance and capacitance per micrometre
-over the signal nets and over the clock nets for ``set_wire_rc``. It writes
-``build/checks/rc_table.tcl`` in the units of the Liberty files (kohm and fF),
-with a header that names the generator. It is written for
-``flow/tech/rc_table.tcl``, where the flow reads it after the platform's table.
-
-The table is accepted only if it predicts the extracted capacitance of the
-fitted nets within 5% in total and within 20% for 90% of the nets longer than
-20 um, the same bar as the correlation result. A layer that no net uses gets no
-entry, and the generator fails if a used layer gets no positive capacitance.
+``make rc-table SLICE_RUN=rN TOP_RUN=rM`` fits the block's layer RC table to
+both levels' routed databases and writes ``flow/tech/rc_table.tcl``. The flow
+guide (Layer RC) gives the form of the table, the method and the fit. The
+generator reports the fit on all nets, at each layer's mean crowding, on each
+half of the nets with the table fitted on the other half, and on each level
+with the table fitted on the other level, with the resistance fit beside them.
+It fails when the fitted table holds fewer than 90% of either level's long nets
+within 20% or misses a level's total by more than 5%, or when a layer's
+capacitance is not positive over the crowding that the levels show. The table
+is written even then, so that the figures can be read.
 
 Correlation breakdown
 ---------------------
 
-``make correlation-breakdown`` explains the misses of the long-net result. It
-is not a check, so it ends with a summary line and fails only when it cannot
-run. Run it after both correlation checks,
-because it reads their estimate, extraction and wire lengths. For each level
+``make correlation-breakdown`` explains the misses of the long-net result
+without the crowding term. It splits the global-route stage's plain estimate
+(``guides_plain_slow.spef``, the table at each layer's mean crowding), so its
+shares are those of that estimate and not the check's. It is not a check, so
+it ends with a summary line and fails only when it cannot run. Run it after
+both correlation checks, because it reads their extraction and wire lengths. For each level
 it reads the global-route database's guides as the check does, writes the
 route segments and every net's pins, and estimates the guides again once for
 each routing layer with 1 fF/um on that layer alone. That gives the length
@@ -269,8 +269,10 @@ check             bad input                               script
 ``channel_width`` ``u_slice3`` moved 5 um east            ``tests/cases/channel_width_moved_slice.tcl``
 ``correlation``   every extracted capacitance of the      ``tests/cases/correlation_scaled_spef.py``
                   slice multiplied by 1.25
-``rc_table``      the wire lengths of the slice's nets    ``tests/cases/rc_table_shuffled_lengths.py``
-                  shuffled among them
+``correlation``   the global-route stage's estimate       ``guides_plain_slow.spef``
+                  without its crowding term               of the slice
+``rc_table``      the slice's extraction given to other   ``tests/cases/rc_table_shuffled_spef.py``
+                  nets at random
 ================= ======================================= =====================================
 
 What has been run

@@ -32,15 +32,17 @@ the results on another disk, make ``build`` a link before the first run, for
 example ``ln -s /path/to/cache/crf build``. The build folder is not
 committed.
 
-Set the thread count on every make that runs a stage, for example
-``THREADS=2``. OpenROAD runs with ``FLOW_THREADS`` threads, which defaults to
-``THREADS`` and to 8 without it. Keep the count fixed between runs that you
-compare, because a run repeats exactly only at the same count. The memory that
-the stages need is given under Stages and checkpoints below.
+Each level's stages run with the thread count in its settings file
+(``thread_count``: 8 for the slice, 11 for the top), because a run repeats
+exactly only at the same count, and the released layouts were built at those
+counts. ``FLOW_THREADS`` overrides it for a trial, for example
+``FLOW_THREADS=2``, and ``THREADS`` sets the cores of the sign-off command and
+the checks. The memory that the stages need is given under Stages and
+checkpoints below.
 
 To build the slice to its placed database from a clean checkout, run::
 
-   make slice-place THREADS=2
+   make slice-place FLOW_THREADS=2
 
 It writes ``build/tech``, ``build/crf_slice/placed.odb`` and a picture of the
 layout, ``build/crf_slice/placed.png``, and ends with lines such as these (run
@@ -228,7 +230,7 @@ To run one stage again on the checkpoint before it, remove its checkpoint and
 ask for it::
 
    rm build/crf_slice/cts.odb
-   make slice-cts THREADS=2
+   make slice-cts
 
 The later stages then run again when you next ask for them, because their input
 is newer. To go on from a checkpoint while make would rebuild an earlier stage
@@ -236,7 +238,7 @@ is newer. To go on from a checkpoint while make would rebuild an earlier stage
 with ``-o``, or mark the stages built with ``-t``. Runs r22 and r23 did both,
 for example::
 
-   make slice-final THREADS=6 -o build/tech/tech.tcl -o build/tech/layer_rc.tcl \
+   make slice-final -o build/tech/tech.tcl -o build/tech/layer_rc.tcl \
      -o build/tech/layout_files.tcl -o build/tech/make_tech.log
 
 Note that ``-t`` dates the targets after their stamps, so make will not rerun
@@ -255,11 +257,8 @@ rebuilt in full. If you know that it matches the checkout, ``make adopt-build``
 writes the stamps and dates them back. A build folder copied with its dates
 (``cp -a``) into a fresh checkout of the same commit is reused as it is.
 
-OpenROAD runs with ``FLOW_THREADS`` threads at both levels, which defaults to
-``THREADS`` and to 8 without it. Keep the count fixed between runs that you
-compare, because a run repeats exactly only at the same count. ``make test``
-runs the flow on one thread, so its placement can differ from that of a run
-at another count.
+``make test`` runs the flow on one thread (``FLOW_THREADS=1``), so its
+placement can differ from that of a run at the level's own count.
 
 Technology set-up
 -----------------
@@ -339,62 +338,101 @@ Layer RC
 
 Every stage before the detailed route estimates its wires with
 ``build/tech/layer_rc.tcl``. The generator writes it from the platform's table
-(``setRC.tcl``, correlated by the platform on other designs) followed by the
+(``setRC.tcl``), then this block's fitted table ``flow/tech/rc_table.tcl``,
+which replaces the platform's values on the layers that carry signals, then the
 project's ``flow/tech/layer_rc.tcl``, which gives M8 and M9 the extraction
-rules' resistance, so that grid analysis can run, and estimates clock wires on
-M5, where the trees are routed, instead of at the platform's average clock wire.
+rules' resistance so that grid analysis can run.
 
-The table was correlated against OpenRCX on this block's routed databases by
-the project's check ``correlation`` (see :doc:`checks`), which compares the
-estimate of every net at global route with its extraction after the final
-stage. The specification asks for the total within 5% and 90% of the nets
-longer than 20 um within 20%.
+The fitted table gives each routing layer a resistance per micron and a
+capacitance per micron of the form c0 + c1 x crowding. A net's crowding is the
+mean count of global-route wires that share its gcells on its own layer, the
+net included, taken over its global route. Coupling to neighbours is most of a
+long net's capacitance, and it follows that count, which a single value per
+layer cannot (run r25). The table was fitted to the routed layouts of release
+1.0 (slice of r30, top of r31):
 
-====== ============== ============= ============================== =================================
-layer  resistance     capacitance   fitted to r22 and r23          source of the value in use
-       (ohm/um)       (fF/um)       (ohm/um, fF/um), rejected
-====== ============== ============= ============================== =================================
-M1     70.4           about 0       not fitted                     platform, capacitance set near 0
-M2     46.2           0.185         29.7, 0.159                    platform
-M3     36.3           0.154         31.3, 0.164                    platform
-M4     20.3           0.189         18.0, 0.196                    platform
-M5     19.3           0.172         19.0, 0.173                    platform
-M6     11.9           0.176         11.9, 0.229                    platform
-M7     12.5           0.147         12.5, 0.120                    platform
-M8     8.4            0.147         not used by signals            extraction rules' resistance,
-                                                                   M7's capacitance
-M9     8.9            0.147         not used by signals            likewise
-clock  19.3           0.172         49.5, 0.179                    M5 of the platform table
-====== ============== ============= ============================== =================================
+====== ============ ============ ========== ========== ========== =========== ============
+layer  resistance   platform     c0         c1         mean       capacitance platform
+       (ohm/um)     (ohm/um)     (fF/um)    (fF/um)    crowding   at the mean (fF/um)
+====== ============ ============ ========== ========== ========== =========== ============
+M2     29.7         46.2         0.0996     0.0151     5.29       0.1794      0.1845
+M3     31.3         36.3         0.0762     0.0108     6.00       0.1412      0.1540
+M4     18.0         20.3         0.0930     0.0179     5.63       0.1935      0.1894
+M5     19.0         19.3         0.0859     0.0167     5.07       0.1708      0.1716
+M6     11.9         11.9         0.1205     0.0191     4.98       0.2158      0.1761
+M7     12.5         12.5         0.1011     0.0223     3.69       0.1837      0.1470
+====== ============ ============ ========== ========== ========== =========== ============
 
-============================== ================= ================= ============
-result with the table in use   slice, run r22    top, run r23      target
-============================== ================= ================= ============
-total wire capacitance         -0.3%             -1.5%             within 5%
-nets over 20 um within 20%     85.3% of 4,300    76.7% of 9,153    90%
-============================== ================= ================= ============
+The stages use it as follows.
 
-The generator of a correlated table is ``checks/rc_table.py``, which
-``make rc-table`` runs on both levels' final databases. It extracts them with
-OpenRCX, sums each net's routed wire by layer and its vias by cut layer, fits
-the resistance and capacitance per micron of each layer by least squares, and
-writes ``build/checks/rc_table.tcl`` with a header that names the generator.
-It accepts the table only when the table meets the same two targets on the
-fitted nets. On the layouts of r22 and r23 (30,684 nets on M2 to M7) the fit
-came to -0.76% in total, but held only 86.9% of 13,878 long nets within 20%,
-so it was rejected (``rc_table.tcl.rejected``) and the flow still reads the
-platform's table. In the slice the misses include nets that run beside
-neighbours on both sides over a long distance, whose coupling no per-layer
-average predicts (run r22). At the top the largest misses are estimates far
-above extraction (``net25278``, 42.7 fF estimated against 3.6 fF extracted),
-whose cause was not traced. An accepted table is meant to take the place of
-the project's part of ``layer_rc.tcl``, and both correlation results are then
-measured again on a run that used it.
+* Placement and the clock tree have no route. They take each layer at its mean
+  crowding, the length-weighted mean over both levels' estimated wires, which
+  keeps each layer's total capacitance. The placement estimate's signal wire is
+  the average of those layers over the signal wires' length (23.9 ohm/um,
+  0.1749 fF/um), and the clock wire the same average over the clock nets'
+  layers (20.0 ohm/um, 0.1694 fF/um), which the tree builder reads.
+* The global-route stage (``route_guides.tcl``) estimates the route twice, with
+  every fitted layer at crowding 1 and at crowding 10, blends each net between
+  the two at its own crowding (``flow/scripts/crowding.py``), and reads the
+  blend back with ``read_spef`` for each corner. It does so after its first
+  route, so that its slew, setup and hold repair see the corrected values, and
+  again after the route that follows the repair, before its last report. Nets
+  with no global-route wire take crowding 5.46. The stage writes the estimate
+  that it timed with last as ``guides_slow.spef`` and ``guides_fast.spef``,
+  and the table's own estimate as ``guides_plain_*.spef``. Its log shows one
+  net before and after, for example on the slice::
 
-No table correlated against OpenRCX on this block's routed databases has
-replaced the platform's values yet. Run r25 shows that no table with one value
-per layer holds 90% of the long nets within 20% on both levels, because their
-coupling capacitance follows how crowded their wires are.
+     Crowding: net4378 wire capacitance 18.491 fF in the table estimate, 20.610 fF as read back
+
+* The resizer takes the values read back into its repair. A net whose
+  capacitance was raised five times in the read file was buffered by the next
+  ``repair_design`` (run r32). Nets that a repair changes are estimated again
+  with the table at the mean crowding until the stage's second blend.
+* The route-estimate preview (``LEVEL-route-estimate``) is not on the path to
+  the layout and keeps the table at the mean crowding.
+* Detailed routing, the repair after it and the final stage read OpenRCX
+  extraction, which the table does not touch.
+
+The generator is ``checks/rc_table.py``, run by ``make rc-table SLICE_RUN=rN
+TOP_RUN=rM``, which writes ``flow/tech/rc_table.tcl`` with a header that names
+the generator and the runs. For each level it extracts the final database with
+OpenRCX, sums each net's routed wire by layer and its vias by cut, estimates
+the global-route database once with 1 fF/um on each layer in turn (which gives
+each net's estimated length on that layer, pin stubs included), and measures
+each net's crowding from the same route. It then fits c0 and c1 of every layer
+to the extracted capacitance of both levels by least squares on the relative
+error. Nets shorter than 5 um, nets whose pins changed after the global route,
+and nets that the current estimate misses by a factor of two or more are left
+out of the fit, since their error does not come from the table (see the
+outliers in run r32). A layer whose c1 comes out negative is fitted without
+one, and the table is refused when a layer's capacitance is not positive at
+crowding 1, 10 or the levels' 1st and 99th percentiles. Resistance is fitted
+by least squares to the extracted resistance on the routed lengths and via
+counts.
+
+============================================= ============== ==============
+fit on the release 1.0 layouts                slice          top
+============================================= ============== ==============
+all nets, with the crowding term              95.6%, +0.6%   92.5%, +0.7%
+the same table at each layer's mean crowding  84.4%, -0.9%   81.0%, +1.2%
+fitted on one half, tested on the other       95.4%, +0.7%   92.7%, +0.7%
+the other half                                95.8%, +0.5%   92.4%, +0.7%
+fitted on the other level only                95.2%, +1.8%   85.8%, +1.0%
+platform table, as checked in r30 and r31     86.0%, +2.3%   78.1%, -0.6%
+============================================= ============== ==============
+
+Each entry gives the long nets (over 20 um) within 20% of extraction and the
+total wire capacitance against extraction. The resistance fit holds every net
+within 20% (median error under 0.1%), since OpenRCX computes a wire's
+resistance from its layer and length. M2 and M3 come out 36% and 14% below the
+platform's values.
+
+To give the next block its own table, route it once with this table or the
+platform's, run ``make rc-table`` on its layouts, and rebuild from the floorplan
+with the new table, since every stage reads it. Judge the table on the run that
+uses it, with the ``correlation`` check, and not on the run that it was fitted
+to. If that run's layouts move the fit, fit once more on them and run once
+more.
 
 Stage margins
 ~~~~~~~~~~~~~

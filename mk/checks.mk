@@ -113,10 +113,11 @@ rc-table:
 # Correlation misses by cause, from the correlation checks' folders
 correlation-breakdown:
 	python3 checks/correlation_breakdown.py --level crf_slice --global-route $(SLICE_GLOBAL_ROUTE_DB) \
-	  --correlation $(CHECK_DIR)/crf_slice/correlation --tech $(CHECK_TECH) \
+	  --estimate-spef $(SLICE_DIR)/guides_plain_slow.spef --correlation $(CHECK_DIR)/crf_slice/correlation --tech $(CHECK_TECH) \
 	  --out $(CHECK_DIR)/crf_slice/correlation_breakdown 2>&1 | tee $(CHECK_DIR)/crf_slice/correlation_breakdown.log
 	python3 checks/correlation_breakdown.py --level crf_top --global-route $(TOP_GLOBAL_ROUTE_DB) \
-	  --correlation $(CHECK_DIR)/crf_top/correlation --block-liberty $(TOP_SLICE_LIBERTY) --tech $(CHECK_TECH) \
+	  --estimate-spef $(TOP_DIR)/guides_plain_slow.spef --correlation $(CHECK_DIR)/crf_top/correlation \
+	  --block-liberty $(TOP_SLICE_LIBERTY) --tech $(CHECK_TECH) \
 	  --out $(CHECK_DIR)/crf_top/correlation_breakdown 2>&1 | tee $(CHECK_DIR)/crf_top/correlation_breakdown.log
 	python3 checks/correlation_breakdown.py --search $(CHECK_DIR)/crf_slice/correlation_breakdown/nets.csv \
 	  $(CHECK_DIR)/crf_top/correlation_breakdown/nets.csv 2>&1 | tee $(CHECK_DIR)/correlation_search.log

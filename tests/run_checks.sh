@@ -78,12 +78,12 @@ start_signoff top_function signoff/crf_top.toml --only lock,design,bench,mutants
   -j "$function_threads" --out build/signoff/crf_top.function
 
 check xbar_alloc tests/xbar_alloc/run.sh
-check slice_placement make slice-place THREADS="$flow_threads"
-check slice_floorplan make slice-check THREADS="$flow_threads"
+check slice_placement make slice-place THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
+check slice_floorplan make slice-check THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
 check slice_early signoff_check build/checks/slice_early.log \
   signoff/crf_slice.toml --early build/crf_slice/global_place.odb -j "$flow_threads"
-check top_synthesis make top-synth THREADS="$flow_threads"
-check slice_views make top-views SLICE_VIEW_STAGE=placed THREADS="$flow_threads"
+check top_synthesis make top-synth THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
+check slice_views make top-views SLICE_VIEW_STAGE=placed THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
 check top_early signoff_check build/checks/top_early.log \
   signoff/crf_top.toml --early build/crf_top/synth.v -j "$flow_threads"
 
