@@ -28,6 +28,19 @@ flat skew from 103.0 ps under 100 ps. **The design is not signed off**,
 because the project's correlation check of long nets fails at both levels
 (below), after three different attempts.
 
+Release 1.1 is in progress and not cut. The flow on main estimates every
+stage before detailed routing with this block's RC table, fitted in r32 with
+a crowding term (flow guide, Layer RC). Its first build of both levels, r33
+at deb0646, gives the slice's correlation check a pass (94.6% of 4287 long
+nets within 20%, total +0.5%, no endpoint missing), where release 1.0 held
+86.0%. The rest of r33 does not release: the slice's trial sign-off fails on
+the clock slew of 13 gated-clock pins at TT (68.9 ps against 60 ps), the top
+ends its global route at -17.2 ps of setup and -8.1 ps of hold, and the top
+has no routed layout on the table yet. The repair route's pin-access stop is
+traced to a wire split on a pin at a worker's edge, and its fix is not yet
+in the flow. `runs/r33_rc_table_trial.rst` has the figures. The table below
+still gives release 1.0.
+
 The fixes of r29, each judged before the top was built again in r30:
 
 * The register slave's read mux indexes the readable words instead of testing
