@@ -308,3 +308,13 @@ ports, and the reference's n + 8 check rests on no stated rule. In seeds 41 and
 161 the lost cycle is an atomic pick that another stage wins at the atomic
 unit, which breaks the n + 7 rule itself. The bench's own seeds, 1 and 2, pass
 with both.
+
+A review of a first allocator change for release 1.2 (run r33) found one more
+weakness of release 1.0 by simulation of the input stages and the allocator.
+An atomic of an input stage that also waits at two busy ports is not taken
+while the stage keeps losing one of them, because the stage picks its atomic
+only when it is last at every port that it waits for: the atomic waited 860
+cycles while its stage sent 593 ordinary requests. Its slice then holds no
+atomic credit, and the slice's hold does not start, since an atomic that
+waits for an atomic credit never holds back an ordinary request. No bench
+test covers this case yet.
