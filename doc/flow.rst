@@ -992,7 +992,13 @@ again on the routed wires, in 14 to 17 minutes at 6 threads in the slice
 (runs r20, r22 and r28). Before r29 these wires were left in place, and at the
 top that route stopped twice with ``DRT-1231`` (a pin without an access
 point) on the scan enable pin of a flop of the response input stage (runs r23
-and r28). When the router still stops on that error, the stage ends with
+and r28). Run r33 traced the cause: the first route splits a wire at the
+edge of one of its workers, the split can end on a pin shape beyond the pin's
+last access point, and the route on the routed wires then gives the pin to the
+worker that holds the end, which has none of the pin's access points. The
+stage therefore also takes out the wires of every net with an end on a pin
+away from its access points (``pin_wire_ends.tcl``; 6 nets in the slice of
+r33). When the router still stops on that error, the stage ends with
 status 3 and ``route_repair.sh`` runs ``route_full.tcl`` in a session of its
 own, from the repaired and legalized database (``repair_legal.odb``), with the
 wires of the named pin's net taken out too. It does so up to three times, each

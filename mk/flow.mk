@@ -117,7 +117,7 @@ $(2)/routed.odb: $(2)/guides.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)
 	grep -E "^Route" $(2)/logs/detail_route.log
 
 # The repair stage routes again in a session of its own where its route on the routed wires stops on pin access
-$(2)/repaired.odb: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/repaired,flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/route_full.tcl flow/scripts/route_count.tcl,$$(call stage_margins,route))
+$(2)/repaired.odb: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/repaired,flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/pin_wire_ends.tcl flow/scripts/route_full.tcl flow/scripts/route_count.tcl,$$(call stage_margins,route))
 	$$($(3)) flow/scripts/route_repair.sh $$(OPENROAD)
 
 $(2)/setup_eco_swaps.tcl: $(2)/repaired.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/setup_eco,flow/scripts/setup_eco.tcl flow/scripts/net_names.tcl,$$(call stage_margins,route))

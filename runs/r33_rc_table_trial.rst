@@ -126,7 +126,26 @@ route's first pass reads every existing wire on the same grid that made the
 split. This explains why the stop struck a flop whose cell had not moved
 (r23).
 
-The fix that follows, taking out before the repair route the wires of every
-net with a truncated end on a pin shape and no access point of that instance
-there, is written but not run, and is not in the flow. Until it is, a release
-still depends on the retry of ``flow/scripts/route_repair.sh``.
+The repair stage now takes out, before its route, the wires of every net
+with a wire end on a pin at a point that is none of the pin's access points
+(``flow/scripts/pin_wire_ends.tcl``). On the slice's routed database and on
+its legalized repair database of r33 it finds 6 ends on 6 nets, among them
+``scan_enable_leaf_net_757619`` at (55.860, 143.595) on M2, in under a
+minute. A trial route of the legalized database with those 6 nets' wires
+taken out, at 4 threads outside the flow, finished the router's first pass
+over every worker without ``DRT-1231`` (the flow's route had stopped at 40%
+of it); it had reached the second pass when this record was written, and its
+end was not seen::
+
+   Pin access: 6 wire ends on pins away from their access points, on 6 nets
+   Trial: wires of 6 nets taken out
+       Completing 100% with 129 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+Two gaps are known. The access points are gathered for every instance class
+of a master at once, while the router uses the instance's own class, so an
+end on a point of another class is missed. A segment end written without an
+extension is checked, but the first segment of the split above has its end
+stored without one, and the script's handling of that case was not tested on
+its own. The retry of ``flow/scripts/route_repair.sh`` stays in place until a
+full flow run shows the repair route with no stop.

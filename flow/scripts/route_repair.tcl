@@ -105,6 +105,14 @@ foreach name [dict keys $changed] {
   }
 }
 puts "Repair: wires of $wires changed nets taken out to route again"
+
+# Take out the wires of nets that end on a pin away from its access points
+# The first route splits wires at its workers' edges, and a split can end on a pin shape. The route on the routed wires then gives that pin to the worker that holds the end, and stops with DRT-1231 when none of the pin's access points lies in that worker (r33).
+source flow/scripts/pin_wire_ends.tcl
+foreach net $pin_wire_end_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "Repair: wires of [llength $pin_wire_end_nets] nets that end on pins away from their access points taken out to route again"
 global_route -end_incremental
 filler_placement $row_fill_cells
 global_connect
