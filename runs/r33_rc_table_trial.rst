@@ -144,8 +144,7 @@ end was not seen::
 
 Two gaps are known. The access points are gathered for every instance class
 of a master at once, while the router uses the instance's own class, so an
-end on a point of another class is missed. A segment end written without an
-extension is checked, but the first segment of the split above has its end
-stored without one, and the script's handling of that case was not tested on
-its own. The retry of ``flow/scripts/route_repair.sh`` stays in place until a
+end on a point of another class is missed. A segment end is checked only where
+it is stored with an extension of zero or lies under a via, so an end stored
+with no extension at all is not checked. The retry of ``flow/scripts/route_repair.sh`` stays in place until a
 full flow run shows the repair route with no stop.

@@ -37,8 +37,9 @@ nets within 20%, total +0.5%, no endpoint missing), where release 1.0 held
 the clock slew of 13 gated-clock pins at TT (68.9 ps against 60 ps), the top
 ends its global route at -17.2 ps of setup and -8.1 ps of hold, and the top
 has no routed layout on the table yet. The repair route's pin-access stop is
-traced to a wire split on a pin at a worker's edge, and its fix is not yet
-in the flow. `runs/r33_rc_table_trial.rst` has the figures. The table below
+traced to a wire split on a pin at a worker's edge, and the repair stage now
+takes out such nets' wires before it routes (tried on the slice's database of
+r33 outside the flow, not yet in a flow run). `runs/r33_rc_table_trial.rst` has the figures. The table below
 still gives release 1.0.
 
 The fixes of r29, each judged before the top was built again in r30:
