@@ -89,13 +89,17 @@ skew between the regions. The crowded strip's nets now carry the table's
 crowding term (``net18149`` 30.7 fF plain, 37.3 fF read back), so the stage
 sees more load on them than r31 did, which is the purpose of the table. The
 top's detailed route was started to measure the top's correlation on the
-table; it had not finished when this record was written, and its result is
-not part of r33.
+table. It ended with no violation, but its repair stage was killed by the
+kernel for lack of memory 4.5 minutes into its route on the routed wires, at
+33 GB, while the trial route of the slice below used another 16 GB of the
+machine's 47 GB. The top has therefore no final layout in r33. A top route
+must not share the machine with a second route.
 
 What was not run
 ----------------
 
-* The top's route, repair, final stage, correlation check and sign-off.
+* The top's repair, final stage, correlation check and sign-off (the repair
+  ran out of memory, above).
 * A release run: r33 reused no build folder, but it is not a clean checkout of
   a release candidate, and the slice fails sign-off.
 * A new fit of the table on the layouts of r33 (issue 16, item 6), since the
