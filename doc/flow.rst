@@ -790,9 +790,13 @@ footprint.
 
 Where a level sets ``gate_flop_limit`` (16 in the slice), every gate drives its
 flops directly, and no tree is built below it. A gate with more flops than the
-limit is split into clones, one for each group of neighbouring flops, with the
-groups found by halving the flops along the longer side of their spread until
-each holds no more than the limit. Each clone takes the gate's enable and test
+limit, or with flops spread over more than ``gate_group_span`` (half-perimeter
+of their box), is split into clones, one for each group of neighbouring flops,
+with the groups found by halving the flops along the longer side of their
+spread until each holds no more than the limit and spreads no further than the
+span. The span was added after run r33, in which two clones of the slice drove
+flops in clumps 64 um apart and across 83 um, and their clock pins reached
+69 ps of slew at TT after extraction, against 60 ps. Each clone takes the gate's enable and test
 enable and is placed at the centre of its group. A tree below a gate would add
 two or three buffer levels, and the builder would add delay buffers to every
 other branch to balance them. The enables and the scan enable that now reach
@@ -812,6 +816,7 @@ cluster sizes, and the builder chooses them where a level gives none.
 setting                         slice    top      effect
 =============================== ======== ======== ============================================
 ``gate_flop_limit``             16       16       flops on a gate, beyond which it is cloned
+``gate_group_span``             60 um    60 um    spread of a gate's flops, beyond which it is cloned
 ``leaf_buffer``                 BUFx12   BUFx12   leaf buffer of both trees
 ``register_cluster_size``       20       20       flops on a leaf buffer
 ``register_cluster_diameter``   30 um    30 um    span of the flops on a leaf buffer

@@ -67,9 +67,11 @@ set route_scan_enable_limit 24
 set route_scan_enable_buffer BUFx4_ASAP7_75t_L
 
 # Clock tree
-# Each gate drives its own flops, and a gate with more than 16 is split into clones over groups of neighbours. Leaves are BUFx12, with clusters of up to 20 flops within 30 um and up to 16 gates within 30 um.
+# Each gate drives its own flops, and a gate with more than 16, or with flops spread over more than 60 um of half-perimeter, is split into clones over groups of neighbours.
+# A clone over 8 flops in two clumps 64 um apart, and one over 16 flops spread over 83 um, reached 62 and 77 ps of clock slew at the slow corner after the tree, and 69 ps at TT after extraction against 60 ps (r33). The spread of the other gates' flops ends near 59 um, at 52 ps. Leaves are BUFx12, with clusters of up to 20 flops within 30 um and up to 16 gates within 30 um.
 # The smaller register clusters give the register tree a third level in place of a delay buffer, which keeps its routed wires short.
 set gate_flop_limit 16
+set gate_group_span 60.0
 set leaf_buffer BUFx12
 set register_cluster_size 20
 set register_cluster_diameter 30

@@ -104,9 +104,10 @@ set scan_chain_limit 300
 set scan_enable_tile 20.0
 
 # Clock tree
-# The same tree as in the slice: each gate drives its own flops, at most 16, and BUFx12 leaves with clusters of up to 20 flops within 30 um and up to 16 gates within 30 um.
+# The same tree as in the slice: each gate drives its own flops, at most 16 within 60 um, and BUFx12 leaves with clusters of up to 20 flops within 30 um and up to 16 gates within 30 um.
 # Clusters of 30 flops within 40 um left 7 clock pins at 60.5 ps of slew at TT against 60 ps (r23). The slice's clusters keep its clock pins near 55 ps at TT.
 set gate_flop_limit 16
+set gate_group_span 60.0
 set leaf_buffer BUFx12
 set register_cluster_size 20
 set register_cluster_diameter 30

@@ -44,11 +44,8 @@ if {$gate_count > 0} {
   puts "Clock tree: $gate_count clock gates now $gate_base$clock_suffix"
 }
 
-# Split each gate that clocks more than gate_flop_limit flops into clones, one per group of neighbouring flops. Each gate then drives its flops directly, because a subtree below a gate adds two or three buffer levels that the builder copies onto every other branch to balance them.
-proc split_flops {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
+# Split each gate that clocks more than gate_flop_limit flops, or flops spread wider than gate_group_span (half-perimeter, um), into clones, one per group of neighbouring flops. Each gate then drives its flops directly, because a subtree below a gate adds two or three buffer levels that the builder copies onto every other branch to balance them.
+proc split_flops {pins limit span} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -58,14 +55,17 @@ proc split_flops {pins limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $limit && ([llength $pins] < 2 || $width + $height <= $span)} {
+    return [list $pins]
+  }
   set keyed {}
   foreach pin $pins x $xs y $ys {
     lappend keyed [list [expr {$width >= $height ? $x : $y}] $pin]
   }
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
   set half [expr {([llength $sorted] + 1) / 2}]
-  return [concat [split_flops [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_flops [lrange $sorted $half end] $limit]]
+  return [concat [split_flops [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_flops [lrange $sorted $half end] $limit $span]]
 }
 
 proc move_to_centre {inst pins} {
@@ -91,6 +91,7 @@ proc take_local_scan_enable {gate flop_pins} {
 # Leave each gate to drive its own flops where the level limits the flops on a gate
 set gated_nets {}
 if {[info exists gate_flop_limit]} {
+  set gate_span [ord::microns_to_dbu $gate_group_span]
   set clone_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -105,10 +106,10 @@ if {[info exists gate_flop_limit]} {
       }
     }
     lappend gated_nets [$gated_net getName]
-    if {[llength $flop_pins] <= $gate_flop_limit} {
+    set groups [split_flops $flop_pins $gate_flop_limit $gate_span]
+    if {[llength $groups] == 1} {
       continue
     }
-    set groups [split_flops $flop_pins $gate_flop_limit]
     move_to_centre $inst [lindex $groups 0]
     take_local_scan_enable $inst [lindex $groups 0]
     set index 0
@@ -131,7 +132,7 @@ if {[info exists gate_flop_limit]} {
       incr clone_count
     }
   }
-  puts "Clock tree: $clone_count gate clones, at most $gate_flop_limit flops on each gate"
+  puts "Clock tree: $clone_count gate clones, at most $gate_flop_limit flops on each gate, spread over at most $gate_group_span um"
 
   # Buffer the enables and the scan enable that now reach the clones, then legalize. The resizer leaves a net under case analysis unbuffered, so the scan enable is released while it works.
   detailed_placement
