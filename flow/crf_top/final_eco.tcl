@@ -2,6 +2,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/net_names.tcl
+source flow/scripts/flavour_swap.tcl
 source $tech_dir/layout_files.tcl
 set clock_tree_built 1
 read_checkpoint final {slow fast}
@@ -233,42 +234,8 @@ set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "ECO: $design_cells buffers for slew and capacitance and $hold_cells_added delay cells for hold added on the extracted wires"
 
 # Swap cells on paths that the clock ECO or the new buffers took below the route's setup margin to their SLVT flavour, as the setup ECO does
-# A swap keeps the cell's size and pins, so nothing moves, and it is made only where the output keeps 20 ps of hold slack.
-set swapped 0
-for {set round 0} {$round < 10 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin(route)} {incr round} {
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
-      continue
-    }
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB|BUFx12|BUFx16|BUFx24)} $master] || [string match clkbuf* [$inst getName]]} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
-    set setup_slack [get_property $pin slack_max]
-    set hold_slack [get_property $pin slack_min]
-    set faster ${stem}SL
-    if {[$db findMaster $faster] eq "NULL" || [lsearch -exact $dont_use_cells $faster] >= 0} {
-      continue
-    }
-    if {$setup_slack ne "INF" && $setup_slack < $setup_margin(route) && $hold_slack ne "INF" && $hold_slack >= 20.0} {
-      lappend candidates $inst $faster
-    }
-  }
-  if {[llength $candidates] == 0} {
-    break
-  }
-  foreach {inst faster} $candidates {
-    $inst swapMaster [$db findMaster $faster]
-    incr swapped
-  }
-}
-puts [format "ECO: %d cells swapped to SLVT for setup, WNS %.1f ps, hold WNS %.1f ps before the route" $swapped \
+set swaps [swap_failing_paths "ECO" $setup_margin(route) 20.0]
+puts [format "ECO: %d cells swapped to SLVT for setup, WNS %.1f ps, hold WNS %.1f ps before the route" [expr {[llength $swaps] / 2}] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Legalize the new and resized cells around the routed ones, which stay in place
