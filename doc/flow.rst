@@ -152,7 +152,8 @@ with ``top-``.
 12 repair after routing ``slice-repair``       ``route_repair.sh``  ``repaired.odb``
 13 setup ECO            ``slice-setup-eco``    ``setup_eco.tcl``    ``setup_eco_swaps.tcl``, ``setup_eco.spef``
 14 final database       ``slice-final``        ``final.tcl``,       ``final.odb``, ``.v``, ``.def``, ``.sdc``, ``.spef``
-                                               level ECO
+                                               level ECO,
+                                               ``final_swaps.tcl``
 15 GDS                  ``slice-final``        ``gds.tcl``          ``final.gds``
 16 slice views          ``slice-views``        ``abstract.tcl``     ``build/crf_top/views``
 == ==================== ====================== ==================== ====================================================
@@ -1092,6 +1093,11 @@ writes every final file again and extracts them once more:
    as they were, because its estimate found their drivers strong enough, so
    the split is made here. The estimate of the nets that the ECO changes takes
    1.3 times the usual resistance and capacitance per micron for that reason.
+   Every net of a buffer that the ECO adds is split in the same way where its
+   farthest load lies more than 120 um from the buffer. In run r34 the repair
+   spaced its new repeaters up to 168 um apart, on the block's table, whose
+   mean signal resistance is 26% below the platform's value that the factor
+   of 1.3 was set against, and one such hop reached 383 ps after routing.
 #. It repairs hold to the route margin and swaps cells on paths below the
    route's setup margin to their SLVT flavour, as the setup ECO does.
 #. It legalizes the new and resized cells around the routed ones and routes
@@ -1102,6 +1108,21 @@ On the top of run r31 the ECO resized one trunk repeater, added 35 buffers and
 threads and 35.7 GB, about as long as the repair's route of 326 nets, because
 the router's first pass covers the whole die. The whole final stage took 80
 minutes.
+
+Last swaps on the final extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``final_swaps.tcl`` ends the final stage at every level. It reads
+``final.odb`` and ``final.spef`` in a new session, swaps cells on paths below
+the route's setup margin to their SLVT flavour by the rule of the setup ECO,
+and writes ``final.odb``, ``final.v`` and ``final.def`` again where it swapped
+any. It extracts nothing, so the database keeps the router's patches, and the
+SPEF stays valid because a swap moves no pin. A level ECO estimates the nets
+that it changes before it routes them, and the route can take more: on the
+top of run r34 the ECO expected +13.9 ps and its route left -12.6 ps, which
+23 swaps took to +6.3 ps. The new session also times the port paths against
+the tree as the ECO left it, which the ECO's own session does not, and its
+report is the stage's last one.
 
 ``gds.tcl`` streams ``final.def`` with KLayout. The DEF is read with the kit's
 technology file and layer map, and with every LEF named by its full path, since

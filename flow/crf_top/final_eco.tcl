@@ -165,8 +165,10 @@ set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 
-# Split each net that still misses its slew limit halfway between its driver and the centre of its loads
+# Split each net that still misses its slew limit halfway between its driver and the centre of its loads, and each net of a buffer that this ECO added whose farthest load lies beyond the hop limit
 # The repair leaves a net as it is where its estimate says that the driver is strong enough, though extraction reads the long wire over the limit. A buffer halfway quarters each half's wire delay.
+# In r34 the repair spaced its new BUFx16f repeaters up to 168 um apart on the table's mean signal resistance, and the router laid one such hop 200 um long, 90% on M2 and M3, at 383 ps of slew against 320. Slew grows about with the square of the length, so a hop of 120 um keeps about half of that margin.
+set hop_limit [ord::microns_to_dbu 120.0]
 set split_nets 0
 for {set round 1} {$round <= 3} {incr round} {
   set report $build_dir/reports/final_eco_slew.txt
@@ -186,6 +188,29 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   close $file
+  set long_hops 0
+  foreach inst [$block getInsts] {
+    if {[info exists master_before([$inst getName])] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [$inst getFirstOutput]
+    set net [$driver getNet]
+    if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    if {$farthest > $hop_limit} {
+      lappend nets $net
+      incr long_hops
+    }
+  }
   if {[llength $nets] == 0} {
     break
   }
@@ -220,7 +245,7 @@ for {set round 1} {$round <= 3} {incr round} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_slew_$split_nets -net_name eco_slew_net_$split_nets
   }
-  puts "ECO: round $round split [llength $nets] nets over their slew limit"
+  puts "ECO: round $round split [llength $nets] nets, [expr {[llength $nets] - $long_hops}] over their slew limit and $long_hops new hops over [ord::dbu_to_microns $hop_limit] um"
 }
 set_case_analysis 0 [get_ports scan_en]
 set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
