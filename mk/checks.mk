@@ -101,13 +101,15 @@ check-top-correlation:
 	  --block-liberty $(TOP_SLICE_LIBERTY) --tech $(CHECK_TECH) --out $(CHECK_DIR)/crf_top/correlation)
 
 # Layer RC table fitted to both levels' extraction, written over the committed one
+# The arguments pass through a call, which splits at bare commas.
+comma := ,
 # Name the runs that built the layouts, for the table's header: make rc-table SLICE_RUN=r32 TOP_RUN=r32
 RC_TABLE ?= flow/tech/rc_table.tcl
 rc-table:
 	test -n "$(SLICE_RUN)" -a -n "$(TOP_RUN)" || (echo "rc-table: set SLICE_RUN and TOP_RUN"; exit 1)
 	$(call run_check,$(CHECK_DIR)/rc_table.log,python3 checks/rc_table.py \
-	  --level crf_slice,$(SLICE_RUN),$(SLICE_FINAL_DB),$(SLICE_GLOBAL_ROUTE_DB) \
-	  --level crf_top,$(TOP_RUN),$(TOP_FINAL_DB),$(TOP_GLOBAL_ROUTE_DB),$(TOP_SLICE_LIBERTY) \
+	  --level crf_slice$(comma)$(SLICE_RUN)$(comma)$(SLICE_FINAL_DB)$(comma)$(SLICE_GLOBAL_ROUTE_DB) \
+	  --level crf_top$(comma)$(TOP_RUN)$(comma)$(TOP_FINAL_DB)$(comma)$(TOP_GLOBAL_ROUTE_DB)$(comma)$(TOP_SLICE_LIBERTY) \
 	  --tech $(CHECK_TECH) --out $(CHECK_DIR)/rc_table --table $(RC_TABLE))
 
 # Correlation misses by cause, from the correlation checks' folders

@@ -83,6 +83,15 @@ r30   953f7d9   top          sign-off   +1.3         0          +5.3       0    
 r31   05ac93d   top          final      +1.4         0          +6.0       0        0        8,449      clock and slew ECO, 0 slew pins
 r31   f934e2a   slice        sign-off   +35.2        0          +4.7       0        0        6,132      SIGNOFF PASS, 28 passed, make signoff
 r31   f934e2a   top          sign-off   +2.2         0          +6.0       0        0        8,449      SIGNOFF PASS, 29 passed, make signoff
+r33   deb0646   slice        final      +8.5         0          +5.9       0        0        not kept   block's RC table, 56 setup ECO swaps
+r33   deb0646   slice        sign-off   +8.8         0          not kept   0        0        not kept   trial, FAIL on gated clock slew at TT
+r33   deb0646   top          global rte -17.2        not kept   -8.1       0        not run  not kept   no final: repair ran out of memory
+r34   abab5e7   slice        global rte +27.6        0          +4.3       0        not run  6,131      gate clones bounded by spread
+r34   abab5e7   slice        final      +1.1         0          +6.0       0        0        6,134      82 setup ECO swaps, correlation PASS
+r34   abab5e7   slice        sign-off   +1.4         0          +6.1       0        0        6,134      trial, 28 passed, only record fails
+r34   abab5e7   top          global rte -7.9         -20.2      -5.7       0        not run  see r34    27 slew pins before routing
+r34   abab5e7   top          det. route -63.9        -1,594.9   -1.6       0        0        see r34    extracted, no DRT-1231
+r34   c180b39   top          final      +13.8        0          +3.5       0        0        see r34    hop limit and final swaps, 3 slew pins
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -123,3 +132,7 @@ decided something:
 * :doc:`r30_release_candidate`
 * :doc:`r31_random_latency`
 * :doc:`r31_top_eco`
+* :doc:`r32_rc_table`
+* :doc:`r33_rc_table_trial`
+* :doc:`r33_allocator_review`
+* :doc:`r34_gate_span`

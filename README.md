@@ -30,17 +30,32 @@ because the project's correlation check of long nets fails at both levels
 
 Release 1.1 is in progress and not cut. The flow on main estimates every
 stage before detailed routing with this block's RC table, fitted in r32 with
-a crowding term (flow guide, Layer RC). Its first build of both levels, r33
-at deb0646, gives the slice's correlation check a pass (94.6% of 4287 long
-nets within 20%, total +0.5%, no endpoint missing), where release 1.0 held
-86.0%. The rest of r33 does not release: the slice's trial sign-off fails on
-the clock slew of 13 gated-clock pins at TT (68.9 ps against 60 ps), the top
-ends its global route at -17.2 ps of setup and -8.1 ps of hold, and the top
-has no routed layout on the table yet. The repair route's pin-access stop is
-traced to a wire split on a pin at a worker's edge, and the repair stage now
-takes out such nets' wires before it routes (tried on the slice's database of
-r33 outside the flow, not yet in a flow run). `runs/r33_rc_table_trial.rst` has the figures. The table below
-still gives release 1.0.
+a crowding term (flow guide, Layer RC). Its second build of both levels, r34
+at abab5e7, with the top's final stage run again at c180b39, is a
+trial and not a release run (`runs/r34_gate_span.rst`):
+
+* Both correlation checks pass on the global-route stage's own estimate: the
+  slice holds 94.1% of 4292 long nets within 20% and +0.6% in total, the top
+  92.3% of 9481 and +0.9%, and no endpoint that met its place or tree margin
+  misses by more than 10 ps after extraction at either level. Release 1.0 held
+  86.0% and 78.1%.
+* The slice's trial sign-off passes every section but the record, which
+  compares with release 1.0's figures: setup +1.4 ps, hold +6.1 ps, clock pin
+  slew 44.2 ps at TT. A clock gate is now also cloned where its flops spread
+  over more than 60 um, which cleared the 13 gated-clock pins of r33 (68.9 ps
+  against 60 ps).
+* The top's repair route ran with no `DRT-1231`, as did the slice's, after
+  the repair stage took out the wires of nets that end on pins away from
+  their access points. Its final stage now ends with threshold-voltage swaps
+  on its own extraction: setup +13.8 ps and hold +3.5 ps in the flow, and the
+  sign-off's slack section passes. The top's trial sign-off fails its
+  electrical section on 3 slew pins, up to 373 ps against 320 ps, on long
+  wires of buffers that the repair stages added. Their wire estimate rests on
+  the table's mean signal resistance, while the router lays such nets mostly
+  on M2 and M3. That estimate is the next change.
+
+The repair route's retry in `flow/scripts/route_repair.sh` stays until a
+release run routes without it. The table below still gives release 1.0.
 
 The fixes of r29, each judged before the top was built again in r30:
 
