@@ -1,6 +1,11 @@
 r34: both levels rebuilt with gate clones bounded by spread
 ===========================================================
 
+.. image:: top_final_r34.png
+   :width: 600
+
+*The top after its final stage in r34 (the register files and slices as blocks).*
+
 Run r34 built the slice and the top from an empty build folder at commit
 abab5e7, which adds one rule to the clock tree step: a clock gate is also
 cloned where its flops spread over more than 60 um of half-perimeter
@@ -215,16 +220,16 @@ Checks of the changes
 
 The route stage's setup ECO, run with the shared swap procedure on the
 slice's repaired database of r34, wrote the same 82 swaps as before, byte for
-byte. The final swaps were seen to act on the top (23 and 9 swaps) and not
-on the slice, whose final database they leave as it is (WNS +1.1 ps, no
-swap). They were not run on the slice inside make in r34.
+byte. The final swaps were seen to act on the top (23 and 9 swaps). They were
+not run on the slice in r34, whose final WNS of +1.1 ps leaves them nothing
+to swap.
 
 What was not run
 ----------------
 
 * A release run. The next one must start from an empty build folder at a
   commit that fixes the top's three slew pins.
-* The slice's trial of the final swaps inside make, and a make rebuild of the
-  top with the shared swap procedure (the top's final stage ran by hand).
+* The final swaps on the slice, and a make rebuild of either level with the
+  shared swap procedure (the top's final stage ran by hand).
 * A fix for the lone flop that the tree builder left on a branch net at the
   top; its edge passes the clocks section at TT.
