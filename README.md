@@ -57,6 +57,10 @@ trial and not a release run (`runs/r34_gate_span.rst`):
 The repair route's retry in `flow/scripts/route_repair.sh` stays until a
 release run routes without it. The table below still gives release 1.0.
 
+Release 1.2's allocator change is kept as a patch in `eco/crf_top_alloc`,
+which make does not apply. It passes the top's bench and the random test on
+seeds 1 to 300, and has had no review or flow run yet.
+
 The fixes of r29, each judged before the top was built again in r30:
 
 * The register slave's read mux indexes the readable words instead of testing
