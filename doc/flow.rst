@@ -989,7 +989,16 @@ resizer took a changed net to have no wire and sized new buffers for no load,
 which left a ``BUFx2`` driving a long net at 0.521 ns of slew (run r23). The
 global route kept in a routed database cannot serve as the source, because the
 router trims the guides to its pin access, and the resizer's trees built from
-them miss pins (``RSZ-0074``, run r23). The routed cells are then held in place
+them miss pins (``RSZ-0074``, run r23). The placement estimate of those nets
+takes the wire of a long routed net, not the table's mean signal wire
+(``long_net_rc.tcl``): the mean of M2 and M3 in the block's table, their
+capacitance at the table's stated crowding, both times 1.24 for the route's
+length over the Steiner tree, which gives 0.0378 kOhm/um and 0.197 fF/um
+against the mean's 0.0239 and 0.175. The router lays the long nets that the
+repair adds mostly on those two layers (45% in run r30, 90% on one net of
+r34) and about 1.24 times as long as their Steiner tree (r30). On the mean
+wire the repair of r34 left a buffer 195 um from its load, and the load read
+321 ps of slew against 320 at sign-off. The routed cells are then held in place
 (``FIRM``) while the new and resized cells are legalized around them, so that
 the timing that the repair saw on their extracted wires still holds, and the
 fillers are put back. The wires of every net whose pins changed, or whose
@@ -1091,13 +1100,18 @@ writes every final file again and extracts them once more:
    laid them about 1.24 times their Steiner length with 45% on M2 and M3, and
    58 pins reached up to 0.496 ns against 0.32 ns. The resizer left those nets
    as they were, because its estimate found their drivers strong enough, so
-   the split is made here. The estimate of the nets that the ECO changes takes
-   1.3 times the usual resistance and capacitance per micron for that reason.
+   the split is made here. The nets that the ECO changes are estimated with
+   the long-net wire of the repair after routing; until run r34 the ECO took
+   1.3 times the table's mean instead, 5% less wire delay.
    Every net of a buffer that the ECO adds is split in the same way where its
-   farthest load lies more than 120 um from the buffer. In run r34 the repair
+   farthest load lies more than 120 um from the buffer, or where a load's
+   estimated slew exceeds the limit divided by 1.3. In run r34 the repair
    spaced its new repeaters up to 168 um apart, on the block's table, whose
    mean signal resistance is 26% below the platform's value that the factor
-   of 1.3 was set against, and one such hop reached 383 ps after routing.
+   of 1.3 was set against, and one such hop reached 383 ps after routing. A
+   ``BUFx24`` that it added drove a scan enable to 17 loads up to 112 um away,
+   inside both the hop limit and the repair's 10% margin (288 ps on the
+   estimate), and extraction read 373 ps there, 1.3 times that.
 #. It repairs hold to the route margin and swaps cells on paths below the
    route's setup margin to their SLVT flavour, as the setup ECO does.
 #. It legalizes the new and resized cells around the routed ones and routes

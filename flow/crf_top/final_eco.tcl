@@ -155,12 +155,10 @@ puts [format "Clock ECO: %d tree buffers resized under %d subtree roots (%s), th
   $resized [llength $roots] [join $roots] $earliest $latest $clock_arrival_floor $latest_top $slew_ceiling]
 
 # Repair slew and capacitance on the extracted wires to 10% inside their limits, with the scan enable released
-# The repair after routing split long nets for an estimate with the average layer's resistance and capacitance along their Steiner tree. The router then laid them about 1.24 times as long, 45% on M2 and M3, and 58 pins reached up to 0.496 ns of slew against 0.32 ns (r30). The estimate for the nets that this ECO changes takes 1.3 times the resistance and capacitance per micron, so that the buffers it sizes and spaces see about 1.7 times the wire delay.
+# The repair after routing split long nets for an estimate with the average layer's resistance and capacitance along their Steiner tree. The router then laid them about 1.24 times as long, 45% on M2 and M3, and 58 pins reached up to 0.496 ns of slew against 0.32 ns (r30). The nets that this ECO changes are estimated with the wire of long routed nets, as in the repair after routing (flow/scripts/long_net_rc.tcl); until r34 this ECO took 1.3 times the table's mean instead, which holds 5% less wire delay.
 est::set_parasitics_src placement
-set scene [sta::cmd_scene]
-set wire_resistance [expr {1.3e-6 * [sta::resistance_sta_ui [est::wire_signal_resistance $scene]]}]
-set wire_capacitance [expr {1.3e-6 * [sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]]}]
-set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+source flow/scripts/long_net_rc.tcl
+set_long_net_rc ECO
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
@@ -169,6 +167,23 @@ repair_design -slew_margin 10 -cap_margin 10
 # The repair leaves a net as it is where its estimate says that the driver is strong enough, though extraction reads the long wire over the limit. A buffer halfway quarters each half's wire delay.
 # In r34 the repair spaced its new BUFx16f repeaters up to 168 um apart on the table's mean signal resistance, and the router laid one such hop 200 um long, 90% on M2 and M3, at 383 ps of slew against 320. Slew grows about with the square of the length, so a hop of 120 um keeps about half of that margin.
 set hop_limit [ord::microns_to_dbu 120.0]
+
+# Judge each new buffer's net by its estimated slew as well. In r34 a BUFx24 that this ECO added drove a scan enable to 17 loads up to 112 um away, within the hop limit and within the repair's margin of 10% on the estimate (288 ps), and extraction read 373 ps there, 1.3 times as much. A new net whose estimate exceeds the limit divided by 1.3 is split.
+report_check_types -max_slew -digits 3 > $build_dir/reports/final_eco_slew_limit.txt
+set slew_limit ""
+set file [open $build_dir/reports/final_eco_slew_limit.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $line -> limit]} {
+    set slew_limit $limit
+    break
+  }
+}
+close $file
+if {$slew_limit eq "" || $slew_limit <= 0} {
+  flow_fail "no slew limit read from the slew report"
+}
+set new_net_slew_ceiling [expr {$slew_limit / 1.3}]
+puts [format "ECO: nets of new buffers split above %.1f ps of estimated slew (limit %.1f ps divided by 1.3) or beyond %.0f um" $new_net_slew_ceiling $slew_limit [ord::dbu_to_microns $hop_limit]]
 set split_nets 0
 for {set round 1} {$round <= 3} {incr round} {
   set report $build_dir/reports/final_eco_slew.txt
@@ -200,13 +215,19 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set farthest 0
+    set worst_slew 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
         set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {![string is double -strict $slew]} {
+          flow_fail "no slew read at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $slew"
+        }
+        set worst_slew [expr {max($worst_slew, $slew)}]
       }
     }
-    if {$farthest > $hop_limit} {
+    if {$farthest > $hop_limit || $worst_slew > $new_net_slew_ceiling} {
       lappend nets $net
       incr long_hops
     }
@@ -245,7 +266,7 @@ for {set round 1} {$round <= 3} {incr round} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_slew_$split_nets -net_name eco_slew_net_$split_nets
   }
-  puts "ECO: round $round split [llength $nets] nets, [expr {[llength $nets] - $long_hops}] over their slew limit and $long_hops new hops over [ord::dbu_to_microns $hop_limit] um"
+  puts "ECO: round $round split [llength $nets] nets, [expr {[llength $nets] - $long_hops}] over their slew limit and $long_hops nets of new buffers over [ord::dbu_to_microns $hop_limit] um or their estimated slew ceiling"
 }
 set_case_analysis 0 [get_ports scan_en]
 set design_cells [expr {[llength [$block getInsts]] - $cells_before}]

@@ -16,7 +16,10 @@ report_stage repair_before
 
 # Estimate the nets that the repairs change from their placement, and keep the extraction of every other net
 # Without a source the resizer takes a changed net to have no wire, and it sized new buffers for no load: a BUFx2 drove a long net at 0.521 ns of slew (r23). The global route kept in a routed database cannot serve, because the router trims its guides to pin access and the resizer's trees from them miss pins (RSZ-0074).
+# The placement estimate takes the wire of long routed nets, not the table's mean (flow/scripts/long_net_rc.tcl).
 est::set_parasitics_src placement
+source flow/scripts/long_net_rc.tcl
+set_long_net_rc Repair
 
 # Take the fillers out for the new cells
 set block [ord::get_db_block]
