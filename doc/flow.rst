@@ -428,6 +428,12 @@ within 20% (median error under 0.1%), since OpenRCX computes a wire's
 resistance from its layer and length. M2 and M3 come out 36% and 14% below the
 platform's values.
 
+Fitted again on the layouts of run r34, which were built with the table, the
+fit gives every layer's resistance within 0.1% and its capacitance within 1%,
+except M7 at +2.8%, and holds 94.0% (slice) and 92.4% (top) of the long nets.
+The layouts did not move the fit, so the committed table stays as fitted on
+release 1.0 (``make rc-table SLICE_RUN=r34 TOP_RUN=r34 RC_TABLE=scratch``).
+
 To give the next block its own table, route it once with this table or the
 platform's, run ``make rc-table`` on its layouts, and rebuild from the floorplan
 with the new table, since every stage reads it. Judge the table on the run that
