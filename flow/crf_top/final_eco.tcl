@@ -33,8 +33,8 @@ foreach net [$block getNets] {
 }
 
 # Clock arrival floor for the top's own registers
-# The slices' latest flops arrive at 472.8 ps at SS in flat timing, and the top's register tree of region 5 (the atomic unit's order table) at 369.8 ps, 103.0 ps of skew against 100 (r30). The top's own timing on the slice's model gives its registers the same arrivals as flat timing, so a floor of 378 ps there keeps the flat skew within 95 ps.
-set clock_arrival_floor 378.0
+# The slices' latest flops arrive at 472.8 ps at SS in flat timing, and the top's register tree of region 5 (the atomic unit's order table) at 369.8 ps, 103.0 ps of skew against 100 (r30). The top's own timing on the slice's model gives its registers the same arrivals as flat timing, so a floor 95 ps below the slices' latest flop keeps the flat skew within 95 ps. In r39 that flop arrived at 477.3 ps.
+set clock_arrival_floor 383.0
 
 # Walk a clock subtree through its buffers and gates: the earliest and latest arrival and the worst edge at its registers and macros, and whether it reaches a slice
 # The tree builder's dummy loads (clkload) sit on branch nets and count as no register.
@@ -144,6 +144,47 @@ while {[llength $queue] > 0} {
     }
   }
 }
+
+# Give each top register that still arrives before the floor on a branch net a clock buffer of its own
+# The tree builder can leave a lone register on a net among leaf buffers, which no subtree root can slow. In r39 u_atomic.returned_index[4] arrived at 373.7 ps in flat timing on such a net, 103.6 ps before the slices' latest flop, and its clock pin had the top's worst clock edge (58.7 ps at TT against 60). The smallest clock buffer adds about 20 ps and gives the register a short net.
+set lone_registers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  set branch 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[string match clkbuf* [$sink getName]] || [string match ICG* [[$sink getMaster] getName]]} {
+      set branch 1
+    } elseif {[$iterm isClocked] && ![[$sink getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$branch} {
+    continue
+  }
+  foreach iterm $registers {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+    if {$arrival >= $clock_arrival_floor} {
+      continue
+    }
+    incr lone_registers
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list [sta::find_pin $name]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_eco_$lone_registers -net_name clknet_eco_$lone_registers
+    puts [format "Clock ECO: %s on the branch net %s at %.1f ps, now %.1f ps behind its own %s" $name [$net getName] $arrival \
+      [get_property [sta::find_pin $name] arrival_max_rise] [lindex $clock_buffers 0]]
+  }
+}
+
 set earliest 1e9
 set latest -1e9
 foreach name $roots {
@@ -151,8 +192,8 @@ foreach name $roots {
   set earliest [expr {min($earliest, $low)}]
   set latest [expr {max($latest, $high)}]
 }
-puts [format "Clock ECO: %d tree buffers resized under %d subtree roots (%s), their registers at %.1f to %.1f ps (floor %.1f ps, latest register %.1f ps, clock edges at most %.1f ps)" \
-  $resized [llength $roots] [join $roots] $earliest $latest $clock_arrival_floor $latest_top $slew_ceiling]
+puts [format "Clock ECO: %d tree buffers resized under %d subtree roots (%s), their registers at %.1f to %.1f ps, and %d lone registers given a clock buffer (floor %.1f ps, latest register %.1f ps, clock edges at most %.1f ps)" \
+  $resized [llength $roots] [join $roots] $earliest $latest $lone_registers $clock_arrival_floor $latest_top $slew_ceiling]
 
 # Repair slew and capacitance on the extracted wires to 10% inside their limits, with the scan enable released
 # The repair after routing split long nets for an estimate with the average layer's resistance and capacitance along their Steiner tree. The router then laid them about 1.24 times as long, 45% on M2 and M3, and 58 pins reached up to 0.496 ns of slew against 0.32 ns (r30). The nets that this ECO changes are estimated with the wire of long routed nets, as in the repair after routing (flow/scripts/long_net_rc.tcl); until r34 this ECO took 1.3 times the table's mean instead, which holds 5% less wire delay.

@@ -60,6 +60,36 @@ if {[file exists $build_dir/$stage.spef]} {
 # Write the timing model of this corner, and the abstract once
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $view_dir/${design_name}_$corner.lib
 puts "Abstract: wrote $view_dir/${design_name}_$corner.lib from $stage.odb"
+
+# Give the model's pins the cells' slew limit
+# The writer gives the block's input pins no max_transition, so the level above never checked their slew. In r39 the top drove a slice's reset input at 780 ps, and the slice's first cell there, a hold buffer, took 653 ps in flat timing against 149 ps in the slice's own timing, a flat setup miss of 114.6 ps that the model did not show.
+report_check_types -max_slew -digits 3 > $view_dir/${design_name}_${corner}_slew.txt
+set slew_limit ""
+set file [open $view_dir/${design_name}_${corner}_slew.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $line -> limit]} {
+    set slew_limit $limit
+    break
+  }
+}
+close $file
+file delete $view_dir/${design_name}_${corner}_slew.txt
+if {$slew_limit eq "" || $slew_limit <= 0} {
+  puts "Abstract: no slew limit read from the block's slew report"
+  exit 1
+}
+set file [open $view_dir/${design_name}_$corner.lib]
+set text [read $file]
+close $file
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $slew_limit;" text]
+if {$inputs == 0} {
+  puts "Abstract: no input pin in $view_dir/${design_name}_$corner.lib"
+  exit 1
+}
+set file [open $view_dir/${design_name}_$corner.lib w]
+puts -nonewline $file $text
+close $file
+puts "Abstract: $inputs input pins and buses of $view_dir/${design_name}_$corner.lib limited to $slew_limit of slew, the block's own cell limit"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
 
