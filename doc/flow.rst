@@ -1097,7 +1097,13 @@ writes every final file again and extracts them once more:
    unit's order table (clock region 5) at 369.8 ps, 103.0 ps of skew
    (run r30). The top's own timing gives its registers the same arrivals as
    flat timing, so the floor holds the flat skew within 95 ps. No register's
-   clock edge may become slower than the worst one already in the tree.
+   clock edge may become slower than the worst one already in the tree. The
+   floor is 383 ps since run r39, whose slices' latest flop arrived at
+   477.3 ps. A register that still arrives before the floor on a branch net,
+   among leaf buffers, gets a clock buffer of its own, since no subtree root
+   can slow it. In r39 ``u_atomic.returned_index[4]`` sat on such a net at
+   373.7 ps in flat timing, 103.6 ps of skew, and the buffer takes it to
+   387 ps on the r39 database.
 #. It repairs slew and capacitance on the extracted wires as the repair after
    routing does, with the scan enable released, and then splits every net
    that still misses its limit by a buffer halfway between its driver and the
@@ -1170,6 +1176,14 @@ obstructions on M1 to M6 are widened to the whole outline, because the writer
 covers only the occupied area and left a strip of 1.05 um open along the east
 edge, where the top's router ended an M6 wire on the obstruction's edge and
 left a short (run r23).
+
+Every input pin and bus of the Liberty views gets a ``max_transition`` equal to
+the slice's own cell limit (320 ps), which the writer leaves out. Without it
+the top never checked the slew at a slice's inputs. In run r39 the top drove
+``u_slice3/rst_n`` at 780 ps, the slice's input hold cell there took 653 ps in
+flat timing against 149 ps in the slice's own timing, and flat setup missed by
+114.6 ps on that one path. Read with the limits, the r39 top has 23 slice pins
+over 320 ps, all of which its repairs fix once the views carry the limit.
 
 ``SLICE_VIEW_STAGE`` names another checkpoint of the slice to take the views
 from, for an early look at the top. With ``guides`` they carry the slice's
