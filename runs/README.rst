@@ -92,6 +92,12 @@ r34   abab5e7   slice        sign-off   +1.4         0          +6.1       0    
 r34   abab5e7   top          global rte -7.9         -20.2      -5.7       0        not run  see r34    27 slew pins before routing
 r34   abab5e7   top          det. route -63.9        -1,594.9   -1.6       0        0        see r34    extracted, no DRT-1231
 r34   c180b39   top          final      +13.8        0          +3.5       0        0        see r34    hop limit and final swaps, 3 slew pins
+r39   437a26b   slice        final      +0.5         0          +6.0       0        0        6,134      release candidate, long-net repair wire
+r39   437a26b   slice        sign-off   +0.8         0          +6.1       0        0        6,134      SIGNOFF PASS, 28 passed; --release 29
+r39   437a26b   top          global rte +5.5         0          -8.3       0        not run  see r39    42 slew pins before routing
+r39   437a26b   top          det. route -45.1        -1,413.5   -0.1       0        0        see r39    extracted, no DRT-1231, no retry
+r39   437a26b   top          final      +16.3        0          +3.0       0        0        10,676     1 slew pin in the flow, 0 at sign-off
+r39   437a26b   top          sign-off   +18.3        0          +3.2       0        0        10,676     SIGNOFF PASS, 29 passed; flat timing FAIL
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -136,3 +142,4 @@ decided something:
 * :doc:`r33_rc_table_trial`
 * :doc:`r33_allocator_review`
 * :doc:`r34_gate_span`
+* :doc:`r39_release_candidate`

@@ -9,18 +9,18 @@ crf_slice,bench_other_slices_requests_per_ns,2.7003
 crf_slice,bench_random_requests_per_ns,0.8738
 crf_slice,bench_requests_per_ns,3.6004
 crf_slice,bench_retired_per_ns,3.5812
-crf_slice,cell_area_um2,6132.35
+crf_slice,cell_area_um2,6134.13
 crf_slice,core_area_um2,13266.3
 crf_slice,die_area_um2,13782.5
 crf_slice,excepted_endpoints,0
 crf_slice,exceptions,2
-crf_slice,hold_slack_ns,0.004714
+crf_slice,hold_slack_ns,0.006076
 crf_slice,period_ns,1.111
-crf_slice,power_mw,45.2206
-crf_slice,setup_slack_ns,0.035226
+crf_slice,power_mw,45.2406
+crf_slice,setup_slack_ns,0.000795
 crf_slice,synth_cells,38588
-crf_slice,timed_endpoints,31376
-crf_slice,wire_length_um,311169
+crf_slice,timed_endpoints,31388
+crf_slice,wire_length_um,310728
 crf_top,bench_beyond_latency_requests_per_ns,3.2607
 crf_top,bench_cycles,3806
 crf_top,bench_group_withheld_requests_per_ns,3.6004
@@ -31,15 +31,15 @@ crf_top,bench_other_slices_requests_per_ns,2.7003
 crf_top,bench_random_requests_per_ns,0.8738
 crf_top,bench_requests_per_ns,3.6004
 crf_top,bench_retired_per_ns,3.5812
-crf_top,cell_area_um2,10743.8
+crf_top,cell_area_um2,10676.1
 crf_top,core_area_um2,102625
 crf_top,die_area_um2,104162
 crf_top,excepted_endpoints,0
 crf_top,exceptions,2
-crf_top,hold_slack_ns,0.005978
+crf_top,hold_slack_ns,0.003177
 crf_top,period_ns,1.111
-crf_top,power_mw,228.545
-crf_top,setup_slack_ns,0.002172
+crf_top,power_mw,228.569
+crf_top,setup_slack_ns,0.018277
 crf_top,synth_cells,50779
-crf_top,timed_endpoints,66348
-crf_top,wire_length_um,830614
+crf_top,timed_endpoints,66356
+crf_top,wire_length_um,827069

@@ -10,56 +10,54 @@ for 900 MHz as two levels: the slice partition `crf_slice`, hardened once and
 placed four times, and the top `crf_top` with the crossbar, the atomic unit and
 the AHB-Lite register slave.
 
-<img src="runs/top_final_r30.png" width="420" alt="crf_top after the final stage, run r30">
+<img src="runs/top_final_r39.png" width="420" alt="crf_top after the final stage, run r39">
 
-*`crf_top` after the final stage (run r30): the four slices in a row, the
-crossbar strip above them, and the atomic unit and register slave to the west.*
+*`crf_top` after the final stage (run r39, commit 437a26b): the four slices in
+a row, the crossbar strip above them, and the atomic unit and register slave
+to the west.*
 
 ## Status
 
-Closure is done but for one check, and release 1.0 is cut (below). **Both levels pass sign-off from one
-`make signoff` on a clean checkout of commit f934e2a (run r31):
-`SIGNOFF PASS crf_slice: 28 passed` and `SIGNOFF PASS crf_top: 29 passed`**,
-recorded in `runs/signoff.csv`. The slice is the layout of run r30, built by
-make from an empty build folder. The top is the layout of r30 with the clock
-and slew ECO of r31 (`flow/crf_top/final_eco.tcl`), which make runs at the
-end of the top's final stage: it took the top's 58 slew pins to none and the
-flat skew from 103.0 ps under 100 ps. **The design is not signed off**,
-because the project's correlation check of long nets fails at both levels
-(below), after three different attempts.
+Release 1.0 (commit f934e2a, run r31) is the block's only release, and the
+table below gives its figures. **It is not signed off**, because the
+project's correlation check of long nets fails on it at both levels.
 
-Release 1.1 is in progress and not cut. The flow on main estimates every
-stage before detailed routing with this block's RC table, fitted in r32 with
-a crowding term (flow guide, Layer RC). Its second build of both levels, r34
-at abab5e7, with the top's final stage run again at c180b39, is a
-trial and not a release run (`runs/r34_gate_span.rst`):
+Release 1.1 is not cut. Its candidate run, r39, built commit 437a26b from an
+empty build folder on a clean checkout with one `make signoff THREADS=8
+RECORD=1` in 266.6 minutes (`runs/r39_release_candidate.rst`):
 
-* Both correlation checks pass on the global-route stage's own estimate: the
-  slice holds 94.1% of 4292 long nets within 20% and +0.6% in total, the top
-  92.3% of 9481 and +0.9%, and no endpoint that met its place or tree margin
-  misses by more than 10 ps after extraction at either level. Release 1.0 held
-  86.0% and 78.1%.
-* The slice's trial sign-off passes every section but the record, which
-  compares with release 1.0's figures: setup +1.4 ps, hold +6.1 ps, clock pin
-  slew 44.2 ps at TT. A clock gate is now also cloned where its flops spread
-  over more than 60 um, which cleared the 13 gated-clock pins of r33 (68.9 ps
-  against 60 ps).
-* The top's repair route ran with no `DRT-1231`, as did the slice's, after
-  the repair stage took out the wires of nets that end on pins away from
-  their access points. Its final stage now ends with threshold-voltage swaps
-  on its own extraction: setup +13.8 ps and hold +3.5 ps in the flow, and the
-  sign-off's slack section passes. The top's trial sign-off fails its
-  electrical section on 3 slew pins, up to 373 ps against 320 ps, on long
-  wires of buffers that the repair stages added. Their wire estimate rests on
-  the table's mean signal resistance, while the router lays such nets mostly
-  on M2 and M3. That estimate is the next change.
+* **Both levels pass the sign-off command**: `SIGNOFF PASS crf_slice: 28
+  passed` and `SIGNOFF PASS crf_top: 29 passed`, recorded in
+  `runs/signoff.csv`. The slice's release run passes too (`SIGNOFF PASS
+  crf_slice: 29 passed`).
+* **Both correlation checks pass** on the global-route stage's own estimate
+  with this block's RC table: the slice holds 94.1% of 4,292 long nets within
+  20% and +0.6% in total, the top 92.8% of 9,494 and +0.7%, and no endpoint
+  that met its place or tree margin misses by more than 10 ps after
+  extraction at either level.
+* **The top's flat timing check fails**, so the release is not cut: one path
+  into `u_slice3`'s reset register misses setup by 114.6 ps, and the flat
+  skew is 103.6 ps against 100 ps. The slice's timing model gave its input
+  pins no slew limit, and the top drove `u_slice3/rst_n` at 780 ps. The
+  earliest top register sat alone on a branch net of the clock tree, which
+  the final ECO's clock floor cannot raise. Both causes are fixed on main
+  (f5024f9) and checked on r39's databases, not yet in a flow run.
+* Margins are thin. The slice's setup is +0.8 ps at sign-off (+35.2 ps in
+  release 1.0). At the top, `wire18144/A` passes the sign-off at 0.320 ns
+  against 0.32 ns while the flow's timer reads 322.9 ps, and the worst clock
+  pin slew at TT is 58.7 ps against 60 ps, on the register that the new clock
+  buffer now drives.
+* Neither level's repair route stopped on pin access, so `route_repair.sh`
+  ran no retry. The retry stays until a release run also routes without it.
 
-The repair route's retry in `flow/scripts/route_repair.sh` stays until a
-release run routes without it. The table below still gives release 1.0.
+Each level routes with its own committed thread count: the slice at 8 and
+the top at 11 (`flow/LEVEL/config.tcl`). `THREADS` sets only the sign-off
+command's jobs.
 
 Release 1.2's allocator change is kept as a patch in `eco/crf_top_alloc`,
-which make does not apply. It passes the top's bench and the random test on
-seeds 1 to 300, and has had no review or flow run yet.
+which make does not apply. It has had one fresh review, whose two faults in
+the change are fixed; it passes the random test on seeds 1 to 300 and all 18
+mutants of its lines are caught. It has not been routed.
 
 The fixes of r29, each judged before the top was built again in r30:
 
@@ -142,22 +140,27 @@ every project check passing except correlation; the top's hand-off views
 layouts (`doc/integration.rst`); and the cause of the random test's latency
 misses (`runs/r31_random_latency.rst`).
 
-Open, with the reason (details in runs r25, r29 and r31):
+Closed in r39, from an empty build folder: the long-net correlation at both
+levels with this block's RC table (slice 94.1%, top 92.8%, against 90%), the
+top's slew pins of r34, by the long-net wire in the repairs after routing, and
+a repair route with no pin-access stop at either level.
 
-* Correlation of long nets at both levels (slice 86.0%, top 78.1%, against
-  90%): most misses are coupling that follows how crowded a net's wires are,
-  which no per-layer table holds, after three different attempts (r25). This
-  check is why the design is not signed off.
-* The allocator change leaves two weaknesses, both listed in the design
-  review. A stage that sends to two ports can wait longer than rule 5 allows
-  at one of them. Over 300 seeds of the random test the latency check fails
-  on 6 seeds against 2 before: a request that loses its n + 7 cycle to an
-  atomic of its cluster is passed by its stage's later requests for other
-  ports, which the interface does not forbid, and in 2 seeds the lost cycle
-  is an atomic pick lost to another stage, which breaks the n + 7 rule. The
-  bench's own seeds pass.
+Open, with the reason:
 
-Every failing item stands in `signoff/pending`.
+* The top's flat timing (r39): setup -114.6 ps on one path and 103.6 ps of
+  skew, with fixes on main that have not run in the flow (above).
+* The allocator of release 1.0, still on main, breaks the Latency rule when
+  an input stage loses its atomic pick, and rule 5 at a stage with requests
+  for two ports. Against the conditions that the allocator patch's interface
+  states, release 1.0 fails 147 of seeds 1 to 300 of the random test. The fix is the patch in
+  `eco/crf_top_alloc`, for release 1.2.
+* The full input buffer of an input stage, found by the allocator review
+  (case 3c): released requests waiting for a busy port can take a cluster's
+  8 top-link credits, so a clear request misses n + 7. Its fix needs the
+  slice. The interface states it as a condition of the Latency rule in the
+  allocator patch, and release 1.0 has it too.
+
+Every failing check of the current flow stands in `signoff/pending`.
 
 The run table is in [runs/README.rst](runs/README.rst).
 
