@@ -434,6 +434,12 @@ except M7 at +2.8%, and holds 94.0% (slice) and 92.4% (top) of the long nets.
 The layouts did not move the fit, so the committed table stays as fitted on
 release 1.0 (``make rc-table SLICE_RUN=r34 TOP_RUN=r34 RC_TABLE=scratch``).
 
+On the layouts of run r39, built by one ``make signoff`` from an empty build
+folder, the ``correlation`` check reads the global-route stage's own estimate
+and holds 94.1% of the slice's 4,292 long nets (total +0.6%) and 92.8% of the
+top's 9,494 (total +0.7%), with no endpoint past its margin at either level.
+Release 1.0 held 86.0% and 78.1% on the platform's table.
+
 To give the next block its own table, route it once with this table or the
 platform's, run ``make rc-table`` on its layouts, and rebuild from the floorplan
 with the new table, since every stage reads it. Judge the table on the run that
