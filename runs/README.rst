@@ -97,7 +97,7 @@ r39   437a26b   slice        sign-off   +0.8         0          +6.1       0    
 r39   437a26b   top          global rte +5.5         0          -8.3       0        not run  see r39    42 slew pins before routing
 r39   437a26b   top          det. route -45.1        -1,413.5   -0.1       0        0        see r39    extracted, no DRT-1231, no retry
 r39   437a26b   top          final      +16.3        0          +3.0       0        0        10,676     1 slew pin in the flow, 0 at sign-off
-r39   437a26b   top          sign-off   +18.3        0          +3.2       0        0        10,676     SIGNOFF PASS, 29 passed; flat timing FAIL
+r39   437a26b   top          sign-off   +18.3        0          +3.2       0        0        10,676     SIGNOFF PASS 29, --release 30; flat FAIL
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's

@@ -26,7 +26,7 @@ run                                  result
 slice sign-off                       ``SIGNOFF PASS crf_slice: 28 passed`` (record not applicable)
 top sign-off                         ``SIGNOFF PASS crf_top: 29 passed`` (record not applicable)
 slice ``--release``                  ``SIGNOFF PASS crf_slice: 29 passed``
-top ``--release``                    see the table at the end
+top ``--release``                    ``SIGNOFF PASS crf_top: 30 passed``
 project checks, slice                all 5 pass
 project checks, top                  6 of 7 pass; ``flat_timing`` fails
 ==================================== ==========================================================
@@ -137,8 +137,7 @@ leaves 91.9 ps of skew.
 Not run
 -------
 
-The hand-off views (``make views``) and the landing checks were not run on
-this build. The fixes of f5024f9 have been checked only on r39's databases,
-as above, and not in a flow run. The release runs of both levels are listed
-above; the top's ``--release`` run of this build counts only as a record,
-since the flat timing check fails.
+The hand-off views (``make views``) were not run on this build. The fixes of
+f5024f9 have been checked only on r39's databases, as above, and not in a
+flow run from the floorplan. The release runs of both levels pass, but the
+release is not cut, since the flat timing check fails.

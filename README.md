@@ -28,8 +28,8 @@ RECORD=1` in 266.6 minutes (`runs/r39_release_candidate.rst`):
 
 * **Both levels pass the sign-off command**: `SIGNOFF PASS crf_slice: 28
   passed` and `SIGNOFF PASS crf_top: 29 passed`, recorded in
-  `runs/signoff.csv`. The slice's release run passes too (`SIGNOFF PASS
-  crf_slice: 29 passed`).
+  `runs/signoff.csv`. The release runs on the same build pass too
+  (`SIGNOFF PASS crf_slice: 29 passed`, `SIGNOFF PASS crf_top: 30 passed`).
 * **Both correlation checks pass** on the global-route stage's own estimate
   with this block's RC table: the slice holds 94.1% of 4,292 long nets within
   20% and +0.6% in total, the top 92.8% of 9,494 and +0.7%, and no endpoint
