@@ -98,6 +98,7 @@ r39   437a26b   top          global rte +5.5         0          -8.3       0    
 r39   437a26b   top          det. route -45.1        -1,413.5   -0.1       0        0        see r39    extracted, no DRT-1231, no retry
 r39   437a26b   top          final      +16.3        0          +3.0       0        0        10,676     1 slew pin in the flow, 0 at sign-off
 r39   437a26b   top          sign-off   +18.3        0          +3.2       0        0        10,676     SIGNOFF PASS 29, --release 30; flat FAIL
+r41   9ed372d   top          final      +1.7         0          +2.8       0        0        see r41    trial on r39's route, flat timing PASS
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -143,3 +144,4 @@ decided something:
 * :doc:`r33_allocator_review`
 * :doc:`r34_gate_span`
 * :doc:`r39_release_candidate`
+* :doc:`r41_flat_fixes_trial`

@@ -41,7 +41,10 @@ RECORD=1` in 266.6 minutes (`runs/r39_release_candidate.rst`):
   pins no slew limit, and the top drove `u_slice3/rst_n` at 780 ps. The
   earliest top register sat alone on a branch net of the clock tree, which
   the final ECO's clock floor cannot raise. Both causes are fixed on main
-  (f5024f9) and checked on r39's databases, not yet in a flow run.
+  (f5024f9). A trial that ran the top's final stage of r39 again with the
+  fixes (r41, `runs/r41_flat_fixes_trial.rst`) passes the flat timing check:
+  setup +0.5 ps, skew 92.0 ps, no slew pin. A full build on the fixes has
+  not run yet.
 * Margins are thin. The slice's setup is +0.8 ps at sign-off (+35.2 ps in
   release 1.0). At the top, `wire18144/A` passes the sign-off at 0.320 ns
   against 0.32 ns while the flow's timer reads 322.9 ps, and the worst clock
@@ -148,7 +151,8 @@ a repair route with no pin-access stop at either level.
 Open, with the reason:
 
 * The top's flat timing (r39): setup -114.6 ps on one path and 103.6 ps of
-  skew, with fixes on main that have not run in the flow (above).
+  skew. The fixes on main pass it in the trial r41 on r39's route, and have
+  not run in a build from the floorplan (above).
 * The allocator of release 1.0, still on main, breaks the Latency rule when
   an input stage loses its atomic pick, and rule 5 at a stage with requests
   for two ports. Against the conditions that the allocator patch's interface
