@@ -42,6 +42,18 @@ new views, so these figures do not carry over to it.
 Not run
 -------
 
-The top's other project checks and the landing checks were not run on this
-database. A trial sign-off of the top on it was started; its result is
-given below where it finished within the session.
+The top's other project checks were not run on this database.
+
+Trial sign-off
+--------------
+
+``signoff run signoff/crf_top.toml -j 10`` on the trial database, not
+``--release``, gave ``SIGNOFF FAIL crf_top: 28 passed; failed: drc, lvs``.
+Both failures compare the database with r39's GDS, since the trial had not
+streamed its own yet (15,314 wires and 527 cells differ). The GDS was then
+streamed from the trial's DEF (``gds.tcl`` with ``BLOCK_GDS`` set to the
+slice's GDS), partly while that run's DRC was reading the old one, and
+``--only lvs,drc`` was run again on it: ``lvs`` passes (7 of 7). Its ``drc``
+had not finished when this record was written. The other sections pass,
+among them ``electrical``, which now reads the slice pins' limit from the
+views, and ``slack`` at +2.5 ps of setup and +2.9 ps of hold.
