@@ -53,7 +53,8 @@ Both failures compare the database with r39's GDS, since the trial had not
 streamed its own yet (15,314 wires and 527 cells differ). The GDS was then
 streamed from the trial's DEF (``gds.tcl`` with ``BLOCK_GDS`` set to the
 slice's GDS), partly while that run's DRC was reading the old one, and
-``--only lvs,drc`` was run again on it: ``lvs`` passes (7 of 7). Its ``drc``
-had not finished when this record was written. The other sections pass,
+``--only lvs,drc`` was run again on it: ``lvs`` passes (7 of 7) and ``drc``
+passes (3 of 3). So every section passes on this database once its own GDS
+is read, though not in one run. The other sections pass,
 among them ``electrical``, which now reads the slice pins' limit from the
 views, and ``slack`` at +2.5 ps of setup and +2.9 ps of hold.
