@@ -283,6 +283,199 @@ changes, why the rules still hold, and the test or proof that covers it.
        alone under random requests, credits and atomic unit readiness (run
        r29)
 
+   * - 3
+     - Three cases broke the interface in release 1.0. A stage that asks for
+       the atomic unit and loses it sends nothing, so a clear request misses
+       n + 7 with a credit at its port and no other grant there (seed 41 of
+       ``+test=random``, cycle 33, run r31). A port request of a stage that
+       also sends to a second port waited for 11 grants to others (run r29).
+       A request that missed n + 7 was passed by the later requests of its
+       stage without bound (run r31). The review of a first change for
+       release 1.2 (run r33) added three faults of its own and one more gap
+       of release 1.0, an atomic behind two busy ports.
+     - function
+     - Each input stage marks the cycles that come five cycles after its
+       cluster sent an ordinary request, from the pins. An arrival in a
+       marked cycle asks for its port ahead of everything, reads its own
+       entry, and is never displaced by an atomic or a waiting request, so
+       the Latency rule holds without its atomic excuse. Other arrivals go
+       first too unless the stage holds its cluster's credits. Otherwise the
+       stage picks a waiting port, least recently served first. The atomic
+       offer is decided beside the port picks from flops, and a waiting grant
+       of a stage whose atomic wins is dropped as the match is registered,
+       so a lost offer falls back to a port in the same cycle. Takes are
+       offered only when the atomic unit is sure to accept them. A count per
+       stage and port of the cycles in which an arrival or a take passes the
+       port's oldest waiting request holds the cluster's credits at 8 and
+       stops takes until that port sends a waiting request. An atomic is
+       counted too, and at 16 and 32 it holds the credits and gains its turn
+       whatever the ports do. Bound for the oldest waiting request of a port,
+       in cycles in which the port has a credit: at most 8 + 1 passes before
+       the hold reaches the slice, then at most 14 marked arrivals from the
+       cluster's 8 credits and the 6 returned meanwhile; at most 3 waiting
+       sends to ports ahead of it in the stage's order; at most 4 losses at
+       each port between two grants of the stage there, 4 x (4 + 23) = 108;
+       one cycle for an arrival that was not fresh; and for the stage's own
+       starved takes, one per 33 counted cycles, each with at most 3 lost
+       offers. C <= 138 + 4C/33 gives 158. A request behind others of its
+       port waits for each in turn. An atomic is taken within 32 + 1
+       counted cycles, 14 marked arrivals and 3 takes of stages ahead of it,
+       50 in all.
+     - ``+test=random`` with ``+seed`` 1 to 300 (no seed fails; 6 failed
+       before), the bench's 15 items, and ``tests/xbar_alloc/run.sh``, which
+       builds the four input stages and the allocator with models of the
+       slices, clusters, coprocessors and atomic unit, and checks every
+       marked arrival at n + 7, the 158-cycle bound, the take and issue
+       bounds, credits and single delivery in eight scenarios (run r35)
+
+Review of change 3
+------------------
+
+Change 3 was reviewed again against the interface and the specification,
+cycle by cycle and on a bench of the four input stages, the allocator, the
+port stages and the atomic unit between models of the slices. Its cases are
+listed below with the review's severity and what was done about each. The
+scenarios named are modes of ``tests/xbar_alloc/run.sh``, and run r38 gives
+their results before and after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 36 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1a
+     - Stage 0's atomic arrives in a marked cycle, and its slice then sends a
+       released request in every cycle. The stage wins the atomic unit in
+       every cycle and gives the take up to its own arrival, and its win
+       blocks stage 1's offer. Neither stage counts those cycles, so both
+       atomics waited about 120 counted cycles against 50.
+     - high
+     - The input stage flags an arrival that may go first
+       (``fresh_arrival``, two gates from flops, ahead of the port lookup),
+       and the flag keeps the stage's ``atomic_offer`` and ``offer_alone``
+       out of the atomic unit's pick. ``atomic_pass`` counts every cycle in
+       which the atomic is eligible and not taken (``~match_take_next``). In
+       the same case stage 1 is taken at once and stage 0 after 16 counted
+       cycles, when its hold stops the unmarked arrivals.
+     - ``lost_stream`` (take wait over 50 cycles before, 17 after), the pass
+       order model in every scenario, mutants ``pick_dropped_by_arrival``,
+       ``take_beside_arrival`` and ``atomic_pass_skips_arrival``
+   * - 1b
+     - None. No offer is made in a marked cycle, so a due clear request never
+       meets an atomic pick of its stage, and a stage whose offer loses keeps
+       its port grant.
+     - none
+     - None needed.
+     - the n + 7 check of every marked arrival, the fallback check of the
+       pass order model (``make case-xbar-alloc-fallback``)
+   * - 2
+     - None against the bounds: two-port stages with late credits reached 21
+       counted cycles with no same-port send before them. The turn came back
+       on any waiting send after a take, while the specification asks for a
+       send on each waiting port with a credit, so a take could pass the
+       second port again before it was served.
+     - low
+     - The turn is kept per port (``turn``, 16 flops that reset to ones): a
+       waiting send on a port sets its bit and a take clears all four. The
+       RTL now follows the specification, whose reading had refused 139,615
+       offers of the unfixed RTL on seeds 1 to 20 (run r37).
+     - ``two_port`` and ``random``, which the pass order model judges by the
+       specification's turn, mutant ``turn_any_port``
+   * - 3a
+     - Stage 0 holds one request for port 0 while its cluster streams to
+       port 1. After eight passes the credits are held, stage 2 then takes
+       port 0's only credit, and the hold lasts 2961 cycles until port 0
+       returns a credit.
+     - medium
+     - None in the RTL. Releasing the hold while the port has no credit lets
+       the marked arrivals pass the request again each time the port regains
+       a credit, which loses rule 5's bound. Waiting at the top now states
+       that the pause lasts until the port has a credit again and the
+       request is sent, with no bound in cycles while it has none.
+     - ``dry_hold``: 2958 held cycles while port 0 has no credit, and the
+       hold ends in the cycle in which port 0 has a credit again
+   * - 3b
+     - One request of stage 0 waits for port 0, which has no credit, while
+       its cluster sends only atomics. The turn and the last-at-its-ports test
+       read ``waiting_next``, which ignores credits, so every atomic waited
+       for 16 and then 32 counted cycles: 108 takes and 51 holds in 1900
+       cycles.
+     - medium
+     - Both tests read ``waiting_request``, the waiting flags with a port
+       credit. A port without a credit grants nobody, so the dropped grant
+       of a taken stage still falls on a port that nobody else asked for.
+     - ``dry_atomics`` (104 takes and 922 held cycles before, about 430
+       takes and none after), mutants ``turn_uncredited`` and
+       ``last_uncredited``
+   * - 3c
+     - Port 0 has no credit, and eight released requests of stage 0 for it
+       fill the input buffer. The slice then holds no top link credit, so
+       cluster 0's clear request for port 1 stays in the slice and misses
+       n + 7. The review's random seeds showed it for 0.31 % of the covered
+       requests. The fault is older than change 3.
+     - high
+     - None in release 1.2. The fix belongs in the slice, which must not
+       change in this release: keep top link credits back for new requests,
+       or give the Latency rule a condition for requests waiting at the top.
+     - ``full_buffer``, which reports it as a listed known limit (the clear
+       request reaches its stage in cycle 404 instead of 55) and fails if it
+       stops showing
+   * - 4
+     - None. Every new register is reset by ``fabric_rst_n``, and no request
+       from before a reset is sent after it.
+     - none
+     - None needed. The per-port turn resets to ones like the turn before
+       it, and ``fresh_arrival`` comes from reset flops.
+     - ``reset`` (a reset every 3000 cycles in traffic), the bench's
+       ``+test=reset``
+   * - 5a
+     - None. Two takes can follow each other, and the atomic unit's spare
+       register takes the second. No take was refused.
+     - none
+     - None needed.
+     - ``atomics``, the refused take check, mutant ``take_after_take``
+   * - 5b, 6a
+     - Credit holds cost throughput. With one cluster at full rate and 2 %
+       atomics its slice accepted 19,286 requests in 20,000 cycles, and four
+       clusters at full load got 0.64 credits per cycle each, against 0.69
+       with the hold disabled. The bench's slices are models, so the figures
+       are estimates.
+     - medium
+     - None in the RTL. A higher ``PASS_LIMIT`` makes holds rarer, but the
+       bound of rule 5 must then be derived again. The fixes of 1a and 3b
+       cut the holds of the allocator check's ``random`` scenario by 38 %,
+       but not these two cases, whose figures are the same after them (run
+       r38). Listed below.
+     - ``make random-sweep`` (``random_requests_per_ns``) and the bench's
+       workload figure
+   * - 5c
+     - Once an atomic has 16 counted cycles the credits stay held until it
+       is taken, also while the atomic unit is not ready because its address
+       order table stalls.
+     - low
+     - None in the RTL. Waiting at the top now states that this pause has no
+       bound in cycles while the atomic unit is not ready.
+     - None. Reasoned from ``crf_atomic``, not simulated.
+   * - 6b
+     - None. The counts saturate, a stage asks for at most one port per
+       cycle, and a take and a port grant of one stage never meet.
+     - none
+     - None needed.
+     - the allocator check's send, credit and single delivery checks,
+       Verilator lint of ``crf_top``
+   * - 6c
+     - The comment above ``took`` spoke of the current cycle where ``took``
+       is the take of the cycle before, and the one on ``match_kept`` did not
+       cover a starved atomic's lone offer. The comment on ``port_last`` said
+       the opposite of its logic.
+     - low
+     - The three comments are corrected.
+     - None needed.
+
 Known limitations
 -----------------
 
@@ -292,6 +485,10 @@ released dependent, were removed by the fixes of the second review (cases 1
 and 3). The specification lists what those fixes leave: a short pause of a
 cluster's request credits under steady passing, and the wait of an atomic
 while its slice holds no atomic credit.
+
+Change 3 after the freeze removes the two weaknesses of change 2 and the
+atomic's wait behind two busy ports that are described next. They are kept
+here as found, for release 1.0.
 
 Change 2 after the freeze leaves two weaknesses, both found in run r29 and not
 yet fixed. A port request of an input stage that also holds requests for a
@@ -318,3 +515,33 @@ cycles while its stage sent 593 ordinary requests. Its slice then holds no
 atomic credit, and the slice's hold does not start, since an atomic that
 waits for an atomic credit never holds back an ordinary request. No bench
 test covers this case yet.
+
+Change 3 leaves these weaknesses. Two requests of the Latency rule can miss
+n + 7 in the slice, before the top sees them, and the rule does not excuse
+either: a request whose thread group has no free reorder slot, and one whose
+slice has no top link credit because the cluster's 8 entries at the top all
+wait, for example released requests for a port without credits. Neither is
+new, and the bench's reference excuses only the first. The interface states
+both as conditions of the Latency rule since run r40, together with the time
+for which a late request holds back the later ones of its cluster. The marks
+rest on the slice sending a clear request exactly five cycles after the
+cluster, and the sure takes rest on the atomic unit's ``take_ready`` stopping
+only a take that follows a take, so a change to either block must be checked
+against them. The bound of 158 cycles is loose, since it charges every grant
+of a stage with four losses at each port. The checks of run r35 measured at
+most 17 counted cycles for a request with no send of its cluster on its port
+meanwhile, and 220 for one with two. The credit hold is a new pause of
+``clN_req_credit`` that a cluster can see under contention. An atomic is now
+taken at most every other cycle, which the atomic unit's issue rate of one in
+two cycles allows.
+
+The review of change 3 leaves three weaknesses open, and run r38 keeps a
+scenario for each that it could simulate. The full input buffer of case 3c is
+the second Latency miss above, and ``full_buffer`` shows it as a listed known
+limit of the allocator check. A credit hold for a port lasts as long as the
+port has no credit (case 3a, ``dry_hold``), and one for an atomic as long as
+the atomic unit is not ready (case 5c, not simulated). The holds also lower
+a cluster's acceptance rate under contention (cases 5b and 6a), by an
+estimated 3.6 % at 2 % atomics and 7 % at full load on the review's bench,
+before the fixes of run r38 and after them. The Throughput section of the
+interface does not state this cost.

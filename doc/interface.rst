@@ -196,9 +196,8 @@ requests can meet on one key, one address or one resource.
    ``clN_rsp_data`` is the data of the coprocessor response.
 5. **Shared resources.** Requests of different clusters that want the same
    coprocessor port in one cycle, and atomics that want the atomic unit, are
-   served round robin. Which goes first is free. No input is starved: once
-   the port has a credit, a request at the head of its queue waits at most for
-   the other three clusters and the atomic unit.
+   served round robin. Which goes first is free. No request is starved, and
+   Waiting at the top below bounds every wait there in cycles.
 6. **Bad responses.** An entry is in flight from the cycle in which its
    request leaves the slice until its response has been processed. A
    coprocessor response whose slice entry is not in flight is dropped, and ``ERROR`` bit N of its slice is set. An atomic
@@ -209,17 +208,55 @@ Latency
 -------
 
 The request path of a slice has five register stages, and the top adds two. A
-request that is valid on ``clN_req_data`` in cycle n appears on a coprocessor
-port in cycle n + 7 when all of the following hold: the request is not an
-atomic, no request with the same key hash from that cluster is in flight, the
-cluster's slice has a free entry, every earlier ordinary request of that
-cluster that found its key free appears on its port by its own cycle n + 7, and
-its port has a credit. In the cycle in which it would win the port at the top,
-no request of another cluster or of the atomic unit may win that port, and no
-atomic of the same cluster may leave the cluster's input stage for the atomic
-unit, since an input stage passes one request per cycle.
+request that is valid on ``clN_req_data`` in cycle n is sent on its
+coprocessor port in cycle n + 7 when all of the following hold. Each condition
+is read at the pins.
+
+#. The request is not an atomic.
+#. Its key is free: the last earlier request of that cluster with the same key
+   hash, if there is one, retired on ``clN_rsp_valid`` in cycle n + 5 or
+   earlier.
+#. The cluster's slice has a free entry, and fewer than 14 requests of the
+   request's thread group from that cluster were accepted before cycle n and
+   had not retired before cycle n.
+#. Every ordinary request of that cluster accepted before cycle n has been
+   sent by cycle n + 6, except one that found its key in flight, whose
+   predecessor on its key had no response accepted on a coprocessor port
+   before the cycle in which it was accepted itself.
+#. At the end of cycle n + 1, fewer than 8 ordinary requests of that cluster
+   accepted before cycle n are unsent, not counting one whose predecessor on
+   its key had no response accepted by then.
+#. Its port has a credit in cycle n + 7 (Waiting at the top), and no request
+   of another cluster or of the atomic unit is sent on that port in that
+   cycle.
+
+A request that meets conditions 1 to 5 arrives at its input stage marked, and
+its start cycle under rule 5 is n + 7 whether or not condition 6 holds.
+
+Condition 2 is read from the cluster link because a key stays in flight until
+its slice has processed the response, and a response reaches its slice later
+than two cycles after the port when other responses to the same slice queue at
+the top. A response is processed at least three cycles before it retires.
+
+Condition 4 bounds how long a late request holds back the later ones of its
+cluster. The slice passes its new requests in order, so an earlier request
+that is still in the slice in cycle n + 2 delays the request of cycle n, and
+such an earlier request cannot be sent before cycle n + 7. A request that
+missed its own cycle n + 7 and is sent in cycle s thus takes the cover from
+the requests of its cluster accepted before cycle s - 6. The rule covers the
+cluster again from the first request accepted in cycle s - 6 or later.
+
+Conditions 3 and 5 name the two waits in the slice that the top cannot
+shorten. A request whose thread group has no free reorder slot waits in the
+slice for one (Waiting requests). The slice sends an ordinary request to the
+top only with one of its 8 top link credits, and the top returns a credit
+when its input stage passes a request. Requests that wait at the top for a
+port without credits keep their credits, and a cluster that sends in every
+cycle has up to 5 more on their way to the top.
+
 Requests that wait in the slice for a free cycle, atomics among them (see
-below), never delay such a request.
+below), never delay a covered request, and no atomic or waiting request takes
+the cycle of a marked arrival at the top (Waiting at the top).
 
 A response accepted on a coprocessor port in cycle m can retire on its cluster
 link in cycle m + 7 at the earliest.
@@ -245,6 +282,93 @@ credits that the slice owes are returned, one per cycle, once the waiting
 request has left. The cluster sees this as a pause on ``clN_req_credit``. A
 waiting request at the head of its kind therefore leaves within 300 cycles in
 which the top link has a credit of its class, however the cluster sends.
+
+Waiting at the top
+------------------
+
+The top holds an input stage for each cluster. It keeps the requests that the
+slice has sent and passes at most one of them per cycle, an ordinary request to
+its coprocessor port or an atomic to the atomic unit. The terms below are
+those of the bounds that you can check at the pins.
+
+* A request is *sent* in the cycle in which it is valid on
+  ``cpP_req_valid``. An atomic is taken by the atomic unit first, which the
+  pins do not show, and is sent on its port later.
+* A pulse on ``cpP_req_credit`` in cycle k can carry a request sent in cycle
+  k + 3 or later. Port P *has a credit* in cycle j when the pulses of the
+  cycles up to j - 3 outnumber the requests sent on P before cycle j.
+* A request reaches its input stage in the cycle in which its slice sends it.
+  Its *start cycle* is two cycles later, the first cycle in which it can be
+  sent.
+* An arrival at the input stage is *marked* when its cluster drove an ordinary
+  request on ``clN_req_valid`` five cycles before it. A request that meets
+  conditions 1 to 5 of the Latency rule always arrives marked.
+
+============================================== ==================================================
+request                                        start cycle
+============================================== ==================================================
+meets conditions 1 to 5 of the Latency rule    n + 7, also when it then misses that cycle
+released, waited for a reorder slot, or waited two cycles after its slice sends it, never before
+in the slice behind another new request        n + 7. The pins do not show it.
+atomic                                         none at a port. Its take is bounded below.
+============================================== ==================================================
+
+In every cycle the input stage passes the first of these that it holds:
+
+#. The request that arrives in the cycle, if its port has a credit. A marked
+   arrival always goes first. An arrival that is not marked goes first unless
+   the stage holds its cluster's credits (below), and otherwise waits from the
+   next cycle on. The arrival goes ahead of every waiting request of the stage,
+   those of its own port included.
+#. Its oldest atomic, on its turn as the specification gives it (Crossbar
+   and allocators). The atomic never goes in a cycle in which a marked
+   arrival can come, nor in a cycle in which an ordinary request arrives,
+   unless that arrival is not marked and the stage holds its cluster's
+   credits. This holds whether or not the arrival's port has a credit. If
+   another stage's atomic is taken instead, the stage passes a waiting
+   request in the same cycle, unless the atomic has waited 32 cycles in which
+   the atomic unit could take it, when the stage offers it alone.
+#. The oldest waiting request of one port, the port that has a credit and
+   that the stage has served least recently. The stage keeps asking for that
+   port until the port grants it.
+
+A stage that loses its port to another source passes nothing in that cycle.
+No waiting request and no atomic takes the cycle of a marked arrival, so the
+Latency rule holds at every input stage.
+
+A waiting request is passed by arrivals for a bounded time. The stage counts
+the cycles in which an arrival or an atomic goes ahead of the oldest waiting
+request of a port that has a credit. After 8 such cycles the fabric stops
+returning request credits to the cluster, as ``CONTROL`` bit N does, and the
+stage passes no atomic that has waited less than 32 cycles, until it has sent
+a waiting request of that port. It does the same after 16 cycles in which the
+atomic unit could take the stage's oldest atomic but did not, until that
+atomic is taken. Those cycles include the marked cycles and the cycles of the
+stage's own arrivals. While the credits are held, only marked arrivals go
+ahead of waiting requests. The cluster sees a pause on ``clN_req_credit``, and
+the credits owed are returned one per cycle afterwards.
+
+A pause for a port lasts until that port has a credit again and the waiting
+request is sent. It has no bound in cycles while the port has no credit, and
+it holds back the cluster's requests for every other port as well. A pause for an
+atomic lasts until the atomic is taken, which has no bound in cycles while
+the atomic unit is not ready.
+
+Rule 5 counts in cycles. Every cycle from the start cycle on in which the
+request's port has a credit and the request is not sent counts, whatever
+happens in it: the port sends another source's request, the request's own
+stage passes another request of its cluster to another port or an atomic to
+the atomic unit, or nothing is sent.
+
+* A request is sent within 158 counted cycles, plus 158 for each request of
+  its cluster that its port sends between its start cycle and its own send.
+  This holds for a request that has missed its cycle n + 7 as well, counted
+  from n + 7.
+* The atomic unit takes the oldest atomic of an input stage within 50 cycles
+  in which it can take one: it is ready, the slice's share of atomic indices
+  is not used up, and it took no atomic in the cycle before. ``ATOMIC_COUNT``
+  counts the takes. An atomic that the unit has issued waits at its port for
+  at most four grants to input stages once the port has a credit.
 
 Throughput
 ----------

@@ -460,20 +460,54 @@ sources (the four input stages and the atomic unit) and five destinations (the
 four ports and the atomic unit), from queue flags and coprocessor credit counts
 that it keeps itself. It computes the match for each cycle one cycle ahead,
 from the state that the queues and credits will have, and registers it, so the
-crossbar selects come straight from flops. The match has two phases. Each
-source first picks one of the destinations that it holds requests for, and
-each destination then picks one of the sources that picked it. Both picks are
-least-recently-served, and a source's pick moves on only when it was granted.
-An input stage picks the atomic unit only while it is the last source served at
-every port that it holds requests for. A source that the stage has passed at a
-port can then never win that port while the stage takes an atomic, so a port
-request at the head of its queue waits for at most four grants to other sources
-as long as its stage holds requests for no other port. The condition is taken
-from the arbiters' orders alone, so it lies beside the request path, not on it.
-The registered match holds every winner of the cycle before, so each arbiter
-brings its order up to date from the match at the start of the cycle. The
-request path then ends at the match registers, and the order update is not on
-it.
+crossbar selects come straight from flops. Each input stage asks for at most
+one port per cycle, and each port grants one of the sources that ask for it,
+least recently served first.
+
+An input stage marks the cycles that come five cycles after its cluster drove
+an ordinary request, from a five-flop delay of ``clN_req_valid`` and opcode
+bit 7 at the pins. A request whose way is clear arrives in such a cycle, so a
+marked arrival is the only kind that the Latency rule can bind to n + 7. The
+stage asks for the port of the request that arrives in the cycle ahead of
+everything else, and on a grant reads that entry instead of its port queue's
+head. An arrival that is not marked does the same unless the stage holds its
+cluster's credits. Otherwise the stage picks one of its waiting ports, least
+recently served first, and that pick moves on only when it is granted. An
+arrival that does not go first joins the waiting flags a cycle later, so the
+port lookup lies only on the arrival's own path, which ends at the port
+arbiters.
+
+The atomic unit picks among the stages that offer an atomic, least recently
+served first. A stage offers in a cycle that is not marked and in which no
+arrival of its own may go first, when it has sent a waiting request on each
+waiting port with a credit since its last take, and while it is the last
+source served at each of those ports, so that no source that it has passed
+there wins the port while it takes its atomic. A port without a credit grants
+nobody, so it is left out of both tests. The offer is taken from flops, queue
+flags and port credits and decided beside the port picks, so the stage asks
+for its waiting port in the same cycle. If its offer wins, the port's grant
+to the stage is dropped as the match is registered. Since the stage is then
+last at that port, no other source asked for it, and the port only stays
+idle. The input stage flags an arrival that may go first ahead of its port
+lookup, two gates from flops, and the flag keeps the stage's offer out of
+the atomic unit's pick, so a pick is never dropped after it has blocked the
+other stages. An arrival whose port has no credit holds the offer off too.
+Offers are made only while the atomic unit is ready and took nothing in the
+cycle before, which is when its ``take_ready`` is sure to hold in the next
+cycle, so no take is refused.
+
+Each stage counts, for each port, the cycles in which an arrival or a take
+goes ahead of that port's oldest waiting request while the port has a credit,
+and resets the count when it sends a waiting request there. At 8 it drives
+the slice's ``cfg_quiesce`` with the ``CONTROL`` bit, so the cluster's marked
+arrivals stop after its remaining credits and the waiting request goes in a
+free cycle, and it makes no take until the count is reset. An atomic that the
+atomic unit could take but does not is counted too, whatever held it off. At
+16 it holds the credits and needs no turn, and at 32 it needs neither to be
+last at its ports nor the port counts below 8, and its stage then asks for no
+waiting port while it offers. The interface's bounds follow from these counts, as the design
+review derives them.
+
 Each port has an output stage ``crf_xbar_out`` with a five-input data
 multiplexer, the output register at the pin and the coprocessor's credits.
 A request captured by its input stage at edge n+5 is registered at the pin at

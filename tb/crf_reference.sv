@@ -41,9 +41,11 @@ module crf_reference #(
   // Latency verdicts
   localparam int LATENCY_OPEN = 0;
   localparam int LATENCY_ON_TIME = 1;
-  localparam int LATENCY_EXCUSED = 2;
-  localparam int LATENCY_UNCOVERED = 3;
-  localparam int LATENCY_MISSED = 4;
+  localparam int LATENCY_UNCOVERED = 2;
+  localparam int LATENCY_MISSED = 3;
+
+  // Counted cycles that rule 5 allows a request, and again for each send of its cluster on its port
+  localparam int WAIT_COUNTED = 158;
 
   // Register offsets
   localparam logic [11:0] ID_OFFSET = 12'h000;
@@ -113,20 +115,37 @@ module crf_reference #(
   int           release_queue [$];
   longint       release_due [$];
 
-  // Latency check state
+  // Latency and rule 5 state
   int           accepted_in [4][16];
-  longint       issued_now [4][$];
   longint       port_credit_total [4];
   longint       port_issue_total [4];
   longint       port_credit_history [4][16];
   longint       port_issue_history [4][16];
   longint       dependent_issue_last [4];
-  int           latency_checks;
-  int           latency_checks_after_release;
   int           latency_verdict [CAPACITY];
-  bit           atomic_excuse_spent [CAPACITY];
-  int           latency_pending [4][$];
-  int           latency_excuses;
+  longint       start_cycle [CAPACITY];
+  int           counted_cycles [CAPACITY];
+  int           cluster_sends [CAPACITY];
+  int           counted_waits [$];
+  int           issued_now [4][$];
+
+  // Requests judged by each rule
+  int           latency_checks;
+  int           latency_misses;
+  int           latency_checks_after_release;
+  int           uncovered_key;
+  int           uncovered_room;
+  int           uncovered_unsent;
+  int           uncovered_pending;
+  int           uncovered_port;
+  int           waits_judged;
+  int           waits_with_counted;
+  int           waits_after_miss;
+  int           waits_failed;
+  int           longest_counted;
+  int           rule1_judged;
+  int           rule3_judged;
+  int           rule4_judged;
 
   // Statistics
   int           outstanding_count;
@@ -234,8 +253,6 @@ module crf_reference #(
         port_issue_history[c][i] = 0;
       end
       unissued[c].delete();
-      issued_now[c].delete();
-      latency_pending[c].delete();
       live_references[c].delete();
       live_in_overflow[c].delete();
       overflow_used[c] = 0;
@@ -244,6 +261,7 @@ module crf_reference #(
       port_credit_total[c] = 0;
       port_issue_total[c] = 0;
       dependent_issue_last[c] = -1;
+      issued_now[c].delete();
       accept_events[c].delete();
       retire_events[c].delete();
       issue_events[c].delete();
@@ -255,6 +273,7 @@ module crf_reference #(
     release_queue.delete();
     release_due.delete();
     atomic_ids.delete();
+    counted_waits.delete();
     control_value = 32'h0;
     port_map = PORT_MAP_RESET;
     error_must = 5'h0;
@@ -281,8 +300,21 @@ module crf_reference #(
     bad_responses = 0;
     bad_atomic_responses = 0;
     latency_checks = 0;
+    latency_misses = 0;
     latency_checks_after_release = 0;
-    latency_excuses = 0;
+    uncovered_key = 0;
+    uncovered_room = 0;
+    uncovered_unsent = 0;
+    uncovered_pending = 0;
+    uncovered_port = 0;
+    waits_judged = 0;
+    waits_with_counted = 0;
+    waits_after_miss = 0;
+    waits_failed = 0;
+    longest_counted = 0;
+    rule1_judged = 0;
+    rule3_judged = 0;
+    rule4_judged = 0;
     register_reads_checked = 0;
     reset_model();
   end
@@ -351,7 +383,9 @@ module crf_reference #(
     issue_entry[id] = -1;
     issue_atomic_index[id] = -1;
     latency_verdict[id] = LATENCY_OPEN;
-    atomic_excuse_spent[id] = 0;
+    start_cycle[id] = -1;
+    counted_cycles[id] = 0;
+    cluster_sends[id] = 0;
     key_index = {c[1:0], request_hash[id]};
     request_predecessor[id] = last_of_key.exists(key_index) ? last_of_key[key_index] : -1;
     last_of_key[key_index] = id;
@@ -411,8 +445,8 @@ module crf_reference #(
     end
     issue_cycle[id] = cycle;
     issue_entry[id] = int'(tag[6:0]);
-    issued_now[c].push_back(accept_cycle[id]);
     issued_total++;
+    issued_now[c].push_back(id);
     issue_events[p].push_back(cycle);
     last_activity[c] = cycle;
     foreach (unissued[c][i]) begin
@@ -444,6 +478,7 @@ module crf_reference #(
     // Key order within the cluster (rule 1)
     predecessor = request_predecessor[id];
     if (predecessor >= epoch_start && predecessor >= 0) begin
+      rule1_judged++;
       if (response_cycle[predecessor] < 0) begin
         fail($sformatf("rule 1: %s was sent while %s had no response", describe(id), describe(predecessor)));
       end else if (cycle < response_cycle[predecessor] + 3) begin
@@ -458,6 +493,7 @@ module crf_reference #(
 
     // Atomic exclusion per address hash (rule 3)
     if (request_atomic[id]) begin
+      rule3_judged++;
       issue_atomic_index[id] = int'(tag[14:9]);
       if (atomic_index_owner[tag[14:9]] >= 0) begin
         fail($sformatf("%s uses atomic index %0d, which %s holds", describe(id), tag[14:9],
@@ -536,6 +572,7 @@ module crf_reference #(
       return;
     end
     id = group_queue[c][group].pop_front();
+    rule4_judged++;
     outstanding_count--;
     retire_cycle[id] = cycle;
     if (response_cycle[id] < 0) begin
@@ -550,136 +587,201 @@ module crf_reference #(
     end
   endfunction
 
-  // Latency of a request whose way is clear (five slice stages and two top stages). The interface promises n + 7
-  // only under its listed conditions, so a request is checked only when the pins rule out everything else that
-  // may hold it: an answer of its key less than 6 cycles old, a slice near its entry, slot or overflow limits, an
-  // earlier request of its cluster late or sent in the same cycle, a port without credit or taken by another
-  // cluster or the atomic unit, and an atomic of its own cluster leaving the input stage.
-  function automatic void check_latency(input int c);
-    int id;
-    int waiting [$];
-
-    // Requests that an atomic of the cluster excused for one cycle
-    waiting = latency_pending[c];
-    latency_pending[c].delete();
-    foreach (waiting[i]) begin
-      if (issue_cycle[waiting[i]] != cycle) begin
-        judge_latency(waiting[i]);
-      end
-    end
-
-    // The request that arrived seven cycles ago
-    id = accepted_in[c][(cycle - 7) % 16];
-    if (id < epoch_start || id < 0 || accept_cycle[id] != cycle - 7) begin
-      return;
-    end
-    if (issue_cycle[id] >= 0) begin
-      if (issue_cycle[id] == cycle) begin
-        latency_verdict[id] = LATENCY_ON_TIME;
-        latency_checks++;
-        if (dependent_issue_last[c] >= 0 && accept_cycle[id] > dependent_issue_last[c]) begin
-          latency_checks_after_release++;
-        end
-      end
-      return;
-    end
-    judge_latency(id);
-  endfunction
-
-  // A request that is not on its port in its due cycle. An atomic of the cluster that leaves the input stage for
-  // the atomic unit takes the cycle in which the request would win its port, and the pins do not show that cycle.
-  // Such an atomic leaves the input stage once, so every atomic of the cluster that was accepted before the
-  // request and has not yet reached a port excuses one cycle, once.
-  function automatic void judge_latency(input int id);
-    int c;
-    int atomic;
-    c = request_cluster[id];
-    if (!latency_covered(id)) begin
-      latency_verdict[id] = LATENCY_UNCOVERED;
-      return;
-    end
-
-    // Spend the excuse of the oldest atomic still on its way
-    atomic = -1;
-    foreach (atomic_ids[i]) begin
-      int other;
-      other = atomic_ids[i];
-      if (atomic < 0 && other >= epoch_start && request_cluster[other] == c[1:0] &&
-          accept_cycle[other] < accept_cycle[id] && !atomic_excuse_spent[other] &&
-          (issue_cycle[other] < 0 || issue_cycle[other] >= cycle)) begin
-        atomic = other;
-      end
-    end
-    if (atomic >= 0) begin
-      atomic_excuse_spent[atomic] = 1;
-      latency_excuses++;
-      latency_verdict[id] = LATENCY_EXCUSED;
-      latency_pending[c].push_back(id);
-      return;
-    end
-    latency_verdict[id] = LATENCY_MISSED;
-    fail($sformatf("latency: %s found its way clear but was not on port %0d in cycle %0d (n + %0d), %s",
-                   describe(id), request_port[id], cycle, cycle - accept_cycle[id],
-                   "with no atomic of its cluster left to excuse the cycle"));
-    if (errors <= ERROR_LIMIT) begin
-      explain_latency(id);
-    end
-  endfunction
-
-  // Conditions of the latency bound that the pins show in this cycle
-  function automatic bit latency_covered(input int id);
-    int c;
+  // Key condition of the Latency rule. The key is free when the last earlier request of the cluster with the same
+  // key hash retired on the cluster link by cycle n + 5. A response that queues behind others to the same slice at
+  // the top is processed later than its cycle at the coprocessor port shows, so that cycle cannot be used.
+  function automatic bit key_free(input int id);
     int predecessor;
-    longint n;
-    c = request_cluster[id];
-    n = accept_cycle[id];
-    if (request_atomic[id]) begin
-      return 0;
-    end
     predecessor = request_predecessor[id];
-    if (predecessor >= epoch_start && predecessor >= 0) begin
-      if (response_cycle[predecessor] < 0 || response_cycle[predecessor] > n - 6) begin
-        return 0;
-      end
+    if (predecessor < epoch_start || predecessor < 0) begin
+      return 1;
     end
+    return retire_cycle[predecessor] >= 0 && retire_cycle[predecessor] <= accept_cycle[id] + 5;
+  endfunction
+
+  // Room in the slice. A free entry is read with margins of 2 entries and 4 overflow entries, and with no entry
+  // stall seen since the last reset. The reorder slot is the stated condition: fewer than 14 requests of the
+  // request's group from its cluster were accepted and not retired when it was accepted.
+  function automatic bit slice_room(input int id);
     if (inflight_at_accept[id] >= ENTRIES - 2 || stall_risk_at_accept[id]) begin
       return 0;
     end
     if (group_use_at_accept[id] >= GROUP_SLOTS - 2) begin
       return 0;
     end
-    if (overflow_at_accept[id] >= OVERFLOW_ENTRIES - 4) begin
-      return 0;
-    end
+    return overflow_at_accept[id] < OVERFLOW_ENTRIES - 4;
+  endfunction
 
-    // Port credit, and another cluster or the atomic unit on the port
-    if (!port_has_credit(request_port[id]) || cp_req_valid[request_port[id]]) begin
-      return 0;
-    end
-
-    // An earlier request sent in this cycle held the crossbar input of the cluster
-    foreach (issued_now[c][i]) begin
-      if (issued_now[c][i] < n) begin
-        return 0;
-      end
-    end
-
-    // An earlier ordinary request of the cluster that found its key free and is late. A request that found its key
-    // in flight waits for a free cycle even after its release, and so does an atomic, and neither may hold this one
-    // back.
+  // An earlier ordinary request of the cluster that did not find its key in flight is still unsent in cycle n + 6.
+  // Checked in cycle n + 7, so a request sent in this cycle still counts as unsent.
+  function automatic bit earlier_unsent(input int id);
+    int c;
+    c = request_cluster[id];
     foreach (unissued[c][i]) begin
       int other;
       other = unissued[c][i];
-      if (other != id && accept_cycle[other] < n && !request_atomic[other] && !parked_at_accept(other)) begin
-        return 0;
+      if (accept_cycle[other] < accept_cycle[id] && !request_atomic[other] && !parked_at_accept(other)) begin
+        return 1;
       end
     end
-    return 1;
+    foreach (issued_now[c][i]) begin
+      int other;
+      other = issued_now[c][i];
+      if (accept_cycle[other] < accept_cycle[id] && !request_atomic[other] && !parked_at_accept(other)) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
-  // Credits of a port that a request winning it in this cycle could use, counted with the lag of the top
+  // Ordinary requests of the cluster accepted before cycle n that are still unsent at the end of cycle n + 1, leaving
+  // out a request whose predecessor on its key had no response accepted by then. Every one of them can hold one of
+  // the slice's 8 top link credits.
+  function automatic int pending_at_top(input int id);
+    int c;
+    int count;
+    longint n;
+    c = request_cluster[id];
+    n = accept_cycle[id];
+    count = 0;
+    foreach (cluster_ids[c][i]) begin
+      int other;
+      int predecessor;
+      other = cluster_ids[c][i];
+      if (accept_cycle[other] >= n || request_atomic[other]) begin
+        continue;
+      end
+      if (issue_cycle[other] >= 0 && issue_cycle[other] <= n + 1) begin
+        continue;
+      end
+      predecessor = request_predecessor[other];
+      if (predecessor >= epoch_start && predecessor >= 0 &&
+          (response_cycle[predecessor] < 0 || response_cycle[predecessor] > n + 1)) begin
+        continue;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // The port of a request was won in this cycle by another cluster or by the atomic unit. The atomic unit's sends
+  // carry tag bit 15.
+  function automatic bit port_taken(input int id);
+    int p;
+    p = request_port[id];
+    return cp_req_valid[p] && (cp_req_tag[p][15] || int'(cp_req_tag[p][8:7]) != int'(request_cluster[id]));
+  endfunction
+
+  // Latency rule, judged in cycle n + 7 of the request that the cluster sent seven cycles ago. No cycle is excused
+  // for an atomic of the cluster, because Waiting at the top states that no atomic takes the cycle of a marked
+  // arrival.
+  function automatic void check_latency(input int c);
+    int id;
+    id = accepted_in[c][(cycle - 7) % 16];
+    if (id < epoch_start || id < 0 || accept_cycle[id] != cycle - 7) begin
+      return;
+    end
+    judge_latency(id);
+  endfunction
+
+  function automatic void judge_latency(input int id);
+    int c;
+    c = request_cluster[id];
+    latency_verdict[id] = LATENCY_UNCOVERED;
+    if (request_atomic[id]) begin
+      return;
+    end
+    if (!key_free(id)) begin
+      uncovered_key++;
+      return;
+    end
+    if (!slice_room(id)) begin
+      uncovered_room++;
+      return;
+    end
+    if (earlier_unsent(id)) begin
+      uncovered_unsent++;
+      return;
+    end
+    if (pending_at_top(id) >= 8) begin
+      uncovered_pending++;
+      return;
+    end
+
+    // The request arrives marked, so its start cycle is n + 7 whether or not its port lets it go
+    start_cycle[id] = cycle;
+    counted_waits.push_back(id);
+    if (issue_cycle[id] == cycle) begin
+      latency_verdict[id] = LATENCY_ON_TIME;
+      latency_checks++;
+      if (dependent_issue_last[c] >= 0 && accept_cycle[id] > dependent_issue_last[c]) begin
+        latency_checks_after_release++;
+      end
+      return;
+    end
+    if (!port_has_credit(request_port[id]) || port_taken(id)) begin
+      uncovered_port++;
+      return;
+    end
+    latency_verdict[id] = LATENCY_MISSED;
+    latency_misses++;
+    fail($sformatf("Latency: %s was not on port %0d in cycle %0d (n + 7), which had a credit and no request of %s",
+                   describe(id), request_port[id], cycle, "another source"));
+  endfunction
+
+  // Rule 5, counted from the start cycle: every cycle in which the port has a credit and the request is not sent
+  // counts. Each send of the request's cluster on its port from the start cycle on adds WAIT_COUNTED to the bound.
+  // The interface does not say whether an atomic of the cluster, which the atomic unit sends, is such a send; it
+  // carries the cluster in its tag and is counted.
+  function automatic void count_waits();
+    int waiting [$];
+    waiting = counted_waits;
+    counted_waits.delete();
+    foreach (waiting[i]) begin
+      int id;
+      int p;
+      id = waiting[i];
+      p = request_port[id];
+      if (issue_cycle[id] >= 0) begin
+        judge_wait(id, 1'b1);
+        continue;
+      end
+      if (port_has_credit(p)) begin
+        counted_cycles[id]++;
+      end
+      if (cp_req_valid[p] && int'(cp_req_tag[p][8:7]) == int'(request_cluster[id])) begin
+        cluster_sends[id]++;
+      end
+      counted_waits.push_back(id);
+    end
+  endfunction
+
+  function automatic void judge_wait(input int id, input bit sent);
+    int bound;
+    bound = WAIT_COUNTED * (1 + cluster_sends[id]);
+    waits_judged++;
+    if (counted_cycles[id] > 0) begin
+      waits_with_counted++;
+    end
+    if (latency_verdict[id] != LATENCY_ON_TIME) begin
+      waits_after_miss++;
+    end
+    if (counted_cycles[id] > longest_counted) begin
+      longest_counted = counted_cycles[id];
+    end
+    if (counted_cycles[id] > bound) begin
+      waits_failed++;
+      fail($sformatf("rule 5: %s, start cycle %0d, %s after %0d counted cycles, bound %0d with %0d sends of its %s",
+                     describe(id), start_cycle[id], sent ? $sformatf("sent in cycle %0d", issue_cycle[id]) :
+                     "not sent by the end of the run", counted_cycles[id], bound, cluster_sends[id],
+                     $sformatf("cluster on port %0d", request_port[id])));
+    end
+  endfunction
+
+  // Port P has a credit in cycle j when the pulses of the cycles up to j - 3 outnumber the requests sent on P before
+  // cycle j (Waiting at the top)
   function automatic bit port_has_credit(input int p);
-    return port_credit_history[p][(cycle - 4) % 16] - port_issue_history[p][(cycle - 1) % 16] >= 1;
+    return port_credit_history[p][(cycle - 3) % 16] - port_issue_history[p][(cycle - 1) % 16] >= 1;
   endfunction
 
   // The request's predecessor on its key had not answered when it arrived, so it certainly parked in S2
@@ -690,20 +792,6 @@ module crf_reference #(
       return 0;
     end
     return response_cycle[predecessor] < 0 || response_cycle[predecessor] >= accept_cycle[id];
-  endfunction
-
-  // Recent requests of the cluster, printed with a latency error
-  function automatic void explain_latency(input int id);
-    int c;
-    c = request_cluster[id];
-    foreach (cluster_ids[c][i]) begin
-      int other;
-      other = cluster_ids[c][i];
-      if (accept_cycle[other] >= accept_cycle[id] - 10 && accept_cycle[other] <= accept_cycle[id]) begin
-        $display("  cluster %0d request %08h: atomic %0d port %0d accepted %0d sent %0d", c, request_data[other][31:0],
-                 request_atomic[other], request_port[other], accept_cycle[other], issue_cycle[other]);
-      end
-    end
   endfunction
 
   // Register prediction
@@ -1077,6 +1165,7 @@ module crf_reference #(
         for (int c = 0; c < 4; c++) begin
           check_latency(c);
         end
+        count_waits();
       end
 
       // Entries leave the occupancy estimate after their response is processed
@@ -1127,11 +1216,40 @@ module crf_reference #(
     return latency_verdict[id_of_serial[serial]];
   endfunction
 
+  function automatic longint start_cycle_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
+      return -1;
+    end
+    return start_cycle[id_of_serial[serial]];
+  endfunction
+
+  function automatic int counted_cycles_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
+      return -1;
+    end
+    return counted_cycles[id_of_serial[serial]];
+  endfunction
+
   function automatic longint accept_cycle_of(input logic [31:0] serial);
     if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start) begin
       return -1;
     end
     return accept_cycle[id_of_serial[serial]];
+  endfunction
+
+  // Requests that each rule judged, so that a run that judged nothing shows
+  function automatic void print_judged();
+    $display("judged: Latency %0d requests at n + 7 (%0d missed), rule 5 %0d counted waits (%0d with counted %s",
+             latency_checks + latency_misses, latency_misses, waits_judged, waits_with_counted,
+             $sformatf("cycles, %0d after a missed n + 7, longest %0d counted cycles, %0d over the bound)",
+                       waits_after_miss, longest_counted, waits_failed));
+    $display("judged: rule 1 %0d requests behind their key, rule 3 %0d atomics, rule 4 %0d responses",
+             rule1_judged, rule3_judged, rule4_judged);
+    $display("not covered: Latency %0d ordinary requests, %0d with the key in flight, %0d without room in the slice,",
+             uncovered_key + uncovered_room + uncovered_unsent + uncovered_pending + uncovered_port, uncovered_key,
+             uncovered_room);
+    $display("not covered: %0d behind an earlier request unsent in n + 6, %0d with 8 pending at the top, %0d %s",
+             uncovered_unsent, uncovered_pending, uncovered_port, "whose port had no credit or was taken");
   endfunction
 
   // End-of-run checks
@@ -1149,6 +1267,10 @@ module crf_reference #(
         fail($sformatf("%0d requests of cluster %0d never reached a coprocessor", unissued[c].size(), c));
       end
     end
+    foreach (counted_waits[i]) begin
+      judge_wait(counted_waits[i], 1'b0);
+    end
+    counted_waits.delete();
     if (bad_responses != injected) begin
       fail($sformatf("%0d responses named a slice entry not in flight, the test injected %0d", bad_responses,
                      injected));

@@ -502,9 +502,9 @@ module crf_tb;
     reference.final_check(injected, injected_atomic);
     $display("requests: %0d accepted, %0d sent to coprocessors, %0d retired", reference.accepted_total,
              reference.issued_total, reference.retired_total);
-    $display("checks: %0d released dependents, %0d requests at n + 7, %0d cycles excused by atomics, %s",
-             reference.parked_seen, reference.latency_checks, reference.latency_excuses,
-             $sformatf("%0d register reads", reference.register_reads_checked));
+    $display("checks: %0d released dependents, %0d register reads", reference.parked_seen,
+             reference.register_reads_checked);
+    reference.print_judged();
     $display("FIGURE cycles %0d", cycle);
     @(negedge clk);
     if (total_errors() > 0) begin
@@ -1199,6 +1199,9 @@ module crf_tb;
     $display("release: latency of clear requests after released dependents at full rate");
     set_coprocessors(coprocessor0.LATENCY_MIN, 24);
     set_coprocessors(coprocessor0.LATENCY_MAX, 24);
+
+    // Start from a reset, since a late request of the sweep ends the Latency rule's cover of its cluster
+    apply_reset(6);
     start = cycle + 4;
     set_clusters(cluster0.GROUP_MODE, 0);
     set_clusters(cluster0.IDLE_PERCENT, 0);
@@ -1973,28 +1976,14 @@ module crf_tb;
     end
   endtask
 
-  // Credits of ports 2 and 3, as the latency check counts them, in every cycle of the atomics case
-  bit credit_watch = 1'b0;
-  logic [1:0] credit_open [longint];
-
-  always @(negedge clk) begin
-    if (credit_watch) begin
-      credit_open[cycle] = {reference.port_has_credit(3), reference.port_has_credit(2)};
-    end
-  end
-
+  // Atomics that wait for an atomic credit beside two bursts of ordinary requests. The Latency section says that
+  // atomics waiting in the slice never delay a covered request, so the reference judges every burst request at
+  // n + 7 with no cycle excused.
   task automatic blocked_atomics();
-    logic [31:0] atomics [$];
     logic [31:0] ordinary [$];
-    bit spent [$];
     longint start;
     int late;
-    int verdicts [5];
-    int by_atomic;
-    int by_credit;
-    int unexplained;
-    int first_unexplained;
-    longint first_cycle;
+    int verdicts [4];
     longint window [4];
     logic [31:0] taken [4];
     $display("waiting: 24 atomics to one address on cluster 0, then two bursts of 40 ordinary requests");
@@ -2003,9 +1992,7 @@ module crf_tb;
     start = cycle + 4;
     window = '{start + 55, start + 125, start + 295, start + 365};
     for (int i = 0; i < 24; i++) begin
-      atomics.push_back(send(0, 48'h0A70A7000000 + 48'(i) * 48'h10001, opcode_to(1, 1), 3'(i), 32'h00A70A70,
-                             start + i));
-      spent.push_back(0);
+      void'(send(0, 48'h0A70A7000000 + 48'(i) * 48'h10001, opcode_to(1, 1), 3'(i), 32'h00A70A70, start + i));
     end
     for (int i = 0; i < 40; i++) begin
       ordinary.push_back(send(0, 48'h0D1A7E000000 + 48'(i) * 48'h10001, opcode_to(2 + i % 2, 0), 3'(i), $urandom,
@@ -2015,8 +2002,6 @@ module crf_tb;
       ordinary.push_back(send(0, 48'h0D1A7F000000 + 48'(i) * 48'h10001, opcode_to(2 + i % 2, 0), 3'(i), $urandom,
                               start + 300 + i));
     end
-    credit_open.delete();
-    credit_watch = 1;
 
     // Read ATOMIC_COUNT around each burst
     foreach (window[i]) begin
@@ -2028,7 +2013,6 @@ module crf_tb;
     $display("waiting: ATOMIC_COUNT rose by %0d in cycles %0d to %0d and by %0d in cycles %0d to %0d",
              taken[1] - taken[0], window[0], window[1], taken[3] - taken[2], window[2], window[3]);
     drain(4000);
-    credit_watch = 0;
 
     // Sort the requests by the verdict of the reference's latency check
     late = 0;
@@ -2040,87 +2024,15 @@ module crf_tb;
       end
     end
     $display("waiting: %0d of %0d ordinary requests beside waiting atomics missed n + 7", late, ordinary.size());
-    $display("waiting: reference verdicts %0d on time, %0d excused, %0d not covered, %0d missed",
-             verdicts[reference.LATENCY_ON_TIME], verdicts[reference.LATENCY_EXCUSED],
-             verdicts[reference.LATENCY_UNCOVERED], verdicts[reference.LATENCY_MISSED]);
+    $display("waiting: reference verdicts %0d on time, %0d not covered, %0d missed",
+             verdicts[reference.LATENCY_ON_TIME], verdicts[reference.LATENCY_UNCOVERED],
+             verdicts[reference.LATENCY_MISSED]);
     if (verdicts[reference.LATENCY_OPEN] > 0) begin
       fail($sformatf("%0d ordinary requests beside waiting atomics were never judged at n + 7",
                      verdicts[reference.LATENCY_OPEN]));
     end
-
-    // Each burst leaves cluster 0 in order, one request per cycle, on ports that no one else uses. A request can
-    // be as late as the request before it. Every further cycle must be a cycle without a port credit or the
-    // cycle of an atomic of cluster 0 leaving the input stage, and each atomic leaves it once.
-    by_atomic = 0;
-    by_credit = 0;
-    unexplained = 0;
-    first_unexplained = -1;
-    first_cycle = -1;
-    for (int burst = 0; burst < 2; burst++) begin
-      longint previous_late;
-      longint previous_issue;
-      previous_late = 0;
-      previous_issue = -1;
-      for (int i = 40 * burst; i < 40 * burst + 40; i++) begin
-        longint accepted;
-        longint issued;
-        int port;
-        accepted = reference.accept_cycle_of(ordinary[i]);
-        issued = reference.issue_cycle_of(ordinary[i]);
-        port = 2 + i % 2;
-        if (issued <= previous_issue) begin
-          fail($sformatf("request %0d of the atomics case reached its port in cycle %0d, not after request %0d",
-                         i, issued, i - 1));
-        end
-        for (longint due = accepted + 7 + previous_late; due < issued; due++) begin
-          int atomic;
-          longint atomic_leaves;
-          if (!credit_open.exists(due)) begin
-            fail($sformatf("no credit record of port %0d in cycle %0d", port, due));
-            continue;
-          end
-          if (!credit_open[due][port - 2]) begin
-            by_credit++;
-            continue;
-          end
-
-          // Spend the atomic that reaches its port first
-          atomic = -1;
-          atomic_leaves = 0;
-          foreach (atomics[a]) begin
-            longint atomic_issue;
-            atomic_issue = reference.issue_cycle_of(atomics[a]);
-            if (atomic_issue < 0) begin
-              atomic_issue = cycle + 1;
-            end
-            if (!spent[a] && reference.accept_cycle_of(atomics[a]) < accepted && atomic_issue >= due &&
-                (atomic < 0 || atomic_issue < atomic_leaves)) begin
-              atomic = a;
-              atomic_leaves = atomic_issue;
-            end
-          end
-          if (atomic >= 0) begin
-            spent[atomic] = 1;
-            by_atomic++;
-          end else begin
-            unexplained++;
-            if (first_unexplained < 0) begin
-              first_unexplained = i;
-              first_cycle = due;
-            end
-            $display("waiting: request %0d (%08h), accepted in cycle %0d, was not on port %0d in cycle %0d %s",
-                     i, ordinary[i], accepted, port, due, "and no atomic of cluster 0 was left to excuse it");
-          end
-        end
-        previous_late = issued - accepted - 7 > previous_late ? issued - accepted - 7 : previous_late;
-        previous_issue = issued;
-      end
-    end
-    $display("waiting: cycles behind n + 7 beyond the request before, %0d excused by atomics, %0d without credit, %s",
-             by_atomic, by_credit, $sformatf("%0d unexplained", unexplained));
-    if (unexplained > 0) begin
-      fail($sformatf("%0d cycles of delay behind atomics without an atomic credit are not explained, %s", unexplained,
-                     $sformatf("the first of them request %0d in cycle %0d", first_unexplained, first_cycle)));
+    if (verdicts[reference.LATENCY_ON_TIME] + verdicts[reference.LATENCY_MISSED] == 0) begin
+      fail("no ordinary request beside waiting atomics was covered by the Latency rule");
     end
   endtask
 
@@ -2332,6 +2244,544 @@ module crf_tb;
       stop_traffic();
       drain(3000);
     end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Waits at the top. The reference judges the Latency rule and rule 5's counted wait of every covered request;
+  // these tests set up the cases in which an input stage may hold a request back and report what was judged.
+
+  // An atomic must reach its port within this many cycles of its acceptance when its cluster has no other atomic
+  // outstanding, its address is free and its port is not shared: 5 slice stages, 300 cycles of Waiting requests,
+  // 2 cycles to the input stage's start, 50 take cycles that may fall on every other cycle, and 20 cycles for the
+  // atomic unit's own pipeline, which the interface does not give.
+  localparam int ATOMIC_DEADLINE = 5 + 300 + 2 + 2 * 50 + 20;
+
+  task automatic wait_sent(input logic [31:0] serials [$], input int limit);
+    int waited;
+    bit pending;
+    waited = 0;
+    pending = 1'b1;
+    while (pending && waited < limit) begin
+      step(1);
+      waited++;
+      pending = 1'b0;
+      foreach (serials[i]) begin
+        if (reference.issue_cycle_of(serials[i]) < 0) begin
+          pending = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // Judge an atomic by ATOMIC_DEADLINE, once it is sent or once its deadline has passed
+  function automatic void check_atomic_wait(input string test_name, input logic [31:0] serial);
+    longint accepted;
+    longint issued;
+    accepted = reference.accept_cycle_of(serial);
+    issued = reference.issue_cycle_of(serial);
+    if (accepted < 0) begin
+      fail($sformatf("%s: atomic %08h was never accepted", test_name, serial));
+    end else if (issued < 0) begin
+      fail($sformatf("rule 5: atomic %08h of cluster %0d, accepted in cycle %0d, not sent by cycle %0d, %s", serial,
+                     serial[31:30], accepted, cycle, $sformatf("bound %0d cycles", ATOMIC_DEADLINE)));
+    end else if (issued - accepted > ATOMIC_DEADLINE) begin
+      fail($sformatf("rule 5: atomic %08h of cluster %0d, accepted in cycle %0d, sent in cycle %0d, %0d cycles, %s",
+                     serial, serial[31:30], accepted, issued, issued - accepted,
+                     $sformatf("bound %0d cycles", ATOMIC_DEADLINE)));
+    end else begin
+      $display("%s: atomic %08h of cluster %0d went %0d cycles after its acceptance", test_name, serial,
+               serial[31:30], issued - accepted);
+    end
+  endfunction
+
+  // Sort requests by the reference's Latency verdict
+  function automatic void count_verdicts(input logic [31:0] serials [$], output int verdicts [4]);
+    verdicts = '{default: 0};
+    foreach (serials[i]) begin
+      verdicts[reference.latency_verdict_of(serials[i])]++;
+    end
+  endfunction
+
+  // An input stage asks for the atomic unit and may lose it to another stage in the cycle in which a clear request
+  // of its cluster is due at n + 7. Cluster 2 sends an atomic and, 1 to 7 cycles later, three clear requests for
+  // port 0, which nothing else uses. One to three other clusters send atomics up to two cycles either side of it.
+  // Each round starts with a reset, because a late request ends the Latency rule's cover of its cluster until the
+  // next one.
+  task automatic test_lost_atomic_pick();
+    logic [31:0] clear [$];
+    logic [31:0] round_serials [$];
+    int verdicts [4];
+    int totals [4];
+    int heads_covered;
+    int missed_rounds;
+    int round;
+    int others [3];
+    longint base;
+    $display("lost_atomic_pick: atomics of cluster 2 and of other clusters while clear requests of cluster 2 %s",
+             "are due at n + 7");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 8);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 8);
+    apply_reset(6);
+    others = '{0, 1, 3};
+    round = 0;
+    totals = '{default: 0};
+    heads_covered = 0;
+    missed_rounds = 0;
+    for (int rivals = 1; rivals <= 3; rivals++) begin
+      $display("lost_atomic_pick: %0d other clusters with atomics", rivals);
+      for (int lead = -2; lead <= 2; lead++) begin
+        for (int offset = 1; offset <= 7; offset++) begin
+          apply_reset(6);
+          step(8);
+          base = cycle + 6;
+          round_serials.delete();
+          clear.delete();
+          round_serials.push_back(send(2, 48'h1A7200000000 + 48'(round) * 48'h10001, opcode_to(1 + round % 3, 1),
+                                       3'd0, 32'hA7A00000 + 32'(round) * 32'h10 + 32'd2, base));
+          for (int k = 0; k < rivals; k++) begin
+            int c;
+            c = others[k];
+            round_serials.push_back(send(c, 48'h1A7000000000 + 48'(c) * 48'h1000000 + 48'(round) * 48'h10001,
+                                         opcode_to(1 + (round + k + 1) % 3, 1), 3'd0,
+                                         32'hA7A00000 + 32'(round) * 32'h10 + 32'(c), base + lead));
+          end
+          for (int i = 0; i < 3; i++) begin
+            logic [31:0] serial;
+            serial = send(2, 48'h1A72C0000000 + 48'(round) * 48'h10001 + 48'(i) * 48'h100, opcode_to(0, 0),
+                          3'(1 + i), $urandom, base + offset + i);
+            clear.push_back(serial);
+            round_serials.push_back(serial);
+          end
+          wait_sent(round_serials, 500);
+          step(12);
+
+          // Take the round's verdicts before the next reset clears them
+          count_verdicts(clear, verdicts);
+          foreach (totals[v]) begin
+            totals[v] += verdicts[v];
+          end
+          missed_rounds += int'(verdicts[reference.LATENCY_MISSED] > 0);
+          heads_covered += int'(reference.latency_verdict_of(clear[0]) == reference.LATENCY_ON_TIME ||
+                                reference.latency_verdict_of(clear[0]) == reference.LATENCY_MISSED);
+          round++;
+        end
+      end
+    end
+    drain(2000);
+
+    // The first clear request of every round must have been judged at n + 7, or the case did not arise
+    $display("lost_atomic_pick: %0d rounds, clear requests %0d on time, %0d not covered, %0d missed, in %0d rounds",
+             round, totals[reference.LATENCY_ON_TIME], totals[reference.LATENCY_UNCOVERED],
+             totals[reference.LATENCY_MISSED], missed_rounds);
+    if (heads_covered != round) begin
+      fail($sformatf("lost_atomic_pick: only %0d of %0d first clear requests were covered by the Latency rule",
+                     heads_covered, round));
+    end
+  endtask
+
+  // Rounds of two_port_turns: a head request of cluster 0 for one port, then eight for the other, sent back to
+  // back. Counts the rounds in which the head waited with a credit while the stage sent to the other port. Each
+  // round starts with a reset, because a late head ends the Latency rule's cover of its cluster until the next one.
+  task automatic two_port_rounds(input int first_round, input int rounds, inout int judged, inout int passed_rounds,
+                                 inout int longest);
+    logic [31:0] head;
+    logic [31:0] round_serials [$];
+    longint base;
+    for (int round = first_round; round < first_round + rounds; round++) begin
+      int first_port;
+      int passed;
+      apply_reset(6);
+      step(40);
+      first_port = round % 2;
+      base = cycle + 2;
+      round_serials.delete();
+      head = send(0, 48'h2B0700000000 + 48'(round) * 48'h10001, opcode_to(first_port, 0), 3'(round), $urandom, base);
+      round_serials.push_back(head);
+      for (int i = 1; i <= 8; i++) begin
+        round_serials.push_back(send(0, 48'h2B0780000000 + 48'(round) * 48'h10001 + 48'(i) * 48'h100,
+                                     opcode_to(1 - first_port, 0), 3'(round + i), $urandom, base + i));
+      end
+      wait_sent(round_serials, 2000);
+      passed = 0;
+      for (int i = 1; i <= 8; i++) begin
+        if (reference.issue_cycle_of(round_serials[i]) >= 0 &&
+            reference.issue_cycle_of(round_serials[i]) < reference.issue_cycle_of(head)) begin
+          passed++;
+        end
+      end
+      if (reference.start_cycle_of(head) >= 0) begin
+        judged++;
+        if (reference.counted_cycles_of(head) > longest) begin
+          longest = reference.counted_cycles_of(head);
+        end
+        if (passed > 0 && reference.counted_cycles_of(head) > 0) begin
+          passed_rounds++;
+        end
+      end else begin
+        fail($sformatf("two_port_turns: head request %08h of round %0d had no start cycle at n + 7", head, round));
+      end
+      step(3 + round % 5);
+    end
+  endtask
+
+  // Cluster 0 holds requests for ports 0 and 1 while cluster 1 keeps port 0 and cluster 2 keeps port 1 busy. Each
+  // head request must get its turn within rule 5's counted bound while its stage sends to the other port. The
+  // second phase gives both ports four credits that come back slowly, so that the stage holds waiting requests for
+  // both.
+  task automatic test_two_port_turns();
+    int judged;
+    int passed_rounds;
+    int longest;
+    $display("two_port_turns: cluster 0 holds requests for ports 0 and 1, clusters 1 and 2 keep both ports busy");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    judged = 0;
+    passed_rounds = 0;
+    longest = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        $display("two_port_turns: ports 0 and 1 with four credits, each entry freed 6 cycles after its request");
+        for (int p = 0; p < 2; p++) begin
+          set_coprocessor(p, coprocessor0.DEPTH, 4);
+          set_coprocessor(p, coprocessor0.DRAIN_MIN, 6);
+          set_coprocessor(p, coprocessor0.DRAIN_MAX, 6);
+        end
+      end
+      for (int c = 1; c < 3; c++) begin
+        set_cluster(c, cluster0.PORT_MODE, 1);
+        set_cluster(c, cluster0.FIXED_PORT, c - 1);
+        set_cluster(c, cluster0.GROUP_MODE, 0);
+        set_cluster(c, cluster0.GENERATE_START, cycle + 4);
+        set_cluster(c, cluster0.GENERATE_STOP, cycle + 100000);
+        set_cluster(c, cluster0.GENERATE_ON, 1);
+      end
+      two_port_rounds(24 * phase, 24, judged, passed_rounds, longest);
+      stop_traffic();
+      drain(3000);
+    end
+    $display("two_port_turns: %0d of 48 heads judged by rule 5, longest %0d counted cycles, %s", judged, longest,
+             $sformatf("%0d heads waited with a credit while the stage sent to the other port", passed_rounds));
+    if (passed_rounds == 0) begin
+      fail("two_port_turns: no head waited with a credit while its stage sent to the other port");
+    end
+  endtask
+
+  // Ordinary requests of cluster 0 on the other ports in this cycle
+  function automatic int sends_beside(input int c, input int port);
+    int count;
+    count = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (p != port && cp_req_valid[p] && !cp_req_tag[p][15] && int'(cp_req_tag[p][8:7]) == c) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // One round of missed_then_passed: the head request of cluster 0 for port 0, then a stream of cluster 0 to ports 1
+  // to 3 for 400 cycles. With lead set, a request for port 0 goes just before the head, so that the port's round
+  // robin has just served the stage when the head is due. Returns whether the head missed n + 7.
+  task automatic passed_head(input int round, input bit lead, output bit missed);
+    logic [31:0] head;
+    longint start;
+    int passed;
+    if (lead) begin
+      void'(send(0, 48'h3C0C00000000 + 48'(round) * 48'h10001, opcode_to(0, 0), 3'd1, $urandom, cycle + 1));
+    end
+    head = send(0, 48'h3C0D00000000 + 48'(round) * 48'h10001, opcode_to(0, 0), 3'd0, $urandom, cycle + 2);
+    set_cluster(0, cluster0.PORT_MODE, 3);
+    set_cluster(0, cluster0.GROUP_MODE, 3);
+    set_cluster(0, cluster0.FIXED_GROUP, 0);
+    set_cluster(0, cluster0.IDLE_PERCENT, 0);
+    set_cluster(0, cluster0.ATOMIC_PERCENT, 0);
+    set_cluster(0, cluster0.GENERATE_START, cycle + 3);
+    set_cluster(0, cluster0.GENERATE_STOP, cycle + 403);
+    set_cluster(0, cluster0.GENERATE_ON, 1);
+    passed = 0;
+    start = -1;
+    for (int waited = 0; waited < 600 && reference.issue_cycle_of(head) < 0; waited++) begin
+      step(1);
+      start = reference.start_cycle_of(head);
+      if (start >= 0 && cycle >= start) begin
+        passed += sends_beside(0, 0);
+      end
+    end
+    set_cluster(0, cluster0.GENERATE_ON, 0);
+    missed = reference.latency_verdict_of(head) != reference.LATENCY_ON_TIME;
+    if (start < 0) begin
+      fail($sformatf("missed_then_passed: head request %08h had no start cycle at n + 7", head));
+    end else if (reference.issue_cycle_of(head) < 0) begin
+      $display("missed_then_passed: round %0d, head %08h still waits after %0d counted cycles, passed by %0d", round,
+               head, reference.counted_cycles_of(head), passed);
+    end else begin
+      $display("missed_then_passed: round %0d, head %08h sent at n + %0d after %0d counted cycles, passed by %0d",
+               round, head, reference.issue_cycle_of(head) - reference.accept_cycle_of(head),
+               reference.counted_cycles_of(head), passed);
+    end
+
+    // Let cluster 0 empty before the next head, which must find no earlier request of its cluster waiting
+    for (int waited = 0; waited < 3000 && reference.unissued[0].size() > 0; waited++) begin
+      step(1);
+    end
+    step(10);
+  endtask
+
+  // A request misses n + 7, first for want of a port credit and then because another cluster wins its port, and
+  // its own stage then passes later requests for other ports in every cycle. Each round starts with a reset,
+  // because a late head ends the Latency rule's cover of its cluster until the next one.
+  task automatic test_missed_then_passed();
+    int missed_rounds;
+    bit missed;
+    $display("missed_then_passed: port 0 without a credit at n + 7, then cluster 0 sends to ports 1 to 3 %s",
+             "in every cycle");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    set_coprocessor(0, coprocessor0.DEPTH, 2);
+    set_coprocessor(0, coprocessor0.DRAIN_MIN, 40);
+    set_coprocessor(0, coprocessor0.DRAIN_MAX, 40);
+
+    // Two requests of cluster 1 take both credits of port 0 just before the head is due
+    missed_rounds = 0;
+    for (int round = 0; round < 4; round++) begin
+      apply_reset(6);
+      step(20);
+      void'(send(1, 48'h3C1B00000000 + 48'(round) * 48'h10001, opcode_to(0, 0), 3'd0, $urandom, cycle + 1));
+      void'(send(1, 48'h3C1B80000000 + 48'(round) * 48'h10001, opcode_to(0, 0), 3'd1, $urandom, cycle + 2));
+      step(2);
+      passed_head(round, 1'b0, missed);
+      missed_rounds += int'(missed);
+    end
+    if (missed_rounds == 0) begin
+      fail("missed_then_passed: no head request missed n + 7 for want of a port credit");
+    end
+
+    // Clusters 1 to 3 keep port 0 busy in every cycle, so that one of them wins it in the heads' cycle n + 7
+    $display("missed_then_passed: clusters 1 to 3 send to port 0 in every cycle");
+    set_coprocessor(0, coprocessor0.DEPTH, 31);
+    set_coprocessor(0, coprocessor0.DRAIN_MIN, 1);
+    set_coprocessor(0, coprocessor0.DRAIN_MAX, 1);
+    for (int c = 1; c < 4; c++) begin
+      set_cluster(c, cluster0.PORT_MODE, 1);
+      set_cluster(c, cluster0.FIXED_PORT, 0);
+      set_cluster(c, cluster0.GROUP_MODE, 0);
+      set_cluster(c, cluster0.GENERATE_START, cycle + 4);
+      set_cluster(c, cluster0.GENERATE_STOP, cycle + 100000);
+      set_cluster(c, cluster0.GENERATE_ON, 1);
+    end
+    missed_rounds = 0;
+    for (int round = 4; round < 16; round++) begin
+      apply_reset(6);
+      step(40);
+      passed_head(round, 1'b1, missed);
+      missed_rounds += int'(missed);
+      step(round % 4);
+    end
+    stop_traffic();
+    drain(3000);
+    $display("missed_then_passed: %0d of 12 heads missed n + 7 beside clusters 1 to 3", missed_rounds);
+    if (missed_rounds == 0) begin
+      fail("missed_then_passed: no head request missed n + 7 while other clusters used its port");
+    end
+  endtask
+
+  // One round of arrival_ahead: request A of cluster 0 for port 1 and request R on A's key for port 0, which is
+  // released by A's answer. Returns the longest pause of cl0_req_credit while R waited and the requests judged.
+  task automatic released_round(input int round, input int burst_offset, output int pause, output int judged);
+    logic [31:0] first;
+    logic [31:0] released;
+    logic [47:0] key;
+    longint last_credit;
+    int checks_start;
+    key = 48'h6A7700000000 + 48'(round) * 48'h10001;
+    checks_start = reference.latency_checks;
+    first = send(0, key, opcode_to(1, 0), 3'd0, $urandom, cycle + 2);
+    released = send(0, key, opcode_to(0, 0), 3'd0, $urandom, cycle + 3);
+    while (reference.response_cycle_of(first) < 0) begin
+      step(1);
+    end
+
+    // Four requests for port 0, one every other cycle, around R's arrival at the top, or a stream to ports 1 to 3
+    // with a free cycle in 32
+    if (burst_offset >= 0) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(send(0, key + 48'h100 + 48'(i), opcode_to(0, 0), 3'(1 + i), $urandom, cycle + burst_offset + 2 * i));
+      end
+    end else begin
+      set_cluster(0, cluster0.PORT_MODE, 3);
+      set_cluster(0, cluster0.GROUP_MODE, 3);
+      set_cluster(0, cluster0.FIXED_GROUP, 0);
+      set_cluster(0, cluster0.IDLE_PERCENT, 0);
+      set_cluster(0, cluster0.IDLE_INTERVAL, 32);
+      set_cluster(0, cluster0.IDLE_PHASE, (cycle + 2) % 32);
+      set_cluster(0, cluster0.ATOMIC_PERCENT, 0);
+      set_cluster(0, cluster0.GENERATE_START, cycle + 1);
+      set_cluster(0, cluster0.GENERATE_STOP, cycle + 600);
+      set_cluster(0, cluster0.GENERATE_ON, 1);
+    end
+    last_credit = cycle;
+    pause = 0;
+    for (int waited = 0; waited < 600 && reference.issue_cycle_of(released) < 0; waited++) begin
+      step(1);
+      if (cl_req_credit[0]) begin
+        if (cycle - last_credit - 1 > pause) begin
+          pause = int'(cycle - last_credit - 1);
+        end
+        last_credit = cycle;
+      end
+    end
+    set_cluster(0, cluster0.GENERATE_ON, 0);
+    set_cluster(0, cluster0.IDLE_INTERVAL, 0);
+    for (int waited = 0; waited < 3000 && reference.unissued[0].size() > 0; waited++) begin
+      step(1);
+    end
+    step(10);
+    judged = reference.latency_checks - checks_start;
+    if (reference.issue_cycle_of(released) < 0) begin
+      fail($sformatf("arrival_ahead: released request %08h was not sent in round %0d", released, round));
+    end
+  endtask
+
+  // A released request of cluster 0 waits at the top for port 0 while clear requests of cluster 0 arrive, and every
+  // arrival must make n + 7. First cluster 1 keeps port 0 busy, so that the released request sometimes loses it
+  // and four requests for port 0 arrive behind it. Then port 0 has two credits that come back 40 cycles after use,
+  // two requests of cluster 1 take them, and cluster 0 sends to ports 1 to 3 in every cycle, so that the stage
+  // holds the cluster's credits and the last arrivals come after the cluster has stopped. The released request
+  // found its key in flight, so it never ends the Latency rule's cover of the others.
+  task automatic test_arrival_ahead();
+    int pause;
+    int judged;
+    int total;
+    int paused_rounds;
+    $display("arrival_ahead: a released request waits at port 0 while cluster 1 keeps port 0 busy");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    set_cluster(1, cluster0.PORT_MODE, 1);
+    set_cluster(1, cluster0.FIXED_PORT, 0);
+    set_cluster(1, cluster0.GROUP_MODE, 0);
+    set_cluster(1, cluster0.GENERATE_START, 0);
+    set_cluster(1, cluster0.GENERATE_STOP, 64'h7FFFFFFFFFFFFFFF);
+    set_cluster(1, cluster0.GENERATE_ON, 1);
+    total = 0;
+    for (int round = 0; round < 32; round++) begin
+      apply_reset(6);
+      step(20 + round % 4);
+      released_round(round, 1 + round / 4, pause, judged);
+      total += judged;
+    end
+    $display("arrival_ahead: %0d requests judged at n + 7 beside cluster 1", total);
+    set_cluster(1, cluster0.GENERATE_ON, 0);
+
+    $display("arrival_ahead: a released request waits for a port 0 credit while cluster 0 sends to ports 1 to 3");
+    set_coprocessor(0, coprocessor0.DEPTH, 2);
+    set_coprocessor(0, coprocessor0.DRAIN_MIN, 40);
+    set_coprocessor(0, coprocessor0.DRAIN_MAX, 40);
+    total = 0;
+    paused_rounds = 0;
+    for (int round = 32; round < 40; round++) begin
+      apply_reset(6);
+      step(20);
+      void'(send(1, 48'h6A7B00000000 + 48'(round) * 48'h10001, opcode_to(0, 0), 3'd0, $urandom, cycle + 20));
+      void'(send(1, 48'h6A7B80000000 + 48'(round) * 48'h10001, opcode_to(0, 0), 3'd1, $urandom, cycle + 21));
+      released_round(round, -1, pause, judged);
+      total += judged;
+      paused_rounds += int'(pause > 2);
+      $display("arrival_ahead: round %0d, longest credit pause %0d cycles while the released request waited", round,
+               pause);
+    end
+    $display("arrival_ahead: %0d requests judged at n + 7, credits paused in %0d of 8 rounds", total,
+             paused_rounds);
+    if (paused_rounds == 0) begin
+      fail("arrival_ahead: the stage never held the credits of cluster 0 while the released request waited");
+    end
+  endtask
+
+  // Atomics of two clusters wait while cluster 0 streams ordinary requests to ports 1 to 3 in every cycle. Both
+  // atomics go to port 0, which nothing else uses.
+  task automatic test_streaming_atomics();
+    logic [31:0] atomics [$];
+    longint base;
+    $display("streaming_atomics: cluster 0 streams to ports 1 to 3, atomics of cluster 0 and one other cluster wait");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    apply_reset(6);
+
+    // Keep the stream out of group 0, whose slots would fill behind a waiting atomic and stall the slice
+    set_cluster(0, cluster0.PORT_MODE, 3);
+    set_cluster(0, cluster0.GROUP_MODE, 3);
+    set_cluster(0, cluster0.FIXED_GROUP, 0);
+    set_cluster(0, cluster0.IDLE_PERCENT, 0);
+    set_cluster(0, cluster0.ATOMIC_PERCENT, 0);
+    set_cluster(0, cluster0.GENERATE_START, cycle + 4);
+    set_cluster(0, cluster0.GENERATE_STOP, cycle + 100000);
+    set_cluster(0, cluster0.GENERATE_ON, 1);
+    step(40);
+    for (int round = 0; round < 6; round++) begin
+      int other;
+      other = 1 + round % 3;
+      base = cycle + 2;
+      atomics.delete();
+      $display("streaming_atomics: round %0d, atomic of cluster %0d %s", round, round % 2 == 0 ? 0 : other,
+               $sformatf("first, then one of cluster %0d", round % 2 == 0 ? other : 0));
+      atomics.push_back(send(0, 48'h4D0A00000000 + 48'(round) * 48'h10001, opcode_to(0, 1), 3'd0,
+                             32'h4D0A0000 + 32'(round), base + (round % 2 == 0 ? 0 : 3)));
+      atomics.push_back(send(other, 48'h4D0B00000000 + 48'(round) * 48'h10001, opcode_to(0, 1), 3'd0,
+                             32'h4D0B0000 + 32'(round), base + (round % 2 == 0 ? 3 : 0)));
+      wait_sent(atomics, ATOMIC_DEADLINE + 20);
+      foreach (atomics[i]) begin
+        check_atomic_wait("streaming_atomics", atomics[i]);
+      end
+      step(20);
+    end
+    stop_traffic();
+    drain(3000);
+  endtask
+
+  // An atomic of cluster 0 while its stage holds requests for ports 0 and 1, both kept busy by clusters 1 to 3.
+  // The atomic goes to port 2, which nothing else uses.
+  task automatic test_atomic_two_ports();
+    logic [31:0] atomics [$];
+    longint base;
+    $display("atomic_two_ports: an atomic of cluster 0 while its stage waits at ports 0 and 1, both busy");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 20);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 20);
+    apply_reset(6);
+    for (int c = 1; c < 4; c++) begin
+      set_cluster(c, cluster0.PORT_MODE, 1);
+      set_cluster(c, cluster0.FIXED_PORT, c == 2 ? 1 : 0);
+      set_cluster(c, cluster0.GROUP_MODE, 0);
+      set_cluster(c, cluster0.GENERATE_START, cycle + 4);
+      set_cluster(c, cluster0.GENERATE_STOP, cycle + 100000);
+      set_cluster(c, cluster0.GENERATE_ON, 1);
+    end
+    step(40);
+
+    // Ordinary requests alternate between ports 0 and 1 in groups 1 to 7, with an atomic in group 0 after every 200
+    base = cycle + 2;
+    for (int i = 0; i < 1200; i++) begin
+      if (i % 200 == 50) begin
+        atomics.push_back(send(0, 48'h5A7200000000 + 48'(i) * 48'h10001, opcode_to(2, 1), 3'd0,
+                               32'h5A720000 + 32'(i), base + i));
+      end
+      void'(send(0, 48'h5A7300000000 + 48'(i) * 48'h10001, opcode_to(i % 2, 0), 3'(1 + i % 7), $urandom, base + i));
+    end
+    wait_sent(atomics, 6000);
+    foreach (atomics[i]) begin
+      check_atomic_wait("atomic_two_ports", atomics[i]);
+    end
+    stop_traffic();
+    drain(6000);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2767,6 +3217,30 @@ module crf_tb;
       "arbitration": begin
         watchdog_cycles = 12000;
         test_arbitration();
+      end
+      "lost_atomic_pick": begin
+        watchdog_cycles = 20000;
+        test_lost_atomic_pick();
+      end
+      "two_port_turns": begin
+        watchdog_cycles = 20000;
+        test_two_port_turns();
+      end
+      "missed_then_passed": begin
+        watchdog_cycles = 20000;
+        test_missed_then_passed();
+      end
+      "arrival_ahead": begin
+        watchdog_cycles = 20000;
+        test_arrival_ahead();
+      end
+      "streaming_atomics": begin
+        watchdog_cycles = 20000;
+        test_streaming_atomics();
+      end
+      "atomic_two_ports": begin
+        watchdog_cycles = 30000;
+        test_atomic_two_ports();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test);

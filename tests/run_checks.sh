@@ -78,6 +78,8 @@ start_signoff top_function signoff/crf_top.toml --only lock,design,bench,mutants
   -j "$function_threads" --out build/signoff/crf_top.function
 
 check xbar_alloc tests/xbar_alloc/run.sh
+check xbar_alloc_mutants make --no-print-directory xbar-alloc-mutants
+check random_sweep make random-sweep-short
 check slice_placement make slice-place THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
 check slice_floorplan make slice-check THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
 check slice_early signoff_check build/checks/slice_early.log \

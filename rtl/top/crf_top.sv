@@ -102,6 +102,8 @@ module crf_top (
   logic [3:0]        cluster_req_credit;
   logic [3:0]        cluster_rsp_valid;
   logic [3:0]        quiesce;
+  logic [3:0]        slice_quiesce;
+  logic [3:0]        credit_hold;
   logic [3:0]        evt_accept;
   logic [3:0]        evt_retire;
   logic [3:0]        evt_park;
@@ -127,7 +129,7 @@ module crf_top (
     .tl_rsp_valid     (tl_rsp_valid[0]),
     .tl_rsp_id        (tl_rsp_id[0]),
     .tl_rsp_data      (tl_rsp_data[0]),
-    .cfg_quiesce      (quiesce[0]),
+    .cfg_quiesce      (slice_quiesce[0]),
     .evt_accept       (evt_accept[0]),
     .evt_retire       (evt_retire[0]),
     .evt_park         (evt_park[0]),
@@ -157,7 +159,7 @@ module crf_top (
     .tl_rsp_valid     (tl_rsp_valid[1]),
     .tl_rsp_id        (tl_rsp_id[1]),
     .tl_rsp_data      (tl_rsp_data[1]),
-    .cfg_quiesce      (quiesce[1]),
+    .cfg_quiesce      (slice_quiesce[1]),
     .evt_accept       (evt_accept[1]),
     .evt_retire       (evt_retire[1]),
     .evt_park         (evt_park[1]),
@@ -187,7 +189,7 @@ module crf_top (
     .tl_rsp_valid     (tl_rsp_valid[2]),
     .tl_rsp_id        (tl_rsp_id[2]),
     .tl_rsp_data      (tl_rsp_data[2]),
-    .cfg_quiesce      (quiesce[2]),
+    .cfg_quiesce      (slice_quiesce[2]),
     .evt_accept       (evt_accept[2]),
     .evt_retire       (evt_retire[2]),
     .evt_park         (evt_park[2]),
@@ -217,7 +219,7 @@ module crf_top (
     .tl_rsp_valid     (tl_rsp_valid[3]),
     .tl_rsp_id        (tl_rsp_id[3]),
     .tl_rsp_data      (tl_rsp_data[3]),
-    .cfg_quiesce      (quiesce[3]),
+    .cfg_quiesce      (slice_quiesce[3]),
     .evt_accept       (evt_accept[3]),
     .evt_retire       (evt_retire[3]),
     .evt_park         (evt_park[3]),
@@ -240,14 +242,21 @@ module crf_top (
   assign cl2_rsp_valid = cluster_rsp_valid[2] & link_enable;
   assign cl3_rsp_valid = cluster_rsp_valid[3] & link_enable;
 
+  // Stop a slice's request credits for the register bit or for the allocator's hold
+  assign slice_quiesce = quiesce | credit_hold;
+
   // Tie the top's own chains until they are stitched
   assign scan_out[215:160] = '0;
 
   // Request input stages
   logic [31:0]       port_map;
-  logic [3:0][3:0]   port_pending_next;
+  logic [3:0]        prompt_due;
+  logic [3:0]        fresh_arrival;
+  logic [3:0][3:0]   fresh_next;
+  logic [3:0][3:0]   waiting_next;
   logic [3:0]        atomic_pending_next;
   logic [3:0][3:0]   grant_port;
+  logic [3:0]        grant_fresh;
   logic [3:0]        grant_atomic;
   logic [3:0][15:0]  source_tag;
   logic [3:0][1:0]   source_port;
@@ -264,10 +273,17 @@ module crf_top (
     .tl_req_data         (tl_req_data[0]),
     .tl_req_credit       (tl_req_credit[0]),
     .tl_atomic_credit    (tl_atomic_credit[0]),
+    .cl_req_valid        (cl0_req_valid),
+    .cl_req_atomic       (cl0_req_data[79]),
+    .credit_hold         (credit_hold[0]),
     .port_map            (port_map),
-    .port_pending_next   (port_pending_next[0]),
+    .prompt_due          (prompt_due[0]),
+    .fresh_arrival       (fresh_arrival[0]),
+    .fresh_next         (fresh_next[0]),
+    .waiting_next        (waiting_next[0]),
     .atomic_pending_next (atomic_pending_next[0]),
     .grant_port          (grant_port[0]),
+    .grant_fresh        (grant_fresh[0]),
     .grant_atomic        (grant_atomic[0]),
     .out_tag             (source_tag[0]),
     .out_port            (source_port[0]),
@@ -285,10 +301,17 @@ module crf_top (
     .tl_req_data         (tl_req_data[1]),
     .tl_req_credit       (tl_req_credit[1]),
     .tl_atomic_credit    (tl_atomic_credit[1]),
+    .cl_req_valid        (cl1_req_valid),
+    .cl_req_atomic       (cl1_req_data[79]),
+    .credit_hold         (credit_hold[1]),
     .port_map            (port_map),
-    .port_pending_next   (port_pending_next[1]),
+    .prompt_due          (prompt_due[1]),
+    .fresh_arrival       (fresh_arrival[1]),
+    .fresh_next         (fresh_next[1]),
+    .waiting_next        (waiting_next[1]),
     .atomic_pending_next (atomic_pending_next[1]),
     .grant_port          (grant_port[1]),
+    .grant_fresh        (grant_fresh[1]),
     .grant_atomic        (grant_atomic[1]),
     .out_tag             (source_tag[1]),
     .out_port            (source_port[1]),
@@ -306,10 +329,17 @@ module crf_top (
     .tl_req_data         (tl_req_data[2]),
     .tl_req_credit       (tl_req_credit[2]),
     .tl_atomic_credit    (tl_atomic_credit[2]),
+    .cl_req_valid        (cl2_req_valid),
+    .cl_req_atomic       (cl2_req_data[79]),
+    .credit_hold         (credit_hold[2]),
     .port_map            (port_map),
-    .port_pending_next   (port_pending_next[2]),
+    .prompt_due          (prompt_due[2]),
+    .fresh_arrival       (fresh_arrival[2]),
+    .fresh_next         (fresh_next[2]),
+    .waiting_next        (waiting_next[2]),
     .atomic_pending_next (atomic_pending_next[2]),
     .grant_port          (grant_port[2]),
+    .grant_fresh        (grant_fresh[2]),
     .grant_atomic        (grant_atomic[2]),
     .out_tag             (source_tag[2]),
     .out_port            (source_port[2]),
@@ -327,10 +357,17 @@ module crf_top (
     .tl_req_data         (tl_req_data[3]),
     .tl_req_credit       (tl_req_credit[3]),
     .tl_atomic_credit    (tl_atomic_credit[3]),
+    .cl_req_valid        (cl3_req_valid),
+    .cl_req_atomic       (cl3_req_data[79]),
+    .credit_hold         (credit_hold[3]),
     .port_map            (port_map),
-    .port_pending_next   (port_pending_next[3]),
+    .prompt_due          (prompt_due[3]),
+    .fresh_arrival       (fresh_arrival[3]),
+    .fresh_next         (fresh_next[3]),
+    .waiting_next        (waiting_next[3]),
     .atomic_pending_next (atomic_pending_next[3]),
     .grant_port          (grant_port[3]),
+    .grant_fresh        (grant_fresh[3]),
     .grant_atomic        (grant_atomic[3]),
     .out_tag             (source_tag[3]),
     .out_port            (source_port[3]),
@@ -358,10 +395,15 @@ module crf_top (
   crf_xbar_alloc u_xbar_alloc (
     .clk                 (clk),
     .rst_n               (fabric_rst_n),
-    .port_pending_next   (port_pending_next),
+    .prompt_due          (prompt_due),
+    .fresh_arrival       (fresh_arrival),
+    .fresh_next         (fresh_next),
+    .waiting_next        (waiting_next),
     .atomic_pending_next (atomic_pending_next),
     .grant_port          (grant_port),
+    .grant_fresh        (grant_fresh),
     .grant_atomic        (grant_atomic),
+    .credit_hold         (credit_hold),
     .source_tag          (source_tag),
     .source_port         (source_port),
     .source_data         (source_data),

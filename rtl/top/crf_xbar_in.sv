@@ -10,10 +10,17 @@ module crf_xbar_in #(
   input  logic [127:0] tl_req_data,
   output logic         tl_req_credit,
   output logic         tl_atomic_credit,
+  input  logic         cl_req_valid,
+  input  logic         cl_req_atomic,
   input  logic [31:0]  port_map,
-  output logic [3:0]   port_pending_next,
+  input  logic         credit_hold,
+  output logic         prompt_due,
+  output logic         fresh_arrival,
+  output logic [3:0]   fresh_next,
+  output logic [3:0]   waiting_next,
   output logic         atomic_pending_next,
   input  logic [3:0]   grant_port,
+  input  logic         grant_fresh,
   input  logic         grant_atomic,
   output logic [15:0]  out_tag,
   output logic [1:0]   out_port,
@@ -26,10 +33,34 @@ module crf_xbar_in #(
   // Request classification
   logic       atomic_write;
   logic       ordinary_write;
+  logic       fresh_write;
   logic [1:0] port;
 
   assign atomic_write = tl_req_valid & tl_req_data[79];
   assign ordinary_write = tl_req_valid & ~tl_req_data[79];
+
+  // Mark the cycles in which an ordinary request that the cluster sent five cycles earlier can arrive
+  // The slice sends a request whose way is clear exactly five cycles after the cluster, so
+  // only an arrival in such a cycle can be bound to n + 7. A released request may arrive in
+  // a marked cycle too, which is harmless, because the mark only gives priority.
+  logic [4:0] sent_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_delay <= '0;
+    end else begin
+      sent_delay <= {sent_delay[3:0], cl_req_valid & ~cl_req_atomic};
+    end
+  end
+
+  assign prompt_due = sent_delay[4];
+
+  // Let an arrival go ahead of the waiting requests, except an unmarked one while the
+  // cluster's credits are held for a waiting request
+  assign fresh_write = ordinary_write & (prompt_due | ~credit_hold);
+
+  // Flag an arrival that may go first to the allocator, two gates from flops and ahead of the port lookup
+  assign fresh_arrival = fresh_write;
 
   // Keep a copy of the port map
   // The copy is a cycle behind PORT_MAP, which is safe because PORT_MAP changes only
@@ -60,11 +91,20 @@ module crf_xbar_in #(
   assign free_entry = ~busy & (busy + DEPTH'(1));
   assign write_entry = ordinary_write ? free_entry : '0;
 
-  // Read the head of the granted port queue
+  // Remember the entry that the last arrival took
+  logic [DEPTH-1:0] fresh_entry;
+
+  always_ff @(posedge clk) begin
+    fresh_entry <= write_entry;
+  end
+
+  // Read the arrival of the last cycle on a fresh grant, else the head of the granted port queue
+  // A fresh arrival passes the older requests of its own port, so that its n + 7 does not
+  // depend on them. The choice is made from flops ahead of the grant.
   always_comb begin
     read_entry = '0;
     for (int p = 0; p < 4; p++) begin
-      read_entry = read_entry | ({DEPTH{grant_port[p]}} & head[p]);
+      read_entry = read_entry | ({DEPTH{grant_port[p]}} & (grant_fresh ? fresh_entry : head[p]));
     end
   end
 
@@ -93,17 +133,17 @@ module crf_xbar_in #(
   );
 
   // Tell the allocator which queues hold a request in the next cycle.
-  // Flags of empty and single-entry queues are kept in flops, so the answer is two
-  // gates from the registered grant, which keeps the allocator loop short.
-  logic [3:0] port_write;
+  // Flags of empty and single-entry queues are kept in flops, so the waiting flags are two
+  // gates from the registered grant. An arrival that is not fresh joins them a cycle later,
+  // which keeps the port lookup off the waiting requests' path through the allocator.
   logic [3:0] queue_busy;
   logic [3:0] queue_single;
 
   for (genvar p = 0; p < 4; p++) begin : g_pending
     logic [DEPTH*DEPTH-1:0] both;
 
-    assign port_write[p] = ordinary_write & (port == 2'(p));
-    assign port_pending_next[p] = port_write[p] | (queue_busy[p] & ~(grant_port[p] & queue_single[p]));
+    assign fresh_next[p] = fresh_write & (port == 2'(p));
+    assign waiting_next[p] = queue_busy[p] & ~(grant_port[p] & queue_single[p]);
 
     // Find two members at once from pairs, which is flatter than a count
     for (genvar e = 0; e < DEPTH; e++) begin : g_first

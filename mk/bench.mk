@@ -1,0 +1,48 @@
+# Bench runs beside sign-off: directed tests and sweeps of the random test
+
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_REPLACE ?=
+FIRST ?= 1
+LAST ?= 300
+DIRECTED_TESTS ?= lost_atomic_pick two_port_turns missed_then_passed arrival_ahead streaming_atomics atomic_two_ports
+RELEASE_1_0 := f934e2a
+
+.PHONY: bench-build bench-directed random-sweep random-sweep-short case-random-sweep case-bench-directed
+
+# BENCH_REPLACE names files that take the place of the committed RTL files of their names
+bench-build:
+	tests/bench/build.sh $(BENCH_DIR) $(BENCH_REPLACE)
+
+bench-directed: bench-build
+	tests/bench/directed.sh $(BENCH_DIR)/obj/bench $(BENCH_DIR)/directed $(DIRECTED_TESTS)
+
+random-sweep: bench-build
+	tests/bench/sweep.sh $(BENCH_DIR)/obj/bench $(BENCH_DIR)/sweep $(FIRST) $(LAST)
+
+# Ten seeds for the landing checks
+random-sweep-short:
+	$(MAKE) --no-print-directory random-sweep FIRST=1 LAST=10
+
+# An input stage that asks for a waiting port beside its arrival wins two ports in a cycle, so the sweep must fail
+case-random-sweep:
+	mkdir -p $(BENCH_DIR)/case_second_grant
+	python3 tests/cases/alloc_second_grant.py rtl/top/crf_xbar_alloc.sv $(BENCH_DIR)/case_second_grant/crf_xbar_alloc.sv
+	tests/bench/build.sh $(BENCH_DIR)/case_second_grant $(BENCH_DIR)/case_second_grant/crf_xbar_alloc.sv
+	tests/bench/sweep.sh $(BENCH_DIR)/case_second_grant/obj/bench $(BENCH_DIR)/case_second_grant/sweep 1 2 || true
+	if grep -q "^seed 1 .* FAIL .*reference: " $(BENCH_DIR)/case_second_grant/sweep/seeds.txt; then \
+	  echo "CASE random_sweep PASS: the sweep failed seed 1 on the reference's check"; \
+	else echo "CASE random_sweep FAIL: the sweep did not fail seed 1 on the reference's check"; exit 1; fi
+
+# The top of release 1.0 misses n + 7 after a lost atomic pick and leaves an atomic behind two busy ports
+case-bench-directed:
+	rm -rf $(BENCH_DIR)/release_1_0/rtl
+	mkdir -p $(BENCH_DIR)/release_1_0/rtl
+	for file in $$(git ls-tree --name-only $(RELEASE_1_0) rtl/top/); do \
+	  git show $(RELEASE_1_0):$$file > $(BENCH_DIR)/release_1_0/rtl/$$(basename $$file); done
+	tests/bench/build.sh $(BENCH_DIR)/release_1_0 $(BENCH_DIR)/release_1_0/rtl/*.sv
+	tests/bench/directed.sh $(BENCH_DIR)/release_1_0/obj/bench $(BENCH_DIR)/release_1_0/directed $(DIRECTED_TESTS) \
+	  | tee $(BENCH_DIR)/release_1_0/directed.log || true
+	if grep -q "^directed: lost_atomic_pick FAIL .*Latency: " $(BENCH_DIR)/release_1_0/directed.log && \
+	  grep -q "^directed: atomic_two_ports FAIL .*rule 5: atomic" $(BENCH_DIR)/release_1_0/directed.log; then \
+	  echo "CASE bench_directed PASS: lost_atomic_pick and atomic_two_ports failed on release 1.0"; \
+	else echo "CASE bench_directed FAIL: the directed tests did not fail on release 1.0 as they must"; exit 1; fi
