@@ -98,13 +98,15 @@ module crf_regs (
     assign count_write[k] = write_pending && write_word == FIRST_COUNT_WORD + 5'(k);
   end
 
-  // Capture events near the slave
+  // Capture events near the slave, and none while the reset pipeline holds the
+  // fabric. The fabric enters and leaves reset three edges after the slave, so
+  // until fabric_rst_n falls its events come from its state before the reset.
   logic [COUNTERS-1:0] count_event;
   logic [4:0]          error_event;
   logic [4:0]          idle;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !fabric_rst_n) begin
       count_event <= '0;
       error_event <= '0;
     end else begin
