@@ -120,10 +120,10 @@ for mode, corner in sessions:
     if loaded:
         failures.append(f"Found {len(loaded)} unannotated drivers with loads ({mode} {corner}), first: {', '.join(loaded[:3])}")
 
-# Judge setup at the slow corner and hold at the fast one
+# Judge setup at the slow corner and hold at both
 print("mode   corner  check  WNS (ps)   TNS (ps)   failing endpoints")
 for mode in args.modes:
-    for corner, check in (("slow", "setup"), ("fast", "hold")):
+    for corner, check in (("slow", "setup"), ("slow", "hold"), ("fast", "hold")):
         figures = results[(mode, corner)]
         wns, tns, count = figures[f"{check}_wns_ps"], figures[f"{check}_tns_ps"], int(figures[f"{check}_failing_endpoints"])
         print(f"{mode:6s} {corner:6s}  {check:5s}  {wns:9.1f}  {tns:9.1f}  {count}")

@@ -21,10 +21,11 @@ check                   levels   what it does                               fail
                                  unknown, ``rst_n`` low for three cycles    ``ahb_hresp`` output is
                                  and idle inputs                            unknown in any of the 20
                                                                             cycles after reset
-``flat_timing``         top      times the top and the four slice copies    setup misses at SS or
-                                 flat in OpenSTA, in both modes at SS and   hold at FF, insertion
-                                 FF, with each level's extracted SPEF       delay passes 595 ps, or
-                                                                            skew passes 100 ps
+``flat_timing``         top      times the top and the four slice copies    setup misses at SS,
+                                 flat in OpenSTA, in both modes at SS and   hold misses at SS or
+                                 FF, with each level's extracted SPEF       FF, insertion delay
+                                                                            passes 595 ps, or skew
+                                                                            passes 100 ps
 ``slvt_share``          both     counts the SLVT cells                      more than 35% of the
                                                                             cells are SLVT
 ``outline``             both     measures the core, its aspect ratio and    the aspect ratio is more
@@ -132,8 +133,8 @@ Flat timing
 ``u_slice0`` to ``u_slice3`` (``read_spef -path``), and reads the top's
 constraints of the mode with the clock tree built. The slice's register files
 get the same 10% derate as in the slice constraints, because the top's
-constraints name only the top's own. Setup is judged at SS and hold at FF, in
-both modes.
+constraints name only the top's own. Setup is judged at SS, and hold at SS
+and at FF, in both modes.
 
 In functional mode it also takes the late arrival of the rising clock at every
 flop and register file clock pin of both levels, clock gates left out, and
@@ -260,6 +261,9 @@ check             bad input                               script
 ``reset_x``       ``rst_n`` of ``u_slice0`` left open     ``tests/cases/reset_x_open_reset.py``
 ``flat_timing``   the capacitance of the slice's ``clk``  ``tests/cases/flat_timing_scaled_net.py``
                   net multiplied by 500
+``flat_timing``   the capacitance of the slice's ``clk``  ``tests/cases/flat_timing_scaled_net.py``
+                  net multiplied by 2000 at SS alone,
+                  which must miss hold at SS
 ``flat_timing``   the parasitics of the top's             ``tests/cases/flat_timing_dropped_net.py``
                   ``cp0_req_valid`` net left out
 ``slvt_share``    every slice cell swapped to its SLVT    ``tests/cases/slvt_share_all_slvt.tcl``

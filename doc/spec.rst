@@ -1184,8 +1184,8 @@ cycles.
 
 The command does not measure everything. Scripts of the project cover the
 scan shift through all chains, a four-state simulation in which no control
-output is unknown after reset, flat timing across both levels (insertion delay
-and skew included), the SLVT share of at most 35% of the cells, and the two
+output is unknown after reset, flat timing across both levels (setup at SS,
+hold at SS and at FF, insertion delay and skew), the SLVT share of at most 35% of the cells, and the two
 correlation results of the flow on the final run: estimated wire capacitance
 before detailed routing within 5% of extracted in total and within 20% for 90%
 of the nets longer than 20 um, and no endpoint that met its stage margin after

@@ -131,7 +131,7 @@ expect_fail = mkdir -p $(CASE_DIR) && ($(2)) 2>&1 | tee $(CASE_DIR)/$(1).log || 
   if grep -qE "^CHECK $(1) FAIL: .*($(3))" $(CASE_DIR)/$(1).log; then echo "CASE $(1) PASS: the check failed as it must"; \
   else echo "CASE $(1) FAIL: the check did not fail on the fault"; exit 1; fi
 
-CASES = case-scan-shift case-reset-x case-flat-timing case-flat-timing-annotation case-slvt-share case-outline case-outline-utilization case-channel-width case-correlation case-correlation-plain case-rc-table
+CASES = case-scan-shift case-reset-x case-flat-timing case-flat-timing-slow-hold case-flat-timing-annotation case-slvt-share case-outline case-outline-utilization case-channel-width case-correlation case-correlation-plain case-rc-table
 
 .PHONY: $(CASES)
 
@@ -163,6 +163,16 @@ case-flat-timing:
 	  --top-spef-slow $(TOP_SPEF_SLOW) --top-spef-fast $(TOP_SPEF_FAST) \
 	  --slice-spef-slow $(CASE_DIR)/flat_timing_slow.spef --slice-spef-fast $(CASE_DIR)/flat_timing_fast.spef \
 	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CASE_DIR)/flat_timing,insertion|skew)
+
+# A slice clock made late at the slow corner alone misses hold there into the slices, while the fast corner passes
+case-flat-timing-slow-hold:
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/flat_timing_scaled_net.py $(SLICE_SPEF_SLOW) $(CASE_DIR)/flat_timing_slow_hold.spef clk 2000
+	$(call expect_fail,flat_timing,python3 checks/flat_timing.py --modes func \
+	  --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --top-spef-slow $(TOP_SPEF_SLOW) --top-spef-fast $(TOP_SPEF_FAST) \
+	  --slice-spef-slow $(CASE_DIR)/flat_timing_slow_hold.spef --slice-spef-fast $(SLICE_SPEF_FAST) \
+	  --tech $(CHECK_TECH) --jobs $(CHECK_JOBS) --out $(CASE_DIR)/flat_timing_slow_hold,hold in func at slow)
 
 case-flat-timing-annotation:
 	mkdir -p $(CASE_DIR)
