@@ -1,12 +1,12 @@
 Crossbar allocator change for release 1.2
 =========================================
 
-``allocator.patch`` holds the change of the top's crossbar allocator for
-release 1.2, written by ``git diff`` against the sources of release 1.1's
-build and kept here as one patch. Make does not apply it. Release 1.1 is
-built and signed off without it. To work on it, apply it to a branch::
-
-   git apply eco/crf_top_alloc/allocator.patch
+``allocator.patch`` holds the change of the top's crossbar allocator, written
+by ``git diff`` against the sources of release 1.1's build. It is applied to
+the tree at commit 08f3471, whose parent 645efa3 is the commit at which the
+patch applies (``git apply eco/crf_top_alloc/allocator.patch``). Neither make
+nor CI reads it, and the tree no longer needs it. It is kept as the record of
+the change as it was reviewed.
 
 It changes the interface (Latency, Waiting at the top, rule 5), the
 specification (Crossbar and allocators), ``crf_xbar_alloc``, ``crf_xbar_in``
@@ -30,31 +30,8 @@ record                      what it holds
                             late request, measured on both allocators
 =========================== ========================================================
 
-State of the patch, from those records and a trial on the layouts of release
-1.1's build (r39):
-
-* One fresh review, given only the requirements, the interface, the
-  specification and the change, worked 12 cases through it. Its two high
-  faults were a dropped atomic pick that blocked every take (1a, fixed) and
-  released requests filling an input stage (3c, a slice-side limit that the
-  interface now states as a condition of the Latency rule). Every case has a
-  row in the design review.
-* On the patch as kept here, the random test passes on seeds 1 to 300
-  (18,375 requests judged at n + 7, none missed), the six directed tests
-  pass, the allocator check passes its runs on seeds 1 to 20, and all 18
-  mutants are caught. The bench's other 11 tests passed on the reference
-  model's change and on the review fixes each before they were merged, and
-  were not run on the merged patch. The random mean is 0.9121 against 0.9143 for release 1.0, and
-  the workload figure 3.6004 requests/ns.
-* The top synthesizes to 51,540 cells (+1.5%) and places at +81.0 ps of
-  setup (release 1.1: +81.8 ps), with no allocator path among the worst.
-  These trial stages ran at 3 and 4 threads on the slice of r39, not at the
-  top's committed count.
-
-Not yet done: a route of the changed top, the sign-off of its gate-level,
-coverage and mutant sections, and the release run. Open weaknesses, listed in
-the design review: the full input buffer (3c) needs the slice, a credit hold
-has no bound in cycles while its port has no credit or the atomic unit is not
-ready, and the holds cost an estimated 3.6 to 7% of a cluster's acceptance
-rate under contention, which the interface's Throughput section does not
-state.
+Before it was applied, the random test passed on seeds 1 to 300 with the
+patch, the six directed tests and the allocator check passed, and all 18
+mutants were caught (run records above). Its route, sign-off and the state of
+its open findings are those of the tree, given in the top-level README and the
+design review.
