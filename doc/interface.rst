@@ -216,9 +216,17 @@ is read at the pins.
 #. Its key is free: the last earlier request of that cluster with the same key
    hash, if there is one, retired on ``clN_rsp_valid`` in cycle n + 5 or
    earlier.
-#. The cluster's slice has a free entry, and fewer than 14 requests of the
-   request's thread group from that cluster were accepted before cycle n and
-   had not retired before cycle n.
+#. The cluster's slice has room for the request:
+
+   * a free entry: fewer than ``ENTRIES`` (96) requests of that cluster
+     accepted before cycle n are unretired in cycle n + 3,
+   * fewer than 14 requests of the request's thread group from that cluster
+     were accepted before cycle n and had not retired before cycle n, and no
+     earlier request of its thread group from that cluster is waiting for a
+     reorder slot,
+   * and the key table has room for its key and for the key of every earlier
+     request of that cluster still in the slice, atomics included: a free way
+     of its set or a free overflow entry (Request pipeline).
 #. Every ordinary request of that cluster accepted before cycle n has been
    sent by cycle n + 6, except one that found its key in flight, whose
    predecessor on its key had no response accepted on a coprocessor port
@@ -238,6 +246,11 @@ its slice has processed the response, and a response reaches its slice later
 than two cycles after the port when other responses to the same slice queue at
 the top. A response is processed at least three cycles before it retires.
 
+The key table of condition 3 has two ways in each set (hash bits 6:0) and 32
+overflow entries. At the pins, a key that arrives while two others of its set
+are in flight takes an overflow entry and keeps it while it stays in flight,
+and it stays in flight at most until its last request retires.
+
 Condition 4 bounds how long a late request holds back the later ones of its
 cluster. The slice passes its new requests in order, so an earlier request
 that is still in the slice in cycle n + 2 delays the request of cycle n, and
@@ -246,13 +259,13 @@ missed its own cycle n + 7 and is sent in cycle s thus takes the cover from
 the requests of its cluster accepted before cycle s - 6. The rule covers the
 cluster again from the first request accepted in cycle s - 6 or later.
 
-Conditions 3 and 5 name the two waits in the slice that the top cannot
-shorten. A request whose thread group has no free reorder slot waits in the
-slice for one (Waiting requests). The slice sends an ordinary request to the
-top only with one of its 8 top link credits, and the top returns a credit
-when its input stage passes a request. Requests that wait at the top for a
-port without credits keep their credits, and a cluster that sends in every
-cycle has up to 5 more on their way to the top.
+Conditions 3 and 5 name the waits in the slice that the top cannot shorten. A
+request whose thread group has no free reorder slot waits in the slice for one
+(Waiting requests). The slice sends an ordinary request to the top only with
+one of its 8 top link credits, and the top returns a credit when its input
+stage passes a request. Requests that wait at the top for a port without
+credits keep their credits, and a cluster that sends in every cycle has up to 5
+more on their way to the top.
 
 Requests that wait in the slice for a free cycle, atomics among them (see
 below), never delay a covered request, and no atomic or waiting request takes
@@ -270,6 +283,11 @@ reorder slot, and every atomic. Among them, atomics and the other two kinds take
 turns. An atomic takes part only while the slice holds an atomic credit, so an
 atomic that waits for an atomic credit never holds back an ordinary request.
 Each kind leaves in the order in which it became ready.
+
+A request waits for a reorder slot when, in its S2 (cycle n + 2), its thread
+group holds 16 slots or has a waiting request. A group's waiting requests take
+freed slots in order, at most one every second cycle, so a group that retires
+one response per cycle can have free slots and waiting requests at once.
 
 A waiting request at the head of its kind is passed by new requests for a
 bounded time. The slice counts the cycles in which a new request leaves while

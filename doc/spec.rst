@@ -308,15 +308,18 @@ predecessor's response was valid on ``tl_rsp_valid``, at the earliest. R2
 pushes it into the second or the atomic queue 2 cycles after the response, and
 S3 and S4 follow.
 
-**Late reorder slots.** A request that found its group without a free slot
-waits on its group's list. When retirement frees a slot, separate logic
-decides in the next cycle, from registered state, to grant it to the head of
-that group's wait list. The grant takes effect one cycle after the decision,
+**Late reorder slots.** A request that found its group without a free slot, or
+with waiters, waits on its group's list. When retirement frees a slot, separate
+logic decides in the next cycle, from registered state, to grant it to the head
+of that group's wait list. The grant takes effect one cycle after the decision,
 and the waiter enters its ready queue one cycle after that if its predecessor
-has already answered. One retirement per cycle leaves at most one group with
-both room and waiters, so one grant per cycle with a fixed priority is fair. A
-group is left out of the decision in the cycle in which its own grant takes
-effect, because its room and its wait list change at that edge.
+has already answered. One slot is granted per cycle, to the lowest-numbered
+group that has both room and waiters. A group is left out of the decision in
+the cycle in which its own grant takes effect, because its room and its wait
+list change at that edge, so a group gets at most one late slot every second
+cycle while it can retire one response per cycle. A new request of a group with
+waiters thus waits even while the group has free slots, so that slots are taken
+in acceptance order within the group, which in-order retirement needs.
 
 Each entry keeps a bit that says whether its successor holds a reorder slot.
 The bit is set when the successor is appended with a slot, or when a late grant
