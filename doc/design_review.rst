@@ -544,4 +544,4 @@ the atomic unit is not ready (case 5c, not simulated). The holds also lower
 a cluster's acceptance rate under contention (cases 5b and 6a), by an
 estimated 3.6 % at 2 % atomics and 7 % at full load on the review's bench,
 before the fixes of run r38 and after them. The Throughput section of the
-interface does not state this cost.
+interface states this cost.

@@ -392,10 +392,17 @@ Throughput
 ----------
 
 Each slice accepts one request and retires one response per cycle as long as
-the entry life fits within the slice's in-flight entries. The entry life is the
-coprocessor latency at the pins plus 11 cycles of the fabric's own pipeline, plus
-any queueing at the crossbar. The specification gives the largest coprocessor
-latency at which full rate holds.
+the entry life fits within the slice's in-flight entries and no thread group
+needs more than its 16 reorder slots, which at a coprocessor latency of 85
+cycles holds when the eight groups are used in turn. The entry life is the
+coprocessor latency at the pins plus 11 cycles of the fabric's own pipeline,
+plus any queueing at the crossbar. The specification gives the largest
+coprocessor latency at which full rate holds.
+
+The credit holds of Waiting at the top lower a cluster's acceptance rate when
+its waiting requests or atomics are passed. The design review's bench, whose
+slices are models, estimates the cost at 3.6% for one cluster at full rate
+with 2% atomics and at 7% for each of four clusters at full load.
 
 Slice ports
 -----------

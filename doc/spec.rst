@@ -243,11 +243,14 @@ With ``ENTRIES`` = 96, full rate holds for coprocessor latencies up to 85
 cycles without crossbar queueing. This is the latency that the throughput
 workload must keep to.
 
-The reorder slots do not bind before the entries. A slot is taken in S2
-(cycle n+2) and is free again once retirement has read it (cycle m+5 at the
-earliest), which is also L + 11 cycles. With the eight groups used evenly, each
-group needs (L + 11)/8 of its 16 slots, 12 at L = 85. A group that gets more
-than its share fills its slots first and holds back only its own requests.
+The reorder slots bind before the entries unless the groups are used in
+turn. A slot is taken in S2 (cycle n+2) and is free again once retirement has
+read it (cycle m+5 at the earliest), which is also L + 11 cycles. With the
+eight groups used in turn, each group needs (L + 11)/8 of its 16 slots, 12 at
+L = 85. With the groups drawn at random, a group's share of the 96 live
+entries at L = 85 often exceeds 16. Its later requests then wait for a slot
+while they hold their entries (late reorder slots below), and the slice falls
+below full rate.
 
 Ready queues and issue
 ~~~~~~~~~~~~~~~~~~~~~~
