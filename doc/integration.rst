@@ -158,7 +158,8 @@ means from the cycle after the first edge that samples ``rst_n`` low.
 ports                               while ``rst_n`` is low           after it
 =================================== ================================ ===================================
 ``clN_req_credit``                  low                              low in cycles 1 to 3, then 8
-                                                                     credits in cycles 4 to 11
+                                                                     credits in cycles 4 to 11 unless
+                                                                     ``CONTROL`` bit N holds them
 ``clN_rsp_valid``                   low                              low in cycles 1 to 3
 ``clN_rsp_group``, ``clN_rsp_data`` no reset, meaningful only with   the same
                                     valid
@@ -173,8 +174,12 @@ ports                               while ``rst_n`` is low           after it
 ``cpP_rsp_*``, ``cpP_req_credit``   ignored                          counted or taken from cycle 4 on
 ``ahb_hreadyout``, ``ahb_hresp``    high and low (OKAY)              answer a transfer whose address
                                                                      phase is in cycle 1 or later
-``ahb_hrdata``                      0 outside the data phase of a    the same
-                                    read
+``ahb_hrdata``                      0 while the bus is IDLE, except  0 outside the data phase of a
+                                    in the first cycle of a reset,   read
+                                    which can show the data of a
+                                    read whose address phase was in
+                                    the cycle in which ``rst_n``
+                                    fell
 ``scan_out``                        flop outputs, no reset           the same
 =================================== ================================ ===================================
 
@@ -194,7 +199,7 @@ Credits after reset
 ============================== ====================== ==================================
 link                           receiver               credits after reset
 ============================== ====================== ==================================
-cluster request                fabric, each cluster   8, in cycles 4 to 11
+cluster request                fabric, each cluster   8, in cycles 4 to 11 unless ``CONTROL`` holds them
 coprocessor response           fabric, each port      8, in cycles 4 to 11
 cluster response               engine cluster         its buffer depth, 1 to 31
 coprocessor request            coprocessor            its buffer depth, 1 to 31

@@ -36,7 +36,8 @@ E(k-1).
   on both sides, because both sides sample ``rst_n`` low at the same edge.
 * Every receiver, the fabric and its neighbours alike, returns its first credit
   in cycle 4 or later, and every sender's credit counter counts from cycle 4 on.
-  The fabric's own receivers return their first credit in cycle 4 exactly.
+  The fabric's own receivers return their first credit in cycle 4 exactly,
+  unless ``CONTROL`` holds it.
 * A reset drops every transfer in flight on both sides of every link. No
   response to a request from before a reset arrives after it.
 
@@ -199,10 +200,12 @@ requests can meet on one key, one address or one resource.
    served round robin. Which goes first is free. No request is starved, and
    Waiting at the top below bounds every wait there in cycles.
 6. **Bad responses.** An entry is in flight from the cycle in which its
-   request leaves the slice until its response has been processed. A
-   coprocessor response whose slice entry is not in flight is dropped, and ``ERROR`` bit N of its slice is set. An atomic
-   response whose atomic index is not in flight sets ``ERROR`` bit 4, does not
-   release any atomic, and still goes to its slice.
+   request leaves the slice until its response has been processed. The slice
+   judges a response in the cycle in which it processes it, 4 cycles after the
+   coprocessor port at the earliest. A coprocessor response whose slice entry
+   is not in flight is dropped, and ``ERROR`` bit N of its slice is set. An
+   atomic response whose atomic index is not in flight sets ``ERROR`` bit 4,
+   does not release any atomic, and still goes to its slice.
 
 Latency
 -------
@@ -457,8 +460,10 @@ or SEQ transfer gets a two-cycle ERROR response when its size is not a word
 (``ahb_hsize`` other than 2), when ``ahb_haddr[1:0]`` is not 0, or when its
 address is not in the map below. Every other transfer completes with OKAY in
 one data phase, with no wait state. A write to a read-only register is ignored
-and answered with OKAY. Reads of a register return its value at the end of the
-address phase.
+and answered with OKAY. A read returns the register's value at the end of
+its address phase. That value includes the write of the transfer before,
+whose data phase is that address phase, but not an event counted at the edge
+that ends it.
 
 =========== ================= ====== ============ ==========================================
 offset      register          access reset        contents
@@ -470,25 +475,64 @@ offset      register          access reset        contents
 0x010       ``PORT_MAP``      RW     0xE4E4E4E4   bits 2i+1:2i, port of opcode[3:0] = i
 0x020+4N    ``ACCEPT_COUNT``  RC     0            requests accepted on cluster link N
 0x030+4N    ``RETIRE_COUNT``  RC     0            responses retired on cluster link N
-0x040+4N    ``PARK_COUNT``    RC     0            requests of cluster N that found their key in flight
-0x050+4N    ``STALL_COUNT``   RC     0            cycles in which slice N stalled at S1
+0x040+4N    ``PARK_COUNT``    RC     0            requests of cluster N that found their key in flight (a
+                                                  request whose S2 meets the release of its key's last
+                                                  request is not counted)
+0x050+4N    ``STALL_COUNT``   RC     0            cycles in which a request waited in S1 of slice N (no
+                                                  free entry, or S2 stalled)
 0x060+4P    ``ISSUE_COUNT``   RC     0            requests sent on coprocessor port P
 0x070       ``ATOMIC_COUNT``  RC     0            atomics taken by the atomic unit
 0x074       ``ATOMIC_WAIT``   RC     0            atomics that found their address in flight
 =========== ================= ====== ============ ==========================================
 
-RC marks a 32-bit counter that wraps and that any write clears. A counter that
-counts and is written in the same cycle reads 0 afterwards. W1C bits are
-cleared by writing 1; an event in the same cycle as the clearing write leaves
-the bit set.
+Bits that the table does not list read 0, and writes to them are ignored. RC
+marks a 32-bit counter that wraps, that any write clears and that reads leave
+unchanged. W1C bits are cleared by writing 1.
+
+An event shows first in the read whose address phase is in the cycle below,
+counted from the event at the pins. Events that the pins do not show are
+timed from the request when no other request waits ahead of it.
+
+=================== ==================================================== ======================
+register            event at the pins, in cycle k                        first read that shows it
+=================== ==================================================== ======================
+``ACCEPT_COUNT``    ``clN_req_valid``                                    k + 3
+``RETIRE_COUNT``    ``clN_rsp_valid``                                    k + 2
+``PARK_COUNT``      ``clN_req_valid`` of the parked request              k + 5
+``STALL_COUNT``     ``clN_req_valid`` of a request that finds S1 empty   k + 4 for its first
+                    and waits there                                      cycle in S1, and one
+                                                                         cycle later for each
+                                                                         further cycle
+``ISSUE_COUNT``     ``cpP_req_valid``                                    k + 2
+``ATOMIC_COUNT``    ``clN_req_valid`` of the atomic                      k + 10
+``ATOMIC_WAIT``     ``clN_req_valid`` of the atomic                      k + 12
+``ERROR`` bit N     ``cpP_rsp_valid`` of the bad response                k + 7 at the earliest
+``ERROR`` bit 4     ``cpP_rsp_valid`` of the bad atomic response         k + 5 at the earliest
+=================== ==================================================== ======================
+
+The pins do not show when a request that waited in the input buffer reaches S1,
+nor when the atomic unit takes an atomic or finds its address in flight, so
+those events cannot be timed exactly from the pins in traffic. A response
+reaches its slice and the atomic unit later when others queue at the top. A
+write to a counter whose data phase is in cycle w clears it of every event
+that a read would show first in cycle w + 1 or earlier, and a later event is
+counted.
+A write of 1 to an ``ERROR`` bit whose data phase is in cycle w clears the bit
+of every event that a read would show first in cycle w or earlier, and a later
+event sets it.
 
 ``CONTROL`` bit N set makes slice N stop returning request credits to cluster
 N. The credits that it owes are kept and returned, one per cycle, once the bit
-is cleared. The requests that the slice already holds carry on, so after a
-while ``STATUS`` bit N reads 1 and the slice is empty. Change ``PORT_MAP`` only
-while every slice is quiesced and idle: a change reaches requests that leave
-their slice after it, and no order between a key's requests is at risk, since
-rule 1 holds whatever port each request takes.
+is cleared. After a write that sets the bit, ``clN_req_credit`` can still pulse
+in the first cycle after the write's data phase and not from the second on.
+After a write that clears it, the owed credits start in the second cycle after
+its data phase. The bit holds the 8 credits after reset in the same way, as
+owed credits, so a write whose data phase is in cycle 2 holds all of them and
+one in cycle 3 all but the first. The requests that the slice already holds
+carry on, so after a while ``STATUS`` bit N reads 1 and the slice is empty.
+Change ``PORT_MAP`` only while every slice is quiesced and idle: a change
+reaches requests that leave their slice after it, and no order between a key's
+requests is at risk, since rule 1 holds whatever port each request takes.
 
 ``STATUS`` bit N is 1 when slice N holds no request and no response: its
 input buffer, entries, ready queues, reorder buffers and both output registers

@@ -58,14 +58,14 @@ top fabric logic      three stages in ``crf_reset``               E3
 slice                 two stages in ``crf_reset``, one in slice   E3
 ===================== =========================================== ================
 
-All fabric logic outside ``crf_regs`` therefore makes its first state change
-at E3, and its outputs can change from cycle 4 on. Because credit outputs are
-registers, the first credit pulse of each fabric receiver is visible in
-cycle 4 exactly. The engine clusters and the coprocessors are reset by the same
-``rst_n`` in the same cycles and return their first credits in cycle 4 or
-later. Because there is only one clock domain, a reset always resets the whole
-fabric together with its neighbours' link logic. What remains after a reset in
-mid-traffic is given in :doc:`interface`.
+All fabric logic outside ``crf_regs`` therefore makes its first state change at
+E3, and its outputs can change from cycle 4 on. Because credit outputs are
+registers, the first credit pulse of each fabric receiver is visible in cycle 4
+exactly, unless ``CONTROL`` holds it. The engine clusters and the coprocessors
+are reset by the same ``rst_n`` in the same cycles and return their first
+credits in cycle 4 or later. Because there is only one clock domain, a reset
+always resets the whole fabric together with its neighbours' link logic. What
+remains after a reset in mid-traffic is given in :doc:`interface`.
 
 The slices see a reset three cycles after the pins do, while the neighbours are
 already in reset. To keep the pins quiet from the first cycle after ``rst_n`` is
