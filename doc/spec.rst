@@ -58,14 +58,14 @@ top fabric logic      three stages in ``crf_reset``               E3
 slice                 two stages in ``crf_reset``, one in slice   E3
 ===================== =========================================== ================
 
-All fabric logic outside ``crf_regs`` therefore makes its first state change
-at E3, and its outputs can change from cycle 4 on. Because credit outputs are
-registers, the first credit pulse of each fabric receiver is visible in
-cycle 4 exactly. The engine clusters and the coprocessors are reset by the same
-``rst_n`` in the same cycles and return their first credits in cycle 4 or
-later. Because there is only one clock domain, a reset always resets the whole
-fabric together with its neighbours' link logic. What remains after a reset in
-mid-traffic is given in :doc:`interface`.
+All fabric logic outside ``crf_regs`` therefore makes its first state change at
+E3, and its outputs can change from cycle 4 on. Because credit outputs are
+registers, the first credit pulse of each fabric receiver is visible in cycle 4
+exactly, unless ``CONTROL`` holds it. The engine clusters and the coprocessors
+are reset by the same ``rst_n`` in the same cycles and return their first
+credits in cycle 4 or later. Because there is only one clock domain, a reset
+always resets the whole fabric together with its neighbours' link logic. What
+remains after a reset in mid-traffic is given in :doc:`interface`.
 
 The slices see a reset three cycles after the pins do, while the neighbours are
 already in reset. To keep the pins quiet from the first cycle after ``rst_n`` is
@@ -243,11 +243,14 @@ With ``ENTRIES`` = 96, full rate holds for coprocessor latencies up to 85
 cycles without crossbar queueing. This is the latency that the throughput
 workload must keep to.
 
-The reorder slots do not bind before the entries. A slot is taken in S2
-(cycle n+2) and is free again once retirement has read it (cycle m+5 at the
-earliest), which is also L + 11 cycles. With the eight groups used evenly, each
-group needs (L + 11)/8 of its 16 slots, 12 at L = 85. A group that gets more
-than its share fills its slots first and holds back only its own requests.
+The reorder slots bind before the entries unless the groups are used in
+turn. A slot is taken in S2 (cycle n+2) and is free again once retirement has
+read it (cycle m+5 at the earliest), which is also L + 11 cycles. With the
+eight groups used in turn, each group needs (L + 11)/8 of its 16 slots, 12 at
+L = 85. With the groups drawn at random, a group's share of the 96 live
+entries at L = 85 often exceeds 16. Its later requests then wait for a slot
+while they hold their entries (late reorder slots below), and the slice falls
+below full rate.
 
 Ready queues and issue
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,15 +311,18 @@ predecessor's response was valid on ``tl_rsp_valid``, at the earliest. R2
 pushes it into the second or the atomic queue 2 cycles after the response, and
 S3 and S4 follow.
 
-**Late reorder slots.** A request that found its group without a free slot
-waits on its group's list. When retirement frees a slot, separate logic
-decides in the next cycle, from registered state, to grant it to the head of
-that group's wait list. The grant takes effect one cycle after the decision,
+**Late reorder slots.** A request that found its group without a free slot, or
+with waiters, waits on its group's list. When retirement frees a slot, separate
+logic decides in the next cycle, from registered state, to grant it to the head
+of that group's wait list. The grant takes effect one cycle after the decision,
 and the waiter enters its ready queue one cycle after that if its predecessor
-has already answered. One retirement per cycle leaves at most one group with
-both room and waiters, so one grant per cycle with a fixed priority is fair. A
-group is left out of the decision in the cycle in which its own grant takes
-effect, because its room and its wait list change at that edge.
+has already answered. One slot is granted per cycle, to the lowest-numbered
+group that has both room and waiters. A group is left out of the decision in
+the cycle in which its own grant takes effect, because its room and its wait
+list change at that edge, so a group gets at most one late slot every second
+cycle while it can retire one response per cycle. A new request of a group with
+waiters thus waits even while the group has free slots, so that slots are taken
+in acceptance order within the group, which in-order retirement needs.
 
 Each entry keeps a bit that says whether its successor holds a reorder slot.
 The bit is set when the successor is appended with a slot, or when a late grant
