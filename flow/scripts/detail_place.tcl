@@ -3,19 +3,19 @@ source flow/scripts/load.tcl
 source flow/scripts/checks.tcl
 read_checkpoint repair
 
-detailed_placement
+# Legalize, where a level allows it with a wider reach, because the resizer may put a buffer over a hardened block, far from any row
+set legalize_args {}
+if {[info exists legalize_displacement]} {
+  set legalize_args [list -max_displacement $legalize_displacement]
+}
+detailed_placement {*}$legalize_args
 estimate_parasitics -placement
 
 # Recover what legalization cost, and legalize the changes
-# A level can widen the legalizer's reach, because the resizer may put a buffer over a hardened block, far from any row.
 repair_setup $setup_margin(place)
 repair_design
 global_connect
-if {[info exists legalize_displacement]} {
-  detailed_placement -max_displacement $legalize_displacement
-} else {
-  detailed_placement
-}
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
