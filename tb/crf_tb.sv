@@ -33,6 +33,7 @@ module crf_tb;
   localparam logic [11:0] ISSUE_OFFSET = 12'h060;
   localparam logic [11:0] ATOMIC_COUNT_OFFSET = 12'h070;
   localparam logic [11:0] ATOMIC_WAIT_OFFSET = 12'h074;
+  localparam logic [11:0] COUNTER_BASES [4] = '{ACCEPT_OFFSET, RETIRE_OFFSET, PARK_OFFSET, STALL_OFFSET};
 
   // Clock, reset and cycle count
   real    period_ns;
@@ -89,6 +90,9 @@ module crf_tb;
   longint accepted_count [4];
   longint retired_count [4];
   longint retired_group_count [4][8];
+
+  // Never written, so it starts as the simulator starts every register
+  logic [31:0] start_state;
 
   crf_top dut (
     .clk              (clk),
@@ -2834,9 +2838,182 @@ module crf_tb;
     step(int'(length));
   endtask
 
+  // Name of a register for the messages
+  function automatic string register_name(input logic [11:0] address);
+    int n;
+    n = int'(address[3:2]);
+    case (address[11:4])
+      8'h02: return $sformatf("ACCEPT_COUNT %0d", n);
+      8'h03: return $sformatf("RETIRE_COUNT %0d", n);
+      8'h04: return $sformatf("PARK_COUNT %0d", n);
+      8'h05: return $sformatf("STALL_COUNT %0d", n);
+      8'h06: return $sformatf("ISSUE_COUNT %0d", n);
+      default: begin
+        case (address)
+          ID_OFFSET: return "ID";
+          CONTROL_OFFSET: return "CONTROL";
+          STATUS_OFFSET: return "STATUS";
+          ERROR_OFFSET: return "ERROR";
+          PORT_MAP_OFFSET: return "PORT_MAP";
+          ATOMIC_COUNT_OFFSET: return "ATOMIC_COUNT";
+          ATOMIC_WAIT_OFFSET: return "ATOMIC_WAIT";
+          default: return $sformatf("%03h", address);
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [11:0] address);
+    case (address)
+      ID_OFFSET: return 32'h43524601;
+      STATUS_OFFSET: return 32'h0000001F;
+      PORT_MAP_OFFSET: return 32'hE4E4E4E4;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Read registers back to back from cycle 1 after reset and compare each with its reset value
+  task automatic read_reset_values(input logic [11:0] addresses [$], output int wrong, output string seen);
+    logic [31:0] values [$];
+    bus.read_pipelined(addresses, values);
+    wrong = 0;
+    seen = "";
+    foreach (values[i]) begin
+      if (values[i] !== reset_value(addresses[i])) begin
+        wrong++;
+        seen = {seen, $sformatf(" %s=%0h", register_name(addresses[i]), values[i])};
+      end
+    end
+  endtask
+
+  // Power-up reset of exactly three edges, then every register from cycle 1. Registers start as the simulator's
+  // start option says. Only a start at ones or at random gives the fabric events of its own before its reset takes
+  // hold, so a run that starts at zero checks the reset values alone.
+  task automatic power_up_reset();
+    logic [11:0] addresses [$];
+    int wrong;
+    string seen;
+    string start;
+    start = start_state == 32'h0 ? "at zero" : start_state == 32'hFFFFFFFF ? "at ones" : "at random";
+    $display("reset: power-up, rst_n low for three edges, registers started %s", start);
+    for (int i = 0; i < 27; i++) begin
+      addresses.push_back(i < 5 ? 12'(4 * i) : i < 25 ? 12'h020 + 12'(4 * (i - 5)) : 12'h070 + 12'(4 * (i - 25)));
+    end
+    repeat (3) @(posedge clk);
+    rst_n <= #(1ps) 1'b1;
+    @(posedge clk);
+    read_reset_values(addresses, wrong, seen);
+    $display("reset: power-up, %0d of %0d reads from cycle 1 differ from the reset value%s", wrong, addresses.size(),
+             seen);
+    if (wrong > 0) begin
+      fail($sformatf("%0d registers read other than their reset value from cycle 1 after power-up:%s", wrong, seen));
+    end
+  endtask
+
+  // Neighbours of one round of traffic into a three-cycle reset
+  function automatic void reset_round_neighbours();
+    for (int i = 0; i < 4; i++) begin
+      set_cluster(i, cluster0.HOT_COUNT, $urandom_range(30, 1));
+      set_coprocessor(i, coprocessor0.DEPTH, $urandom_range(8, 1));
+    end
+  endfunction
+
+  function automatic int answers_pending();
+    return coprocessor0.answer_tag.size() + coprocessor1.answer_tag.size() + coprocessor2.answer_tag.size() +
+           coprocessor3.answer_tag.size();
+  endfunction
+
+  // Rounds of traffic into a reset of exactly three edges, each followed from cycle 1 by the counters read twice
+  task automatic three_cycle_rounds(input int rounds);
+    logic [11:0] addresses [$];
+    int wrong;
+    int wrong_total;
+    int wrong_rounds;
+    string seen;
+    $display("reset: %0d rounds of traffic into a three-cycle reset, counters read from cycle 1", rounds);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (COUNTER_BASES[b]) begin
+        for (int n = 0; n < 4; n++) begin
+          addresses.push_back(COUNTER_BASES[b] + 12'(4 * n));
+        end
+      end
+      for (int p = 0; p < 3; p++) begin
+        addresses.push_back(ISSUE_OFFSET + 12'(4 * p));
+      end
+      addresses.push_back(ATOMIC_COUNT_OFFSET);
+    end
+    wrong_total = 0;
+    wrong_rounds = 0;
+
+    // Drain the traffic of the five-cycle reset, then start empty with the first round's neighbours
+    stop_traffic();
+    drain(5000);
+    set_clusters(cluster0.PORT_MAP, 32'hE4E4E4E4);
+    set_clusters(cluster0.ATOMIC_PORT, -1);
+    set_clusters(cluster0.RSP_DEPTH, 16);
+    set_clusters(cluster0.RSP_STALL_PERCENT, 0);
+    set_clusters(cluster0.PORT_MODE, 2);
+    set_clusters(cluster0.GROUP_MODE, 1);
+    set_clusters(cluster0.IDLE_PERCENT, 0);
+    set_clusters(cluster0.ATOMIC_PERCENT, 20);
+    set_clusters(cluster0.ADDRESS_MODE, 0);
+    set_clusters(cluster0.ADDRESS_COUNT, 4);
+    set_clusters(cluster0.HOT_PERCENT, 100);
+    set_clusters(cluster0.RECENT_PERCENT, 0);
+    set_coprocessors(coprocessor0.LATENCY_MIN, 1);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 60);
+    set_coprocessors(coprocessor0.ORDER_MODE, 1);
+    set_coprocessors(coprocessor0.DRAIN_MIN, 1);
+    set_coprocessors(coprocessor0.DRAIN_MAX, 1);
+    reset_round_neighbours();
+    apply_reset(3);
+
+    for (int round = 0; round < rounds; round++) begin
+      int length;
+      int waited;
+      int outstanding;
+      int answers;
+      length = $urandom_range(1500, 100);
+      set_clusters(cluster0.GENERATE_START, cycle + 4);
+      set_clusters(cluster0.GENERATE_STOP, cycle + 4 + length);
+      set_clusters(cluster0.GENERATE_ON, 1);
+      step(4 + length);
+      stop_traffic();
+
+      // Reset only with requests in flight and answers waiting at the coprocessors
+      waited = 0;
+      while ((reference.outstanding_count == 0 || answers_pending() == 0) && waited < 20) begin
+        step(1);
+        waited++;
+      end
+      outstanding = reference.outstanding_count;
+      answers = answers_pending();
+      if (outstanding == 0 || answers == 0) begin
+        fail($sformatf("round %0d: %0d requests in flight and %0d answers pending, the reset needs both", round,
+                       outstanding, answers));
+      end
+
+      // The depths of the next round's coprocessors take effect at this reset
+      reset_round_neighbours();
+      apply_reset(3);
+      read_reset_values(addresses, wrong, seen);
+      $display("reset: round %0d, %0d cycles of traffic, %0d requests in flight, %0d answers pending, %0d of %0d %s%s",
+               round, length, outstanding, answers, wrong, addresses.size(), "reads nonzero", seen);
+      if (wrong > 0) begin
+        wrong_rounds++;
+        fail($sformatf("round %0d: %0d counter reads nonzero from cycle 1 after a three-cycle reset:%s", round, wrong,
+                       seen));
+      end
+      wrong_total += wrong;
+    end
+    $display("reset: %0d of %0d counter reads nonzero after three-cycle resets, in %0d of %0d rounds", wrong_total,
+             rounds * addresses.size(), wrong_rounds, rounds);
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
-    $display("reset: power-on reset, first transfers, then resets of 3 and 5 cycles in mid-traffic");
+    $display("reset: power-up reset of three cycles, first transfers, resets of 3 and 5 cycles in mid-traffic, %s",
+             "then rounds of three-cycle resets");
     defaults();
     set_coprocessors(coprocessor0.LATENCY_MIN, 5);
     set_coprocessors(coprocessor0.LATENCY_MAX, 90);
@@ -2847,6 +3024,7 @@ module crf_tb;
       set_coprocessor(i, coprocessor0.DEPTH, 31 - 9 * i);
       set_coprocessor(i, coprocessor0.DRAIN_MAX, 3);
     end
+    power_up_reset();
     first_transfers(8);
     bus.write(PORT_MAP_OFFSET, 32'h1B1B1B1B);
     set_clusters(cluster0.PORT_MAP, 32'h1B1B1B1B);
@@ -2869,6 +3047,8 @@ module crf_tb;
     $display("reset: five-cycle reset with %0d requests outstanding", reference.outstanding_count);
     first_transfers(5);
     random_phase(200);
+
+    three_cycle_rounds(12);
   endtask
 
   //--------------------------------------------------------------------------
@@ -3203,7 +3383,7 @@ module crf_tb;
         test_atomic();
       end
       "reset": begin
-        watchdog_cycles = 12000;
+        watchdog_cycles = 32000;
         test_reset();
       end
       "registers": begin
