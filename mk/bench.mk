@@ -6,8 +6,10 @@ FIRST ?= 1
 LAST ?= 300
 DIRECTED_TESTS ?= lost_atomic_pick two_port_turns missed_then_passed arrival_ahead streaming_atomics atomic_two_ports
 RELEASE_1_0 := f934e2a
+REGS_BEFORE_MEND := 08f3471
 
-.PHONY: bench-build bench-directed random-sweep random-sweep-short case-random-sweep case-bench-directed
+.PHONY: bench-build bench-directed random-sweep random-sweep-short case-random-sweep case-bench-directed \
+  case-bench-reset
 
 # BENCH_REPLACE names files that take the place of the committed RTL files of their names
 bench-build:
@@ -46,3 +48,20 @@ case-bench-directed:
 	  grep -q "^directed: atomic_two_ports FAIL .*rule 5: atomic" $(BENCH_DIR)/release_1_0/directed.log; then \
 	  echo "CASE bench_directed PASS: lost_atomic_pick and atomic_two_ports failed on release 1.0"; \
 	else echo "CASE bench_directed FAIL: the directed tests did not fail on release 1.0 as they must"; exit 1; fi
+
+# The register slave before its mend counts the fabric's last events across a three-cycle reset, so test reset must
+# fail in mid-traffic from a zero start and at power-up from a start at ones
+case-bench-reset:
+	mkdir -p $(BENCH_DIR)/regs_before_mend
+	git show $(REGS_BEFORE_MEND):rtl/top/crf_regs.sv > $(BENCH_DIR)/regs_before_mend/crf_regs.sv
+	tests/bench/build.sh $(BENCH_DIR)/regs_before_mend $(BENCH_DIR)/regs_before_mend/crf_regs.sv
+	bash -c 'source tests/bench/verdict.sh; bench=$(BENCH_DIR)/regs_before_mend/obj/bench; \
+	  run_bench $$bench $(BENCH_DIR)/regs_before_mend/zero.log +test=reset; \
+	  run_bench $$bench $(BENCH_DIR)/regs_before_mend/ones.log +test=reset +verilator+rand+reset+1' || true
+	if grep -q "^BENCH FAIL" $(BENCH_DIR)/regs_before_mend/zero.log && \
+	  grep -Eq "^BENCH ERROR .*(counter reads nonzero from cycle 1|reference: counter at .* expected 0 to 0)" \
+	    $(BENCH_DIR)/regs_before_mend/zero.log && \
+	  grep -q "^BENCH ERROR .*from cycle 1 after power-up" $(BENCH_DIR)/regs_before_mend/ones.log; then \
+	  echo "CASE bench_reset PASS: test reset failed on the register slave of $(REGS_BEFORE_MEND)"; \
+	else echo "CASE bench_reset FAIL: test reset did not fail on the register slave of $(REGS_BEFORE_MEND) as it must"; \
+	  exit 1; fi
