@@ -85,9 +85,7 @@ module crf_reference #(
   int           issue_entry [CAPACITY];
   int           issue_atomic_index [CAPACITY];
   logic [63:0]  response_data [CAPACITY];
-  int           inflight_at_accept [CAPACITY];
   int           group_use_at_accept [CAPACITY];
-  int           overflow_at_accept [CAPACITY];
   bit           stall_risk_at_accept [CAPACITY];
   int           transactions;
   int           epoch_start;
@@ -105,7 +103,7 @@ module crf_reference #(
   bit           stale_response [logic [63:0]];
   int           unissued [4][$];
 
-  // Key-table occupancy estimate, per cluster
+  // Key-table occupancy estimate of the register checks, per cluster
   int           live_references [4][logic [31:0]];
   bit           live_in_overflow [4][logic [31:0]];
   int           ways_used [4][128];
@@ -114,6 +112,30 @@ module crf_reference #(
   bit           stall_possible [4];
   int           release_queue [$];
   longint       release_due [$];
+
+  // Key table of each slice as the Latency rule reads it from the pins
+  int           table_tail [4][logic [31:0]];
+  bit           table_placed [4][logic [31:0]];
+  bit           table_overflow [4][logic [31:0]];
+  int           set_keys [4][128];
+  int           set_placed [4][128];
+  int           overflow_taken [4];
+  int           arrivals [4][$];
+  int           s2_queue [4][$];
+  bit           s2_overflow [CAPACITY];
+  bit           s2_on_time [CAPACITY];
+
+  // Reorder slots and wait lists of each slice
+  localparam int SLOT_NONE = 0;
+  localparam int SLOT_WAITING = 1;
+  localparam int SLOT_HELD = 2;
+  int           slot_count [4][8];
+  int           slot_waiters [4][8][$];
+  bit           grant_valid [4];
+  int           grant_group [4];
+  int           retired_group [4];
+  int           slot_state [CAPACITY];
+  bit           slot_clear [CAPACITY];
 
   // Latency and rule 5 state
   int           accepted_in [4][16];
@@ -133,10 +155,16 @@ module crf_reference #(
   int           latency_checks;
   int           latency_misses;
   int           latency_checks_after_release;
-  int           uncovered_key;
-  int           uncovered_room;
-  int           uncovered_unsent;
-  int           uncovered_pending;
+  localparam int CONDITION_KEY = 0;
+  localparam int CONDITION_ENTRY = 1;
+  localparam int CONDITION_GROUP = 2;
+  localparam int CONDITION_TABLE = 3;
+  localparam int CONDITION_SLOT = 4;
+  localparam int CONDITION_UNSENT = 5;
+  localparam int CONDITION_PENDING = 6;
+  localparam int CONDITIONS = 7;
+  int           condition_failures [CONDITIONS];
+  int           condition_first [CONDITIONS];
   int           uncovered_port;
   int           waits_judged;
   int           waits_with_counted;
@@ -253,6 +281,23 @@ module crf_reference #(
         port_issue_history[c][i] = 0;
       end
       unissued[c].delete();
+      table_tail[c].delete();
+      table_placed[c].delete();
+      table_overflow[c].delete();
+      for (int s = 0; s < 128; s++) begin
+        set_keys[c][s] = 0;
+        set_placed[c][s] = 0;
+      end
+      overflow_taken[c] = 0;
+      arrivals[c].delete();
+      s2_queue[c].delete();
+      for (int g = 0; g < 8; g++) begin
+        slot_count[c][g] = 0;
+        slot_waiters[c][g].delete();
+      end
+      grant_valid[c] = 0;
+      grant_group[c] = 0;
+      retired_group[c] = -1;
       live_references[c].delete();
       live_in_overflow[c].delete();
       overflow_used[c] = 0;
@@ -302,10 +347,10 @@ module crf_reference #(
     latency_checks = 0;
     latency_misses = 0;
     latency_checks_after_release = 0;
-    uncovered_key = 0;
-    uncovered_room = 0;
-    uncovered_unsent = 0;
-    uncovered_pending = 0;
+    for (int i = 0; i < CONDITIONS; i++) begin
+      condition_failures[i] = 0;
+      condition_first[i] = 0;
+    end
     uncovered_port = 0;
     waits_judged = 0;
     waits_with_counted = 0;
@@ -389,10 +434,13 @@ module crf_reference #(
     key_index = {c[1:0], request_hash[id]};
     request_predecessor[id] = last_of_key.exists(key_index) ? last_of_key[key_index] : -1;
     last_of_key[key_index] = id;
-    inflight_at_accept[id] = inflight_count[c];
     group_use_at_accept[id] = group_queue[c][data[71:69]].size();
-    overflow_at_accept[id] = overflow_used[c];
     stall_risk_at_accept[id] = stall_possible[c];
+    s2_overflow[id] = 0;
+    s2_on_time[id] = 0;
+    slot_state[id] = SLOT_NONE;
+    slot_clear[id] = 0;
+    arrivals[c].push_back(id);
     occupy_key(id);
     stall_risk_at_accept[id] = stall_risk_at_accept[id] || stall_possible[c];
     by_data[data].push_back(id);
@@ -559,6 +607,8 @@ module crf_reference #(
   // Check a response retired on a cluster link (rule 4)
   function automatic void retire(input int c, input logic [2:0] group, input logic [63:0] data);
     int id;
+    logic [31:0] hash;
+    retired_group[c] = int'(group);
     retired_total++;
     retire_events[c].push_back(cycle);
     last_activity[c] = cycle;
@@ -575,6 +625,21 @@ module crf_reference #(
     rule4_judged++;
     outstanding_count--;
     retire_cycle[id] = cycle;
+
+    // Free the key of a chain whose last request retires
+    hash = request_hash[id];
+    if (table_tail[c].exists(hash) && table_tail[c][hash] == id) begin
+      set_keys[c][hash[6:0]]--;
+      set_placed[c][hash[6:0]] -= int'(table_placed[c][hash]);
+      overflow_taken[c] -= int'(table_overflow[c][hash]);
+      table_tail[c].delete(hash);
+      table_placed[c].delete(hash);
+      table_overflow[c].delete(hash);
+    end
+    if (slot_state[id] != SLOT_HELD) begin
+      fail($sformatf("reorder slot model: %s retired in group %0d while the model held it %s", describe(id), group,
+                     slot_state[id] == SLOT_WAITING ? "on the wait list" : "before its S2"));
+    end
     if (response_cycle[id] < 0) begin
       fail($sformatf("rule 4: cluster %0d got a response in group %0d before the coprocessor answered %s (data %016h)",
                      c, group, describe(id), data));
@@ -599,17 +664,153 @@ module crf_reference #(
     return retire_cycle[predecessor] >= 0 && retire_cycle[predecessor] <= accept_cycle[id] + 5;
   endfunction
 
-  // Room in the slice. A free entry is read with margins of 2 entries and 4 overflow entries, and with no entry
-  // stall seen since the last reset. The reorder slot is the stated condition: fewer than 14 requests of the
-  // request's group from its cluster were accepted and not retired when it was accepted.
-  function automatic bit slice_room(input int id);
-    if (inflight_at_accept[id] >= ENTRIES - 2 || stall_risk_at_accept[id]) begin
-      return 0;
+  // Free entry of condition 3. S1 in cycle n + 1 takes an entry freed by cycle n, and an entry is freed at least
+  // three cycles before its response retires, so a request that retired by cycle n + 3 has left its entry.
+  function automatic bit entry_free(input int id);
+    int c;
+    int held;
+    longint n;
+    c = request_cluster[id];
+    n = accept_cycle[id];
+    held = 0;
+    foreach (cluster_ids[c][i]) begin
+      int other;
+      other = cluster_ids[c][i];
+      if (accept_cycle[other] < n && (retire_cycle[other] < 0 || retire_cycle[other] > n + 3)) begin
+        held++;
+      end
     end
-    if (group_use_at_accept[id] >= GROUP_SLOTS - 2) begin
-      return 0;
+    return held < ENTRIES;
+  endfunction
+
+  // Key table and reorder slots of a slice, stepped after the retirements of each cycle. The request of cycle n is
+  // in S2 in cycle n + 2 when S1 does not stall, and it is taken here two cycles later, once the pins have shown
+  // every retirement that frees a place or a slot before that S2.
+  function automatic void step_slice(input int c);
+    int arrived;
+    arrived = -1;
+    if (arrivals[c].size() > 0 && accept_cycle[arrivals[c][0]] <= cycle - 4) begin
+      arrived = arrivals[c].pop_front();
+      arrive_key(arrived);
     end
-    return overflow_at_accept[id] < OVERFLOW_ENTRIES - 4;
+    if (s2_queue[c].size() > 0 && table_room(s2_queue[c][0])) begin
+      place_key(s2_queue[c].pop_front());
+    end
+    step_slots(c, arrived);
+  endfunction
+
+  // The key table frees a place in R2 at least three cycles before the chain's last request retires, and S2 sees
+  // a place that R2 freed in an earlier cycle, so a key whose last request retired by cycle n + 4 is out of the
+  // table in S2 of the request of cycle n. S2 takes one request per cycle in order, so a request that finds no
+  // room holds back every later one of its cluster, atomics included, until it is placed. Every request counts as
+  // an arrival of its key, because R2 can free its predecessor's place before its S2 while the pins still show the
+  // key in flight. The key takes an overflow entry when two other keys of its set are in flight, and keeps it while
+  // the key stays in flight.
+  function automatic void arrive_key(input int id);
+    int c;
+    logic [31:0] hash;
+    c = request_cluster[id];
+    hash = request_hash[id];
+    s2_overflow[id] = set_keys[c][hash[6:0]] - int'(table_tail[c].exists(hash)) >= 2;
+    if (!table_tail[c].exists(hash)) begin
+      table_placed[c][hash] = 0;
+      table_overflow[c][hash] = 0;
+      set_keys[c][hash[6:0]]++;
+    end
+    table_tail[c][hash] = id;
+    s2_queue[c].push_back(id);
+  endfunction
+
+  // Room for the key: a free way of its set or a free overflow entry, counting only the keys placed ahead of it
+  function automatic bit table_room(input int id);
+    int c;
+    logic [31:0] hash;
+    int ways;
+    int overflow;
+    c = request_cluster[id];
+    hash = request_hash[id];
+    ways = set_placed[c][hash[6:0]] - int'(table_placed[c][hash]);
+    overflow = overflow_taken[c] - int'(table_placed[c][hash] && table_overflow[c][hash]);
+    return ways < 2 || overflow < OVERFLOW_ENTRIES;
+  endfunction
+
+  function automatic void place_key(input int id);
+    int c;
+    logic [31:0] hash;
+    c = request_cluster[id];
+    hash = request_hash[id];
+    if (!table_placed[c][hash]) begin
+      table_placed[c][hash] = 1;
+      set_placed[c][hash[6:0]]++;
+    end
+    if (s2_overflow[id] && !table_overflow[c][hash]) begin
+      table_overflow[c][hash] = 1;
+      overflow_taken[c]++;
+    end
+    s2_on_time[id] = accept_cycle[id] == cycle - 4;
+  endfunction
+
+  // Reorder slots, stepped for the cycle two cycles back, in which the request of four cycles back is in S2.
+  // Retirement frees a slot two cycles before the response is valid on the cluster link. S2 takes a slot only when
+  // its group has room and no waiter, and otherwise the request joins its group's wait list. A decision in the
+  // cycle after a slot frees grants it to the head of one wait list, the lowest group first, and the grant takes
+  // effect one cycle later. A group whose grant takes effect is left out of that cycle's decision. A request that
+  // waits in S1 for an entry reaches S2 later than this, and it fails condition 3 for its free entry.
+  function automatic void step_slots(input int c, input int s2_request);
+    bit room [8];
+    bit waiting [8];
+    int decided;
+    for (int g = 0; g < 8; g++) begin
+      room[g] = slot_count[c][g] < GROUP_SLOTS;
+      waiting[g] = slot_waiters[c][g].size() > 0;
+    end
+
+    // Take a slot in S2 or join the wait list
+    if (s2_request >= 0) begin
+      int g;
+      g = int'(request_group[s2_request]);
+      slot_clear[s2_request] = !waiting[g];
+      if (room[g] && !waiting[g]) begin
+        slot_count[c][g]++;
+        slot_state[s2_request] = SLOT_HELD;
+      end else begin
+        slot_waiters[c][g].push_back(s2_request);
+        slot_state[s2_request] = SLOT_WAITING;
+      end
+    end
+
+    // Decide the next late slot
+    decided = -1;
+    for (int g = 0; g < 8; g++) begin
+      if (decided < 0 && room[g] && waiting[g] && !(grant_valid[c] && grant_group[c] == g)) begin
+        decided = g;
+      end
+    end
+
+    // Give the decided slot of the previous cycle
+    if (grant_valid[c]) begin
+      if (slot_waiters[c][grant_group[c]].size() == 0) begin
+        fail($sformatf("reorder slot model: cluster %0d granted a slot to group %0d, whose wait list is empty", c,
+                       grant_group[c]));
+      end else begin
+        int granted;
+        granted = slot_waiters[c][grant_group[c]].pop_front();
+        slot_state[granted] = SLOT_HELD;
+        slot_count[c][grant_group[c]]++;
+      end
+    end
+
+    // Free the slot that retirement reads
+    if (retired_group[c] >= 0) begin
+      slot_count[c][retired_group[c]]--;
+      if (slot_count[c][retired_group[c]] < 0) begin
+        fail($sformatf("reorder slot model: cluster %0d retired in group %0d, which held no slot", c,
+                       retired_group[c]));
+        slot_count[c][retired_group[c]] = 0;
+      end
+    end
+    grant_valid[c] = decided >= 0;
+    grant_group[c] = decided;
   endfunction
 
   // An earlier ordinary request of the cluster that did not find its key in flight is still unsent in cycle n + 6.
@@ -686,26 +887,28 @@ module crf_reference #(
 
   function automatic void judge_latency(input int id);
     int c;
+    bit failed [CONDITIONS];
     c = request_cluster[id];
     latency_verdict[id] = LATENCY_UNCOVERED;
     if (request_atomic[id]) begin
       return;
     end
-    if (!key_free(id)) begin
-      uncovered_key++;
-      return;
+    // Conditions 2 to 5, each counted when it fails and the first failing one named as the cause
+    failed[CONDITION_KEY] = !key_free(id);
+    failed[CONDITION_ENTRY] = !entry_free(id);
+    failed[CONDITION_GROUP] = group_use_at_accept[id] >= GROUP_SLOTS - 2;
+    failed[CONDITION_TABLE] = !s2_on_time[id];
+    failed[CONDITION_SLOT] = !slot_clear[id];
+    failed[CONDITION_UNSENT] = earlier_unsent(id);
+    failed[CONDITION_PENDING] = pending_at_top(id) >= 8;
+    for (int i = 0; i < CONDITIONS; i++) begin
+      condition_failures[i] += int'(failed[i]);
     end
-    if (!slice_room(id)) begin
-      uncovered_room++;
-      return;
-    end
-    if (earlier_unsent(id)) begin
-      uncovered_unsent++;
-      return;
-    end
-    if (pending_at_top(id) >= 8) begin
-      uncovered_pending++;
-      return;
+    for (int i = 0; i < CONDITIONS; i++) begin
+      if (failed[i]) begin
+        condition_first[i]++;
+        return;
+      end
     end
 
     // The request arrives marked, so its start cycle is n + 7 whether or not its port lets it go
@@ -1158,11 +1361,13 @@ module crf_reference #(
           end
         end
         for (int c = 0; c < 4; c++) begin
+          retired_group[c] = -1;
           if (cl_rsp_valid[c]) begin
             retire(c, cl_rsp_group[c], cl_rsp_data[c]);
           end
         end
         for (int c = 0; c < 4; c++) begin
+          step_slice(c);
           check_latency(c);
         end
         count_waits();
@@ -1245,11 +1450,17 @@ module crf_reference #(
                        waits_after_miss, longest_counted, waits_failed));
     $display("judged: rule 1 %0d requests behind their key, rule 3 %0d atomics, rule 4 %0d responses",
              rule1_judged, rule3_judged, rule4_judged);
-    $display("not covered: Latency %0d ordinary requests, %0d with the key in flight, %0d without room in the slice,",
-             uncovered_key + uncovered_room + uncovered_unsent + uncovered_pending + uncovered_port, uncovered_key,
-             uncovered_room);
-    $display("not covered: %0d behind an earlier request unsent in n + 6, %0d with 8 pending at the top, %0d %s",
-             uncovered_unsent, uncovered_pending, uncovered_port, "whose port had no credit or was taken");
+    $display("not covered: Latency %0d ordinary requests, %0d of them at port %s", uncovered_port +
+             condition_first.sum(), uncovered_port, "without a credit or taken by another source");
+    $display("not covered: first failing key %0d entry %0d group %0d table %0d slot %0d unsent %0d pending %0d",
+             condition_first[CONDITION_KEY], condition_first[CONDITION_ENTRY], condition_first[CONDITION_GROUP],
+             condition_first[CONDITION_TABLE], condition_first[CONDITION_SLOT], condition_first[CONDITION_UNSENT],
+             condition_first[CONDITION_PENDING]);
+    $display("not covered: failing key %0d entry %0d group %0d table %0d slot %0d unsent %0d pending %0d",
+             condition_failures[CONDITION_KEY], condition_failures[CONDITION_ENTRY],
+             condition_failures[CONDITION_GROUP], condition_failures[CONDITION_TABLE],
+             condition_failures[CONDITION_SLOT], condition_failures[CONDITION_UNSENT],
+             condition_failures[CONDITION_PENDING]);
   endfunction
 
   // End-of-run checks

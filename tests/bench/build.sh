@@ -1,7 +1,8 @@
 #!/bin/bash
 # Bench build beside sign-off
 # Usage: tests/bench/build.sh OUT [REPLACEMENT ...]
-# A replacement takes the place of the committed RTL file of its name, or is added when no file has that name.
+# A replacement takes the place of the committed RTL or bench file of its name, or is added when no file has that
+# name.
 set -eo pipefail
 cd "$(dirname "$0")/../.."
 out=$1
@@ -32,7 +33,7 @@ mv "$out/clock_gate_model.sv.new" "$out/clock_gate_model.sv"
 
 # Collect the sources, with the replacements in place
 sources=(rtl/models/*.sv "$out/clock_gate_model.sv")
-for file in rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv; do
+for file in rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv tb/*.sv; do
   chosen=$file
   for replacement in "$@"; do
     if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
@@ -50,7 +51,6 @@ for replacement in "$@"; do
     sources+=("$replacement")
   fi
 done
-sources+=(tb/*.sv)
 
 # Build again only when a source or the list changed
 sha256sum "${sources[@]}" > "$out/sources.new"

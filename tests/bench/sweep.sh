@@ -48,8 +48,19 @@ judged=$(awk '$6 != "none" {judged += $6; uncovered += $10} END {printf "%d judg
 mean=$(awk '$4 != "none" {sum += $4; n++} END {if (n) printf "%.4f over %d seeds", sum / n, n; else print "none"}' \
   "$out/seeds.txt")
 failed=$(awk '$11 == "FAIL"' "$out/seeds.txt" | wc -l)
+
+# Sum the Latency rule's conditions over the seeds, each request under the first condition that it fails and under
+# every condition that it fails
+conditions() {
+  grep -h "^not covered: $1 " "$out"/seed*.log | sed "s/^not covered: $1 //" |
+    awk '{for (i = 1; i < NF; i += 2) {if (!($i in sum)) {n++; name[n] = $i}; sum[$i] += $(i + 1)}}
+         END {line = ""; for (k = 1; k <= n; k++) {if (k > 1) line = line ", "; line = line name[k] " " sum[name[k]]}
+              print (n ? line : "none")}'
+}
 echo "sweep: random_requests_per_ns mean $mean"
 echo "sweep: seeds that judged no request at n + 7 or no counted wait: ${unjudged:-none}"
 echo "sweep: ordinary requests at n + 7: $judged"
+echo "sweep: not covered, first failing condition: $(conditions "first failing")"
+echo "sweep: not covered, every failing condition: $(conditions failing)"
 echo "sweep: $failed of $total seeds failed${failing:+: $failing}"
 test "$ran" -eq "$total" && test "$failed" -eq 0
