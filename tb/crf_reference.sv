@@ -145,6 +145,7 @@ module crf_reference #(
   longint       port_issue_history [4][16];
   longint       dependent_issue_last [4];
   int           latency_verdict [CAPACITY];
+  int           latency_cause [CAPACITY];
   longint       start_cycle [CAPACITY];
   int           counted_cycles [CAPACITY];
   int           cluster_sends [CAPACITY];
@@ -890,6 +891,7 @@ module crf_reference #(
     bit failed [CONDITIONS];
     c = request_cluster[id];
     latency_verdict[id] = LATENCY_UNCOVERED;
+    latency_cause[id] = -1;
     if (request_atomic[id]) begin
       return;
     end
@@ -907,6 +909,7 @@ module crf_reference #(
     for (int i = 0; i < CONDITIONS; i++) begin
       if (failed[i]) begin
         condition_first[i]++;
+        latency_cause[id] = i;
         return;
       end
     end
@@ -1412,6 +1415,28 @@ module crf_reference #(
     hash = key_hash(key);
     return live_in_overflow[c].exists(hash) && live_in_overflow[c][hash] &&
            live_references[c].exists(hash) && live_references[c][hash] > 0;
+  endfunction
+
+  function automatic string condition_name(input int condition);
+    case (condition)
+      CONDITION_KEY: return "key in flight";
+      CONDITION_ENTRY: return "no free entry";
+      CONDITION_GROUP: return "14 requests of its group";
+      CONDITION_TABLE: return "no room in the key table";
+      CONDITION_SLOT: return "waiter of its group";
+      CONDITION_UNSENT: return "earlier request unsent in n + 6";
+      CONDITION_PENDING: return "8 requests pending at the top";
+      default: return "none";
+    endcase
+  endfunction
+
+  // First Latency condition that a request failed, or -1
+  function automatic int latency_cause_of(input logic [31:0] serial);
+    if (!id_of_serial.exists(serial) || id_of_serial[serial] < epoch_start || latency_verdict[id_of_serial[serial]] ==
+        LATENCY_OPEN) begin
+      return -1;
+    end
+    return latency_cause[id_of_serial[serial]];
   endfunction
 
   function automatic int latency_verdict_of(input logic [31:0] serial);

@@ -2784,6 +2784,83 @@ module crf_tb;
     drain(6000);
   endtask
 
+  // Waiters for reorder slots ahead of a new request of their group. Cluster 0 sends requests of group 0 to port 1,
+  // which answers after 300 cycles, 16 requests of group 1 to port 3, and then requests of group 1 on the keys of
+  // the first ones, which park and wait for slots because group 1 holds 16. Request B of group 1 with a fresh key
+  // for port 0 follows while the 16 retire. Group 1 gets at most one late slot every second cycle and retires one
+  // request per cycle, so B can find waiters although its group has room, and it then waits for a slot itself.
+  task automatic test_slot_waiters();
+    logic [31:0] holders [$];
+    logic [31:0] probe;
+    logic [47:0] base_key;
+    longint base;
+    longint first_retired;
+    int round;
+    int verdicts [4];
+    int excused;
+    int late_excused;
+    int causes [8];
+    $display("slot_waiters: a new request of group 1 behind parked requests that wait for its slots");
+    defaults();
+    set_coprocessors(coprocessor0.DEPTH, 31);
+    set_coprocessor(1, coprocessor0.LATENCY_MIN, 300);
+    set_coprocessor(1, coprocessor0.LATENCY_MAX, 300);
+    apply_reset(6);
+    verdicts = '{default: 0};
+    causes = '{default: 0};
+    late_excused = 0;
+    round = 0;
+
+    // Run one round for each count of waiters and each offset of B
+    for (int waiting = 8; waiting <= 12; waiting += 2) begin
+      for (int offset = 6; offset <= 30; offset++) begin
+        base = cycle + 4;
+        base_key = 48'h5107A0000000 + 48'(round) * 48'h10000;
+        holders.delete();
+        for (int i = 0; i < waiting; i++) begin
+          void'(send(0, base_key + 48'(i), opcode_to(1, 0), 3'd0, $urandom, base + i));
+        end
+        for (int i = 0; i < 16; i++) begin
+          holders.push_back(send(0, base_key + 48'h100 + 48'(i), opcode_to(3, 0), 3'd1, $urandom, base + waiting + i));
+        end
+        for (int i = 0; i < waiting; i++) begin
+          void'(send(0, base_key + 48'(i), opcode_to(2, 0), 3'd1, $urandom, base + waiting + 16 + i));
+        end
+        probe = send(0, base_key + 48'h200, opcode_to(0, 0), 3'd1, $urandom, base + 2 * waiting + 50 + offset);
+        drain(2000);
+
+        // Sort B by the reference's verdict and the condition that excused it
+        first_retired = -1;
+        foreach (holders[i]) begin
+          if (first_retired < 0 || reference.retire_cycle_of(holders[i]) < first_retired) begin
+            first_retired = reference.retire_cycle_of(holders[i]);
+          end
+        end
+        verdicts[reference.latency_verdict_of(probe)]++;
+        excused = reference.latency_cause_of(probe);
+        if (excused >= 0) begin
+          causes[excused]++;
+        end
+        if (excused == reference.CONDITION_SLOT &&
+            reference.issue_cycle_of(probe) > reference.accept_cycle_of(probe) + 7) begin
+          late_excused++;
+        end
+        $display("slot_waiters: %0d waiters, B accepted %0d cycles after group 1 began to retire, sent at n + %0d, %s",
+                 waiting, reference.accept_cycle_of(probe) - first_retired,
+                 reference.issue_cycle_of(probe) - reference.accept_cycle_of(probe),
+                 excused >= 0 ? {"excused, ", reference.condition_name(excused)} :
+                 reference.latency_verdict_of(probe) == reference.LATENCY_ON_TIME ? "on time" : "missed");
+        round++;
+      end
+    end
+    $display("slot_waiters: %0d rounds, B on time in %0d, excused in %0d (%0d with a waiter of its group, %0d of %s",
+             round, verdicts[reference.LATENCY_ON_TIME], verdicts[reference.LATENCY_UNCOVERED],
+             causes[reference.CONDITION_SLOT], late_excused, "them late)");
+    if (late_excused == 0) begin
+      fail("slot_waiters: no late request was excused by an earlier waiter of its group alone");
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Reset in mid-traffic, with the neighbours reset in the same cycles
   task automatic first_transfers(input int low_cycles);
@@ -3241,6 +3318,10 @@ module crf_tb;
       "atomic_two_ports": begin
         watchdog_cycles = 30000;
         test_atomic_two_ports();
+      end
+      "slot_waiters": begin
+        watchdog_cycles = 45000;
+        test_slot_waiters();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test);
