@@ -145,3 +145,4 @@ decided something:
 * :doc:`r34_gate_span`
 * :doc:`r39_release_candidate`
 * :doc:`r41_flat_fixes_trial`
+* :doc:`r42_stated_conditions`
