@@ -4,12 +4,12 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_REPLACE ?=
 FIRST ?= 1
 LAST ?= 300
-DIRECTED_TESTS ?= lost_atomic_pick two_port_turns missed_then_passed arrival_ahead streaming_atomics atomic_two_ports
+DIRECTED_TESTS ?= lost_atomic_pick two_port_turns missed_then_passed arrival_ahead streaming_atomics atomic_two_ports slot_waiters
 RELEASE_1_0 := f934e2a
 REGS_BEFORE_MEND := 08f3471
 
 .PHONY: bench-build bench-directed random-sweep random-sweep-short case-random-sweep case-bench-directed \
-  case-bench-reset
+  case-bench-reset case-latency-conditions
 
 # BENCH_REPLACE names files that take the place of the committed RTL files of their names
 bench-build:
@@ -65,3 +65,7 @@ case-bench-reset:
 	  echo "CASE bench_reset PASS: test reset failed on the register slave of $(REGS_BEFORE_MEND)"; \
 	else echo "CASE bench_reset FAIL: test reset did not fail on the register slave of $(REGS_BEFORE_MEND) as it must"; \
 	  exit 1; fi
+
+# Each condition of the Latency rule, left out of the model in turn, must let a late request of its own test go unexcused
+case-latency-conditions:
+	tests/bench/conditions.sh $(BENCH_DIR)/conditions
