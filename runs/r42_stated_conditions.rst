@@ -112,8 +112,9 @@ showing the listed limit 3c. ``make case-bench-directed`` passes: on release
 Not run
 -------
 
-``slot_waiters`` is not in the bench target's list of directed tests, and
-``tests/bench/conditions.sh`` is not wired into make or CI. The slot model
+``slot_waiters`` is one of the directed tests of ``make bench-directed``, and
+``make case-latency-conditions`` runs ``tests/bench/conditions.sh``. Neither
+is in the sign-off bench's list or in CI. The slot model
 assumes S2 in cycle n + 2 for every request, so after an entry stall its wait
 lists can differ from the slice's until the stalled requests retire. The
 requirement that earlier keys find room one per cycle in order holds back the
