@@ -59,7 +59,7 @@ case-bench-reset:
 	  run_bench $$bench $(BENCH_DIR)/regs_before_mend/zero.log +test=reset; \
 	  run_bench $$bench $(BENCH_DIR)/regs_before_mend/ones.log +test=reset +verilator+rand+reset+1' || true
 	if grep -q "^BENCH FAIL" $(BENCH_DIR)/regs_before_mend/zero.log && \
-	  grep -Eq "^BENCH ERROR .*(counter reads nonzero from cycle 1|reference: counter at .* expected 0 to 0)" \
+	  grep -Eq "^BENCH ERROR .*(from cycle 1 after a three-cycle reset|reference: counter at .* expected 0 to 0)" \
 	    $(BENCH_DIR)/regs_before_mend/zero.log && \
 	  grep -q "^BENCH ERROR .*from cycle 1 after power-up" $(BENCH_DIR)/regs_before_mend/ones.log; then \
 	  echo "CASE bench_reset PASS: test reset failed on the register slave of $(REGS_BEFORE_MEND)"; \

@@ -33,7 +33,6 @@ module crf_tb;
   localparam logic [11:0] ISSUE_OFFSET = 12'h060;
   localparam logic [11:0] ATOMIC_COUNT_OFFSET = 12'h070;
   localparam logic [11:0] ATOMIC_WAIT_OFFSET = 12'h074;
-  localparam logic [11:0] COUNTER_BASES [4] = '{ACCEPT_OFFSET, RETIRE_OFFSET, PARK_OFFSET, STALL_OFFSET};
 
   // Clock, reset and cycle count
   real    period_ns;
@@ -480,12 +479,17 @@ module crf_tb;
     return retired_count[0] + retired_count[1] + retired_count[2] + retired_count[3];
   endfunction
 
+  // Address of register i of the 27 in the map, in address order
+  function automatic logic [11:0] register_address(input int i);
+    return i < 5 ? 12'(4 * i) : i < 25 ? 12'h020 + 12'(4 * (i - 5)) : 12'h070 + 12'(4 * (i - 25));
+  endfunction
+
   // Read every register so that the model checks it
   task automatic register_sweep();
     logic [31:0] value;
     logic [11:0] address;
     for (int i = 0; i < 27; i++) begin
-      address = i < 5 ? 12'(4 * i) : i < 25 ? 12'h020 + 12'(4 * (i - 5)) : 12'h070 + 12'(4 * (i - 25));
+      address = register_address(i);
       bus.read(address, value);
     end
   endtask
@@ -2897,7 +2901,7 @@ module crf_tb;
     start = start_state == 32'h0 ? "at zero" : start_state == 32'hFFFFFFFF ? "at ones" : "at random";
     $display("reset: power-up, rst_n low for three edges, registers started %s", start);
     for (int i = 0; i < 27; i++) begin
-      addresses.push_back(i < 5 ? 12'(4 * i) : i < 25 ? 12'h020 + 12'(4 * (i - 5)) : 12'h070 + 12'(4 * (i - 25)));
+      addresses.push_back(register_address(i));
     end
     repeat (3) @(posedge clk);
     rst_n <= #(1ps) 1'b1;
@@ -2923,25 +2927,54 @@ module crf_tb;
            coprocessor3.answer_tag.size();
   endfunction
 
-  // Rounds of traffic into a reset of exactly three edges, each followed from cycle 1 by the counters read twice
+  // Move CONTROL, PORT_MAP and ERROR off their reset values while the fabric is idle, so that the next reset has
+  // to restore them
+  task automatic leave_reset_values(input int round, output logic [31:0] map, output logic [31:0] value);
+    logic [15:0] tag;
+    logic [4:0]  bits;
+    int          c;
+    bit          atomic;
+
+    // Wait for the reset's request credits, because the clusters check that they come in cycles 4 to 11
+    while (reset_cycle <= 3 + CREDITS) begin
+      step(1);
+    end
+
+    // Change the port map with every slice quiesced
+    map = $urandom;
+    if (map == reset_value(PORT_MAP_OFFSET)) begin
+      map = ~map;
+    end
+    bus.write(CONTROL_OFFSET, 32'hF);
+    bus.write(PORT_MAP_OFFSET, map);
+    bus.write(CONTROL_OFFSET, 32'h0);
+    set_clusters(cluster0.PORT_MAP, map);
+
+    // Send a stray response, so that ERROR holds its bits into the reset. No entry and no atomic index is in
+    // flight now, so any tag is stray.
+    c = $urandom_range(3);
+    atomic = 1'($urandom_range(1));
+    tag = {atomic, 6'($urandom_range(63)), 2'(c), 7'($urandom_range(127))};
+    bits = {atomic, 4'(1 << c)};
+    inject($urandom_range(3), tag, 64'h0BAD0BAD00000000 + 64'(round), cycle + 1);
+    injected++;
+    injected_atomic += atomic;
+    step(24);
+    bus.read(ERROR_OFFSET, value);
+    if (value !== 32'(bits)) begin
+      fail($sformatf("round %0d: ERROR reads %08h after a stray response with tag %04h, expected %08h", round, value,
+                     tag, 32'(bits)));
+    end
+  endtask
+
+  // Rounds of traffic into a reset of exactly three edges, each followed from cycle 1 by every register read twice
   task automatic three_cycle_rounds(input int rounds);
     logic [11:0] addresses [$];
     int wrong;
     int wrong_total;
     int wrong_rounds;
     string seen;
-    $display("reset: %0d rounds of traffic into a three-cycle reset, counters read from cycle 1", rounds);
-    for (int pass = 0; pass < 2; pass++) begin
-      foreach (COUNTER_BASES[b]) begin
-        for (int n = 0; n < 4; n++) begin
-          addresses.push_back(COUNTER_BASES[b] + 12'(4 * n));
-        end
-      end
-      for (int p = 0; p < 3; p++) begin
-        addresses.push_back(ISSUE_OFFSET + 12'(4 * p));
-      end
-      addresses.push_back(ATOMIC_COUNT_OFFSET);
-    end
+    $display("reset: %0d rounds of traffic into a three-cycle reset, every register read from cycle 1", rounds);
     wrong_total = 0;
     wrong_rounds = 0;
 
@@ -2973,12 +3006,20 @@ module crf_tb;
       int waited;
       int outstanding;
       int answers;
+      logic [31:0] map;
+      logic [31:0] error;
+      logic [31:0] control;
+      leave_reset_values(round, map, error);
       length = $urandom_range(1500, 100);
       set_clusters(cluster0.GENERATE_START, cycle + 4);
       set_clusters(cluster0.GENERATE_STOP, cycle + 4 + length);
       set_clusters(cluster0.GENERATE_ON, 1);
       step(4 + length);
       stop_traffic();
+
+      // Quiesce some slices, so that CONTROL too is off its reset value at the reset
+      control = 32'($urandom_range(15, 1));
+      bus.write(CONTROL_OFFSET, control);
 
       // Reset only with requests in flight and answers waiting at the coprocessors
       waited = 0;
@@ -2993,21 +3034,33 @@ module crf_tb;
                        outstanding, answers));
       end
 
+      // Start round r's reads at register r, so that the reads of cycles 1 to 3, while the fabric is still held in
+      // reset, fall on a different register in each round
+      addresses.delete();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 27; i++) begin
+          addresses.push_back(register_address((round + i) % 27));
+        end
+      end
+
       // The depths of the next round's coprocessors take effect at this reset
       reset_round_neighbours();
       apply_reset(3);
       read_reset_values(addresses, wrong, seen);
-      $display("reset: round %0d, %0d cycles of traffic, %0d requests in flight, %0d answers pending, %0d of %0d %s%s",
-               round, length, outstanding, answers, wrong, addresses.size(), "reads nonzero", seen);
+      $display("reset: round %0d, PORT_MAP %08h, ERROR %02h, %0d cycles of traffic, CONTROL %0h, %s", round, map,
+               error, length, control, $sformatf("%0d requests in flight, %0d answers pending, %0d of %0d %s %s%s",
+               outstanding, answers, wrong, addresses.size(), "reads from", register_name(addresses[0]),
+               " differ from the reset value", seen));
       if (wrong > 0) begin
         wrong_rounds++;
-        fail($sformatf("round %0d: %0d counter reads nonzero from cycle 1 after a three-cycle reset:%s", round, wrong,
-                       seen));
+        fail($sformatf("round %0d: %0d reads other than the reset value from cycle 1 after a three-cycle reset:%s",
+                       round, wrong, seen));
       end
       wrong_total += wrong;
     end
-    $display("reset: %0d of %0d counter reads nonzero after three-cycle resets, in %0d of %0d rounds", wrong_total,
-             rounds * addresses.size(), wrong_rounds, rounds);
+    set_clusters(cluster0.PORT_MAP, 32'hE4E4E4E4);
+    $display("reset: %0d of %0d register reads differ from the reset value after three-cycle resets, in %0d of %0d %s",
+             wrong_total, rounds * addresses.size(), wrong_rounds, rounds, "rounds");
   endtask
 
   task automatic test_reset();
