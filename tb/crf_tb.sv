@@ -292,6 +292,41 @@ module crf_tb;
     end
   end
 
+  // Request credit pulses of each cluster link, kept while a test asks for them
+  bit     record_credits;
+  longint credit_cycles [4][$];
+
+  always @(posedge clk) begin
+    if (record_credits && rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        if (cl_req_credit[c] === 1'b1) begin
+          credit_cycles[c].push_back(cycle);
+        end
+      end
+    end
+  end
+
+  // Data phase of the last accepted word write to CONTROL, one cycle after its address phase
+  longint control_data_cycle;
+
+  always @(posedge clk) begin
+    if (rst_n && ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_hready && ahb_hsize == 3'd2 &&
+        ahb_haddr == CONTROL_OFFSET) begin
+      control_data_cycle = cycle + 1;
+    end
+  end
+
+  function automatic int credits_between(input int c, input longint first, input longint last);
+    int count;
+    count = 0;
+    foreach (credit_cycles[c][i]) begin
+      if (credit_cycles[c][i] >= first && credit_cycles[c][i] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Slice entry of each request on a coprocessor port, by the serial in its low operand bits
   int entry_of [logic [31:0]];
 
@@ -405,6 +440,15 @@ module crf_tb;
       1: return cluster1.credit_total;
       2: return cluster2.credit_total;
       default: return cluster3.credit_total;
+    endcase
+  endfunction
+
+  function automatic int credits_held(input int c);
+    case (c)
+      0: return cluster0.credits;
+      1: return cluster1.credits;
+      2: return cluster2.credits;
+      default: return cluster3.credits;
     endcase
   endfunction
 
@@ -3135,7 +3179,6 @@ module crf_tb;
     logic [31:0] values [$];
     logic [31:0] value;
     logic [31:0] serial;
-    longint credit_start;
     longint base;
     $display("registers: reset values from cycle 1");
     defaults();
@@ -3261,39 +3304,9 @@ module crf_tb;
     bus.write(ERROR_OFFSET, 32'h8);
     bus.read(ERROR_OFFSET, value);
 
-    // Quiesce one slice while the others work
-    $display("registers: quiesce slice 1");
-    set_coprocessors(coprocessor0.LATENCY_MIN, 10);
-    set_coprocessors(coprocessor0.LATENCY_MAX, 10);
-    base = cycle + 400;
-    full_rate_traffic(cycle + 2, base);
-    step(20);
-    bus.write(CONTROL_OFFSET, 32'h2);
-    step(10);
-    credit_start = credits_received(1);
-    step(150);
-    if (credits_received(1) != credit_start) begin
-      fail($sformatf("slice 1 returned %0d request credits while quiesced", credits_received(1) - credit_start));
-    end
-    set_cluster(1, cluster0.GENERATE_ON, 0);
-    step(40);
-    bus.read(STATUS_OFFSET, value);
-    if (value[1] != 1'b1) begin
-      fail($sformatf("STATUS reads %08h with slice 1 quiesced and empty", value));
-    end
-    credit_start = credits_received(1);
-    bus.write(CONTROL_OFFSET, 32'h0);
-    step(20);
-    $display("registers: slice 1 returned %0d owed credits after quiesce", credits_received(1) - credit_start);
-    if (credits_received(1) - credit_start != CREDITS) begin
-      fail($sformatf("slice 1 returned %0d credits after quiesce, it owed %0d", credits_received(1) - credit_start,
-                     CREDITS));
-    end
+    quiesce_each_slice();
 
     // STATUS with a request in flight
-    while (cycle < base) begin
-      step(1);
-    end
     stop_traffic();
     drain(2000);
     set_coprocessors(coprocessor0.LATENCY_MIN, 200);
@@ -3308,6 +3321,85 @@ module crf_tb;
     // STATUS while B enters the slice in the cycle that A's response leaves it, or earlier
     status_across_handover();
     status_every_group();
+  endtask
+
+  // Quiesce each slice in turn while every cluster sends at full rate, timing its credits from the CONTROL writes
+  task automatic quiesce_each_slice();
+    localparam int QUIESCED_CYCLES = 150;
+
+    // Allow the other links a few cycles without a credit, although at a coprocessor latency of 10 they get one in
+    // every cycle
+    localparam int OTHER_LINK_LOSS = 4;
+
+    logic [31:0] value;
+    longint set_cycle;
+    longint clear_cycle;
+    int counts [4];
+    int owed;
+    int returned;
+    int late;
+    set_coprocessors(coprocessor0.LATENCY_MIN, 10);
+    set_coprocessors(coprocessor0.LATENCY_MAX, 10);
+    full_rate_traffic(cycle + 2, cycle + 100000);
+    for (int c = 0; c < 4; c++) begin
+      credit_cycles[c].delete();
+    end
+    record_credits = 1;
+    for (int n = 0; n < 4; n++) begin
+      $display("registers: quiesce slice %0d", n);
+      step(20);
+      bus.write(CONTROL_OFFSET, 32'(1 << n));
+      set_cycle = control_data_cycle;
+
+      // Count every link's credits over the quiesced cycles
+      while (cycle <= set_cycle + 1 + QUIESCED_CYCLES) begin
+        step(1);
+      end
+      for (int c = 0; c < 4; c++) begin
+        counts[c] = credits_between(c, set_cycle + 2, set_cycle + 1 + QUIESCED_CYCLES);
+      end
+      $display("registers: CONTROL %01h written in cycle %0d, link credits in cycles %0d to %0d: %0d %0d %0d %0d",
+               4'(1 << n), set_cycle, set_cycle + 2, set_cycle + 1 + QUIESCED_CYCLES, counts[0], counts[1], counts[2],
+               counts[3]);
+      for (int c = 0; c < 4; c++) begin
+        if (c != n && counts[c] < QUIESCED_CYCLES - OTHER_LINK_LOSS) begin
+          fail($sformatf("cl%0d_req_credit pulsed in %0d of %0d cycles while only slice %0d was quiesced", c,
+                         counts[c], QUIESCED_CYCLES, n));
+        end
+      end
+
+      // Let the quiesced slice empty
+      set_cluster(n, cluster0.GENERATE_ON, 0);
+      step(40);
+      bus.read(STATUS_OFFSET, value);
+      if (value[n] != 1'b1) begin
+        fail($sformatf("STATUS reads %08h with slice %0d quiesced and empty", value, n));
+      end
+
+      // Clear the bit and take back the owed credits
+      owed = CREDITS - credits_held(n);
+      bus.write(CONTROL_OFFSET, 32'h0);
+      clear_cycle = control_data_cycle;
+      step(owed + 12);
+      late = credits_between(n, set_cycle + 2, clear_cycle + 1);
+      returned = credits_between(n, clear_cycle + 2, clear_cycle + 1 + owed);
+      $display("registers: slice %0d returned %0d credits while quiesced, then %0d of %0d owed from cycle %0d", n,
+               late, returned, owed, clear_cycle + 2);
+      if (late != 0) begin
+        fail($sformatf("cl%0d_req_credit pulsed %0d times in cycles %0d to %0d with CONTROL bit %0d set", n, late,
+                       set_cycle + 2, clear_cycle + 1, n));
+      end
+      if (returned != owed || credits_between(n, clear_cycle + 2, cycle) != owed) begin
+        fail($sformatf("slice %0d returned %0d credits in cycles %0d to %0d and %0d after the clear, it owed %0d", n,
+                       returned, clear_cycle + 2, clear_cycle + 1 + owed, credits_between(n, clear_cycle + 2, cycle),
+                       owed));
+      end
+      set_cluster(n, cluster0.GENERATE_ON, 1);
+    end
+    record_credits = 0;
+    for (int c = 0; c < 4; c++) begin
+      credit_cycles[c].delete();
+    end
   endtask
 
   // A lone request of each thread group on every cluster, with STATUS read in every cycle until well after it
