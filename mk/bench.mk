@@ -9,7 +9,7 @@ RELEASE_1_0 := f934e2a
 REGS_BEFORE_MEND := 08f3471
 
 .PHONY: bench-build bench-directed random-sweep random-sweep-short case-random-sweep case-bench-directed \
-  case-bench-reset case-latency-conditions
+  case-bench-reset case-bench-quiesce case-latency-conditions
 
 # BENCH_REPLACE names files that take the place of the committed RTL files of their names
 bench-build:
@@ -64,6 +64,20 @@ case-bench-reset:
 	  grep -q "^BENCH ERROR .*from cycle 1 after power-up" $(BENCH_DIR)/regs_before_mend/ones.log; then \
 	  echo "CASE bench_reset PASS: test reset failed on the register slave of $(REGS_BEFORE_MEND)"; \
 	else echo "CASE bench_reset FAIL: test reset did not fail on the register slave of $(REGS_BEFORE_MEND) as it must"; \
+	  exit 1; fi
+
+# A top whose CONTROL bit 3 no longer reaches slice 3 keeps returning cluster 3's request credits, so test registers
+# must fail on them
+case-bench-quiesce:
+	mkdir -p $(BENCH_DIR)/quiesce_bit3
+	python3 tests/cases/quiesce_bit_stuck.py rtl/top/crf_top.sv $(BENCH_DIR)/quiesce_bit3/crf_top.sv 3
+	tests/bench/build.sh $(BENCH_DIR)/quiesce_bit3 $(BENCH_DIR)/quiesce_bit3/crf_top.sv
+	bash -c 'source tests/bench/verdict.sh; \
+	  run_bench $(BENCH_DIR)/quiesce_bit3/obj/bench $(BENCH_DIR)/quiesce_bit3/registers.log +test=registers' || true
+	if grep -q "^BENCH FAIL" $(BENCH_DIR)/quiesce_bit3/registers.log && \
+	  grep -q "^BENCH ERROR .*cl3_req_credit pulsed .* with CONTROL bit 3 set" $(BENCH_DIR)/quiesce_bit3/registers.log; then \
+	  echo "CASE bench_quiesce PASS: test registers failed on cluster 3's credits with quiesce[3] held at 0"; \
+	else echo "CASE bench_quiesce FAIL: test registers did not fail on cluster 3's credits with quiesce[3] held at 0"; \
 	  exit 1; fi
 
 # Each condition of the Latency rule, left out of the model in turn, must let a late request of its own test go unexcused
