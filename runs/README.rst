@@ -146,3 +146,4 @@ decided something:
 * :doc:`r39_release_candidate`
 * :doc:`r41_flat_fixes_trial`
 * :doc:`r42_stated_conditions`
+* :doc:`r43_quiesce_survivor`
