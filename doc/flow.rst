@@ -750,6 +750,13 @@ slack, and legalizes the changes. It reports the utilization as sign-off counts
 it (cells, taps and macros over the core) and, at the top, also over the area
 beside the slices.
 
+At the top, both legalizations may move a cell up to 150 um
+(``legalize_displacement``). The resizer buffers a long net at its midpoint,
+which can lie over a slice, and the legalizer's default reach is about 27 um
+in each direction. In the first build with the allocator change, a
+``BUFx16f`` on a net from the strip to the west area was left 30 um inside
+``u_slice0`` and detailed placement stopped (``DPL-0036``).
+
 Until the clock tree exists, every figure in these reports is at the slow
 corner with ideal clocks, in functional mode.
 
