@@ -22,45 +22,33 @@ Release 1.0 (commit f934e2a, run r31) is the block's only release, and the
 table below gives its figures. **It is not signed off**, because the
 project's correlation check of long nets fails on it at both levels.
 
-Release 1.1 is not cut. Its candidate run, r39, built commit 437a26b from an
-empty build folder on a clean checkout with one `make signoff THREADS=8
-RECORD=1` in 266.6 minutes (`runs/r39_release_candidate.rst`):
+Release 1.1 is not cut. Its candidate run, r44, builds commit 89c342c from an
+empty build folder with one `make signoff THREADS=8 RECORD=1`, and is running.
+Its checkout moved to 0c1806d during the top's detailed route; the commits
+between change only the testbench, the bench's make targets and run records,
+which no flow stage reads. Main now holds, for that layout:
 
-* **Both levels pass the sign-off command**: `SIGNOFF PASS crf_slice: 28
-  passed` and `SIGNOFF PASS crf_top: 29 passed`, recorded in
-  `runs/signoff.csv`. The release runs on the same build pass too
-  (`SIGNOFF PASS crf_slice: 29 passed`, `SIGNOFF PASS crf_top: 30 passed`).
-* **Both correlation checks pass** on the global-route stage's own estimate
-  with this block's RC table: the slice holds 94.1% of 4,292 long nets within
-  20% and +0.6% in total, the top 92.8% of 9,494 and +0.7%, and no endpoint
-  that met its place or tree margin misses by more than 10 ps after
-  extraction at either level.
-* **The top's flat timing check fails**, so the release is not cut: one path
-  into `u_slice3`'s reset register misses setup by 114.6 ps, and the flat
-  skew is 103.6 ps against 100 ps. The slice's timing model gave its input
-  pins no slew limit, and the top drove `u_slice3/rst_n` at 780 ps. The
-  earliest top register sat alone on a branch net of the clock tree, which
-  the final ECO's clock floor cannot raise. Both causes are fixed on main
-  (f5024f9). A trial that ran the top's final stage of r39 again with the
-  fixes (r41, `runs/r41_flat_fixes_trial.rst`) passes the flat timing check:
-  setup +0.5 ps, skew 92.0 ps, no slew pin. A full build on the fixes has
-  not run yet.
-* Margins are thin. The slice's setup is +0.8 ps at sign-off (+35.2 ps in
-  release 1.0). At the top, `wire18144/A` passes the sign-off at 0.320 ns
-  against 0.32 ns while the flow's timer reads 322.9 ps, and the worst clock
-  pin slew at TT is 58.7 ps against 60 ps, on the register that the new clock
-  buffer now drives.
-* Neither level's repair route stopped on pin access, so `route_repair.sh`
-  ran no retry. The retry stays until a release run also routes without it.
+* the crossbar allocator change, applied from `eco/crf_top_alloc` (08f3471);
+* the register slave's mend after a three-cycle reset (8ba041c), with the
+  bench's test `reset` reading every register from cycle 1 after such a reset
+  in mid-traffic and at power-up (`make case-bench-reset` shows it failing on
+  the slave before the mend);
+* the flat timing fixes of r41 (f5024f9) and a flat timing check that judges
+  hold at SS as well as at FF;
+* the reference model judging the Latency rule under the interface's stated
+  conditions alone (`runs/r42_stated_conditions.rst`): seeds 1 to 300 of the
+  random test pass on 0c1806d, with 18,186 requests judged at n + 7;
+* test `registers` quiescing all four slices, which catches the top's new
+  mutant survivor (`runs/r43_quiesce_survivor.rst`).
+
+The latest full layout figures are still r39's (`runs/r39_release_candidate.rst`),
+a clean build of 437a26b without those changes: both levels passed the
+sign-off command and both correlation checks, and the top's flat timing check
+failed (setup -114.6 ps into a slice's reset input, skew 103.6 ps).
 
 Each level routes with its own committed thread count: the slice at 8 and
 the top at 11 (`flow/LEVEL/config.tcl`). `THREADS` sets only the sign-off
 command's jobs.
-
-Release 1.2's allocator change is kept as a patch in `eco/crf_top_alloc`,
-which make does not apply. It has had one fresh review, whose two faults in
-the change are fixed; it passes the random test on seeds 1 to 300 and all 18
-mutants of its lines are caught. It has not been routed.
 
 The fixes of r29, each judged before the top was built again in r30:
 
@@ -153,16 +141,29 @@ Open, with the reason:
 * The top's flat timing (r39): setup -114.6 ps on one path and 103.6 ps of
   skew. The fixes on main pass it in the trial r41 on r39's route, and have
   not run in a build from the floorplan (above).
-* The allocator of release 1.0, still on main, breaks the Latency rule when
-  an input stage loses its atomic pick, and rule 5 at a stage with requests
-  for two ports. Against the conditions that the allocator patch's interface
-  states, release 1.0 fails 147 of seeds 1 to 300 of the random test. The fix is the patch in
-  `eco/crf_top_alloc`, for release 1.2.
+* Release 1.0's allocator breaks the Latency rule when an input stage loses
+  its atomic pick, and rule 5 at a stage with requests for two ports. Under
+  the interface's stated conditions, release 1.0 fails 144 of seeds 1 to 300
+  of the random test. Main carries the fix, which no release has yet.
 * The full input buffer of an input stage, found by the allocator review
   (case 3c): released requests waiting for a busy port can take a cluster's
   8 top-link credits, so a clear request misses n + 7. Its fix needs the
-  slice. The interface states it as a condition of the Latency rule in the
-  allocator patch, and release 1.0 has it too.
+  slice. The interface states it as condition 5 of the Latency rule, and
+  release 1.0 has it too.
+* The Latency rule's key-table condition is read at the pins with a key in
+  flight until its last request retires. The reference model counts every
+  request as an arrival of its key (`runs/r42_stated_conditions.rst`), which
+  the stated reading does not say; no run gives a different count either way.
+  In the random test the key-table and reorder-slot conditions never excuse a
+  request alone; only `key_table` and `slot_waiters` bring them about.
+* The comment above the late-slot grant in `rtl/slice/crf_rob.sv` still calls
+  the fixed priority fair, which the specification now corrects. The slice's
+  RTL is left unchanged for this layout, so the comment waits for the next
+  slice change.
+* Test `reset` checks ERROR across a mid-traffic reset with no bad response
+  in flight, so the rule that ERROR counts only a bad response after a reset
+  rests on the power-up case from a ones or random start, which the
+  sign-off's gate-level runs use and its RTL bench (zero start) does not.
 
 Every failing check of the current flow stands in `signoff/pending`.
 
