@@ -99,6 +99,10 @@ r39   437a26b   top          det. route -45.1        -1,413.5   -0.1       0    
 r39   437a26b   top          final      +16.3        0          +3.0       0        0        10,676     1 slew pin in the flow, 0 at sign-off
 r39   437a26b   top          sign-off   +18.3        0          +3.2       0        0        10,676     SIGNOFF PASS 29, --release 30; flat FAIL
 r41   9ed372d   top          final      +1.7         0          +2.8       0        0        see r41    trial on r39's route, flat timing PASS
+r44   89c342c   slice        final      +0.5         0          +6.0       0        0        6,134      same as r39 stage for stage
+r44   89c342c   top          global rte -4.4         -8.8       +0.7       0        not run  see r44    allocator change, 32 slew pins
+r44   89c342c   top          det. route -46.4        -1,191.8   +2.9       0        0        see r44    extracted, 89 slew pins
+r44   89c342c   top          setup ECO  -243.3       -7,441.0   +5.2       0        0        see r44    repair's slew buffers on long nets
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -147,3 +151,4 @@ decided something:
 * :doc:`r41_flat_fixes_trial`
 * :doc:`r42_stated_conditions`
 * :doc:`r43_quiesce_survivor`
+* :doc:`r44_release_candidate`
