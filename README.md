@@ -22,11 +22,17 @@ Release 1.0 (commit f934e2a, run r31) is the block's only release, and the
 table below gives its figures. **It is not signed off**, because the
 project's correlation check of long nets fails on it at both levels.
 
-Release 1.1 is not cut. Its candidate run, r44, builds commit 89c342c from an
-empty build folder with one `make signoff THREADS=8 RECORD=1`, and is running.
-Its checkout moved to 0c1806d during the top's detailed route; the commits
-between change only the testbench, the bench's make targets and run records,
-which no flow stage reads. Main now holds, for that layout:
+Release 1.1 is not cut. Its candidate run, r44 (`runs/r44_release_candidate.rst`),
+built commit 89c342c from an empty build folder with one `make signoff
+THREADS=8 RECORD=1`. The slice came out as in r39. **The top misses setup by
+243.3 ps**: it routed clean at -46.4 ps, and the repair after routing, which
+fixes slew and hold but not setup, put two `BUFx16f` slew buffers on long
+nets between the atomic unit and the allocator whose routed wires carry 132
+and 153 ps. The setup ECO's Vt swaps cannot recover that. The fix belongs in
+that repair (`signoff/pending`, `top_slack`). The run's checkout moved to
+0c1806d during the top's detailed route; the commits between change only the
+testbench, the bench's make targets and run records, which no flow stage
+reads. Main holds, for the next layout:
 
 * the crossbar allocator change, applied from `eco/crf_top_alloc` (08f3471);
 * the register slave's mend after a three-cycle reset (8ba041c), with the
@@ -138,9 +144,11 @@ a repair route with no pin-access stop at either level.
 
 Open, with the reason:
 
+* The top's setup with the allocator change (r44): -243.3 ps after the repair
+  after routing, traced to two of its slew buffers on long nets (above).
 * The top's flat timing (r39): setup -114.6 ps on one path and 103.6 ps of
-  skew. The fixes on main pass it in the trial r41 on r39's route, and have
-  not run in a build from the floorplan (above).
+  skew. The fixes on main pass it in the trial r41 on r39's route. The check
+  now judges hold at SS as well, and no layout has passed it since.
 * Release 1.0's allocator breaks the Latency rule when an input stage loses
   its atomic pick, and rule 5 at a stage with requests for two ports. Under
   the interface's stated conditions, release 1.0 fails 144 of seeds 1 to 300
