@@ -67,21 +67,33 @@ database before the repair, the same gate's worst path came from
 ``u_xbar_alloc.match_take[0]`` at -46.4 ps, with the nets unbuffered.
 
 The repair estimates the nets that it adds with 0.0378 kOhm/um and
-0.1967 fF/um of Steiner length. That gives about 90 ps for a 110 um net of
-this load, so the estimate already put these buffers on the edge, and the
-routed wires came out slower still. Which layers the new nets took was not
-read. The final ECO's own estimate reported -3.1 ps after its changes, on the
-same database, which the cause above does not explain; it was not traced.
+0.1967 fF/um of Steiner length. The extracted nets match that wire per
+micron but are long:
+
+=============== ============ ============== ==========================
+net             wire (fF)    resistance     wire at 0.1967 fF/um
+=============== ============ ============== ==========================
+``net25394``    39.1         8.16 kOhm      about 199 um, 41 Ohm/um
+``net25377``    43.5         9.71 kOhm      about 221 um, 44 Ohm/um
+=============== ============ ============== ==========================
+
+So the layers are as estimated and the length is not: one buffer drives about
+200 um of routed tree to loads spread over 30 um or more. The final ECO
+splits a new buffer's net above 246.2 ps of estimated slew or beyond 120 um,
+and the repair after routing has no such step, so the next run should give it
+the same split. The final ECO's own estimate reported -3.1 ps after its
+changes, on the same database, which the cause above does not explain; it
+was not traced.
 
 What next
 ---------
 
 The allocator change lengthens nets between the atomic unit in the west area
 and the allocator in the strip. The fix belongs in the repair after routing:
-a slew buffer on a net with little setup slack needs the setup check that the
-stage now leaves to the Vt swaps, and a net that long needs its driver sized
-rather than one large buffer at its midpoint. The next run should judge such
-a change at the repaired stage before detailed routing of the final ECO.
+split the nets of its new buffers as the final ECO does, and check setup on
+the buffers that it adds, which the stage now leaves to the Vt swaps. The
+next run should judge such a change at the repaired stage, from r44's routed
+database, before the final stage.
 
 Not run or not judged
 ---------------------
