@@ -1017,13 +1017,7 @@ against the mean's 0.0239 and 0.175. The router lays the long nets that the
 repair adds mostly on those two layers (45% in run r30, 90% on one net of
 r34) and about 1.24 times as long as their Steiner tree (r30). On the mean
 wire the repair of r34 left a buffer 195 um from its load, and the load read
-321 ps of slew against 320 at sign-off. After the slew repair, the nets of
-its new buffers are split as in the top's final ECO (below), through the same
-proc (``split_nets.tcl``). In run r44, without that step, the repair put one
-``BUFx16f`` halfway along each of two nets from the atomic unit to the
-allocator, the router laid about 200 um of wire behind each (132 and 153 ps
-of wire delay, up to 461 ps of slew), and the top's setup went from -46.4 to
--312.6 ps. The routed cells are then held in place
+321 ps of slew against 320 at sign-off. The routed cells are then held in place
 (``FIRM``) while the new and resized cells are legalized around them, so that
 the timing that the repair saw on their extracted wires still holds, and the
 fillers are put back. The wires of every net whose pins changed, or whose
