@@ -117,7 +117,7 @@ $(2)/routed.odb: $(2)/guides.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)
 	grep -E "^Route" $(2)/logs/detail_route.log
 
 # The repair stage routes again in a session of its own where its route on the routed wires stops on pin access
-$(2)/repaired.odb: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/repaired,flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/split_nets.tcl flow/scripts/long_net_rc.tcl flow/scripts/pin_wire_ends.tcl flow/scripts/route_full.tcl flow/scripts/route_count.tcl,$$(call stage_margins,route))
+$(2)/repaired.odb: $(2)/routed.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/repaired,flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/long_net_rc.tcl flow/scripts/pin_wire_ends.tcl flow/scripts/route_full.tcl flow/scripts/route_count.tcl,$$(call stage_margins,route))
 	$$($(3)) flow/scripts/route_repair.sh $$(OPENROAD)
 
 $(2)/setup_eco_swaps.tcl: $(2)/repaired.odb $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/setup_eco,flow/scripts/setup_eco.tcl flow/scripts/flavour_swap.tcl flow/scripts/net_names.tcl,$$(call stage_margins,route))
@@ -125,7 +125,7 @@ $(2)/setup_eco_swaps.tcl: $(2)/repaired.odb $(TECH_DIR)/layout_files.tcl $$(call
 	grep -E "^setup_eco|^Setup ECO|^SLVT" $(2)/logs/setup_eco.log
 
 # A level's own ECO on the final database, flow/LEVEL/final_eco.tcl where there is one, and the last swaps on its extraction end the stage
-$(2)/final.odb $(2)/final.def &: $(2)/repaired.odb $(2)/setup_eco_swaps.tcl $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/final_swaps.tcl flow/scripts/flavour_swap.tcl flow/scripts/split_nets.tcl flow/scripts/long_net_rc.tcl flow/scripts/net_names.tcl flow/scripts/clock_report.tcl $$(wildcard flow/$(1)/final_eco.tcl))
+$(2)/final.odb $(2)/final.def &: $(2)/repaired.odb $(2)/setup_eco_swaps.tcl $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/final_swaps.tcl flow/scripts/flavour_swap.tcl flow/scripts/long_net_rc.tcl flow/scripts/net_names.tcl flow/scripts/clock_report.tcl $$(wildcard flow/$(1)/final_eco.tcl))
 	$$($(3)) $$(OPENROAD) flow/scripts/final.tcl > $(2)/logs/final.log 2>&1 || (tail -20 $(2)/logs/final.log; exit 1)
 	grep -E "^Clock|^final|^Wrote" $(2)/logs/final.log
 	$$(if $$(wildcard flow/$(1)/final_eco.tcl),$$($(3)) $$(OPENROAD) flow/$(1)/final_eco.tcl > $(2)/logs/final_eco.log 2>&1 || (tail -20 $(2)/logs/final_eco.log; exit 1); grep -E "^Clock|^ECO|^Route|^final" $(2)/logs/final_eco.log)

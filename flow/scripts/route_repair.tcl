@@ -50,11 +50,6 @@ foreach net [$block getNets] {
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-
-# Split each net that still misses its slew limit, and each long net of a new buffer, as the top's final ECO does
-# In r44 this repair put one BUFx16f halfway along each of two nets from the atomic unit to the allocator, and the router laid about 200 um of wire behind each, 132 and 153 ps of wire delay and up to 461 ps of slew, which took the top's setup from -46.4 to -312.6 ps.
-source flow/scripts/split_nets.tcl
-split_long_nets Repair repair repair
 set_case_analysis 0 [get_ports scan_en]
 set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
