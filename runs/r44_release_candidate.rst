@@ -78,29 +78,51 @@ net             wire (fF)    resistance     wire at 0.1967 fF/um
 =============== ============ ============== ==========================
 
 So the layers are as estimated and the length is not: one buffer drives about
-200 um of routed tree to loads spread over 30 um or more. The final ECO
-splits a new buffer's net above 246.2 ps of estimated slew or beyond 120 um,
-and the repair after routing has no such step, so the next run should give it
-the same split. The final ECO's own estimate reported -3.1 ps after its
-changes, on the same database, which the cause above does not explain; it
-was not traced.
+200 um of routed tree, while its farthest load lies about 110 um from it.
+The final ECO's own estimate reported -3.1 ps after its changes, on the same
+database, which the cause above does not explain; it was not traced.
+
+Trial: the final ECO's split in the repair
+------------------------------------------
+
+The final ECO splits each net of a new buffer whose farthest load lies beyond
+120 um or whose estimated slew exceeds the limit divided by 1.3. A trial gave
+the repair after routing the same step (b09d0a0) and ran it again on r44's
+routed database, followed by the setup ECO, at 11 threads. It split 5 nets,
+but neither of the two above, because both lie inside 120 um and inside the
+slew ceiling on the estimate. The new route laid ``net25394`` longer still
+(53.0 fF), and the top got worse:
+
+=====================================  ============  ============
+stage                                  r44           trial
+=====================================  ============  ============
+setup_eco_before                       -312.6 ps     -483.0 ps
+setup_eco                              -243.3 ps     -414.2 ps
+slew pins                              15            28
+=====================================  ============  ============
+
+The step was reverted (1f2775a). The split's rule cannot see a net whose
+route runs almost twice its Steiner length.
 
 What next
 ---------
 
 The allocator change lengthens nets between the atomic unit in the west area
-and the allocator in the strip. The fix belongs in the repair after routing:
-split the nets of its new buffers as the final ECO does, and check setup on
-the buffers that it adds, which the stage now leaves to the Vt swaps. The
-next run should judge such a change at the repaired stage, from r44's routed
-database, before the final stage.
+and the allocator in the strip, and the router lays two of them at nearly
+twice their estimated length. The next step is to read why: the congestion
+and the route of ``net25394`` and ``net25377`` on the layout, from r44's
+routed database. The repair after routing also adds these buffers with no
+check of setup, which the stage leaves to the Vt swaps, and a setup check on
+the cells that it adds would have refused them. Either change should be
+judged at the repaired stage from r44's routed database before a new build.
 
 Not run or not judged
 ---------------------
 
-* The top's sign-off, the flat timing check (hold at SS included) and the
-  correlation checks of this layout: make was still in the top's final stage
-  when this record was written.
+* The top's sign-off, the flat timing check (hold at SS included, and its
+  new bad input) and the correlation checks of this layout. Make was stopped
+  in the top's final stage, since the layout missed setup by 243.3 ps, to
+  free the machine for the trial above.
 * A slice ``--release`` run, started on the slice's final data before make
   had recorded the run, passed every section but its record item
   (``bench_random_requests_per_ns`` 0.9678 against release 1.0's recorded

@@ -28,8 +28,12 @@ THREADS=8 RECORD=1`. The slice came out as in r39. **The top misses setup by
 243.3 ps**: it routed clean at -46.4 ps, and the repair after routing, which
 fixes slew and hold but not setup, put two `BUFx16f` slew buffers on long
 nets between the atomic unit and the allocator whose routed wires carry 132
-and 153 ps. The setup ECO's Vt swaps cannot recover that. The fix belongs in
-that repair (`signoff/pending`, `top_slack`). The run's checkout moved to
+and 153 ps. The setup ECO's Vt swaps cannot recover that. Giving the repair
+the final ECO's split of long nets did not reach these two nets and made the
+top worse (-414.2 ps in a trial on r44's route), so it was reverted. The
+cause of the long routes is not yet read (`signoff/pending`, `top_slack`).
+CI's test command passed on this tree (f7d5568, 11 of 11 checks in 30.7
+minutes at 4 threads, from a fresh clone). The run's checkout moved to
 0c1806d during the top's detailed route; the commits between change only the
 testbench, the bench's make targets and run records, which no flow stage
 reads. Main holds, for the next layout:
