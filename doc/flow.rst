@@ -1071,7 +1071,11 @@ Setup ECO
 standard cell whose output lies on a path that misses setup is swapped to its
 SLVT flavour, which has the same size and pins, so that no cell and no wire
 moves and the extraction stays valid. Flops, clock gates, clock buffers and
-delay cells keep their flavour, and a cell is swapped only where its output
+delay cells keep their flavour; repeaters of every size may swap. Until r44
+the procedure also kept ``BUFx12``, ``BUFx16f`` and ``BUFx24`` in their
+flavour, and on the top of r45 (r44 taken through its final ECO) four
+``BUFx16f`` repeaters on the worst path were still RVT: swapping them took that path from -75.0 ps to
+-1.0 ps on the same extraction. A cell is swapped only where its output
 keeps 20 ps of hold slack at FF. The stage repeats until no failing path has a
 cell left to swap, holds the SLVT share to its limit, and writes the swaps to
 ``setup_eco_swaps.tcl``. It writes no database, because extraction drops the

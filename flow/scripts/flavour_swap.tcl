@@ -1,7 +1,7 @@
 # Threshold-voltage swaps
 
 # Swap cells on paths under the margin to the fastest flavour of the same footprint, round by round, and return the swaps as pairs of instance and master
-# The flavours of a cell share its size and pins, so a swap moves no cell and no wire, and the extracted parasitics stay valid. Flops, clock cells, delay cells and the largest buffers keep their flavour. A cell is swapped only where its output keeps hold_guard ps of hold slack, well above the few picoseconds that a swap takes off a path at FF, so that the swaps need no hold repair and no route. On the top of r23 one round of 1,364 swaps took setup from -64.5 to +0.9 ps and left hold at +4.4 ps.
+# The flavours of a cell share its size and pins, so a swap moves no cell and no wire, and the extracted parasitics stay valid. Flops, clock cells and delay cells keep their flavour; repeaters of every size may swap. On the top of r45 (r44 taken through its final ECO), four BUFx16f repeaters on the worst path had kept RVT, and their swap took that path from -75.0 to -1.0 ps on the same extraction. A cell is swapped only where its output keeps hold_guard ps of hold slack, well above the few picoseconds that a swap takes off a path at FF, so that the swaps need no hold repair and no route. On the top of r23 one round of 1,364 swaps took setup from -64.5 to +0.9 ps and left hold at +4.4 ps.
 proc swap_failing_paths {label margin hold_guard} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -14,7 +14,7 @@ proc swap_failing_paths {label margin hold_guard} {
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
         continue
       }
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB|BUFx12|BUFx16|BUFx24)} $master] || [string match clkbuf* $name]} {
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} $master] || [string match clkbuf* $name]} {
         continue
       }
       set faster ${stem}SL
