@@ -298,8 +298,11 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [$driver getAvgXY] found driver_x driver_y
     set x [expr {int(($driver_x + $load_x / [llength $loads]) / 2)}]
     set y [expr {int(($driver_y + $load_y / [llength $loads]) / 2)}]
+    # A buffer takes its driver's cell, in RVT where the driver is SLVT, since the swaps after the route give SLVT only where a path needs it. An SLVT driver smaller than BUFx16f gets a BUFx12f. The setup ECO can swap BUFx16f and BUFx24 repeaters to SLVT.
     set cell [[[$driver getInst] getMaster] getName]
-    if {![string match BUF* $cell] || [string match *_SL $cell]} {
+    if {[regexp {^(BUFx16f|BUFx24)_ASAP7_75t_SL$} $cell -> size]} {
+      set cell ${size}_ASAP7_75t_R
+    } elseif {![string match BUF* $cell] || [string match *_SL $cell]} {
       set cell BUFx12f_ASAP7_75t_R
     }
     incr split_nets
