@@ -103,6 +103,8 @@ r44   89c342c   slice        final      +0.5         0          +6.0       0    
 r44   89c342c   top          global rte -4.4         -8.8       +0.7       0        not run  see r44    allocator change, 32 slew pins
 r44   89c342c   top          det. route -46.4        -1,191.8   +2.9       0        0        see r44    extracted, 89 slew pins
 r44   89c342c   top          setup ECO  -243.3       -7,441.0   +5.2       0        0        see r44    repair's slew buffers on long nets
+r45   7995919   top          final      -75.0        -509.0     +6.0       0        0        see r45    r44 through its final ECO, flat hold SS +21.4
+r45   1517a86   top          final      -1.0         -1.0       +6.0       0        0        see r45    trial: 4 BUFx16f repeaters swapped to SLVT
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -152,3 +154,4 @@ decided something:
 * :doc:`r42_stated_conditions`
 * :doc:`r43_quiesce_survivor`
 * :doc:`r44_release_candidate`
+* :doc:`r45_final_eco`
