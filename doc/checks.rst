@@ -282,9 +282,34 @@ check             bad input                               script
 What has been run
 -----------------
 
-No level is routed yet, so every figure below is from placed data, not final.
-The checks read ``placed.v`` and ``placed.odb`` of both levels in place of the
-final netlists and databases.
+The checks run on final data at the end of ``make signoff``, and each run
+record gives their figures: the latest full set is r39's
+(``runs/r39_release_candidate.rst``).
+
+``flat_timing`` with hold judged at SS in both modes has run once on routed
+data: r45's final top with r44's slice (``runs/r45_final_eco.rst``). It failed
+on setup alone:
+
+======= ======== ======= ============ ==================
+mode    corner   check   WNS (ps)     failing endpoints
+======= ======== ======= ============ ==================
+func    SS       setup   -75.0        18
+func    SS       hold    +21.4        0
+func    FF       hold    +5.6         0
+shift   SS       setup   +4,059.3     0
+shift   SS       hold    +23.1        0
+shift   FF       hold    +6.8         0
+======= ======== ======= ============ ==================
+
+Its bad input ``case-flat-timing-slow-hold`` (the slice's clock net 2,000
+times heavier in the slow SPEF alone) ran on r44's final data before the
+top's ECO and failed the check with "hold in func at slow misses by 180.5 ps
+on 583 endpoints", as it must; the same data without the fault holds
++19.2 ps at SS.
+
+Before either level was routed, the checks ran on placed data, reading
+``placed.v`` and ``placed.odb`` of both levels in place of the final netlists
+and databases. Those figures follow.
 
 ================== ========= ================================================================
 check              level     result on placed data
@@ -345,12 +370,10 @@ final data, because on placed data the good input fails as well.
 Known limits
 ------------
 
-* The top netlist names 92 scan-enable buffers (``scan_enable_tile_*``) like
-  the nets that they drive. Besides the simulators, OpenSTA's SPEF reader is
-  caught by it. It reads an internal node such as ``scan_enable_tile_02299:17``
-  as a pin of the instance, warns, and leaves the net partly unannotated.
-  ``flat_timing`` is therefore expected to fail on final data as well until
-  the flow gives those buffers names of their own.
+* A net that shares its name with an instance is read by OpenSTA's SPEF
+  reader as that instance's pin, and stays partly unannotated. The final
+  stage names such nets apart (``flow/scripts/net_names.tcl``), and
+  ``flat_timing`` fails on any driver with loads that is left unannotated.
 * ``scan_shift`` is a zero-delay simulation and sees no hold problem in the
   chains. Shift-mode hold is judged by ``flat_timing`` and by ``signoff``.
 * ``reset_x`` checks the control outputs only after reset, not while

@@ -22,19 +22,19 @@ Release 1.0 (commit f934e2a, run r31) is the block's only release, and the
 table below gives its figures. **It is not signed off**, because the
 project's correlation check of long nets fails on it at both levels.
 
-Release 1.1 is not cut. Its candidate run, r44 (`runs/r44_release_candidate.rst`),
+Release 1.1 is not cut. Its first candidate run, r44 (`runs/r44_release_candidate.rst`),
 built commit 89c342c from an empty build folder with one `make signoff
-THREADS=8 RECORD=1`. The slice came out as in r39. **The top misses setup by
-243.3 ps**: it routed clean at -46.4 ps, and the repair after routing, which
-fixes slew and hold but not setup, put two `BUFx16f` slew buffers on long
-nets between the atomic unit and the allocator whose routed wires carry 132
-and 153 ps. The setup ECO's Vt swaps cannot recover that. Giving the repair
-the final ECO's split of long nets did not reach these two nets and made the
-top worse (-414.2 ps in a trial on r44's route), so it was reverted. The
-cause of the long routes is not yet read (`signoff/pending`, `top_slack`).
-CI's test command passed on this tree (f7d5568, 11 of 11 checks in 30.7
-minutes at 4 threads, from a fresh clone). The run's checkout moved to
-0c1806d during the top's detailed route; the commits between change only the
+THREADS=8 RECORD=1`. The slice came out as in r39. The top missed setup by
+243.3 ps after the repair after routing, whose `BUFx16f` slew buffers on two
+long nets between the atomic unit and the allocator carry 132 and 153 ps of
+routed wire. Run r45 (`runs/r45_final_eco.rst`) took that top on through its
+final stage: the final ECO splits both nets, and the top ends at -75.0 ps on
+one path whose only RVT cells are four `BUFx16f` repeaters, which the Vt swaps
+had left alone. Swapping them gives -1.0 ps on the same extraction, so the
+swaps now take repeaters of every size (1517a86, f388665). The next candidate
+is built from an empty folder with that change; until it is, the top's setup
+stays open (`signoff/pending`, `top_slack`). r44's checkout moved to 0c1806d
+during the top's detailed route; the commits between change only the
 testbench, the bench's make targets and run records, which no flow stage
 reads. Main holds, for the next layout:
 
@@ -148,11 +148,15 @@ a repair route with no pin-access stop at either level.
 
 Open, with the reason:
 
-* The top's setup with the allocator change (r44): -243.3 ps after the repair
-  after routing, traced to two of its slew buffers on long nets (above).
-* The top's flat timing (r39): setup -114.6 ps on one path and 103.6 ps of
-  skew. The fixes on main pass it in the trial r41 on r39's route. The check
-  now judges hold at SS as well, and no layout has passed it since.
+* The top's setup with the allocator change: -75.0 ps after the final stage
+  of r44's route (r45), on the path from `u_atomic.take_ready` through the
+  allocator to the spare clock gates' enables; -1.0 ps with the Vt swap of
+  its four `BUFx16f` repeaters, which main now makes. No build from the
+  floorplan has run with it yet.
+* The top's flat timing: on r45's data it fails only on that setup path
+  (-75.0 ps); hold is +21.4 ps at SS and +5.6 ps at FF, skew 94.7 ps at SS.
+  No build from the floorplan has passed it since r39 (setup -114.6 ps, skew
+  103.6 ps).
 * Release 1.0's allocator breaks the Latency rule when an input stage loses
   its atomic pick, and rule 5 at a stage with requests for two ports. Under
   the interface's stated conditions, release 1.0 fails 144 of seeds 1 to 300
