@@ -33,7 +33,9 @@ one path whose only RVT cells are four `BUFx16f` repeaters, which the Vt swaps
 had left alone. Swapping them gives -1.0 ps on the same extraction, so the
 swaps now take repeaters of every size (1517a86, f388665). The next candidate
 is built from an empty folder with that change; until it is, the top's setup
-stays open (`signoff/pending`, `top_slack`). r44's checkout moved to 0c1806d
+stays open (`signoff/pending`, `top_slack`). CI's test command passed at
+db9fb36 (11 of 11 checks in 29.5 minutes at 4 threads, from a fresh clone
+with an empty home). r44's checkout moved to 0c1806d
 during the top's detailed route; the commits between change only the
 testbench, the bench's make targets and run records, which no flow stage
 reads. Main holds, for the next layout:
