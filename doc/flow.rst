@@ -153,6 +153,7 @@ with ``top-``.
 13 setup ECO            ``slice-setup-eco``    ``setup_eco.tcl``    ``setup_eco_swaps.tcl``, ``setup_eco.spef``
 14 final database       ``slice-final``        ``final.tcl``,       ``final.odb``, ``.v``, ``.def``, ``.sdc``, ``.spef``
                                                level ECO,
+                                               ``final_sizing.tcl``,
                                                ``final_swaps.tcl``
 15 GDS                  ``slice-final``        ``gds.tcl``          ``final.gds``
 16 slice views          ``slice-views``        ``abstract.tcl``     ``build/crf_top/views``
@@ -1151,6 +1152,27 @@ On the top of run r31 the ECO resized one trunk repeater, added 35 buffers and
 threads and 35.7 GB, about as long as the repair's route of 326 nets, because
 the router's first pass covers the whole die. The whole final stage took 80
 minutes.
+
+Sizing where setup still misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``final_sizing.tcl`` runs after the level ECO at every level. It reads
+``final.odb`` and ``final.spef`` in a new session and stops at once where
+setup is met. Otherwise it sizes cells up on the paths below the route's
+setup margin plus 20 ps, with no buffer, clone, pin swap, removal or flavour
+change, and estimates the nets of the sized cells from placement with the wire
+of long routed nets, as the repairs after routing do; the 20 ps cover that
+estimate until the next extraction. It then repairs hold, legalizes the sized
+cells around the routed ones, lays every changed net again, and writes and
+extracts the final database; the last swaps below read it back. The resizer
+takes out the wires of the nets of a cell that it sizes, and the router lays
+every net without one. The Vt swaps cannot help a path whose cells are all
+SLVT already: on the top of r45 with repeater swaps (r44's route), one path
+from ``u_atomic.take_ready`` to a spare clock gate's enable stayed at -1.0 ps
+with none left to swap. This stage sized 9 cells (among them ``place17904``,
+a ``BUFx2`` driving 21.9 fF, to ``BUFx4f``), the route left no violation, and
+the last swaps read +16.5 ps with hold at +6.0 ps. Its route on the routed
+wires took about 25 minutes at the top.
 
 Last swaps on the final extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

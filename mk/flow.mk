@@ -124,11 +124,13 @@ $(2)/setup_eco_swaps.tcl: $(2)/repaired.odb $(TECH_DIR)/layout_files.tcl $$(call
 	$$($(3)) $$(OPENROAD) flow/scripts/setup_eco.tcl > $(2)/logs/setup_eco.log 2>&1 || (tail -20 $(2)/logs/setup_eco.log; exit 1)
 	grep -E "^setup_eco|^Setup ECO|^SLVT" $(2)/logs/setup_eco.log
 
-# A level's own ECO on the final database, flow/LEVEL/final_eco.tcl where there is one, and the last swaps on its extraction end the stage
-$(2)/final.odb $(2)/final.def &: $(2)/repaired.odb $(2)/setup_eco_swaps.tcl $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/final_swaps.tcl flow/scripts/flavour_swap.tcl flow/scripts/long_net_rc.tcl flow/scripts/net_names.tcl flow/scripts/clock_report.tcl $$(wildcard flow/$(1)/final_eco.tcl))
+# A level's own ECO on the final database, flow/LEVEL/final_eco.tcl where there is one, a sizing ECO where setup still misses, and the last swaps on its extraction end the stage
+$(2)/final.odb $(2)/final.def &: $(2)/repaired.odb $(2)/setup_eco_swaps.tcl $(TECH_DIR)/layout_files.tcl $$(call stamp,$(2)/stamps/final,flow/scripts/final.tcl flow/scripts/final_sizing.tcl flow/scripts/final_swaps.tcl flow/scripts/flavour_swap.tcl flow/scripts/long_net_rc.tcl flow/scripts/net_names.tcl flow/scripts/clock_report.tcl $$(wildcard flow/$(1)/final_eco.tcl))
 	$$($(3)) $$(OPENROAD) flow/scripts/final.tcl > $(2)/logs/final.log 2>&1 || (tail -20 $(2)/logs/final.log; exit 1)
 	grep -E "^Clock|^final|^Wrote" $(2)/logs/final.log
 	$$(if $$(wildcard flow/$(1)/final_eco.tcl),$$($(3)) $$(OPENROAD) flow/$(1)/final_eco.tcl > $(2)/logs/final_eco.log 2>&1 || (tail -20 $(2)/logs/final_eco.log; exit 1); grep -E "^Clock|^ECO|^Route|^final" $(2)/logs/final_eco.log)
+	$$($(3)) $$(OPENROAD) flow/scripts/final_sizing.tcl > $(2)/logs/final_sizing.log 2>&1 || (tail -20 $(2)/logs/final_sizing.log; exit 1)
+	grep -E "^Final sizing: [0-9s]|^Route|^final_sizing" $(2)/logs/final_sizing.log
 	$$($(3)) $$(OPENROAD) flow/scripts/final_swaps.tcl > $(2)/logs/final_swaps.log 2>&1 || (tail -20 $(2)/logs/final_swaps.log; exit 1)
 	grep -E "^Clock|^Final swaps|^SLVT|^final" $(2)/logs/final_swaps.log
 
