@@ -82,10 +82,56 @@ driver to SLVT, the final ECO's split buffer, which copied an RVT driver and
 gave an SLVT driver a ``BUFx12f``, keeps a ``BUFx16f`` or ``BUFx24`` driver's
 size in RVT (f388665), as in this run.
 
+The setup ECO and final stage again, with repeater swaps
+---------------------------------------------------------
+
+The same stages ran again from r44's original ``repaired.odb`` with the
+scripts of f388665 (repeaters of every size may swap; the final ECO's split
+buffer keeps a swapped ``BUFx16f`` driver's size in RVT):
+
+=====================================  ============  ============
+stage (slow and fast corner)           r45           r45, f388665
+=====================================  ============  ============
+setup_eco                              -243.3 ps     -194.6 ps
+                                       3,618 swaps   3,637 swaps
+final ECO, estimate before its route   -3.1 ps       +5.7 ps
+final ECO, on its own extraction       -44.3 ps      -2.2 ps
+final swaps, before (read back)        -75.0 ps      -33.0 ps
+final                                  -75.0 ps      -1.0 ps (2 swaps)
+=====================================  ============  ============
+
+The ECO split the same 8 nets. The final swaps' session again read about
+31 ps less than the ECO's own session on the same files. The one endpoint left
+below zero is ``u_atomic.u_spare_gate.u_icg_clone_15`` at -1.0 ps; every cell
+on its path is now SLVT, so no swap is left.
+
+Sizing on the final extraction
+------------------------------
+
+``flow/scripts/final_sizing.tcl`` (f5765c7) was written for that case and run
+on the final database of the row above, followed by the final swaps:
+
+* It sized 9 cells up to 20 ps of setup margin (RSZ-0051 counts 11 resizes),
+  among them ``place17904`` from a ``BUFx2`` to a ``BUFx4f`` and
+  ``place16348`` from a ``BUFx2`` to a ``BUFx6f``, and found no hold
+  violation. Its estimate read +12.5 ps.
+* Its route on the routed wires left 0 violations. Every multi-pin signal net
+  has a wire afterwards, and the wires of the sized cells' nets end inside the
+  cells' new places (``place17904`` moved one row), read from the database.
+* The final swaps read the result back at **+16.5 ps** of setup with hold at
+  +6.0 ps and no slew or capacitance pin over its limit; they swapped nothing.
+  The SLVT share is 13.5%.
+
+After the sizing, ``make check-top-flat-timing`` on r44's slice and this top
+**passes**: setup +0.5 ps at SS (inside ``u_slice3``, the slice's own worst
+path), hold +22.3 ps at SS and +6.0 ps at FF in the functional mode, +23.4 ps
+and +6.8 ps in shift, insertion 383.6 to 478.2 ps at SS and 247.3 to
+326.0 ps at FF, skew 94.6 ps at SS and 78.7 ps at FF.
+
 Flat timing on routed data, hold at SS
 --------------------------------------
 
-``make check-top-flat-timing`` on r44's slice and this run's final top:
+``make check-top-flat-timing`` on r44's slice and the first final top above (-75.0 ps):
 
 =====  ======  =====  ===========  =================
 mode   corner  check  WNS (ps)     failing endpoints
@@ -132,6 +178,5 @@ Also run
 Not run
 -------
 
-The sign-off command on this data, the correlation checks and the GDS: the
-layout is a trial from r44's route, and the next candidate is built from an
-empty folder with the fix.
+The correlation checks on this data. The layout is a trial from r44's route,
+and the next candidate is built from an empty folder with these stages.

@@ -27,13 +27,20 @@ built commit 89c342c from an empty build folder with one `make signoff
 THREADS=8 RECORD=1`. The slice came out as in r39. The top missed setup by
 243.3 ps after the repair after routing, whose `BUFx16f` slew buffers on two
 long nets between the atomic unit and the allocator carry 132 and 153 ps of
-routed wire. Run r45 (`runs/r45_final_eco.rst`) took that top on through its
-final stage: the final ECO splits both nets, and the top ends at -75.0 ps on
-one path whose only RVT cells are four `BUFx16f` repeaters, which the Vt swaps
-had left alone. Swapping them gives -1.0 ps on the same extraction, so the
-swaps now take repeaters of every size (1517a86, f388665). The next candidate
-is built from an empty folder with that change; until it is, the top's setup
-stays open (`signoff/pending`, `top_slack`). CI's test command passed at
+routed wire. Run r45 (`runs/r45_final_eco.rst`) took that route on through the final
+stage as a trial. With the flow of r44 the top ends at -75.0 ps, on one path
+from `u_atomic.take_ready` through the allocator to the spare clock gates
+whose only RVT cells were four `BUFx16f` repeaters, which the Vt swaps left
+alone. Main now lets the swaps take repeaters of every size (1517a86,
+f388665), which ends the same route at -1.0 ps with every cell of that path
+SLVT, and adds a sizing ECO on the final extraction where setup still misses
+(f5765c7), which ends it at +16.5 ps with hold at +6.0 ps. On that trial
+layout, with r44's slice, the flat timing check passes (setup +0.5 ps, hold
++22.3 ps at SS and +6.0 ps at FF, skew 94.6 ps). These are trial figures from
+r44's route, not from a build from the floorplan, so the top's setup stays
+open until the next candidate is built from an empty folder
+(`signoff/pending`, `top_slack`).
+CI's test command passed at
 db9fb36 (11 of 11 checks in 29.5 minutes at 4 threads, from a fresh clone
 with an empty home). r44's checkout moved to 0c1806d
 during the top's detailed route; the commits between change only the
@@ -150,15 +157,20 @@ a repair route with no pin-access stop at either level.
 
 Open, with the reason:
 
-* The top's setup with the allocator change: -75.0 ps after the final stage
-  of r44's route (r45), on the path from `u_atomic.take_ready` through the
-  allocator to the spare clock gates' enables; -1.0 ps with the Vt swap of
-  its four `BUFx16f` repeaters, which main now makes. No build from the
-  floorplan has run with it yet.
-* The top's flat timing: on r45's data it fails only on that setup path
-  (-75.0 ps); hold is +21.4 ps at SS and +5.6 ps at FF, skew 94.7 ps at SS.
-  No build from the floorplan has passed it since r39 (setup -114.6 ps, skew
+* The top's setup with the allocator change: r44's clean build ends at
+  -75.0 ps after its final stage (r45). With the repeater swaps and the
+  sizing ECO now on main, the same route ends at +16.5 ps in a trial; no
+  build from the floorplan has run with them yet.
+* The top's flat timing: it passes on r45's trial layout with the sizing
+  (setup +0.5 ps, hold +22.3 ps at SS and +6.0 ps at FF, skew 94.6 ps), but
+  no build from the floorplan has passed it since r39 (setup -114.6 ps, skew
   103.6 ps).
+* The top's placement is not bit-identical between two clean builds at the
+  same commit and thread count (r45): global placement at 11 threads differs
+  by under 1 um of HPWL. The slice has repeated exactly so far.
+* The final ECO's own session reads about 31 ps more setup slack on the worst
+  path than a new session on the same written files (r45); the cause is not
+  traced. The last swaps and the sizing ECO read the files back.
 * Release 1.0's allocator breaks the Latency rule when an input stage loses
   its atomic pick, and rule 5 at a stage with requests for two ports. Under
   the interface's stated conditions, release 1.0 fails 144 of seeds 1 to 300
