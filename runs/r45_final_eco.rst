@@ -175,6 +175,29 @@ Also run
 ``make random-sweep FIRST=1 LAST=300`` at 7995919: 0 of 300 seeds failed,
 18,186 ordinary requests judged at n + 7, mean figure 0.9121, as on 0c1806d.
 
+The sign-off command on the trial layout
+----------------------------------------
+
+``signoff run signoff/crf_top.toml -j 6`` ran on the trial layout after the
+sizing (a checkout of f5765c7 with a build folder holding r44's slice and
+synthesized top, this top's final database and a GDS streamed from it), not
+recorded. It ended ``SIGNOFF FAIL crf_top (not signed off): 28 passed;
+failed: levels, record``:
+
+* Every section that judges the layout passed: slack (36 of 36; setup
+  +19.1 ps, hold +4.7 ps), corners, electrical, clocks, parasitics, DRC, LVS,
+  routing, IR, power, grid, macros, equivalence, gate-level simulation (24 of
+  24), bench (15 of 15), coverage and mutants.
+* ``levels`` failed because no sign-off run of the slice had judged the
+  slice's GDS in that build folder; the slice's own run was not part of the
+  trial.
+* ``record`` failed on two figures: ``bench_random_requests_per_ns`` 0.9678
+  against release 1.0's recorded 0.8738, which moved with the allocator change
+  (as in r44), and ``power_mw`` 48.8 against 228.6, because the slices counted
+  0 mW without a slice run of their own in the folder.
+
+The layout picture of the trial is ``runs/top_final_r45_trial.png``.
+
 Not run
 -------
 

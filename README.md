@@ -36,7 +36,10 @@ f388665), which ends the same route at -1.0 ps with every cell of that path
 SLVT, and adds a sizing ECO on the final extraction where setup still misses
 (f5765c7), which ends it at +16.5 ps with hold at +6.0 ps. On that trial
 layout, with r44's slice, the flat timing check passes (setup +0.5 ps, hold
-+22.3 ps at SS and +6.0 ps at FF, skew 94.6 ps). These are trial figures from
++22.3 ps at SS and +6.0 ps at FF, skew 94.6 ps), and the sign-off command
+passes every section that judges the layout (setup +19.1 ps, hold +4.7 ps,
+DRC, LVS, IR, gate level), failing only `levels` and `record`, which need the
+slice's own run in the same folder and a recorded run. These are trial figures from
 r44's route, not from a build from the floorplan, so the top's setup stays
 open until the next candidate is built from an empty folder
 (`signoff/pending`, `top_slack`).
