@@ -105,6 +105,9 @@ r44   89c342c   top          det. route -46.4        -1,191.8   +2.9       0    
 r44   89c342c   top          setup ECO  -243.3       -7,441.0   +5.2       0        0        see r44    repair's slew buffers on long nets
 r45   7995919   top          final      -75.0        -509.0     +6.0       0        0        see r45    r44 through its final ECO, flat hold SS +21.4
 r45   1517a86   top          final      -1.0         -1.0       +6.0       0        0        see r45    trial: 4 BUFx16f repeaters swapped to SLVT
+r45   f388665   top          final      -1.0         -1.0       +6.0       0        0        see r45    trial: setup ECO and final ECO with the swaps
+r45   f5765c7   top          final      +16.5        0          +6.0       0        0        see r45    trial: sizing ECO, 9 cells; flat timing PASS
+r45   f5765c7   top          sign-off   +19.1        0          +4.7       0        0        see r45    trial: 28 passed; levels, record fail
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's

@@ -44,7 +44,7 @@ r44's route, not from a build from the floorplan, so the top's setup stays
 open until the next candidate is built from an empty folder
 (`signoff/pending`, `top_slack`).
 CI's test command passed at
-db9fb36 (11 of 11 checks in 29.5 minutes at 4 threads, from a fresh clone
+2182cec (11 of 11 checks in 27.6 minutes at 4 threads, from a fresh clone
 with an empty home). r44's checkout moved to 0c1806d
 during the top's detailed route; the commits between change only the
 testbench, the bench's make targets and run records, which no flow stage
