@@ -169,6 +169,12 @@ threads left the legalized HPWL 0.7 um apart (682,450.0 against
 detail from an earlier one at the same commit and thread count; the slice has
 so far repeated exactly.
 
+A second clean run at f388665 (the repeater swaps) was stopped in the top's
+global route, since it could not have ended with its release runs inside the
+session. Its slice again matched r44's stage for stage up to the setup ECO
+(+0.5 ps, hold +6.0 ps). The sizing stage of f5765c7 came after it, so the
+next candidate needs a build of its own.
+
 Also run
 --------
 
