@@ -290,8 +290,8 @@ changes, why the rules still hold, and the test or proof that covers it.
        ``+test=random``, cycle 33, run r31). A port request of a stage that
        also sends to a second port waited for 11 grants to others (run r29).
        A request that missed n + 7 was passed by the later requests of its
-       stage without bound (run r31). The review of a first change for
-       release 1.2 (run r33) added three faults of its own and one more gap
+       stage without bound (run r31). The review of a first allocator change
+       (run r33) added three faults of its own and one more gap
        of release 1.0, an atomic behind two busy ports.
      - function
      - Each input stage marks the cycles that come five cycles after its
@@ -418,8 +418,8 @@ their results before and after the fixes.
        n + 7. The review's random seeds showed it for 0.31 % of the covered
        requests. The fault is older than change 3.
      - high
-     - None in release 1.2. The fix belongs in the slice, which must not
-       change in this release: keep top link credits back for new requests,
+     - None in the allocator change. The fix belongs in the slice, which
+       does not change with it: keep top link credits back for new requests,
        or give the Latency rule a condition for requests waiting at the top.
      - ``full_buffer``, which reports it as a listed known limit (the clear
        request reaches its stage in cycle 404 instead of 55) and fails if it
@@ -506,7 +506,7 @@ ports, and the reference's n + 8 check rests on no stated rule. In seeds 41 and
 unit, which breaks the n + 7 rule itself. The bench's own seeds, 1 and 2, pass
 with both.
 
-A review of a first allocator change for release 1.2 (run r33) found one more
+A review of a first allocator change (run r33) found one more
 weakness of release 1.0 by simulation of the input stages and the allocator.
 An atomic of an input stage that also waits at two busy ports is not taken
 while the stage keeps losing one of them, because the stage picks its atomic

@@ -1,10 +1,10 @@
-Crossbar allocator change for release 1.2
-=========================================
+Crossbar allocator change
+=========================
 
 ``allocator.patch`` holds the change of the top's crossbar allocator, written
-by ``git diff`` against the sources of release 1.1's build. It is applied to
-the tree at commit 08f3471, whose parent 645efa3 is the commit at which the
-patch applies (``git apply eco/crf_top_alloc/allocator.patch``). Neither make
+by ``git diff`` against the sources of commit 645efa3. It is applied to the
+tree at commit 08f3471, whose parent 645efa3 is the commit at which the patch
+applies (``git apply eco/crf_top_alloc/allocator.patch``). Neither make
 nor CI reads it, and the tree no longer needs it. It is kept as the record of
 the change as it was reviewed.
 
