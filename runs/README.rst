@@ -108,6 +108,11 @@ r45   1517a86   top          final      -1.0         -1.0       +6.0       0    
 r45   f388665   top          final      -1.0         -1.0       +6.0       0        0        see r45    trial: setup ECO and final ECO with the swaps
 r45   f5765c7   top          final      +16.5        0          +6.0       0        0        see r45    trial: sizing ECO, 9 cells; flat timing PASS
 r45   f5765c7   top          sign-off   +19.1        0          +4.7       0        0        see r45    trial: 28 passed; levels, record fail
+r47   93f9f31   slice        sign-off   +0.8         0          +6.1       0        0        6,134      SIGNOFF PASS 28, --release 29
+r47   93f9f31   top          global rte -32.1        -251.6     +0.8       0        not run  see r47    clean build, 11 slew pins before routing
+r47   93f9f31   top          setup ECO  -259.5       -8,757.3   +5.7       0        0        see r47    repair's slew buffers on long nets again
+r47   93f9f31   top          final      +0.1         0          +6.0       0        0        10,877     final ECO split 8 nets, sizing ECO 6 cells
+r47   93f9f31   top          sign-off   +4.2         0          +4.9       0        0        10,877     SIGNOFF PASS 29, --release 30; flat PASS
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -158,3 +163,4 @@ decided something:
 * :doc:`r43_quiesce_survivor`
 * :doc:`r44_release_candidate`
 * :doc:`r45_final_eco`
+* :doc:`r47_release_candidate`

@@ -6,7 +6,7 @@ crf_slice,bench_largest_latency_requests_per_ns,3.6004
 crf_slice,bench_other_clusters_requests_per_ns,2.5311
 crf_slice,bench_other_groups_retired_per_ns,3.1395
 crf_slice,bench_other_slices_requests_per_ns,2.7003
-crf_slice,bench_random_requests_per_ns,0.8738
+crf_slice,bench_random_requests_per_ns,0.9678
 crf_slice,bench_requests_per_ns,3.6004
 crf_slice,bench_retired_per_ns,3.5812
 crf_slice,cell_area_um2,6134.13
@@ -28,18 +28,18 @@ crf_top,bench_largest_latency_requests_per_ns,3.6004
 crf_top,bench_other_clusters_requests_per_ns,2.5311
 crf_top,bench_other_groups_retired_per_ns,3.1395
 crf_top,bench_other_slices_requests_per_ns,2.7003
-crf_top,bench_random_requests_per_ns,0.8738
+crf_top,bench_random_requests_per_ns,0.9678
 crf_top,bench_requests_per_ns,3.6004
 crf_top,bench_retired_per_ns,3.5812
-crf_top,cell_area_um2,10676.1
+crf_top,cell_area_um2,10877
 crf_top,core_area_um2,102625
 crf_top,die_area_um2,104162
 crf_top,excepted_endpoints,0
 crf_top,exceptions,2
-crf_top,hold_slack_ns,0.003177
+crf_top,hold_slack_ns,0.004908
 crf_top,period_ns,1.111
-crf_top,power_mw,228.569
-crf_top,setup_slack_ns,0.018277
-crf_top,synth_cells,50779
-crf_top,timed_endpoints,66356
-crf_top,wire_length_um,827069
+crf_top,power_mw,229.805
+crf_top,setup_slack_ns,0.004154
+crf_top,synth_cells,51409
+crf_top,timed_endpoints,67074
+crf_top,wire_length_um,839482
