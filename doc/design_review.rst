@@ -327,6 +327,25 @@ changes, why the rules still hold, and the test or proof that covers it.
        slices, clusters, coprocessors and atomic unit, and checks every
        marked arrival at n + 7, the 158-cycle bound, the take and issue
        bounds, credits and single delivery in eight scenarios (run r35)
+   * - 4
+     - After a reset of exactly three cycles, in mid-traffic, ``STALL_COUNT``,
+       ``RETIRE_COUNT``, ``PARK_COUNT`` and ``ATOMIC_COUNT`` read 1 with no
+       event at the pins after the reset, and after such a reset from
+       power-up ``ERROR`` read a bit set with no response at any port.
+       ``crf_regs`` takes ``rst_n`` from the port and leaves reset at E0,
+       while the slices and the fabric logic are reset through the three
+       stages of ``crf_reset``, so their last edge of activity is E0 itself
+       and the slave's event captures took it.
+     - function
+     - The event captures of ``crf_regs`` (``count_event`` and
+       ``error_event``) take no event while ``fabric_rst_n`` is low
+       (8ba041c). ``STATUS`` already reads the fabric idle while
+       ``fabric_rst_n`` is low. The other registers were judged by the test
+       alone, which reads each of them at its reset value from cycle 1.
+     - ``+test=reset``, which reads all 27 registers back to back from
+       cycle 1 after a three-cycle reset at power-up and after 12 three-cycle
+       resets in mid-traffic; ``make case-bench-reset`` shows it failing on
+       the slave before the change. Laid out and signed off in run r47.
 
 Review of change 3
 ------------------

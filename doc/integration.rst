@@ -9,8 +9,11 @@ ordering rules and registers are specified in :doc:`interface`. These notes
 give what the chip must provide around the block and what it can rely on.
 
 Every figure below names the run that measured it. The slice's figures come
-from run r30 and the top's from run r31, and both layouts pass their sign-off
-runs. The open items are listed at the end.
+from run r30 and the top's from run r31, the layouts of release 1.0, and both
+pass their sign-off runs. They have not been measured again on release 1.1's
+layouts (run r47), whose sign-off, flat timing, IR drop and power figures are
+in that run's record; the outline, the pins and the die sizes are the same.
+The open items are listed at the end.
 
 Outline and pins
 ----------------

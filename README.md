@@ -10,45 +10,25 @@ for 900 MHz as two levels: the slice partition `crf_slice`, hardened once and
 placed four times, and the top `crf_top` with the crossbar, the atomic unit and
 the AHB-Lite register slave.
 
-<img src="runs/top_final_r39.png" width="420" alt="crf_top after the final stage, run r39">
+<img src="runs/top_final_r47.png" width="420" alt="crf_top after the final stage, run r47">
 
-*`crf_top` after the final stage (run r39, commit 437a26b): the four slices in
+*`crf_top` after the final stage (run r47, commit 93f9f31): the four slices in
 a row, the crossbar strip above them, and the atomic unit and register slave
 to the west.*
 
 ## Status
 
-Release 1.0 (commit f934e2a, run r31) is the block's only release, and the
-table below gives its figures. **It is not signed off**, because the
-project's correlation check of long nets fails on it at both levels.
-
-Release 1.1 is not cut. Its first candidate run, r44 (`runs/r44_release_candidate.rst`),
-built commit 89c342c from an empty build folder with one `make signoff
-THREADS=8 RECORD=1`. The slice came out as in r39. The top missed setup by
-243.3 ps after the repair after routing, whose `BUFx16f` slew buffers on two
-long nets between the atomic unit and the allocator carry 132 and 153 ps of
-routed wire. Run r45 (`runs/r45_final_eco.rst`) took that route on through the final
-stage as a trial. With the flow of r44 the top ends at -75.0 ps, on one path
-from `u_atomic.take_ready` through the allocator to the spare clock gates
-whose only RVT cells were four `BUFx16f` repeaters, which the Vt swaps left
-alone. Main now lets the swaps take repeaters of every size (1517a86,
-f388665), which ends the same route at -1.0 ps with every cell of that path
-SLVT, and adds a sizing ECO on the final extraction where setup still misses
-(f5765c7), which ends it at +16.5 ps with hold at +6.0 ps. On that trial
-layout, with r44's slice, the flat timing check passes (setup +0.5 ps, hold
-+22.3 ps at SS and +6.0 ps at FF, skew 94.6 ps), and the sign-off command
-passes every section that judges the layout (setup +19.1 ps, hold +4.7 ps,
-DRC, LVS, IR, gate level), failing only `levels` and `record`, which need the
-slice's own run in the same folder and a recorded run. These are trial figures from
-r44's route, not from a build from the floorplan, so the top's setup stays
-open until the next candidate is built from an empty folder
-(`signoff/pending`, `top_slack`).
-CI's test command passed at
-2182cec (11 of 11 checks in 27.6 minutes at 4 threads, from a fresh clone
-with an empty home). r44's checkout moved to 0c1806d
-during the top's detailed route; the commits between change only the
-testbench, the bench's make targets and run records, which no flow stage
-reads. Main holds, for the next layout:
+Release 1.1 is commit 93f9f31 (run r47, `runs/r47_release_candidate.rst`),
+and the table below gives its figures. One `make signoff THREADS=8 RECORD=1`
+built a clean clone of it from an empty build folder in 299 minutes: `SIGNOFF
+PASS crf_slice: 28 passed` and `SIGNOFF PASS crf_top: 29 passed`, recorded in
+`runs/signoff.csv`. The release runs on the same build (`signoff run
+signoff/NAME.toml --release`) give `SIGNOFF PASS crf_slice: 29 passed` and
+`SIGNOFF PASS crf_top: 30 passed`. Every project check passes at both levels
+(`make checks-slice checks-top`, 5 of 5 and 7 of 7), among them the flat
+timing check with hold at SS in both modes and both correlation checks, and
+the random test passes on seeds 1 to 300 (`make random-sweep`). Release 1.1
+carries, against release 1.0:
 
 * the crossbar allocator change, applied from `eco/crf_top_alloc` (08f3471);
 * the register slave's mend after a three-cycle reset (8ba041c), with the
@@ -56,17 +36,25 @@ reads. Main holds, for the next layout:
   in mid-traffic and at power-up (`make case-bench-reset` shows it failing on
   the slave before the mend);
 * the flat timing fixes of r41 (f5024f9) and a flat timing check that judges
-  hold at SS as well as at FF;
+  hold at SS as well as at FF (`make case-flat-timing-slow-hold` shows it
+  failing on a bad input);
 * the reference model judging the Latency rule under the interface's stated
   conditions alone (`runs/r42_stated_conditions.rst`): seeds 1 to 300 of the
-  random test pass on 0c1806d, with 18,186 requests judged at n + 7;
+  random test pass at 93f9f31, with 18,186 requests judged at n + 7;
 * test `registers` quiescing all four slices, which catches the top's new
-  mutant survivor (`runs/r43_quiesce_survivor.rst`).
+  mutant survivor (`runs/r43_quiesce_survivor.rst`);
+* the Vt swaps of repeaters of every size (1517a86, f388665) and the sizing
+  ECO on the final extraction (f5765c7), which close the top's setup.
 
-The latest full layout figures are still r39's (`runs/r39_release_candidate.rst`),
-a clean build of 437a26b without those changes: both levels passed the
-sign-off command and both correlation checks, and the top's flat timing check
-failed (setup -114.6 ps into a slice's reset input, skew 103.6 ps).
+The top closes with little margin: +0.1 ps of setup in the flow and +4.2 ps
+at sign-off. Its repair after routing still drops setup to -389.3 ps with slew
+buffers on the long nets between the atomic unit and the allocator, and the
+final ECO and the sizing ECO win it back (r47). A clean build whose global
+placement comes out differently may not close the same way (open list).
+
+CI's test command last passed at 2182cec (11 of 11 checks in 27.6 minutes at
+4 threads, from a fresh clone with an empty home); the commits since change
+documents, run records and pictures only.
 
 Each level routes with its own committed thread count: the slice at 8 and
 the top at 11 (`flow/LEVEL/config.tcl`). `THREADS` sets only the sign-off
@@ -89,35 +77,36 @@ The fixes of r29, each judged before the top was built again in r30:
   whole level.
 * The bench's `key_table` test catches the two new mutant survivors.
 
-The RTL was frozen at commit 4dea614; the two changes after it are listed in
-`doc/design_review.rst`.
+The RTL was frozen at commit 4dea614; the changes after it are listed in
+`doc/design_review.rst` (Changes after RTL freeze).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS crf_slice: 28 passed`, `SIGNOFF PASS crf_top: 29 passed`, one `make signoff` | r31, f934e2a |
-| release bars (`--release`) | SIGNOFF PASS at both levels | slice `SIGNOFF PASS crf_slice: 29 passed`; top `SIGNOFF PASS crf_top: 30 passed` | r31, f934e2a |
-| throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r31 sign-off, f934e2a (both levels' bench) |
-| bench runs | all pass | 15 of 15 at both levels; gate level 24 of 24 items at both levels | r31 sign-off, f934e2a |
-| mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; survivors 14 and 18, argued in r19 | r31 sign-off, f934e2a |
-| mutants, slice | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; survivor 28 argued (r19) | r31 sign-off, f934e2a |
-| coverage | 90% of lines and branches | top 97.9% and 98.4%, slice 100% and 100% | r31 sign-off, f934e2a |
-| slice setup and hold | met at sign-off | +35.2 ps at SS, +4.7 ps at FF | r31 sign-off, f934e2a (layout of r30) |
-| top setup and hold | met at sign-off | +2.2 ps at SS, +6.0 ps at FF | r31 sign-off, f934e2a |
-| slew | within the Liberty limits | both levels met; top's worst 0.304 ns at SS against 0.32 ns (58 pins over in r30) | r31 sign-off, f934e2a |
-| static IR drop | 1% per rail in the slice, 2% at the top, 3% in sum | slice 0.39% VDD and 0.44% VSS, top 1.06% and 1.03%, sum 1.45% and 1.47% | r31 sign-off, f934e2a |
-| DRC, LVS | clean | both levels pass; no routing violation at either level | r31 sign-off, f934e2a |
-| insertion delay | at most 595 ps over both levels | 379.3 to 472.6 ps at SS, flat timing on both levels' extraction | r31, f934e2a |
-| skew | within 100 ps | 93.3 ps at SS and 73.0 ps at FF, flat (103.0 ps in r30) | r31, f934e2a |
-| flat setup and hold | met in both modes | setup +2.2 ps at SS, hold +6.0 ps at FF (functional) and +5.7 ps (shift) | r31, f934e2a |
-| slice cells, synthesized | estimate 21,000, ceiling 42,000 | 38,588 (ENTRIES = 96) | r18, 868dfc7 |
-| top's own cells, synthesized | estimate 42,000 (corrected at RTL freeze), ceiling 84,000 | 50,786 in the flow's synthesis | r30, 12b47e5 |
-| slice outline | about 1.6:1 at 54% | 90.99 x 145.80 um core, 1.60:1, 55.1% | r31 check, f934e2a (layout of r30) |
-| top outline | about 2.5:1, channels at most 12 um | 506.79 x 202.50 um core, 2.50:1, channels 10.53 um | r31 check, f934e2a |
-| scan chains | at most 300 flops | slice 40 chains of at most 181 flops, top 216 chains of 180 to 263; every chain of both routed netlists shifts | r31 check, f934e2a |
-| SLVT share | at most 35% | slice 2.6%, top 9.3% | r31 check, f934e2a |
-| correlation, total | within 5% | slice +2.3%, top -0.6% | r31 check, f934e2a |
-| correlation, long nets | 90% within 20% | slice 86.0%, top 78.1%; the best layer table holds 86.9% and 83.6% (r23, r25) | r31 check, f934e2a |
-| correlation, endpoints | none 10 ps worse than its margin | slice none; top none | r31 check, f934e2a |
+| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS crf_slice: 28 passed`, `SIGNOFF PASS crf_top: 29 passed`, one `make signoff` from an empty build folder | r47, 93f9f31 |
+| release bars (`--release`) | SIGNOFF PASS at both levels | slice `SIGNOFF PASS crf_slice: 29 passed`; top `SIGNOFF PASS crf_top: 30 passed` | r47, 93f9f31 |
+| throughput, workload run | 3.6 requests/ns or more | 3.6004 requests/ns | r47, 93f9f31 sign-off (both levels' bench) |
+| bench runs | all pass | 15 of 15 at both levels; gate level 24 of 24 items at both levels | r47, 93f9f31 sign-off |
+| random test, seeds 1 to 300 | all pass | 0 of 300 fail; 18,186 requests judged at n + 7 | r47, 93f9f31 (`make random-sweep`) |
+| mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; survivors 14 and 19, argued in r19 and r43 | r47, 93f9f31 sign-off |
+| mutants, slice | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; survivor 28 argued (r19) | r47, 93f9f31 sign-off |
+| coverage | 90% of lines and branches | top 98.3% and 98.8%, slice 100% and 100% | r47, 93f9f31 sign-off |
+| slice setup and hold | met at sign-off | +0.8 ps at SS, +6.1 ps at FF, +18.1 ps at SS | r47, 93f9f31 sign-off |
+| top setup and hold | met at sign-off | +4.2 ps at SS, +4.9 ps at FF, +15.4 ps at SS | r47, 93f9f31 sign-off |
+| slew | within the Liberty limits | both levels met; top's worst 0.312 ns at SS against 0.32 ns | r47, 93f9f31 sign-off |
+| static IR drop | 1% per rail in the slice, 2% at the top, 3% in sum | slice 0.36% VDD and 0.35% VSS, top 1.06% and 1.03%, sum 1.42% and 1.38% | r47, 93f9f31 sign-off |
+| DRC, LVS | clean | both levels pass; no routing violation at either level | r47, 93f9f31 sign-off |
+| insertion delay | at most 595 ps over both levels | 383.6 to 476.3 ps at SS, flat timing on both levels' extraction | r47, 93f9f31 |
+| skew | within 100 ps | 92.7 ps at SS and 76.8 ps at FF, flat | r47, 93f9f31 |
+| flat setup and hold | met in both modes, hold at SS and FF | setup +0.1 ps at SS; hold +19.1 ps at SS and +5.8 ps at FF (functional), +22.9 ps and +7.1 ps (shift) | r47, 93f9f31 |
+| slice cells, synthesized | estimate 21,000, ceiling 42,000 | 38,592 (ENTRIES = 96) in the flow's synthesis | r47, 93f9f31 |
+| top's own cells, synthesized | estimate 42,000 (corrected at RTL freeze), ceiling 84,000 | 51,416 in the flow's synthesis | r47, 93f9f31 |
+| slice outline | about 1.6:1 at 54% | 90.99 x 145.80 um core, 1.60:1, 55.1% | r47, 93f9f31 check |
+| top outline | about 2.5:1, channels at most 12 um | 506.79 x 202.50 um core, 2.50:1, channels 10.53 um | r47, 93f9f31 check |
+| scan chains | at most 300 flops | slice 40 chains of at most 181 flops, top 56 chains of its own of at most 266 (216 with the slices'); every chain of both routed netlists shifts | r47, 93f9f31 check |
+| SLVT share | at most 35% | slice 2.3%, top 15.6% | r47, 93f9f31 check |
+| correlation, total | within 5% | slice +0.6%, top +0.2% | r47, 93f9f31 check |
+| correlation, long nets | 90% within 20% | slice 94.1% of 4,292, top 92.7% of 9,763 | r47, 93f9f31 check |
+| correlation, endpoints | none 10 ps worse than its margin | slice none; top none | r47, 93f9f31 check |
 
 Closed in the first full pass: a clock tree in each slice that meets its
 insertion budget (r17), a detailed route of the slice that converges in half an
@@ -158,31 +147,44 @@ levels with this block's RC table (slice 94.1%, top 92.8%, against 90%), the
 top's slew pins of r34, by the long-net wire in the repairs after routing, and
 a repair route with no pin-access stop at either level.
 
+Closed in r47, from an empty build folder at 93f9f31 (release 1.1): the top's
+setup with the allocator change (+4.2 ps at sign-off), the top's flat timing
+with hold at SS (setup +0.1 ps, hold +19.1 ps at SS and +5.8 ps at FF, skew
+92.7 ps), the register slave's counters and `ERROR` after a three-cycle
+reset, and the Latency rule judged under its stated conditions alone.
+
 Open, with the reason:
 
-* The top's setup with the allocator change: r44's clean build ends at
-  -75.0 ps after its final stage (r45). With the repeater swaps and the
-  sizing ECO now on main, the same route ends at +16.5 ps in a trial; no
-  build from the floorplan has run with them yet.
-* The top's flat timing: it passes on r45's trial layout with the sizing
-  (setup +0.5 ps, hold +22.3 ps at SS and +6.0 ps at FF, skew 94.6 ps), but
-  no build from the floorplan has passed it since r39 (setup -114.6 ps, skew
-  103.6 ps).
+* The top's setup after the repair after routing: in each clean build with
+  the allocator change (r44, r46, r47) the repair's slew buffers on the long
+  nets between the atomic unit and the allocator drop the top to -243 to
+  -389 ps, the setup ECO leaves it at -81 to -260 ps, and only the final ECO's
+  split and the sizing ECO bring it back. In r47 the top ends at +0.1 ps in
+  the flow and +4.2 ps at sign-off, so a build whose placement comes out
+  differently may miss. Why the router lays those nets at nearly twice
+  their Steiner length is not traced (`runs/r44_release_candidate.rst`).
 * The top's placement is not bit-identical between two clean builds at the
   same commit and thread count (r45): global placement at 11 threads differs
-  by under 1 um of HPWL. The slice has repeated exactly so far.
-* The final ECO's own session reads about 31 ps more setup slack on the worst
-  path than a new session on the same written files (r45); the cause is not
-  traced. The last swaps and the sizing ECO read the files back.
+  by under 1 um of HPWL, and r44, r46 and r47 of the same flow reached the
+  global route at -4.4, +1.9 and -32.1 ps. The slice has repeated exactly so
+  far.
+* The final ECO's own session reads more setup slack on the worst path than a
+  new session on the same written files: about 31 ps in r45 and 42.2 ps in
+  r47 (+7.9 against -34.3 ps). The cause is not traced. The sizing ECO and
+  the last swaps read the files back, and the sign-off reads the files.
+* The integration notes and the slice model's distance from flat timing
+  still give release 1.0's as-built figures (r30, r31); they were not
+  measured again on r47's layouts, and the hand-off views were not rebuilt
+  from r47's build.
 * Release 1.0's allocator breaks the Latency rule when an input stage loses
   its atomic pick, and rule 5 at a stage with requests for two ports. Under
   the interface's stated conditions, release 1.0 fails 144 of seeds 1 to 300
-  of the random test. Main carries the fix, which no release has yet.
+  of the random test. Release 1.1 carries the fix.
 * The full input buffer of an input stage, found by the allocator review
   (case 3c): released requests waiting for a busy port can take a cluster's
   8 top-link credits, so a clear request misses n + 7. Its fix needs the
   slice. The interface states it as condition 5 of the Latency rule, and
-  release 1.0 has it too.
+  both releases have it.
 * The Latency rule's key-table condition is read at the pins with a key in
   flight until its last request retires. The reference model counts every
   request as an arrival of its key (`runs/r42_stated_conditions.rst`), which
@@ -191,23 +193,41 @@ Open, with the reason:
   request alone; only `key_table` and `slot_waiters` bring them about.
 * The comment above the late-slot grant in `rtl/slice/crf_rob.sv` still calls
   the fixed priority fair, which the specification now corrects. The slice's
-  RTL is left unchanged for this layout, so the comment waits for the next
+  RTL was left unchanged for release 1.1, so the comment waits for the next
   slice change.
 * Test `reset` checks ERROR across a mid-traffic reset with no bad response
   in flight, so the rule that ERROR counts only a bad response after a reset
   rests on the power-up case from a ones or random start, which the
   sign-off's gate-level runs use and its RTL bench (zero start) does not.
 
-Every failing check of the current flow stands in `signoff/pending`.
+No check of the current flow fails at 93f9f31, so `signoff/pending` is
+empty.
 
 The run table is in [runs/README.rst](runs/README.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 93f9f31, the commit of the `make signoff THREADS=8
+RECORD=1` run of r47, built from an empty build folder on a clean clone, and
+of the release runs on the same build, each with its own `--out`: `SIGNOFF
+PASS crf_slice: 29 passed` and `SIGNOFF PASS crf_top: 30 passed`. Every
+project check passed on that build, and the random test passed on seeds 1 to
+300 at that commit. The commits after it add the run's record, its figures in
+`runs/signoff.csv` and documents only. The hand-off views were not rebuilt
+from that build; `make views` on a clean checkout of 93f9f31 builds them.
+
+Kept in the tree outside the build and CI, and not needed by this layout:
+`eco/crf_top_alloc/allocator.patch`, the allocator change, which applies at
+commit 645efa3 and is applied in the tree since 08f3471.
 
 ## Release 1.0
 
 Release 1.0 is commit f934e2a, the commit of the `make signoff` run of r31 and
 of the release runs (`signoff run signoff/NAME.toml --release`) on the same
 build: `SIGNOFF PASS crf_slice: 29 passed` and `SIGNOFF PASS crf_top: 30 passed`. **It is not signed off**, because the project's
-correlation check of long nets fails at both levels (above). The release run
+correlation check of long nets fails on it at both levels (slice 86.0%,
+top 78.1%, against 90%, run r31), and its allocator breaks the Latency rule
+and rule 5 (open list). The release run
 reused the build folder of run r30, which make had built from an empty folder;
 no stage's inputs had changed by content except the top's final stage, which
 ran again with its ECO. The hand-off views are rebuilt from a clean checkout of
