@@ -1,7 +1,7 @@
 r33: review of a first allocator change for release 1.2
 =======================================================
 
-A first change of the crossbar allocator for release 1.2 (issue 17) was
+A first change of the crossbar allocator for release 1.2 was
 written beside r33 and is not on main: it changes ``crf_xbar_alloc``,
 ``crf_xbar_in``, ``crf_age_order`` and the wiring of ``crf_top``, so that an
 input stage sends the request that reaches it first, then its oldest waiting

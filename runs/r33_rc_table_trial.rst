@@ -102,7 +102,7 @@ What was not run
   ran out of memory, above).
 * A release run: r33 reused no build folder, but it is not a clean checkout of
   a release candidate, and the slice fails sign-off.
-* A new fit of the table on the layouts of r33 (issue 16, item 6), since the
+* A new fit of the table on the layouts of r33, since the
   top has no routed layout yet.
 
 Pin access stop of the repair route

@@ -1,7 +1,7 @@
 r44: release candidate with the allocator change, stopped by the top's setup after routing
 =========================================================================================
 
-Run r44 is the candidate build that issue 24 asks for: the allocator change
+Run r44 is the release candidate build with the allocator change
 applied (08f3471), the register slave's mend after a three-cycle reset
 (8ba041c), the flat timing fixes of f5024f9 and the flat timing check with
 hold at SS (5d79898). A clean clone was built into an empty build folder with

@@ -6,7 +6,7 @@ r47: release 1.1 candidate from an empty build folder
 
 *The top after its final stage in r47 (the register files and slices as blocks).*
 
-Run r47 is the candidate build that issue 24 asks for. A clean clone of
+Run r47 is the release 1.1 candidate build. A clean clone of
 commit 93f9f31 was built into an empty build folder on a new machine with one
 ``make signoff THREADS=8 RECORD=1``, from 13:10 to 18:09 (299 minutes) UTC, with the
 committed thread counts (slice 8, top 11). The commit holds the allocator
