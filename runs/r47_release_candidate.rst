@@ -206,9 +206,9 @@ Not run
 * The hand-off views (``make views``) were not rebuilt from this build, and
   the integration notes' as-built figures and the slice model's distance from
   flat timing were not measured again on its layouts.
-* The landing checks (``make test``) were not run on 93f9f31; they last ran
-  from a fresh clone of 2182cec (11 of 11), and the commits since change
-  documents, run records and a picture only.
+* The landing checks (``make test``) were not run on 93f9f31 itself; they
+  passed 11 of 11 from a fresh clone of e25fc33 (its records on top of
+  93f9f31, documents only) in 21.9 minutes, by ``.ci/run``.
 * The in-session optimism of the final ECO (+7.9 ps in its session, -34.3 ps
   read back) is not traced; the sign-off and the flat timing check read the
   written files.

@@ -52,9 +52,9 @@ buffers on the long nets between the atomic unit and the allocator, and the
 final ECO and the sizing ECO win it back (r47). A clean build whose global
 placement comes out differently may not close the same way (open list).
 
-CI's test command last passed at 2182cec (11 of 11 checks in 27.6 minutes at
-4 threads, from a fresh clone with an empty home); the commits since change
-documents, run records and pictures only.
+CI's test command (`.ci/run`, `make test THREADS=8`) passed at e25fc33, the
+records of r47 on top of 93f9f31: 11 of 11 checks in 21.9 minutes from a fresh
+clone with an empty home.
 
 Each level routes with its own committed thread count: the slice at 8 and
 the top at 11 (`flow/LEVEL/config.tcl`). `THREADS` sets only the sign-off
