@@ -18,6 +18,7 @@ SLICE_GLOBAL_ROUTE_DB ?= $(SLICE_DIR)/guides.odb
 SLICE_GUIDES_SPEF ?= $(SLICE_DIR)/guides_slow.spef
 SLICE_SPEF_SLOW ?= $(SLICE_DIR)/final.spef
 SLICE_SPEF_FAST ?= $(SLICE_DIR)/final.spef
+SLICE_GDS ?= $(SLICE_DIR)/final.gds
 
 # Top data
 TOP_NETLIST ?= $(TOP_DIR)/final.v
@@ -29,15 +30,17 @@ TOP_GLOBAL_ROUTE_DB ?= $(TOP_DIR)/guides.odb
 TOP_GUIDES_SPEF ?= $(TOP_DIR)/guides_slow.spef
 TOP_SPEF_SLOW ?= $(TOP_DIR)/final.spef
 TOP_SPEF_FAST ?= $(TOP_DIR)/final.spef
+TOP_GDS ?= $(TOP_DIR)/final.gds
 TOP_SLICE_LIBERTY ?= $(TOP_DIR)/views/crf_slice_slow.lib
 
 # Run one check into its log, and pass only on its PASS line
 # Arguments: log, command.
 run_check = mkdir -p $(dir $(1)) && ($(2)) 2>&1 | tee $(1) && grep -q "^CHECK .* PASS$$" $(1)
 
-CHECKS_slice = check-slice-scan-shift check-slice-reset-x check-slice-slvt-share check-slice-outline check-slice-correlation
+CHECKS_slice = check-slice-scan-shift check-slice-reset-x check-slice-slvt-share check-slice-outline check-slice-correlation \
+  check-slice-metal-shapes
 CHECKS_top = check-top-scan-shift check-top-reset-x check-top-flat-timing check-top-slvt-share check-top-outline \
-  check-top-channel-width check-top-correlation
+  check-top-channel-width check-top-correlation check-top-metal-shapes
 
 .PHONY: checks-slice checks-top checks-cases rc-table correlation-breakdown $(CHECKS_slice) $(CHECKS_top)
 
@@ -89,6 +92,11 @@ check-slice-outline check-top-outline: check-%-outline:
 check-top-channel-width:
 	$(call run_check,$(CHECK_DIR)/crf_top/channel_width.log,CHECK_DATABASE=$(TOP_FINAL_DB) $(CHECK_OPENROAD) checks/channel_width.tcl)
 
+# Bends and gaps in M4 to M7 over the whole stream, which sign-off samples in windows
+check-slice-metal-shapes check-top-metal-shapes: check-%-metal-shapes:
+	$(call run_check,$(CHECK_DIR)/crf_$*/metal_shapes.log,python3 checks/metal_shapes.py \
+	  --gds $($(if $(filter slice,$*),SLICE,TOP)_GDS) --top crf_$* --out $(CHECK_DIR)/crf_$*/metal_shapes)
+
 # Correlation of estimates with extraction
 check-slice-correlation:
 	$(call run_check,$(CHECK_DIR)/crf_slice/correlation.log,python3 checks/correlation.py --level crf_slice \
@@ -131,7 +139,7 @@ expect_fail = mkdir -p $(CASE_DIR) && ($(2)) 2>&1 | tee $(CASE_DIR)/$(1).log || 
   if grep -qE "^CHECK $(1) FAIL: .*($(3))" $(CASE_DIR)/$(1).log; then echo "CASE $(1) PASS: the check failed as it must"; \
   else echo "CASE $(1) FAIL: the check did not fail on the fault"; exit 1; fi
 
-CASES = case-scan-shift case-reset-x case-flat-timing case-flat-timing-slow-hold case-flat-timing-annotation case-slvt-share case-outline case-outline-utilization case-channel-width case-correlation case-correlation-plain case-rc-table
+CASES = case-scan-shift case-reset-x case-flat-timing case-flat-timing-slow-hold case-flat-timing-annotation case-slvt-share case-outline case-outline-utilization case-channel-width case-correlation case-correlation-plain case-rc-table case-metal-shapes
 
 .PHONY: $(CASES)
 
@@ -141,6 +149,24 @@ checks-cases:
 	grep -h "^CASE " $(CASE_DIR).log || true
 	passed=$$(grep -c "^CASE .* PASS" $(CASE_DIR).log); \
 	  echo "cases: $$passed of $(words $(CASES)) checks failed on their bad input"; test $$passed -eq $(words $(CASES))
+
+# The slice's stream with a bend, a side gap and an end gap added beside the die
+case-metal-shapes:
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/metal_shapes_faults.py $(SLICE_GDS) crf_slice $(CASE_DIR)/metal_shapes.gds --faults
+	$(call expect_fail,metal_shapes,python3 checks/metal_shapes.py --gds $(CASE_DIR)/metal_shapes.gds --top crf_slice \
+	  --out $(CASE_DIR)/metal_shapes,M4 side gaps under 24 nm: [0-9]+.*M6 bends: [0-9]+.*M7 end gaps under 40 nm: [0-9]+)
+
+# The same check on shapes alone, for the landing checks: legal shapes at the rules' limits pass, and the faults fail
+.PHONY: metal-shapes-cases
+metal-shapes-cases:
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/metal_shapes_faults.py - crf_case $(CASE_DIR)/metal_shapes_legal.gds
+	$(call run_check,$(CASE_DIR)/metal_shapes_legal.log,python3 checks/metal_shapes.py --gds $(CASE_DIR)/metal_shapes_legal.gds \
+	  --top crf_case --out $(CASE_DIR)/metal_shapes_legal)
+	python3 tests/cases/metal_shapes_faults.py - crf_case $(CASE_DIR)/metal_shapes_faults.gds --faults
+	$(call expect_fail,metal_shapes,python3 checks/metal_shapes.py --gds $(CASE_DIR)/metal_shapes_faults.gds --top crf_case \
+	  --out $(CASE_DIR)/metal_shapes_faults,M4 side gaps under 24 nm: 2.*M4 end gaps under 40 nm: 1.*M6 bends: 2.*M7 end gaps under 40 nm: 1$$)
 
 case-scan-shift:
 	mkdir -p $(CASE_DIR)

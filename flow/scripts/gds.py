@@ -21,12 +21,40 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 
+
+def shapes_of(cell):
+    """Each layer's shapes of a cell, as a set of polygons, to compare one cell's drawing before and after the merge."""
+    drawn = {}
+    for layer in layout.layer_indexes():
+        polygons = {str(shape.polygon) for shape in cell.shapes(layer).each() if shape.polygon is not None}
+        if polygons:
+            drawn[str(layout.get_info(layer))] = polygons
+    return drawn
+
+
+# Name the level's own via cells after the level. The router and the grid builder name a generated via by its layers, cut
+# count and cut pitches alone, so a block's stream can hold a via of the same name with other metal enclosures (the slice's
+# M5 to M6 grid via is 8 nm taller than the top's), and the merge below would draw the block's over the level's.
+own_vias = {}
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and cell.name.startswith("VIA_"):
+        cell.name = f"{design}_{cell.name}"
+        own_vias[cell.name] = shapes_of(cell)
+print(f"GDS: {len(own_vias)} via cells of {design} named {design}_VIA_*")
+
 # Let each layout replace a cell of the same name, so that a block's copy of a standard cell is not drawn twice
 merge_options = pya.LoadLayoutOptions()
 merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for file in gds_files.split():
     layout.read(file, merge_options)
     print(f"GDS: merged {file}")
+
+# Fail if a merged stream redrew any of the level's own via cells
+redrawn = sorted(name for name, drawn in own_vias.items()
+                 if not layout.has_cell(name) or shapes_of(layout.cell(name)) != drawn)
+if redrawn:
+    print(f"GDS FAIL: the merge redrew the via cells {', '.join(redrawn)}")
+    sys.exit(1)
 
 # Keep the top's tree alone
 merged = pya.Layout()
