@@ -42,6 +42,11 @@ check                   levels   what it does                               fail
                                  stage slacks with extracted slack
 ``rc_table``            both     fits the layer RC table to OpenRCX         the table misses the
                                  extraction                                 extraction (see below)
+``metal_shapes``        both     reads every M4 to M7 shape of the final    any bend, any gap under
+                                 GDS, flattened, and measures bends and     the side spacing (24 nm
+                                 gaps in any direction                      on M4 and M5, 32 nm on
+                                                                            M6 and M7), or any two
+                                                                            wire ends under 40 nm
 ======================= ======== ========================================== ==========================
 
 Running the checks
@@ -277,7 +282,17 @@ check             bad input                               script
                   without its crowding term               of the slice
 ``rc_table``      the slice's extraction given to other   ``tests/cases/rc_table_shuffled_spef.py``
                   nets at random
+``metal_shapes``  the slice's GDS with an M6 strap whose  ``tests/cases/metal_shapes_faults.py``
+                  via enclosure reaches 3 nm below it, two
+                  M4 wires whose corners stand 20 nm
+                  apart, and two M7 ends 36 nm apart,
+                  drawn 20 um west of the die
 ================= ======================================= =====================================
+
+``make metal-shapes-cases``, one of the landing checks, runs ``metal_shapes``
+on the same shapes without a built layout: it must pass legal shapes at the
+rules' limits (sides at exactly 24 and 32 nm, ends at exactly 40 nm, a via
+enclosure inside its strap) and fail the three faults with their counts.
 
 What has been run
 -----------------
@@ -366,6 +381,24 @@ reported chain 7 as an unknown output.
 
 The bad inputs of ``flat_timing``, ``correlation`` and ``rc_table`` need the
 final data, because on placed data the good input fails as well.
+
+Metal shapes
+------------
+
+The kit's design rule manual (sections M4-M5 and M6-M7 design rules) says
+that M4 to M7 may not bend, that the sides of two shapes stand at least 24 nm
+(M4, M5) or 32 nm (M6, M7) apart, and that two shapes' ends stand at least
+40 nm apart, regardless of the edges' lengths. ``signoff`` runs the flow's
+KLayout deck on a sample of a large die's windows (a fifth of the top's), and
+the deck measures spacing only between edges that face each other. So
+``metal_shapes`` reads every shape of the level's ``final.gds``, flattened
+through the slices, merges each layer, and counts three kinds of miss: concave
+corners (bends), edge pairs nearer than the side spacing measured in any
+direction (so that a gap from a corner or a short edge counts), and pairs of
+end edges (across the routing direction) nearer than 40 nm. It lists the first
+20 places of each and reports, as the measured figure, the smallest gap at an
+end edge within 80 nm, with the shorter edge's length. It does not judge the
+other rules of the deck, nor M1 to M3, M8 or M9.
 
 Known limits
 ------------

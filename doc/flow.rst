@@ -1197,6 +1197,13 @@ from the kit's cell GDS files, and at the top the slices from
 ``build/crf_slice/final.gds``. The register files have no layout in the kit and
 stay empty. Any other empty or orphan cell fails the stage.
 
+A merged stream replaces the cells of the same name, and the grid builder
+names a generated via by its layers, cut count and cut pitches alone: the
+slice's and the top's M5 to M6 grid vias share one name and differ in their M6
+enclosure (278 and 270 nm). So before any stream is merged, the level's own
+via cells are renamed ``LEVEL_VIA_...`` (the slice's GDS holds
+``crf_slice_VIA_...``), and the stage fails if a merge redraws any of them.
+
 The sign-off configurations read ``final.odb``, ``final.gds`` and ``synth.v`` of
 each level (the ``[files]`` table).
 
@@ -1283,8 +1290,9 @@ the wrong edge, and the check must fail on it.
 if any failed. The checks are the function checks of both levels with
 ``signoff``, the slice flow through detailed placement, ``slice-check``,
 ``signoff run --early`` on the slice's ``global_place.odb``, top synthesis, the
-slice's views from its placed database, and ``signoff run --early`` on the
-top's netlist.
+slice's views from its placed database, ``signoff run --early`` on the
+top's netlist, and the metal shapes check on legal and faulty shapes
+(``make metal-shapes-cases``).
 
 The checks share the ``THREADS`` cores. The top's function check starts first,
 in the background, on all cores but one. The flow, the floorplan check, the
