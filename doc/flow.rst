@@ -1203,6 +1203,11 @@ slice's and the top's M5 to M6 grid vias share one name and differ in their M6
 enclosure (278 and 270 nm). So before any stream is merged, the level's own
 via cells are renamed ``LEVEL_VIA_...`` (the slice's GDS holds
 ``crf_slice_VIA_...``), and the stage fails if a merge redraws any of them.
+``make gds-via-names-case``, one of the landing checks, streams a small level
+whose grid via ends on its strap's edge beside a block stream that draws a via
+of the same generated name 8 nm taller, and must find the level's M6 one
+rectangle; with a block stream that holds the level's renamed via, the stage
+must fail.
 
 The sign-off configurations read ``final.odb``, ``final.gds`` and ``synth.v`` of
 each level (the ``[files]`` table).
@@ -1291,8 +1296,9 @@ if any failed. The checks are the function checks of both levels with
 ``signoff``, the slice flow through detailed placement, ``slice-check``,
 ``signoff run --early`` on the slice's ``global_place.odb``, top synthesis, the
 slice's views from its placed database, ``signoff run --early`` on the
-top's netlist, and the metal shapes check on legal and faulty shapes
-(``make metal-shapes-cases``).
+top's netlist, the metal shapes check on legal and faulty shapes
+(``make metal-shapes-cases``), and the stream stage's via names
+(``make gds-via-names-case``).
 
 The checks share the ``THREADS`` cores. The top's function check starts first,
 in the background, on all cores but one. The flow, the floorplan check, the

@@ -168,6 +168,14 @@ metal-shapes-cases:
 	$(call expect_fail,metal_shapes,python3 checks/metal_shapes.py --gds $(CASE_DIR)/metal_shapes_faults.gds --top crf_case \
 	  --out $(CASE_DIR)/metal_shapes_faults,M4 side gaps under 24 nm: 2.*M4 end gaps under 40 nm: 1.*M6 bends: 2.*M7 end gaps under 40 nm: 1$$)
 
+# The stream stage on a small level with a block's via of the same generated name, for the landing checks
+.PHONY: gds-via-names-case
+gds-via-names-case: $(CHECK_TECH)/layout_files.tcl
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/gds_via_names.py "$$(sed -n 's/^set klayout_tech //p' $(CHECK_TECH)/layout_files.tcl)" \
+	  "$$(sed -n 's/^set tech_lef //p' $(CHECK_TECH)/tech.tcl)" $(CASE_DIR)/gds_via_names 2>&1 | tee $(CASE_DIR)/gds_via_names.log
+	grep -q "^GDS VIA NAMES PASS$$" $(CASE_DIR)/gds_via_names.log
+
 case-scan-shift:
 	mkdir -p $(CASE_DIR)
 	python3 tests/cases/scan_shift_cut_chain.py $(SLICE_NETLIST) $(SLICE_CHAINS) $(CASE_DIR)/scan_shift_cut_chain.v 7 90

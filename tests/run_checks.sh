@@ -80,6 +80,7 @@ start_signoff top_function signoff/crf_top.toml --only lock,design,bench,mutants
 check xbar_alloc tests/xbar_alloc/run.sh
 check xbar_alloc_mutants make --no-print-directory xbar-alloc-mutants
 check metal_shapes_cases make --no-print-directory metal-shapes-cases
+check gds_via_names make --no-print-directory gds-via-names-case
 check random_sweep make random-sweep-short
 check slice_placement make slice-place THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
 check slice_floorplan make slice-check THREADS="$flow_threads" FLOW_THREADS="$flow_threads"
