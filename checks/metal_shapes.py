@@ -42,7 +42,13 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--top", required=True, help="the stream's top cell")
 parser.add_argument("--out", required=True)
 parser.add_argument("--places", type=int, default=20, help="places listed for each kind of miss")
+parser.add_argument("--layers", default="M4,M5,M6,M7",
+                    help="the layers to judge, each of which the stream must draw (the slice draws nothing above M6)")
 args = parser.parse_args()
+names = args.layers.split(",")
+unknown = [name for name in names if name not in [layer[0] for layer in LAYERS]]
+if unknown or not names:
+    fail(f"--layers names {','.join(unknown) or 'nothing'}; it takes some of M4, M5, M6 and M7")
 
 if not os.path.isfile(args.gds):
     fail(f"{args.gds} is missing")
@@ -69,7 +75,7 @@ def place(box):
 misses = []
 report = []
 store = db.DeepShapeStore()
-for name, number, direction, side, end in LAYERS:
+for name, number, direction, side, end in [layer for layer in LAYERS if layer[0] in names]:
     index = layout.find_layer(number, 0)
     if index is None:
         fail(f"the stream has no layer {number}/0 ({name})")

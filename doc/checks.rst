@@ -397,8 +397,10 @@ corners (bends), edge pairs nearer than the side spacing measured in any
 direction (so that a gap from a corner or a short edge counts), and pairs of
 end edges (across the routing direction) nearer than 40 nm. It lists the first
 20 places of each and reports, as the measured figure, the smallest gap at an
-end edge within 80 nm, with the shorter edge's length. It does not judge the
-other rules of the deck, nor M1 to M3, M8 or M9.
+end edge within 80 nm, with the shorter edge's length. The slice is judged on
+M4 to M6, since it draws nothing above M6; a layer that the check is given and
+the stream does not draw fails it. It does not judge the other rules of the
+deck, nor M1 to M3, M8 or M9.
 
 Known limits
 ------------

@@ -95,7 +95,8 @@ check-top-channel-width:
 # Bends and gaps in M4 to M7 over the whole stream, which sign-off samples in windows
 check-slice-metal-shapes check-top-metal-shapes: check-%-metal-shapes:
 	$(call run_check,$(CHECK_DIR)/crf_$*/metal_shapes.log,python3 checks/metal_shapes.py \
-	  --gds $($(if $(filter slice,$*),SLICE,TOP)_GDS) --top crf_$* --out $(CHECK_DIR)/crf_$*/metal_shapes)
+	  --gds $($(if $(filter slice,$*),SLICE,TOP)_GDS) --top crf_$* --out $(CHECK_DIR)/crf_$*/metal_shapes \
+	  $(if $(filter slice,$*),--layers M4$(comma)M5$(comma)M6))
 
 # Correlation of estimates with extraction
 check-slice-correlation:
@@ -155,7 +156,7 @@ case-metal-shapes:
 	mkdir -p $(CASE_DIR)
 	python3 tests/cases/metal_shapes_faults.py $(SLICE_GDS) crf_slice $(CASE_DIR)/metal_shapes.gds --faults
 	$(call expect_fail,metal_shapes,python3 checks/metal_shapes.py --gds $(CASE_DIR)/metal_shapes.gds --top crf_slice \
-	  --out $(CASE_DIR)/metal_shapes,M4 side gaps under 24 nm: [0-9]+.*M6 bends: [0-9]+.*M7 end gaps under 40 nm: [0-9]+)
+	  --out $(CASE_DIR)/metal_shapes --layers M4$(comma)M5$(comma)M6$(comma)M7,M4 side gaps under 24 nm: [0-9]+.*M6 bends: [0-9]+.*M7 end gaps under 40 nm: [0-9]+)
 
 # The same check on shapes alone, for the landing checks: legal shapes at the rules' limits pass, and the faults fail
 .PHONY: metal-shapes-cases
