@@ -32,6 +32,20 @@ def shapes_of(cell):
     return drawn
 
 
+# Draw the level's own pin shapes on their metal layers as well. The DEF reader puts a pin's shape on the pin purpose
+# (datatype 251) alone, and the router ends a wire at its pin's access point, which can lie inside the pin shape, so a wire
+# of the level above that ends on the far part of the pin would meet the level's drawn metal only on the pin purpose.
+METALS = {19, 20, 30, 40, 50, 60, 70, 80, 90}
+pin_shapes = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype == 251 and info.layer in METALS:
+        drawing = layout.layer(info.layer, 0)
+        shapes = layout.cell(top_index).shapes(index)
+        pin_shapes += shapes.size()
+        layout.cell(top_index).shapes(drawing).insert(shapes)
+print(f"GDS: {pin_shapes} pin shapes of {design} drawn on their metal layers")
+
 # Name the level's own via cells after the level. The router and the grid builder name a generated via by its layers, cut
 # count and cut pitches alone, so a block's stream can hold a via of the same name with other metal enclosures (the slice's
 # M5 to M6 grid via is 8 nm taller than the top's), and the merge below would draw the block's over the level's.
