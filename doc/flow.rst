@@ -1197,6 +1197,13 @@ from the kit's cell GDS files, and at the top the slices from
 ``build/crf_slice/final.gds``. The register files have no layout in the kit and
 stay empty. Any other empty or orphan cell fails the stage.
 
+Each pin shape of the level is drawn on its metal layer as well as on the pin
+purpose (datatype 251), where the DEF reader alone puts it. The router ends a
+wire at its pin's access point, which can lie inside the pin shape: at the
+slice's top edge the slice's drawn M5 ends 40 nm inside the outline, and the
+top's wire, which ends on the pin of the slice's LEF, 13 nm beyond it, so the
+two meet on the drawn pin shape.
+
 A merged stream replaces the cells of the same name, and the grid builder
 names a generated via by its layers, cut count and cut pitches alone: the
 slice's and the top's M5 to M6 grid vias share one name and differ in their M6
