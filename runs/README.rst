@@ -113,6 +113,11 @@ r47   93f9f31   top          global rte -32.1        -251.6     +0.8       0    
 r47   93f9f31   top          setup ECO  -259.5       -8,757.3   +5.7       0        0        see r47    repair's slew buffers on long nets again
 r47   93f9f31   top          final      +0.1         0          +6.0       0        0        10,877     final ECO split 8 nets, sizing ECO 6 cells
 r47   93f9f31   top          sign-off   +4.2         0          +4.9       0        0        10,877     SIGNOFF PASS 29, --release 30; flat PASS
+r48   6f07687   slice        sign-off   +0.8         0          +6.1       0        0        6,134      SIGNOFF PASS 28, --release 29; streams fixed
+r48   6f07687   top          global rte -13.5        -59.9      +2.8       0        not run  see r48    clean build, 23 slew pins before routing
+r48   6f07687   top          setup ECO  -93.8        -787.8     +5.8       0        0        see r48    2,828 cells to SLVT
+r48   6f07687   top          final      +4.5         0          +5.8       0        0        10,880     final ECO 4 nets, sizing 14 cells, 4 swaps
+r48   6f07687   top          sign-off   +6.1         0          +5.9       0        0        10,880     SIGNOFF PASS 29; --release running
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's
@@ -164,3 +169,4 @@ decided something:
 * :doc:`r44_release_candidate`
 * :doc:`r45_final_eco`
 * :doc:`r47_release_candidate`
+* :doc:`r48_stream_fixes`

@@ -31,15 +31,15 @@ crf_top,bench_other_slices_requests_per_ns,2.7003
 crf_top,bench_random_requests_per_ns,0.9678
 crf_top,bench_requests_per_ns,3.6004
 crf_top,bench_retired_per_ns,3.5812
-crf_top,cell_area_um2,10877
+crf_top,cell_area_um2,10879.9
 crf_top,core_area_um2,102625
 crf_top,die_area_um2,104162
 crf_top,excepted_endpoints,0
 crf_top,exceptions,2
-crf_top,hold_slack_ns,0.004908
+crf_top,hold_slack_ns,0.005896
 crf_top,period_ns,1.111
-crf_top,power_mw,229.805
-crf_top,setup_slack_ns,0.004154
+crf_top,power_mw,229.612
+crf_top,setup_slack_ns,0.006121
 crf_top,synth_cells,51409
 crf_top,timed_endpoints,67074
-crf_top,wire_length_um,839482
+crf_top,wire_length_um,839468

@@ -10,13 +10,44 @@ for 900 MHz as two levels: the slice partition `crf_slice`, hardened once and
 placed four times, and the top `crf_top` with the crossbar, the atomic unit and
 the AHB-Lite register slave.
 
-<img src="runs/top_final_r47.png" width="420" alt="crf_top after the final stage, run r47">
+<img src="runs/top_final_r48.png" width="420" alt="crf_top after the final stage, run r48">
 
-*`crf_top` after the final stage (run r47, commit 93f9f31): the four slices in
+*`crf_top` after the final stage (run r48, built from the flow of commit 6f07687): the four slices in
 a row, the crossbar strip above them, and the atomic unit and register slave
 to the west.*
 
 ## Status
+
+Release 1.1's streams have two faults that neither the router nor the sign-off
+command showed: the top's stream bends M6 at the register files' grid vias
+(M6.AUX.3, first at (59.948, 28.833) um, 48 concave corners), and the top's
+drawn M5 wires stop 13.0 nm short of the slices' drawn M5 at their top-edge
+pins (840 places), the two joined only on the pin purpose. Both come from the
+stream stage, not from the layout. Commit 6f07687 mends the stage
+(`flow/scripts/gds.py`: each level's own via cells carry its name, and its pin
+shapes are drawn on their metal too), and the project check `metal_shapes`
+measures every M4 to M7 shape of each level's final stream for bends, side
+gaps and end gaps (`doc/checks.rst`, Metal shapes). Run r48
+(`runs/r48_stream_fixes.rst`) built both levels again from an empty build
+folder, the top by `make top-final` and the sign-off runs by hand:
+
+| r48 at 48a267c | slice | top |
+|---|---|---|
+| sign-off, recorded | `SIGNOFF PASS crf_slice: 28 passed` | `SIGNOFF PASS crf_top: 29 passed` |
+| sign-off, `--release` | `SIGNOFF PASS crf_slice: 29 passed` | not finished when this commit landed |
+| project checks | 6 of 6 | 8 of 8 |
+| metal shapes: bends, gaps | none; smallest end gaps 44.5, 48.2, 59.3 nm (M4 to M6) | none; smallest end gaps 44.5, 46.8, 50.0, 70.8 nm (M4 to M7) |
+| setup at SS, hold at SS and FF (sign-off) | +0.8 ps, +18.1 ps, +6.1 ps | +6.1 ps, +18.9 ps, +5.9 ps |
+| static IR drop (worse rail), power at TT | 0.36%, 45.2 mW | 1.06%, 229.6 mW |
+| flat timing | . | setup +0.5 ps; hold +22.2 ps SS, +4.6 ps FF (func), +27.6 and +6.4 ps (shift); skew 91.1 ps SS, 77.5 ps FF; insertion 383.4 to 474.5 ps SS |
+| correlation, long nets, total | 94.1% of 4,292, +0.6% | 92.9% of 9,783, +0.3% |
+
+The stream stage of 93f9f31, run on r48's final DEF files, gives back both
+faults (`metal_shapes` fails with 48 M6 bends and 840 M5 end gaps of 13.0 nm);
+r48's streams have neither. The RTL is release 1.1's, and the random test was
+not run again. Commit 48a267c is the candidate for release 1.1.1
+(below). The table that follows gives release 1.1's figures (r47); r48's are
+in the table above and in its record.
 
 Release 1.1 is commit 93f9f31 (run r47, `runs/r47_release_candidate.rst`),
 and the table below gives its figures. One `make signoff THREADS=8 RECORD=1`
@@ -52,9 +83,11 @@ buffers on the long nets between the atomic unit and the allocator, and the
 final ECO and the sizing ECO win it back (r47). A clean build whose global
 placement comes out differently may not close the same way (open list).
 
-CI's test command (`.ci/run`, `make test THREADS=8`) passed at e25fc33, the
-records of r47 on top of 93f9f31: 11 of 11 checks in 21.9 minutes from a fresh
-clone with an empty home.
+CI's test command (`.ci/run`, `make test THREADS=8`) passed at 3861de0: 13 of
+13 checks in 27.6 minutes from a fresh clone with an empty home, beside the
+top's route of r48. The commits after it change `flow/scripts/gds.py` (the
+pin shapes), whose landing check `make gds-via-names-case` passed again at
+6f07687, and records and documents; `.ci/run` was not run again on them.
 
 Each level routes with its own committed thread count: the slice at 8 and
 the top at 11 (`flow/LEVEL/config.tcl`). `THREADS` sets only the sign-off
@@ -165,12 +198,13 @@ Open, with the reason:
   their Steiner length is not traced (`runs/r44_release_candidate.rst`).
 * The top's placement is not bit-identical between two clean builds at the
   same commit and thread count (r45): global placement at 11 threads differs
-  by under 1 um of HPWL, and r44, r46 and r47 of the same flow reached the
-  global route at -4.4, +1.9 and -32.1 ps. The slice has repeated exactly so
-  far.
+  by under 1 um of HPWL, and r44, r46, r47 and r48 of the same flow reached
+  the global route at -4.4, +1.9, -32.1 and -13.5 ps. The slice has repeated
+  exactly so far.
 * The final ECO's own session reads more setup slack on the worst path than a
-  new session on the same written files: about 31 ps in r45 and 42.2 ps in
-  r47 (+7.9 against -34.3 ps). The cause is not traced. The sizing ECO and
+  new session on the same written files: about 31 ps in r45, 42.2 ps in r47
+  (+7.9 against -34.3 ps) and 42.9 ps in r48 (+5.6 against -37.3 ps). The
+  cause is not traced. The sizing ECO and
   the last swaps read the files back, and the sign-off reads the files.
 * The integration notes and the slice model's distance from flat timing
   still give release 1.0's as-built figures (r30, r31); they were not
@@ -200,10 +234,33 @@ Open, with the reason:
   rests on the power-up case from a ones or random start, which the
   sign-off's gate-level runs use and its RTL bench (zero start) does not.
 
-No check of the current flow fails at 93f9f31, so `signoff/pending` is
+* `metal_shapes` judges M4 to M7 for bends, spacing in any direction and
+  end spacing only; the other rules of the kit's deck are judged by the
+  sign-off command in its windows alone. How the sign-off command reads the
+  pin purpose, which bridged the 13 nm gaps of release 1.1's streams, was not
+  looked into.
+* r48's machine has 47 GB: two sign-off runs beside the top's repair route
+  (34 GB) ran it out of memory and the kernel killed the route, and the top's
+  first `--release` run was killed beside the recorded run and the project
+  checks. Both ran again alone or with less beside them (r48's record).
+
+No check of the current flow fails at 48a267c, so `signoff/pending` is
 empty.
 
 The run table is in [runs/README.rst](runs/README.rst).
+
+## Release 1.1.1 (candidate)
+
+Release 1.1.1 is to be commit 48a267c once the top's release run passes: release 1.1's RTL, constraints and flow with
+the stream stage mended (6f07687), and the `metal_shapes` check. Run r48 built
+it from an empty build folder (make for the flow stages, the sign-off runs by
+hand, each with its own `--out`): `SIGNOFF PASS crf_slice: 28 passed` and
+`SIGNOFF PASS crf_top: 29 passed`, recorded in `runs/signoff.csv`, and the
+release run `SIGNOFF PASS crf_slice: 29 passed`; the top's release run had not finished when this landed. Every
+project check passes at both levels. Its layout is a new build, not release
+1.1's layout streamed again: the top's global route and everything after it
+differ (`runs/r48_stream_fixes.rst`). The hand-off views were not rebuilt
+from r48's build; `make views` on a clean checkout of 48a267c builds them.
 
 ## Release 1.1
 
@@ -242,7 +299,7 @@ where every result goes; make it a link to a cache folder if you like.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: testbench, mutants and coverage at both levels, the slice flow through detailed placement with its floorplan check, the slice's views, early sign-off of both levels |
+| `make test` | the landing checks that CI runs: testbench, mutants and coverage at both levels, the metal shapes check and the stream stage's via names on small cases, the slice flow through detailed placement with its floorplan check, the slice's views, early sign-off of both levels |
 | `make model` | builds and checks both Murphi models (outside CI) |
 | `make slice-place`, `make slice-cts`, `make slice-guides`, `make slice-final` | the slice to a placed, clock-tree, globally routed or final database and GDS |
 | `make top-place`, `make top-final` | the top on the slice's views, likewise |
