@@ -117,7 +117,7 @@ r48   6f07687   slice        sign-off   +0.8         0          +6.1       0    
 r48   6f07687   top          global rte -13.5        -59.9      +2.8       0        not run  see r48    clean build, 23 slew pins before routing
 r48   6f07687   top          setup ECO  -93.8        -787.8     +5.8       0        0        see r48    2,828 cells to SLVT
 r48   6f07687   top          final      +4.5         0          +5.8       0        0        10,880     final ECO 4 nets, sizing 14 cells, 4 swaps
-r48   6f07687   top          sign-off   +6.1         0          +5.9       0        0        10,880     SIGNOFF PASS 29; --release running
+r48   6f07687   top          sign-off   +6.1         0          +5.9       0        0        10,880     SIGNOFF PASS 29, --release 30; flat PASS
 ===== ========= ============ ========== ============ ========== ========== ======== ======== ========== ========================================
 
 Area is the standard-cell area plus the macros of that level, as the run's

@@ -105,11 +105,15 @@ left -12.1 ps, and the final swaps took 4 cells to SLVT: +4.5 ps of setup and
 Result
 ------
 
+Both levels pass the sign-off command in the recorded and the release runs,
+and every project check passes at both levels. Commit 48a267c is release
+1.1.1.
+
 ============================ ============================================ ============================================
 run                          slice                                        top
 ============================ ============================================ ============================================
 sign-off, recorded           ``SIGNOFF PASS crf_slice: 28 passed``        ``SIGNOFF PASS crf_top: 29 passed``
-sign-off, ``--release``      ``SIGNOFF PASS crf_slice: 29 passed``        not finished here
+sign-off, ``--release``      ``SIGNOFF PASS crf_slice: 29 passed``        ``SIGNOFF PASS crf_top: 30 passed``
 project checks               6 of 6 pass                                  8 of 8 pass
 setup at SS                  +0.8 ps                                      +6.1 ps
 hold at SS, at FF            +18.1 ps, +6.1 ps                            +18.9 ps, +5.9 ps

@@ -34,7 +34,7 @@ folder, the top by `make top-final` and the sign-off runs by hand:
 | r48 at 48a267c | slice | top |
 |---|---|---|
 | sign-off, recorded | `SIGNOFF PASS crf_slice: 28 passed` | `SIGNOFF PASS crf_top: 29 passed` |
-| sign-off, `--release` | `SIGNOFF PASS crf_slice: 29 passed` | not finished when this commit landed |
+| sign-off, `--release` | `SIGNOFF PASS crf_slice: 29 passed` | `SIGNOFF PASS crf_top: 30 passed` |
 | project checks | 6 of 6 | 8 of 8 |
 | metal shapes: bends, gaps | none; smallest end gaps 44.5, 48.2, 59.3 nm (M4 to M6) | none; smallest end gaps 44.5, 46.8, 50.0, 70.8 nm (M4 to M7) |
 | setup at SS, hold at SS and FF (sign-off) | +0.8 ps, +18.1 ps, +6.1 ps | +6.1 ps, +18.9 ps, +5.9 ps |
@@ -45,7 +45,7 @@ folder, the top by `make top-final` and the sign-off runs by hand:
 The stream stage of 93f9f31, run on r48's final DEF files, gives back both
 faults (`metal_shapes` fails with 48 M6 bends and 840 M5 end gaps of 13.0 nm);
 r48's streams have neither. The RTL is release 1.1's, and the random test was
-not run again. Commit 48a267c is the candidate for release 1.1.1
+not run again. Release 1.1.1 is commit 48a267c
 (below). The table that follows gives release 1.1's figures (r47); r48's are
 in the table above and in its record.
 
@@ -249,14 +249,14 @@ empty.
 
 The run table is in [runs/README.rst](runs/README.rst).
 
-## Release 1.1.1 (candidate)
+## Release 1.1.1
 
-Release 1.1.1 is to be commit 48a267c once the top's release run passes: release 1.1's RTL, constraints and flow with
+Release 1.1.1 is commit 48a267c: release 1.1's RTL, constraints and flow with
 the stream stage mended (6f07687), and the `metal_shapes` check. Run r48 built
 it from an empty build folder (make for the flow stages, the sign-off runs by
 hand, each with its own `--out`): `SIGNOFF PASS crf_slice: 28 passed` and
 `SIGNOFF PASS crf_top: 29 passed`, recorded in `runs/signoff.csv`, and the
-release run `SIGNOFF PASS crf_slice: 29 passed`; the top's release run had not finished when this landed. Every
+release runs `SIGNOFF PASS crf_slice: 29 passed` and `SIGNOFF PASS crf_top: 30 passed`. Every
 project check passes at both levels. Its layout is a new build, not release
 1.1's layout streamed again: the top's global route and everything after it
 differ (`runs/r48_stream_fixes.rst`). The hand-off views were not rebuilt
